@@ -1,0 +1,554 @@
+Baku-CDIST interface
+====================
+
+Baku-CDIST takes configuration packets from the front end, checks them and
+sends their frames to four channels, then returns readback frames to the front
+end in frame-address order. This page gives everything that is seen at the
+ports and in the registers. Internal structure is in the plan.
+
+Channel 0 is the master die's own configuration network. Channels 1, 2 and 3
+are the interposer links to dies 1, 2 and 3. Bit N of a die mask addresses
+channel N.
+
+Ports
+-----
+
+All data ports are registered at the block edge, with at most a buffer
+between the pin and its flip-flop. The one exception is ``rbo_ready``, which
+drives the hold enable of the readback output register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 909 ps
+   * - ``clk_apb``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - async
+     - APB domain reset, active low
+   * - ``ing_valid``
+     - in
+     - 1
+     - core
+     - ingress beat valid
+   * - ``ing_ready``
+     - out
+     - 1
+     - core
+     - ingress beat accepted when both are high
+   * - ``ing_data``
+     - in
+     - 128
+     - core
+     - ingress beat
+   * - ``rbo_valid``
+     - out
+     - 1
+     - core
+     - readback output beat valid
+   * - ``rbo_ready``
+     - in
+     - 1
+     - core
+     - front end takes the beat when both are high
+   * - ``rbo_data``
+     - out
+     - 128
+     - core
+     - readback output beat
+   * - ``rbo_last``
+     - out
+     - 1
+     - core
+     - high on the trailer beat of an output packet
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB
+     - APB (AMBA 3) control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - APB
+     - byte address, bits [1:0] ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - APB
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - APB
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - APB
+     - transfer end and error
+   * - ``chN_tx_valid``
+     - out
+     - 1
+     - core
+     - outbound flit valid (N = 0 to 3)
+   * - ``chN_tx_kind``
+     - out
+     - 2
+     - core
+     - outbound flit kind
+   * - ``chN_tx_data``
+     - out
+     - 128
+     - core
+     - outbound flit payload
+   * - ``chN_tx_credit``
+     - in
+     - 1
+     - core
+     - one outbound credit returned by the die
+   * - ``chN_link_up``
+     - out
+     - 1
+     - core
+     - the block's side of channel N is out of reset
+   * - ``chN_rx_valid``
+     - in
+     - 1
+     - core
+     - return flit valid
+   * - ``chN_rx_kind``
+     - in
+     - 2
+     - core
+     - return flit kind
+   * - ``chN_rx_data``
+     - in
+     - 128
+     - core
+     - return flit payload
+   * - ``chN_rx_credit``
+     - out
+     - 1
+     - core
+     - one return credit given to the die
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - scan chain inputs; chains 0 to 7 in ``clk_core``, chain 8 in ``clk_apb``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - scan chain outputs, tied low in the RTL and stitched after placement
+
+Every flit port is a single-cycle transfer: a flit is present in each cycle in
+which its valid is high, and the receiver must take it. Flow control is by
+credits only. Each credit port carries one credit in each cycle in which it is
+high.
+
+CRC-32
+------
+
+Every CRC in the block (packet trailer, header check, per-die domains and the
+readback output) is the same function. It uses the IEEE 802.3 polynomial
+0x04C11DB7, takes a 128-bit beat most significant bit first, starts from
+0xFFFFFFFF, and has no bit reflection and no final inversion. In C-like
+terms, one beat ``d`` updates the state ``c`` like this::
+
+   for (i = 127; i >= 0; i--) {
+       feedback = c[31] ^ d[i];
+       c = (c << 1) ^ (feedback ? 0x04C11DB7 : 0);
+   }
+
+``crc(beats)`` below means this update applied to each beat in order, starting
+from 0xFFFFFFFF. For example, ``crc()`` of no beats is 0xFFFFFFFF, and
+``crc(128'h0)`` is 0x552D22C8.
+
+Packets at the ingress
+----------------------
+
+A packet is a header beat, then data beats (write packets only), then one
+trailer beat. Packets follow each other with no gap required.
+
+Header beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - ``die_mask``
+     - channels addressed; must not be zero
+   * - [5:4]
+     - ``opcode``
+     - 0 write, 1 readback, 2 CRC check, 3 reserved (an error)
+   * - [7:6]
+     - reserved
+     - forwarded unchanged, otherwise ignored
+   * - [31:8]
+     - ``frame_addr``
+     - first frame address
+   * - [47:32]
+     - ``frame_count``
+     - number of frames; must not be zero for write and readback, ignored for
+       CRC check
+   * - [63:48]
+     - reserved
+     - forwarded unchanged, otherwise ignored
+   * - [95:64]
+     - ``expected_crc``
+     - CRC check only: the value each addressed die's committed CRC must have
+   * - [127:96]
+     - ``header_check``
+     - ``crc({32'h0, header[95:0]})``
+
+A write packet has ``16 * frame_count`` data beats. Readback and CRC-check
+packets have none. The trailer beat holds ``crc`` of every earlier beat of the
+packet, the header included, in bits [31:0]; bits [127:32] are ignored.
+
+A header is good when its check matches, its opcode is not 3, its die mask is
+not zero, and its frame count is not zero for a write or readback. A header
+that is not good loses the framing, because its length cannot be trusted. The
+block then:
+
+* issues nothing from that header,
+* sets ``STATUS.header_error``,
+* drives ``ing_ready`` low within two cycles and discards every beat accepted
+  from the bad header on (beats accepted while ``ing_ready`` was falling
+  included),
+* resumes when software writes 1 to ``STATUS.header_error``. The first beat
+  accepted after that write takes effect is decoded as a header.
+
+Software is expected to flush the front end before it clears the error.
+
+A trailer whose CRC does not match sets ``STATUS.trailer_error``. The framing
+is still known, so traffic goes on; the packet's end flits are marked bad, so
+the dies discard it.
+
+Outbound flits
+--------------
+
+Each packet is sent to every addressed channel as a header flit, the data
+flits and an end flit, in that order and with no other packet's flits between
+them. Packets leave each channel in ingress order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``chN_tx_kind``
+     - Flit
+     - ``chN_tx_data``
+   * - 0
+     - header
+     - the header beat, with bits [103:96] replaced by the readback tag (zero
+       for other opcodes) and bits [127:104] by zero
+   * - 1
+     - data
+     - the data beat unchanged
+   * - 2
+     - end, good
+     - the trailer beat unchanged
+   * - 3
+     - end, bad
+     - the trailer beat unchanged
+
+A die acts on a packet only when its end flit is good.
+
+The readback tag is an 8-bit count of readback headers issued since the core
+reset, starting at 0 and wrapping.
+
+A write moves one data beat a cycle to every addressed channel while each has
+credit, that is 16 cycles a frame. Header and trailer beats are packet
+overhead, one cycle each. From the cycle in which a data beat is accepted at
+``ing_*`` to the cycle in which its flit is valid at ``chN_tx_*`` is at most 6
+cycles when the channel has credit and nothing queued ahead of it.
+
+Outbound credits
+----------------
+
+Each channel counts the credits that its die has given. The count is 8 bits
+wide and is 0 when ``chN_link_up`` rises. Each flit sent uses one credit, and a
+flit is sent only when the count is not zero. A credit pulse and a flit in the
+same cycle leave the count unchanged. A die must not give more than 255
+credits beyond those used; the count saturates at 255 and extra pulses are
+lost.
+
+Link state and channel reset
+----------------------------
+
+``chN_link_up`` is low while the core domain is in reset and for 32
+``clk_core`` cycles after the internal core reset ends. It then stays high
+until the next core reset. While it is low:
+
+* the block sends no flit and no credit on channel N, and ignores
+  ``chN_rx_*`` and ``chN_tx_credit``,
+* the die must drop the credits it holds for the block, abandon any readback
+  and any partial packet, and send nothing.
+
+After it rises, the die gives its buffer as credit pulses on ``chN_tx_credit``
+and the block gives the 128 entries of that die's return store as 128 pulses
+on ``chN_rx_credit``, one a cycle. A core reset alone therefore starts both
+credit loops afresh.
+
+Return flits and readback
+-------------------------
+
+A die that has received a readback header flit followed by a good end flit
+returns, in order:
+
+* one start flit, kind 0, with the header flit's tag in bits [7:0] and zero
+  elsewhere,
+* ``frame_count`` frames in ascending frame-address order, 16 flits each,
+  kind 1 for the first 15 and kind 2 for the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``chN_rx_kind``
+     - Flit
+   * - 0
+     - start of a readback, tag in bits [7:0]
+   * - 1
+     - frame data
+   * - 2
+     - last data flit of a frame
+   * - 3
+     - reserved, never sent
+
+Each return flit, of any kind, uses one return credit. The block keeps a
+128-entry ring for each die and gives one credit back for each entry that the
+merge unit reads out or discards. A flit that arrives at a full ring (the die
+ignored its credits) is dropped and sets ``STATUS.store_overflow``.
+
+Readback commands
+-----------------
+
+Readback commands wait in a four-entry queue. A slot is reserved when the
+readback header flit is issued, and the command enters the queue when its good
+end flit is issued. A bad end releases the slot. While all four slots are
+taken, a readback header waits at the hub and holds back all traffic behind
+it.
+
+The merge unit serves the queue in order. For each command it sends one
+output packet:
+
+#. a header beat (below),
+#. for each frame address from ``frame_addr`` to ``frame_addr +
+   frame_count - 1`` in turn, that frame from every addressed die in channel
+   order, 16 beats each, the return flits' payload unchanged,
+#. one trailer beat, with ``rbo_last`` high.
+
+Output header beat: [3:0] die mask, [5:4] = 1, [31:8] frame address, [47:32]
+frame count, [55:48] tag, all other bits zero.
+
+Output trailer beat: [31:0] ``crc`` of every earlier beat of the output packet
+(header included), [32] aborted, all other bits zero.
+
+Before it takes the first frame of a command from a die, the merge unit reads
+that die's ring until it finds the start flit with the command's tag. Every
+entry read on the way is discarded, credited, and sets ``STATUS.rx_error``.
+
+The command is aborted, and its packet ends at once with a trailer whose
+aborted bit is set, when:
+
+* a frame's kind 2 flit comes before its 16th flit, or its 16th flit is not
+  kind 2 (``STATUS.rx_error``); the flit is consumed,
+* a start flit comes where frame data is expected (``STATUS.rx_error``); the
+  start flit stays in the ring for the next command,
+* a kind 3 flit comes (``STATUS.rx_error``); it is consumed,
+* the time-out below expires (``STATUS.rx_timeout``).
+
+After an abort, each die of the aborted command has its ring flushed in the
+background: entries are discarded and credited until the head of the ring is
+a start flit whose tag is not the aborted command's. The flush does not set
+``STATUS.rx_error``. Frames of the aborted command that are still on their
+way are so removed, and the next command sees only its own frames.
+
+The time-out counts ``clk_core`` cycles in which the merge unit waits for an
+entry from a die's ring while that ring is empty, the readback output has room
+for a beat, and that channel has no outbound flit waiting (so the command's
+end flit has left the block). Any entry taken for the command restarts the
+count. When the count reaches ``RB_TIMEOUT`` the command is aborted.
+``RB_TIMEOUT`` = 0 turns the time-out off. Back-pressure on ``rbo_ready`` or
+on a channel's outbound credits stops the count and never aborts a command.
+
+Readback output
+---------------
+
+``rbo_valid`` with ``rbo_ready`` moves one beat. The block holds ``rbo_data``
+and ``rbo_last`` while ``rbo_valid`` is high and ``rbo_ready`` is low. With
+``rbo_ready`` held high and frames waiting in the rings, the output moves one
+beat a cycle, 16 cycles a frame.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read as zero and
+ignore writes. A read or write of an unlisted address ends with PSLVERR and
+has no effect. Every transfer takes at least four ``clk_apb`` cycles, because
+the registers live in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43440001
+     - block identifier and version
+   * - 0x004
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] ``header_error``, [1] ``trailer_error``, [2] ``rx_error``,
+       [3] ``rx_timeout``, [4] ``store_overflow``
+   * - 0x008
+     - ``LINK``
+     - RO
+     - 0
+     - [3:0] ``chN_link_up``
+   * - 0x00C
+     - ``RB_TIMEOUT``
+     - RW
+     - 0x010000
+     - [23:0] readback time-out in ``clk_core`` cycles, 0 is off
+   * - 0x010
+     - ``CRC_RESULT``
+     - RW1C on [3:0]
+     - 0
+     - [3:0] ``checked``: a CRC check ended for die N (sticky);
+       [7:4] ``match``: the last check of die N matched
+   * - 0x014
+     - ``PACKETS``
+     - RO
+     - 0
+     - [31:0] packets whose trailer was checked, good or bad, wrapping
+   * - 0x020 + 4N
+     - ``CHN_FRAME``
+     - RO
+     - 0
+     - [23:0] channel N's frame-address counter
+   * - 0x030 + 4N
+     - ``CHN_CRC``
+     - RO
+     - 0xFFFFFFFF
+     - channel N's committed CRC
+   * - 0x040 + 4N
+     - ``CHN_CREDIT``
+     - RO
+     - 0
+     - [7:0] outbound credits held, [23:16] entries in die N's return ring
+
+Where a hardware event and a software write meet on one register in one
+cycle, the hardware event wins: a sticky bit that is set and cleared in one
+cycle stays set, and a count that is bumped while it is read gives the value
+before the bump.
+
+Per-die CRC domains
+-------------------
+
+Each channel keeps a running and a committed CRC, both 0xFFFFFFFF after a
+core reset. The running value takes in every data beat sent to the die. A good
+end flit copies running to committed, and a bad one copies committed back to
+running. Header and trailer beats are not taken in.
+
+A CRC-check packet with a good trailer compares, for each addressed die, the
+committed value with ``expected_crc``, sets ``CRC_RESULT.checked[N]``, writes
+the result to ``CRC_RESULT.match[N]``, and sets both values of that die back to
+0xFFFFFFFF. A CRC-check packet with a bad trailer changes nothing but
+``STATUS.trailer_error``.
+
+The frame-address counter of channel N is loaded with ``frame_addr`` when a
+write header flit is sent on it and counts up by one after every 16th data
+flit.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_core_n``
+     - 40 ns (4 ``clk_apb`` periods)
+     - the APB side must see every core reset, through its two-stage
+       synchronizer, in every case
+   * - ``rst_apb_n``
+     - 40 ns (4 ``clk_apb`` periods)
+     - clears the APB state and its synchronizers
+
+While the core domain is in reset, ``ing_ready``, ``rbo_valid``, every
+``chN_tx_valid``, ``chN_rx_credit`` and ``chN_link_up`` are low. ``ing_ready``
+and ``rbo_valid`` may rise in the first cycle after the internal core reset
+ends. A core reset clears every register, the queue and the rings.
+
+A core reset alone leaves the APB domain running. An APB transfer that
+overlaps a core reset in any cycle, from its setup phase to its end, ends
+with PSLVERR and has no effect. The core acts only on requests raised after
+its reset has ended.
+
+An APB reset alone does not disturb traffic or any register, because every
+register lives in the core domain. A transfer cut by an APB reset is lost.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - credit pulse and flit sent in one cycle on one channel
+     - the count is unchanged
+   * - software clears a sticky bit as hardware sets it
+     - the bit stays set
+   * - a store write and a merge read of one ring entry
+     - cannot meet: an entry is read only in a cycle after the one in which
+       it was written, and written only after it was read and credited
+   * - a readback header while all four queue slots are taken
+     - the header waits at the hub, and every later beat waits behind it
+   * - a readback header and a queued command's end in one cycle
+     - the freed slot can be taken in the next cycle
+   * - two dies' frames for one frame address
+     - channel order, whatever order they arrived in
+   * - frames of one die arrive before another's
+     - the merge order is unchanged; early frames wait in their ring
+   * - APB write to ``RB_TIMEOUT`` while a command waits
+     - the new value applies from the next cycle
