@@ -1,0 +1,65 @@
+# The machine's synthesis, layout, simulation and equivalence tools, as make recipes.
+# The project's Makefile includes this file and names none of the tools itself.
+
+SYNTHESIS_TOOL   ?= gatesyn
+LAYOUT_TOOL      ?= $(shell command -v laypnr)
+SIMULATOR        ?= poppy
+EQUIVALENCE_TOOL ?= eqcheck
+TOOL_THREADS     ?= 8
+
+# synthesis: $(1) output folder, $(2) restricted library folder, $(3) SDC, $(4) file list
+define synthesize
+	mkdir -p $(1)
+	$(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	grep -E "^(Chip area|Cells|Warning: \[FLOW)" $(1)/synth.log | head -20 || true
+endef
+
+# the OpenROAD flow scripts, run by the layout tool
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/cdist/orfs \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# a layout script run alone: $(1) script, then its words as environment
+define layout_script
+	$(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS) $(1)
+endef
+
+# simulation: $(1) file list, $(2) top, $(3) plusargs, $(4) log
+define simulate
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); exit $$status
+endef
+
+# equivalence of a netlist with the RTL: $(1) work folder (a real path), $(2) netlist,
+# $(3) RTL file list, $(4) Liberty files, $(5) synthesis stages folder
+define prove_equal
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTHESIS_TOOL) ref --top cdist $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
+		-o $(1)/in/ref.v --findings $(1)/in/ref.found $$(cat $(3))
+	python3 scripts/drop_ports.py $(2) cdist scan_out > $(1)/in/net.v
+	cp -r $(5) $(1)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: 'cdist'" \
+		"verilog_design2_top: 'cdist'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk_core', 'clk_apb']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: 1500" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml --threads $(TOOL_THREADS)
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
