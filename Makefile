@@ -1,0 +1,95 @@
+# Baku-CDIST build: libraries, synthesis, layout, checks and sign-off
+#
+# Each stage is redone when the content of its inputs changes (scripts/stage.py),
+# so a fresh checkout with a kept build/ folder rebuilds only what moved.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+BUILD      := build
+LIB_DIR    := $(BUILD)/lib
+SYNTH_DIR  := $(BUILD)/cdist/synth
+ORFS_DIR   := $(BUILD)/cdist/orfs
+RESULTS    := $(ORFS_DIR)/results/asap7/cdist/base
+REPORTS    := $(ORFS_DIR)/reports/asap7/cdist/base
+LOGS       := $(ORFS_DIR)/logs/asap7/cdist/base
+STAGE      := python3 scripts/stage.py
+KIT        := $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES   := $(shell python3 scripts/design_files.py rtl)
+BENCH_FILES := $(shell python3 scripts/design_files.py bench)
+SIM_MODELS  := sim/fakeregfile_128x64.sv sim/asap7_icg.sv
+FLOW_FILES  := flow/config.mk flow/outline.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+               flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+
+# cells the flow may not add: no scan twin, scan cells (swapped in by script),
+# clock gates (instantiated), fractional drives and the SRAM threshold
+FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
+
+.PHONY: lib synth floorplan place cts route final views check-cells check-floorplan \
+        eqcheck early sim bench model signoff ci clean
+
+# restricted libraries
+lib:
+	@if $(STAGE) fresh lib scripts/restrict_lib.py $(KIT)/lib/NLDM $(KIT)/lef; then echo "lib: up to date"; else \
+	  python3 scripts/restrict_lib.py $(LIB_DIR) && $(STAGE) done lib scripts/restrict_lib.py $(KIT)/lib/NLDM $(KIT)/lef; fi
+
+# synthesis at the slow corner
+SYNTH_INPUTS = $(BUILD)/stamps/lib design.json $(RTL_FILES) constraints/cdist_func.sdc tools/synth.tcl
+synth: lib
+	@if $(STAGE) fresh synth $(SYNTH_INPUTS); then echo "synth: up to date"; else \
+	  mkdir -p $(SYNTH_DIR) && python3 scripts/design_files.py rtl > $(SYNTH_DIR)/files.f && \
+	  { $(call synthesize,$(SYNTH_DIR),$(LIB_DIR),constraints/cdist_func.sdc,$(SYNTH_DIR)/files.f) } && \
+	  $(STAGE) done synth $(SYNTH_INPUTS); fi
+
+# floorplan and placement
+PLACE_INPUTS = $(BUILD)/stamps/synth $(SYNTH_DIR)/cdist.v constraints/cdist_func.sdc $(FLOW_FILES)
+place: synth
+	@if $(STAGE) fresh place $(PLACE_INPUTS); then echo "place: up to date"; else \
+	  rm -rf $(ORFS_DIR) && mkdir -p $(RESULTS) && \
+	  cp $(SYNTH_DIR)/cdist.v $(RESULTS)/1_2_yosys.v && cp constraints/cdist_func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  $(FLOW) do-1_synth do-floorplan do-place && \
+	  $(call layout_script,scripts/write_def.tcl) && \
+	  $(STAGE) done place $(PLACE_INPUTS); fi
+
+# clock tree, routing and the finished layout
+CTS_INPUTS = $(BUILD)/stamps/place
+cts: place
+	@if $(STAGE) fresh cts $(CTS_INPUTS); then echo "cts: up to date"; else \
+	  $(FLOW) do-cts && $(STAGE) done cts $(CTS_INPUTS); fi
+
+route: cts
+	@if $(STAGE) fresh route $(BUILD)/stamps/cts; then echo "route: up to date"; else \
+	  $(FLOW) do-route && $(STAGE) done route $(BUILD)/stamps/cts; fi
+
+final: route
+	@if $(STAGE) fresh final $(BUILD)/stamps/route; then echo "final: up to date"; else \
+	  $(FLOW) do-finish && $(STAGE) done final $(BUILD)/stamps/route; fi
+
+# own checks
+check-cells: place
+	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --def $(BUILD)/cdist/place/cdist.def
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/cdist/place/cdist.def --config flow/config.mk
+
+# equivalence of the placed netlist with the RTL
+eqcheck: place
+	$(call prove_equal,$(realpath $(BUILD))/cdist/eqcheck,$(realpath $(BUILD))/cdist/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
+
+# sign-off's early checks on the placed layout
+early: place
+	signoff run signoff/cdist.toml --early $(BUILD)/cdist/place/cdist.def
+
+# simulation with the project's simulator (TEST names one run of the bench)
+TEST ?= workload
+sim:
+	mkdir -p $(BUILD)/sim
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,cdist_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+
+clean:
+	rm -rf $(BUILD)/cdist $(BUILD)/stamps $(BUILD)/sim

@@ -1,0 +1,71 @@
+# Layout settings of cdist, by stage of the flow
+export DESIGN_NAME     = cdist
+export DESIGN_NICKNAME = cdist
+export PLATFORM        = asap7
+
+CDIST_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CDIST_LIB  ?= $(CDIST_ROOT)/build/lib
+KIT        := $(FLOW_HOME)/platforms/asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(CDIST_ROOT)/build/cdist/synth/cdist.v
+export SDC_FILE            = $(CDIST_ROOT)/constraints/cdist_func.sdc
+export CDIST_SDC           = $(SDC_FILE)
+
+# Restricted libraries: the slow corner times setup, the fast one hold
+export ASAP7_USE_VT      = RVT
+export CORNER            = WC
+RESTRICTED_SS = $(sort $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_RVT_SS_*.lib) $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_LVT_SS_*.lib) $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_SLVT_SS_*.lib))
+RESTRICTED_FF = $(sort $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_RVT_FF_*.lib) $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_LVT_FF_*.lib) $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_SLVT_FF_*.lib))
+RESTRICTED_TT = $(sort $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_RVT_TT_*.lib) $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_LVT_TT_*.lib) $(wildcard $(CDIST_LIB)/asap7sc7p5t_*_SLVT_TT_*.lib))
+export WC_NLDM_LIB_FILES  = $(RESTRICTED_SS)
+export BC_NLDM_LIB_FILES  = $(RESTRICTED_FF)
+export TC_NLDM_LIB_FILES  = $(RESTRICTED_TT)
+export WC_NLDM_DFF_LIB_FILE = $(filter %SEQ_RVT_SS_nldm_220123.lib,$(RESTRICTED_SS))
+export BC_NLDM_DFF_LIB_FILE = $(filter %SEQ_RVT_FF_nldm_220123.lib,$(RESTRICTED_FF))
+export TC_NLDM_DFF_LIB_FILE = $(filter %SEQ_RVT_TT_nldm_220123.lib,$(RESTRICTED_TT))
+export SC_LEF            = $(CDIST_LIB)/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LEFS   = $(CDIST_LIB)/asap7sc7p5t_28_L_1x_220121a.lef \
+                           $(CDIST_LIB)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                           $(KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS   = $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(RESTRICTED_SS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(RESTRICTED_FF) $(ADDITIONAL_LIBS)
+export GDS_FILES         = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+                           $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
+                           $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY   = fakeregfile.*
+export FILL_CELLS        = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
+                           DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_R
+
+# Floorplan: a 2:1 die from the first synthesis at 56 % utilization (flow/outline.mk)
+include $(CDIST_ROOT)/flow/outline.mk
+export FOOTPRINT_TCL       = $(CDIST_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CDIST_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(CDIST_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(CDIST_ROOT)/flow/scan_swap.tcl
+
+# Routing layers: signals M1 to M7, power on M8 and M9
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY           = 0.62
+export POST_GLOBAL_PLACE_TCL   = $(CDIST_ROOT)/flow/scan_stitch.tcl
+export TNS_END_PERCENT         = 100
+export SKIP_REPORT_METRICS     = 1
+
+# Clock tree and repair after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CDIST_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# Finishing
+export USE_FILL = 1

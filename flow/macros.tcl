@@ -1,0 +1,55 @@
+# Reorder-store macros: a row of pairs, one pair a die, west of the hub
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+# macros by instance name: ring N, high or low half of the beat
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  if {![regexp {g_ring.?\[?([0-3])\]?.*u_ram_(high|low)} [$inst getName] -> ring half]} {
+    error "macro [$inst getName] is not a ring half"
+  }
+  dict set macros $ring $half $inst
+}
+if {[dict size $macros] != 4} {
+  error "expected four rings of macros, found [dict size $macros]"
+}
+
+set master [[dict get $macros 0 high] getMaster]
+set macro_width [ord::dbu_to_microns [$master getWidth]]
+set macro_height [ord::dbu_to_microns [$master getHeight]]
+
+# The pins are all on the macro's west edge, on M4. The macros stand in one
+# row across the middle of the die's west part, a pair a die: the high half is
+# mirrored so that its pins face east, the low half keeps them on the west, and
+# the pair's store and merge logic sits in the channel between the two pin
+# edges. Pairs stand back to back, where neither macro has pins.
+set channel_width 10.0
+set pair_gap 1.5
+set row_west 6.0
+set row_y [expr {($die_height - $macro_height) / 2.0}]
+
+# snapped to the site and row grid
+set site_width 0.054
+set row_height 0.270
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set pair_width [expr {2 * $macro_width + $channel_width + $pair_gap}]
+dict for {ring halves} $macros {
+  set pair_west [expr {$row_west + $ring * $pair_width}]
+  set y [snap $row_y $row_height]
+  set high_x [snap $pair_west $site_width]
+  set low_x [snap [expr {$pair_west + $macro_width + $channel_width}] $site_width]
+  place_macro -macro_name [[dict get $halves high] getName] -location [list $high_x $y] -orientation MY
+  place_macro -macro_name [[dict get $halves low] getName] -location [list $low_x $y] -orientation R0
+  foreach inst [dict values $halves] {
+    $inst setPlacementStatus LOCKED
+  }
+}

@@ -1,0 +1,12 @@
+# Repair after the clock tree, with port budgets that follow the built tree
+
+# the SDC counts port delays from the mean clock arrival once the tree exists
+set ::clock_tree_built 1
+source $::env(CDIST_SDC)
+estimate_parasitics -placement
+
+# setup first, then hold at both corners
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement

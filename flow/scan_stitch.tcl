@@ -1,0 +1,131 @@
+# Scan chains stitched by location after global placement
+#
+# Eight chains take the clk_core flops and one takes the clk_apb flops, so no
+# chain mixes clocks (the approved list has no lock-up latch). Each domain's
+# flops are ordered in a serpentine over vertical bands of the die and cut into
+# chains of nearly equal length. scan_in[N] feeds the first flop of chain N and
+# the last flop's QN drives scan_out[N], which the RTL ties low until now.
+
+set block [ord::get_db_block]
+set core_chains 8
+set band_width 10.0
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set flops [dict create clk_core {} clk_apb {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $source]} {
+    error "scan flop [$inst getName] is clocked from '$source'"
+  }
+  lassign [$inst getLocation] x y
+  set band [expr {int([ord::dbu_to_microns $x] / $band_width)}]
+  set along [ord::dbu_to_microns $y]
+  if {$band % 2} {
+    set along [expr {-$along}]
+  }
+  dict lappend flops $source [list $band $along $inst]
+}
+
+proc band_order {a b} {
+  set by_band [expr {[lindex $a 0] - [lindex $b 0]}]
+  if {$by_band != 0} {
+    return $by_band
+  }
+  if {[lindex $a 1] < [lindex $b 1]} {
+    return -1
+  }
+  return [expr {[lindex $a 1] > [lindex $b 1]}]
+}
+
+proc serpentine {entries} {
+  set order {}
+  foreach entry [lsort -command band_order $entries] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+# one chain: scan_in[N] -> SI ... QN -> SI ... QN -> scan_out[N]
+proc stitch {block chain insts} {
+  set first_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$first_net eq "NULL"} {
+    set first_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $first_net
+  }
+  set previous $first_net
+  foreach inst $insts {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
+      $output connect $net
+    }
+    set previous $net
+  }
+
+  # the tie cell that held the output low goes
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_term getNet]
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIELO* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      } else {
+        error "scan_out\[$chain\] is driven by [$driver getName]"
+      }
+    }
+    $out_term disconnect
+    odb::dbNet_destroy $old_net
+  }
+  $out_term connect $previous
+  return [llength $insts]
+}
+
+set core_order [serpentine [dict get $flops clk_core]]
+set core_count [llength $core_order]
+if {$core_count < $core_chains} {
+  error "only $core_count scan flops on clk_core"
+}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $core_count / $core_chains}]
+  set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
+  set length [stitch $block $chain [lrange $core_order $first $last]]
+  puts "scan: chain $chain on clk_core, $length flops"
+}
+set apb_order [serpentine [dict get $flops clk_apb]]
+set length [stitch $block $core_chains $apb_order]
+puts "scan: chain $core_chains on clk_apb, $length flops"
