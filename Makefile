@@ -16,6 +16,7 @@ ORFS_DIR   := $(BUILD)/cdist/orfs
 RESULTS    := $(ORFS_DIR)/results/asap7/cdist/base
 REPORTS    := $(ORFS_DIR)/reports/asap7/cdist/base
 LOGS       := $(ORFS_DIR)/logs/asap7/cdist/base
+PLACE_DIR  := $(BUILD)/cdist/place
 STAGE      := python3 scripts/stage.py
 KIT        := $(FLOW_HOME)/platforms/asap7
 
@@ -23,13 +24,13 @@ RTL_FILES   := $(shell python3 scripts/design_files.py rtl)
 BENCH_FILES := $(shell python3 scripts/design_files.py bench)
 SIM_MODELS  := sim/fakeregfile_128x64.sv sim/asap7_icg.sv
 FLOW_FILES  := flow/config.mk flow/outline.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
-               flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+               flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/pre_final_report.tcl
 
 # cells the flow may not add: no scan twin, scan cells (swapped in by script),
 # clock gates (instantiated), fractional drives and the SRAM threshold
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
-.PHONY: lib synth floorplan place cts route final views check-cells check-floorplan \
+.PHONY: lib synth floorplan place cts route final views check-cells check-floorplan check-place timing-place picture-place \
         eqcheck early sim bench model signoff ci clean
 
 # restricted libraries
@@ -42,7 +43,7 @@ SYNTH_INPUTS = $(BUILD)/stamps/lib design.json $(RTL_FILES) constraints/cdist_fu
 synth: lib
 	@if $(STAGE) fresh synth $(SYNTH_INPUTS); then echo "synth: up to date"; else \
 	  mkdir -p $(SYNTH_DIR) && python3 scripts/design_files.py rtl > $(SYNTH_DIR)/files.f && \
-	  { $(call synthesize,$(SYNTH_DIR),$(LIB_DIR),constraints/cdist_func.sdc,$(SYNTH_DIR)/files.f) } && \
+	  $(call synthesize,$(SYNTH_DIR),$(LIB_DIR),constraints/cdist_func.sdc,$(SYNTH_DIR)/files.f) && \
 	  $(STAGE) done synth $(SYNTH_INPUTS); fi
 
 # floorplan and placement
@@ -52,7 +53,7 @@ place: synth
 	  rm -rf $(ORFS_DIR) && mkdir -p $(RESULTS) && \
 	  cp $(SYNTH_DIR)/cdist.v $(RESULTS)/1_2_yosys.v && cp constraints/cdist_func.sdc $(RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW) do-1_synth do-floorplan do-place && \
-	  $(call layout_script,scripts/write_def.tcl) && \
+	  CDIST_ODB=$(RESULTS)/3_place.odb CDIST_OUT=$(PLACE_DIR) CDIST_NAME=cdist $(call layout_script,scripts/write_def.tcl) && \
 	  $(STAGE) done place $(PLACE_INPUTS); fi
 
 # clock tree, routing and the finished layout
@@ -65,16 +66,37 @@ route: cts
 	@if $(STAGE) fresh route $(BUILD)/stamps/cts; then echo "route: up to date"; else \
 	  $(FLOW) do-route && $(STAGE) done route $(BUILD)/stamps/cts; fi
 
+FINAL_DIR := $(BUILD)/cdist/final
 final: route
 	@if $(STAGE) fresh final $(BUILD)/stamps/route; then echo "final: up to date"; else \
-	  $(FLOW) do-finish && $(STAGE) done final $(BUILD)/stamps/route; fi
+	  $(FLOW) do-finish do-gds && mkdir -p $(FINAL_DIR) && \
+	  cp $(RESULTS)/6_final.def $(FINAL_DIR)/cdist.def && cp $(RESULTS)/6_final.gds $(FINAL_DIR)/cdist.gds && \
+	  cp $(RESULTS)/6_final.v $(FINAL_DIR)/cdist.v && cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/cdist.sdc && \
+	  $(STAGE) done final $(BUILD)/stamps/route; fi
 
-# own checks
-check-cells: place
-	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --def $(BUILD)/cdist/place/cdist.def
+# own checks on the placed design
+SS_LIBS  = $(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+ALL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeregfile_128x64.lef
+
+check-place: place
+	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_LIBS="$(SS_LIBS)" \
+	  $(call layout_script,scripts/check_place.tcl) > $(PLACE_DIR)/check_place.log 2>&1 || { grep -E "FAULT|check_place|Error" $(PLACE_DIR)/check_place.log | head -40; exit 1; }
+	grep "check_place:" $(PLACE_DIR)/check_place.log
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(BUILD)/cdist/place/cdist.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/cdist.def --config flow/config.mk $(foreach lef,$(ALL_LEFS),--lef $(lef))
+
+check-cells: place
+	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(PLACE_DIR)/cdist.def
+
+timing-place: place
+	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(PLACE_DIR)/timing \
+	  $(call layout_script,scripts/report_timing.tcl) > $(PLACE_DIR)/timing.log 2>&1
+	cat $(PLACE_DIR)/timing/summary.rpt
+
+picture-place: place
+	CDIST_DEF=$(PLACE_DIR)/cdist.def CDIST_LEFS="$(ALL_LEFS)" CDIST_PNG=$(PLACE_DIR)/cdist.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL
 eqcheck: place

@@ -32,12 +32,12 @@ export ADDITIONAL_LIBS   = $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(RESTRICTED_SS) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(RESTRICTED_FF) $(ADDITIONAL_LIBS)
-export GDS_FILES         = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
-                           $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
+export ADDITIONAL_GDS    = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
                            $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY   = fakeregfile.*
-export FILL_CELLS        = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
-                           DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+FILL_MASTERS = FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
+               DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
+export FILL_CELLS        = $(foreach flavour,R L SL,$(addsuffix $(flavour),$(FILL_MASTERS)))
 export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_R
 
 # Floorplan: a 2:1 die from the first synthesis at 56 % utilization (flow/outline.mk)
@@ -45,7 +45,7 @@ include $(CDIST_ROOT)/flow/outline.mk
 export FOOTPRINT_TCL       = $(CDIST_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CDIST_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_X   = 3.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(CDIST_ROOT)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(CDIST_ROOT)/flow/scan_swap.tcl
@@ -67,5 +67,6 @@ export POST_CTS_TCL           = $(CDIST_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
-# Finishing
-export USE_FILL = 1
+# Finishing: filler cells fill every row; ASAP7 has no metal density rule to fill for
+export USE_FILL = 0
+export PRE_FINAL_REPORT_TCL = $(CDIST_ROOT)/flow/pre_final_report.tcl

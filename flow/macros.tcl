@@ -29,27 +29,42 @@ set macro_height [ord::dbu_to_microns [$master getHeight]]
 # mirrored so that its pins face east, the low half keeps them on the west, and
 # the pair's store and merge logic sits in the channel between the two pin
 # edges. Pairs stand back to back, where neither macro has pins.
-set channel_width 10.0
+set channel_width 11.0
 set pair_gap 1.5
 set row_west 6.0
 set row_y [expr {($die_height - $macro_height) / 2.0}]
 
-# snapped to the site and row grid
-set site_width 0.054
+# Snapped to the site and row grid, and to a fixed phase of the M3 and M5
+# tracks (which repeat every 144 nm) at the pin edge. Pin edges at other
+# phases left the router hundreds of M4 spacing faults at the pins; these two
+# phases, one for each orientation, routed clean. Both are multiples of the
+# 54 nm site, so the phases repeat every 432 nm.
 set row_height 0.270
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
+proc snap_phase {value phase} {
+  return [expr {round(($value - $phase) / 0.432) * 0.432 + $phase}]
+}
+set mirrored_phase 0.378
+set plain_phase 0.162
 
 set pair_width [expr {2 * $macro_width + $channel_width + $pair_gap}]
 dict for {ring halves} $macros {
   set pair_west [expr {$row_west + $ring * $pair_width}]
   set y [snap $row_y $row_height]
-  set high_x [snap $pair_west $site_width]
-  set low_x [snap [expr {$pair_west + $macro_width + $channel_width}] $site_width]
+  set high_x [snap_phase $pair_west $mirrored_phase]
+  set low_x [snap_phase [expr {$pair_west + $macro_width + $channel_width}] $plain_phase]
   place_macro -macro_name [[dict get $halves high] getName] -location [list $high_x $y] -orientation MY
   place_macro -macro_name [[dict get $halves low] getName] -location [list $low_x $y] -orientation R0
   foreach inst [dict values $halves] {
     $inst setPlacementStatus LOCKED
   }
+
+  # The channel carries 424 pin connections, which leave it at its mouths on
+  # M3 and M5. Global placement keeps logic out of it (a soft blockage, which
+  # legalization may still use); channels filled with logic left M4 short of
+  # tracks at the pin edges.
+  set channel_west [expr {$high_x + $macro_width}]
+  create_blockage -region [list $channel_west $y $low_x [expr {$y + $macro_height}]] -soft
 }

@@ -1,0 +1,196 @@
+Baku-CDIST design review
+========================
+
+Before design work the plan was worked through with concrete cases: area and
+pin counts against the floorplan, budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Each fault that could be
+shown with a failing case is listed below with its fix, or the reason for none,
+and the run that covers it. R11 to R13 came later, from the readback and
+framing rules, and were handled the same way. High severity means wrong data
+under a good CRC, lost data or stopped traffic. Medium means a wrong result
+that software can see, or a limit that is missed or not enforced.
+
+Bench runs are named by the testbench's ``+test`` argument. TBD marks a case
+that no run covers yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Die 1 is idle and the block holds 32 of its credits. A core reset
+       alone clears the counter to zero, and die 1, which was not reset,
+       sends no more, so every write to die 1 stalls and ``ing_ready`` stays
+       low. On the return side die 2 still holds 78 unused store credits,
+       gets 128 more after the reset, and overwrites beats not yet read,
+       which then leave under a good output CRC.
+     - high
+     - New output ``chN_link_up``, low during a core reset and for 32 cycles
+       after. While it is low the die drops its credits, any readback and any
+       partial packet, and the block ignores ``chN_rx_*`` and
+       ``chN_tx_credit``. Both credit loops start afresh when it rises.
+     - ``core_reset`` (a core reset alone in mid-write and in mid-readback,
+       the die models following the link rule, then full traffic and checked
+       readbacks), and the end of ``rx_faults``.
+     - not yet run
+   * - R2
+     - A readback to die 1 with a bad trailer CRC enters the merge queue at
+       its header. Die 1 discards it and returns nothing, the merge unit
+       waits for ever, three more readbacks fill the queue and the hub stops
+       all traffic. A die that returns 17 flits for one frame shifts every
+       later readback by a beat under a good output CRC.
+     - high
+     - A queue slot is reserved at the header and the command is queued only
+       on its good end flit, and a bad end frees the slot. The last flit of a
+       frame is marked by its kind. An unexpected flit, a frame of the wrong
+       length or the programmed time-out ends the output packet with an
+       aborted trailer and drops the command, and every flit is still
+       credited.
+     - ``crc`` (readbacks with a bad trailer, then good traffic) and
+       ``rx_faults`` (a die that returns 15 or 17 flits for a frame, and a
+       die that returns nothing).
+     - not yet run
+   * - R3
+     - A one-frame write whose frame count takes a bit flip (0x0001 to
+       0x2001) makes the framer forward the next 131,088 beats to die 1 as
+       data, later packets included, and a data beat is later decoded as a
+       header. Nothing reports the error.
+     - high
+     - A 32-bit header check in the header beat. A header that fails it, or
+       has the reserved opcode, an empty die mask or a zero frame count,
+       issues nothing, sets ``STATUS.header_error`` and holds ``ing_ready``
+       low until software clears the error.
+     - ``header``, with each kind of bad header, expecting nothing issued,
+       ``ing_ready`` low, and traffic again after the clear.
+     - not yet run
+   * - R4
+     - With every port registered at its pin, the output register sees the
+       previous cycle's ``rbo_ready``. It then loses or repeats a beat, or
+       moves a beat every other cycle, 32 cycles a frame against 16.
+     - high
+     - ``rbo_ready`` alone drives logic directly, the hold enables of the
+       output register and its skid entry. That path has 517 ps after the
+       365 ps input delay.
+     - ``workload``, ``readback_cycles_per_frame`` at 16 with ``rbo_ready``
+       high. ``stall`` and ``random`` with random ``rbo_ready``, every beat
+       exactly once. Placed timing of the ``rbo_ready`` path.
+     - not yet run
+   * - R5
+     - A header and trailer around each frame address cost 18 cycles a frame
+       for one die. Any figure taken over whole packets is 16 + 2/F cycles a
+       frame for F frames, 18 for one frame, against the limit of 16.
+     - high
+     - One header and one trailer per readback packet. Both throughput
+       figures are taken over the data phase of a long packet in steady
+       state, and the packet overhead is reported apart.
+     - ``workload``, figures ``write_cycles_per_frame`` (at most 16),
+       ``readback_cycles_per_frame`` (at most 16) and
+       ``ingress_to_flit_cycles`` (at most 6).
+     - not yet run
+   * - R6
+     - Good packet P1 is followed by P2, which is corrupted and discarded by
+       die 2, and P2 is sent again. The domain has taken in P1, the bad P2
+       and P2, so a CRC check that expects P1 and P2 reports a mismatch for a
+       die whose contents are right. A CRC-check packet with a bad trailer
+       would also clear the domain.
+     - medium
+     - A running and a committed value per die, committed on a good end
+       flit and restored on a bad one. Compare and clear happen only on the
+       good trailer of a CRC-check packet.
+     - ``crc``, with write, corrupted write, resend and CRC check, expecting
+       a match, and a CRC check whose trailer is bad, expecting no change.
+     - not yet run
+   * - R7
+     - The core completes an APB write and raises its acknowledge 0.5 ns
+       before ``rst_core_n`` falls. The APB synchronizer catches the 0.9 ns
+       acknowledge about 9 % of the time, so the transfer ends OKAY with the
+       register already reset, or with PSLVERR, or is performed twice after
+       a short reset.
+     - medium
+     - A transfer that overlaps a core reset in any cycle ends with PSLVERR
+       and has no effect. The core acts only on requests raised after its
+       reset ends. The minimum core reset is 40 ns, four APB periods.
+     - ``apb_reset``, with APB reads and writes started in each cycle around
+       a core reset of minimum length, expecting PSLVERR and no register
+       change for every overlapping transfer and OKAY for the first one
+       after. ``core_reset`` for an access in the first cycle after.
+     - not yet run
+   * - R8
+     - The kit's Verilog for ``fakeregfile_128x64`` has one clock and one
+       address against the Liberty's two clocks and two ports, and ORs each
+       write into the old word. Once a ring wraps, in a readback of nine
+       frames, the ninth frame reads back ORed with the first.
+     - medium
+     - The RAM wrapper comes with our own model of the macro, with the
+       Liberty's pins and plain writes, used in RTL and netlist simulation.
+       The kit's file is never compiled.
+     - ``rb_long`` (nine frames wrap a ring), on RTL and on the netlist.
+     - not yet run
+   * - R9
+     - One ``ICGx1`` driving two macro clock pins (2 x 25 fF) gives about
+       200 ps of transition at typical, and a net with two sinks gets no
+       tree. The clock-pin slew limit is 60 ps.
+     - medium
+     - One clock gate per macro clock pin, sixteen in all, each beside its
+       pin and sized for 60 ps.
+     - Clock slew script (TBD) on the routed layout at every corner and
+       mode, and the sign-off clock check.
+     - not yet run
+   * - R10
+     - The specification's cell limit of 100,000 lets synthesis hold up to
+       150,000 logic cells, three times the estimate of 50,000, before the
+       size check fails.
+     - medium
+     - None. The limit is twice the estimate because synthesis settings
+       alone can move the count by half. The count itself is held by setting
+       ``SKID_DEPTH`` at the first synthesis and is reported against the
+       estimate.
+     - Record of the first synthesis run, instance count against the
+       estimate.
+     - not yet run
+   * - R11
+     - A readback from die 1 is aborted (a frame of 17 flits) while the rest
+       of its frames are still on their way. The next readback from die 1
+       takes those frames as its own and sends them under a good output CRC.
+     - high
+     - Each die sends a start flit carrying the readback tag ahead of its
+       frames. The merge unit reads a die's ring until it finds the start
+       flit with the command's tag, and after an abort flushes the ring in
+       the background up to a start flit with another tag (interface
+       specification, section Readback commands).
+     - ``rx_faults`` (each abort is followed by a readback from the same die
+       while the aborted frames still arrive, expecting only its own frames)
+       and the readback protocol model.
+     - not yet run
+   * - R12
+     - The readback time-out aborts a healthy command when ``rbo_ready`` is
+       held low, since the ring fills and the die stops for lack of credits,
+       or when the command's end flit waits in its channel for outbound
+       credits and the die has not yet seen the command.
+     - medium
+     - The timer runs only while the merge unit waits on an empty ring with
+       room at the output and the channel's outbound path empty.
+       Back-pressure stops it.
+     - ``rb_long`` (output held far longer than a short time-out, no
+       abort), ``rx_faults`` (a silent die still times out) and the readback
+       protocol model. A readback whose end flit waits for outbound credits
+       past a short time-out has no run yet (TBD).
+     - not yet run
+   * - R13
+     - After a bad header ``ing_ready`` falls within two cycles, and the
+       beats accepted meanwhile stay in the ingress. After the clear the first of
+       them is decoded as a header, which breaks the framing again.
+     - high
+     - Every beat accepted from the bad header on is discarded, and the
+       first beat accepted after the clear takes effect is decoded as a
+       header.
+     - ``header`` (beats after a bad header that look like good headers,
+       and a bad header inside back-to-back traffic, then the clear and good
+       packets, expecting them issued and no second header error).
+     - not yet run

@@ -1,0 +1,501 @@
+Baku-CDIST plan
+===============
+
+Baku-CDIST is the configuration distributor on the master die of the four-die
+FPGA stack. It takes configuration packets from the front end as a 128-bit
+valid/ready stream, checks their CRC-32, decodes each header and sends the
+frame data as flits to four channels. Channels 1 to 3 are the interposer links
+to the secondary dies, and channel 0 is the master's own configuration
+network. Readback flits return on the same channels into a reorder store of
+eight 128x64 macros, and a merge unit returns the frames to the front end in
+frame-address order under a CRC of its own. Control and status go over APB.
+The block is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the
+slow corner, with about 50,000 instances besides the macros. What is seen at
+the ports and in the registers is given in the interface specification, and
+this plan describes what lies behind them and how it is laid out.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Unit (instance)
+     - Contents
+     - Placed
+   * - ``cdist_ingress`` (``u_ingress``)
+     - edge register, packet framing, header decoder, packet CRC check, skid
+       buffer behind a registered ``ing_ready``
+     - by the ``ing_*`` pins
+   * - ``cdist_crc32_d128``
+     - CRC-32 next state for 128 data bits, split into a data term and a
+       32-bit state term
+     - inside its users
+   * - ``cdist_hub`` (``u_hub``)
+     - broadcast register, issue decision, per-die CRC domains, readback tag
+       and command issue
+     - die centre
+   * - ``cdist_channel`` (``g_channel[N].u_channel``)
+     - skid FIFO of ``SKID_DEPTH`` entries, outbound credit counter,
+       frame-address counter, link timer, launch register, receive register
+     - FIFO and counter with the hub, launch and receive registers along the
+       channel's pins
+   * - ``cdist_store`` (``u_store``)
+     - four rings of 128 beats, each a pair of macros holding the high and
+       low halves of a beat, write pointers, return credits
+     - macro group west of the hub
+   * - ``cdist_merge`` (``u_merge``)
+     - four-entry readback queue, frame-address-order sequencer, start-flit
+       search and flush, time-out, output CRC, output register and skid entry
+     - between the macros and the ``rbo_*`` pins
+   * - ``cdist_apb`` (``u_apb``)
+     - APB slave in ``clk_apb``, four-phase request and acknowledge to the
+       register file
+     - by the ``apb_*`` pins
+   * - ``cdist_regs`` (``u_regs``)
+     - register file in ``clk_core``
+     - near the APB slave
+   * - wrappers
+     - ``cdist_ram_128x64`` (one ``fakeregfile_128x64`` and a clock gate for
+       each of its clock pins), ``cdist_clock_gate`` (``ICGx2``),
+       ``cdist_sync`` (two-flop synchronizer), ``cdist_reset_sync``
+       (``u_core_reset_sync``, ``u_apb_reset_sync``)
+     - beside what they serve
+
+Write path
+----------
+
+A write moves one beat a cycle from the ingress to every addressed channel
+while each has credit. The table follows one data beat. Cycle 1 is the cycle in
+which ``ing_valid`` and ``ing_ready`` are both high, and a register named in a
+row is loaded at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Work
+     - Place
+   * - 1
+     - beat into the edge register, framing counts it
+     - west edge
+   * - 2
+     - header decode, CRC data term
+     - ingress
+   * - 3
+     - broadcast register, per-die CRC update, issue decision
+     - hub, die centre
+   * - 4
+     - FIFO write, or bypass into the launch register when the FIFO is empty
+       and a credit is held
+     - hub to the channel's edge
+   * - 5
+     - flit valid at ``chN_tx_*``
+     - channel edge
+
+With a credit and nothing queued ahead the FIFO is empty, so the beat bypasses
+it and its flit is valid in cycle 5. That is five of the six cycles that the
+interface specification allows, and one is left for a later fix.
+
+Three paths set this pipeline. The first is the broadcast ready, which must
+combine the state of all four channels. The hub therefore decides from
+per-channel space flags that are registered and already count the beat pushed
+in the cycle before, so the loop stays inside the hub and a FIFO of two
+entries still takes a beat every cycle. The stop reaches ``ing_ready`` through
+a register, and the ingress skid buffer keeps the beats accepted meanwhile.
+
+The second is the CRC. Each die's CRC domain is a one-cycle loop that takes in
+128 bits a cycle. Only the 32-bit state term stays inside the loop. The data
+term (128 bits folded into 32) is registered in cycle 2 and shared by the
+packet check and all four die domains, since they all see the same beats. Each
+bit of the state term is an XOR of at most 32 state bits, five levels of
+two-input XOR, followed by the XOR with the data term and the select for
+commit, restore and clear.
+
+The third is the distance to the pins. Launch registers sit at the pins, so
+the 128-bit buses go from the hub to the edges in cycle 4 with nothing after
+the FIFO's read mux and the bypass select. The farthest channel pin is about
+half the width plus half the height from the centre, some 137 µm on the
+estimated outline, and that cycle carries only buffered wire.
+
+Readback path
+-------------
+
+Each channel's receive register at the pins takes a return flit. The store
+stages it beside the macros and writes it one cycle later into that die's ring,
+64 bits into each macro of the pair. A ring holds 128 beats, or eight frames.
+The store keeps the kind of every entry in flops, so the merge unit sees the
+kind at the head of a ring without a macro read. Every entry that the merge
+unit reads out or discards returns one credit on ``chN_rx_credit``.
+
+The merge unit serves the readback queue in order. For each command it sends a
+header beat, then the frames by frame address and, within one address, by
+channel order, and ends with a trailer that carries the output CRC. While one
+die streams, an engine per die finds the command's start flit in its own ring,
+or flushes that ring after an abort. A macro returns read
+data in the cycle after the read, into its own output register, so the
+sequencer reads one cycle ahead of the beat it needs. Aborts, the flush and the
+time-out behave as the interface specification gives them in section Readback
+commands. The time-out counter runs only while the merge unit waits on an
+empty ring with room at the output and the channel's outbound path empty (no
+flit in its FIFO or launch register), so back-pressure never aborts a command.
+
+The output register drives ``rbo_valid``, ``rbo_data`` and ``rbo_last`` and has
+one skid entry behind it. ``rbo_ready`` is the one input that is not
+registered at its pin. It drives the hold enables of the output register and
+the skid entry directly, which lets a beat leave every cycle without losing
+one on a stall. Everything ahead of the skid entry sees only registered state.
+The ``rbo_ready`` path has 517 ps inside the block (see Timing budgets), and it
+carries only a buffer tree to the hold selects of some 260 flops.
+
+Credits and link state
+----------------------
+
+The credit and link rules are given bit by bit in the interface specification,
+sections Outbound credits, Link state and channel reset, and Return flits and
+readback. Inside the block each channel keeps an 8-bit outbound credit counter
+beside its FIFO, and a flit is loaded into the launch register only against a
+credit, so every flit in that register is sent in its cycle. Each channel has
+its own link timer, which holds ``chN_link_up`` low until 32 cycles after the
+core reset ends. The receive register's contents count only if the link was
+up in the cycle they were sampled, so flits and credit pulses from a die that
+has not yet restarted never reach the store or the counter. After link-up the
+store gives the die its 128 return credits, one a cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk_core``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - everything except the APB slave
+   * - ``clk_apb``
+     - 10 ns, asynchronous to ``clk_core``
+     - 10 ns
+     - APB slave, its synchronizers, scan chain 8
+
+Both clocks enter in the middle of the west edge. The core clock drives one
+balanced tree over the whole die. Port registers lie on the north, south and
+west edges, and the clock at every register on a port path must arrive within
+the port-skew limit of the mean arrival, which on ASAP7 is 5 % of the period
+(45 ps) or 30 ps. A tree per edge could drift apart from the others across the
+corners, so we build one tree and aim at the tighter 30 ps. The APB tree is
+small and local to the APB slave.
+
+Each macro clock pin (``wclk`` and ``rclk`` of eight macros, sixteen pins) has
+its own clock gate inside the RAM wrapper, placed beside the pin and open only
+for that macro's writes or reads. A gate shared by two pins would drive 50 fF
+with no tree behind it, an estimated 200 ps transition at typical, far above
+the 60 ps clock-pin slew limit. Register banks that load together (FIFO
+entries, the store's staging registers) are gated through ``cdist_clock_gate``
+too. Every gate's test enable is ``scan_en``. The tree is built to meet 60 ps
+at the slow corner, and a script of ours reads the slew at every pin of the
+tree (buffers, gates and clock pins) on the final layout at each corner and
+mode.
+
+The macro clock pins are one gate deeper than the flops, and the macro inputs
+need 50 ps of hold (55 ps derated). The tree must therefore balance the gated
+pins with the flops that drive the macros, or hold repair lands on about 640
+macro inputs (write enable, write address and data, read enable and read
+address of eight macros).
+
+Signals cross between the clocks only at the register interface. The APB slave
+raises a request that reaches the core through a ``cdist_sync``, and the
+acknowledge comes back through another. Address, write data and read data are
+held still by the handshake while they are sampled, so they cross without
+synchronizers. The APB side also takes the core reset through its own reset
+synchronizer, and rejects every transfer that overlaps a core reset.
+
+Each reset is asserted asynchronously and released by ``cdist_reset_sync``
+after two edges of its own clock. That is the only module with an asynchronous
+reset. Every other flop resets synchronously from its domain's synchronized
+reset, because the ASAP7 scan flops have no asynchronous reset and every flop
+outside the synchronizers is scanned. A synchronous reset acts only on clock
+edges, so both clocks must run while a reset is asserted. The core outputs
+named in the interface specification, section Resets, fall at the first core
+edge after ``rst_core_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_core_n``
+     - 40 ns (4 ``clk_apb`` periods, 44 ``clk_core`` cycles)
+     - the APB side samples it through a two-flop synchronizer and must see
+       every core reset
+   * - ``rst_apb_n``
+     - 40 ns
+     - clears the APB slave and its synchronizers
+
+The core reset is asynchronous to ``clk_apb``. It can begin just after an APB
+edge, and the first edge that it spans can leave the first flop of the
+synchronizer metastable, to settle at the old value. A pulse that spans two
+APB periods is seen in every case, and four periods leave two of margin. On the
+core side 40 ns is 44 cycles, far more than the core needs, since one edge
+under reset clears every core flop and two more release the synchronizer. The
+APB reset needs only a few APB edges for the same reason, and is given the
+same figure.
+
+Timing budgets
+--------------
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 °C), and hold at the slow
+and fast (FF, 0.77 V, 0 °C) corners, in both modes. On-chip variation is 5 %,
+early and late, on cells and nets. The macros have only a typical Liberty
+view, so they are derated 10 %, and every figure that rests on a macro path is
+an estimate. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 14 28
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+     - Inside path
+   * - ``ing_valid``, ``ing_data``
+     - core
+     - 365 ps
+     - 517 ps
+     - pin buffer, wire, edge register
+   * - ``ing_ready``, ``rbo_valid``, ``rbo_data``, ``rbo_last``
+     - core
+     - 365 ps
+     - 517 ps
+     - clock to output, buffer, wire
+   * - ``rbo_ready``
+     - core
+     - 365 ps
+     - 517 ps
+     - buffer tree to the output register's hold selects
+   * - ``chN_*``, both directions
+     - core
+     - 500 ps
+     - 382 ps
+     - launch or receive register at the pin
+   * - ``apb_*``
+     - APB
+     - 4.5 ns
+     - 5.47 ns
+     - registered at the APB slave
+
+The inside budget is the period less the outside delay and the setup
+uncertainty, so 909 - 365 - 27 = 517 ps at the front end and 909 - 500 - 27 =
+382 ps at the links. Port delays count from the mean clock arrival at the port
+registers, so a register clocked up to 30 ps early loses that much, and the
+late derate takes 5 % of what remains. For ``rbo_ready`` that still leaves
+about 460 ps, which is why this one input can stay unregistered.
+
+A macro's read data appears 218 ps after ``rclk`` in its typical view, 240 ps
+derated, which leaves about 640 ps (909 - 240 - 27) for wire and logic to the
+next register. Its inputs need 50 ps of setup. These figures are estimates.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle at 56 % starting utilization, counted as the
+standard-cell area plus the macro area over the core area. It is sized from the
+first synthesis and fixed at RTL freeze. A 2:1 core of area A is the square
+root of 2A wide, so the estimate below gives a core of about 182 x 91 µm, near
+180 x 90 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+     - First synthesis
+   * - instances (without macros)
+     - 50,000
+     - not yet run
+   * - ``SKID_DEPTH``
+     - 4
+     - not yet run
+   * - standard-cell area
+     - 7,000 µm²
+     - not yet run
+   * - macro area (8 x 8.36 x 33.6 µm)
+     - 2,247 µm²
+     - 2,247 µm²
+   * - core area (sum / 0.56)
+     - 16,513 µm²
+     - not yet run
+   * - core width x height
+     - 182 x 91 µm
+     - not yet run
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Groups in order
+     - Pins
+     - Layer
+   * - north
+     - ``ch1_*`` on the west half, ``ch2_*`` on the east half
+     - 530
+     - M5
+   * - south
+     - ``ch3_*`` on the west half, ``ch0_*`` on the east half
+     - 530
+     - M5
+   * - west
+     - from the north: ``ing_*``, then clocks, resets and ``scan_*``, then
+       ``apb_*``, then ``rbo_*``
+     - 365
+     - M4
+   * - east
+     - none
+     - 0
+     -
+
+Each channel has 265 pins: 131 for the outbound flit (valid, kind, data), 131
+for the return flit, and ``chN_tx_credit``, ``chN_rx_credit`` and
+``chN_link_up``. Its pins run west to east in the order of the port table of
+the interface specification. The west edge holds ``ing_*`` (130), ``rbo_*``
+(131), ``apb_*`` (81), ``scan_*`` (19) and the two clocks and two resets. Pins
+are spread evenly over their stretch of the edge, which sets the pitch each
+edge needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length
+     - Per pin
+     - Tracks per pin
+   * - north, south (each)
+     - 530
+     - 180 µm
+     - 0.34 µm
+     - 7 on M5 (0.048 µm)
+   * - west
+     - 365
+     - 90 µm
+     - 0.25 µm
+     - 5 on M4 (0.048 µm)
+
+The west edge is the densest, at about one pin in every five M4 tracks, which
+still leaves room to route away from the pins.
+
+Placement
+~~~~~~~~~
+
+The ingress sits by its pins at the upper west. The hub sits at the die centre
+with all four skid FIFOs and credit counters, so each quadrant's channel edge
+is about the same distance away. Each channel's launch and receive registers
+lie along its pin group.
+
+The eight macros form one group between the hub and the west edge, one pair per
+die in a column of its own, the high half above the low half. A macro's pins
+are all on its left edge in R0, on M4, so every macro is placed R0 with its
+pins facing west, toward the store and merge logic and the readback pins. A
+channel of standard-cell rows in front of each column takes that column's pin
+connections. The merge unit lies between the group and the ``rbo_*`` pins at
+the lower west. Two macros of 33.6 µm and a 3 µm gap take about 70 µm of the
+91 µm height, which leaves about 10 µm above and below for the registers of
+channels 1 and 3. Four columns of 8.36 µm, each with an 11 µm channel, take
+about 77 µm of width, so the group fills most of the west half and ends just
+west of the hub. The macros are placed on the placement grid by a script that
+finds them by instance name (``u_store.g_ring[N].u_ram_high.u_macro`` and
+``u_ram_low``), with a halo.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and
+M2 rails along the cell rows, M5 and M6 straps, and an M8 and M9 mesh whose M9
+straps are the block's supply pins. The macros block M1 to M4 and have their
+supply rails on M4, so they join the grid through M5 straps over them. Static
+IR drop must stay within 2 % per rail (14 mV at 0.7 V) with 4 mW per macro,
+that is 32 mW for the eight macros. Results are not yet measured.
+
+Cell list
+---------
+
+The approved list is derived at build time by a script that removes, from the
+installed ASAP7 Liberty and LEF, every logic cell of fractional drive (xp2,
+xp25, xp33, xp5, xp67 and xp75), every AND-OR or OR-AND compound with more than
+four inputs, and every latch except the integrated clock gates. It only
+removes, so the stock rule decks still apply, and physical-only cells (tap,
+fill and decap) stay. Synthesis, repair, the clock tree and hold repair see
+only the restricted libraries. A check script counts off-list instances in the
+routed netlist, including clock tree, hold and tie cells, and counts SLVT
+instances against all logic instances, physical-only cells and macros
+excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+   * - off-list instances
+     - 0
+     - not yet measured
+   * - SLVT share of logic instances
+     - 25 %
+     - not yet measured
+
+Scan
+----
+
+Scan uses the ASAP7 mux-D scan flop (``SDFH``), swapped in for each plain flop
+before placement. Chains are stitched after placement in placement order.
+Chains 0 to 7 hold the ``clk_core`` flops in eight chains of nearly equal
+length, and chain 8 holds the ``clk_apb`` flops. No chain mixes clocks, because
+the approved list has no latch to serve as a lock-up latch. Synchronizer stages
+and the reset synchronizers stay plain flops outside the chains, so no chain
+passes through a crossing. The macros are not scanned. In shift mode both
+clocks run at 10 ns with ``scan_en`` high, and since ``scan_en`` opens every
+clock gate the macros are clocked and their contents are lost. Chain lengths
+are not yet known.
+
+Sizing
+------
+
+``SKID_DEPTH`` sets the depth of each channel's FIFO. It is the lever on the
+instance count, since the throughput holds at any depth from 2 up. At the
+first synthesis it is set to the value from 2 to 8 that brings the instance
+count nearest 50,000, and written as the default of ``cdist``, never
+overridden. One step adds 130 flops a channel (data and kind), 520 in all, and
+their read-mux cells, roughly a thousand instances by estimate. The lever
+therefore spans from about 2,000 fewer at depth 2 to about 4,000 more at
+depth 8. The specification's cell limit of 100,000 is twice the estimate,
+because synthesis settings alone can move the count by half, and it is not the
+sizing target.
+
+Resetting one domain
+--------------------
+
+A core reset alone clears every core register, the readback queue, the rings,
+the CRC domains and the readback tag, and holds every ``chN_link_up`` low until
+32 cycles after the reset ends. Each die sees its link go down, drops its
+credits and any readback or partial packet, and restarts both credit loops when
+the link comes up. The APB slave keeps running. A transfer that overlaps the
+core reset in any cycle ends with PSLVERR and has no effect, and the register
+file takes a request only on a rising edge seen after its reset, so a request
+left high from before the reset is ignored. The outcome of every transfer
+therefore does not depend on when the synchronizers catch the reset.
+
+An APB reset alone clears the APB slave and its synchronizers. Traffic and
+every register are untouched, because all registers live in the core domain. A
+transfer cut by the reset gets no response, although a write whose request had
+already reached the register file may have taken effect. The request is a
+level that the APB reset can only lower, so the reset never starts a transfer
+in the core.

@@ -1,0 +1,4 @@
+# M8 and M9 carry no resistance in the platform's setup, which stops the final
+# report's drop analysis; they take the extraction rules' sheet resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets.
+
+check_floorplan.py --def PLACED.def --config flow/config.mk --lef A.lef [--lef B.lef ...]
+
+Checks the starting utilization (56 % of the core from the synthesized area,
+read back from flow/outline.mk), the 2:1 die, the keep-out round each macro,
+the pin edges and order, the macro orientations, the nine scan chains (eight on
+clk_core, one on clk_apb, none through a synchronizer, each from scan_in[N]
+to scan_out[N]) and the routing layers. Prints one line a check and exits 1
+when any fails or cannot be read.
+"""
+import argparse
+import re
+import sys
+
+TARGET_UTILIZATION = 56.0
+UTILIZATION_TOLERANCE = 0.5
+HALO_UM = 1.0
+CHAINS = 9
+CORE_CHAINS = 8
+
+
+def fail(message):
+    sys.exit(f"check_floorplan: cannot run: {message}")
+
+
+def read_lef_sizes(paths):
+    sizes, classes = {}, {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(str(error))
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+                classes[name] = kind.group(1) if kind else ""
+    if not sizes:
+        fail("no LEF macro sizes read")
+    return sizes, classes
+
+
+def section(text, name):
+    found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    if not found:
+        fail(f"DEF has no {name} section")
+    return found.group(1)
+
+
+def read_def(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(str(error))
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry, re.S)
+        if found:
+            name, master, status, x, y, orient = found.groups()
+            components[name.replace("\\", "")] = (master, status, float(x) / units, float(y) / units, orient)
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        where = re.search(r"(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        layer = re.search(r"LAYER\s+(\S+)", entry)
+        special = "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry
+        if name and where:
+            pins[name.group(1).replace("\\", "")] = (float(where.group(2)) / units, float(where.group(3)) / units,
+                                                    layer.group(1) if layer else "", special)
+    nets = {}
+    for entry in section(text, "NETS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        ends = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
+        nets[name.group(1).replace("\\", "")] = ends
+    return die, components, pins, nets
+
+
+def read_outline(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(str(error))
+    core = re.search(r"CORE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", text)
+    cells = re.search(r"standard cells ([\d.]+) um2, (\d+) macros ([\d.]+) um2", text)
+    if not core or not cells:
+        fail(f"{path} lacks CORE_AREA or the synthesized areas")
+    x0, y0, x1, y1 = map(float, core.groups())
+    return (x0, y0, x1, y1), float(cells.group(1)) + float(cells.group(3))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--outline", default="flow/outline.mk")
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    sizes, classes = read_lef_sizes(args.lef)
+    die, components, pins, nets = read_def(args.def_path)
+    config = open(args.config).read()
+    results = []
+
+    def check(name, ok, detail):
+        results.append((name, ok, detail))
+
+    # outline and starting utilization
+    core, synthesized = read_outline(args.outline)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    starting = 100 * synthesized / core_area
+    width, height = die[2] - die[0], die[3] - die[1]
+    check("die_aspect", abs(width - 2 * height) < 0.06, f"die {width:.3f} x {height:.3f} um")
+    check("starting_utilization", abs(starting - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"{starting:.2f} % of the core from the synthesized area (target {TARGET_UTILIZATION} %)")
+    placed_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values()
+                      if m in sizes and classes.get(m) != "CORE WELLTAP" and not m.startswith(("TAPCELL", "FILLER", "DECAP")))
+    check("placed_utilization", True, f"{100 * placed_area / core_area:.2f} % of the core after placement (reported)")
+
+    # macros: orientation, fixed, keep-out
+    macros = {n: c for n, c in components.items() if classes.get(c[0]) == "BLOCK"}
+    check("macro_count", len(macros) == 8, f"{len(macros)} macros")
+    for name, (master, status, x, y, orient) in sorted(macros.items()):
+        want = "FN" if "u_ram_high" in name else "N"
+        check(f"macro_orientation {name}", orient == want and status == "FIXED", f"{orient} {status}, want {want} FIXED")
+    boxes = []
+    for name, (master, status, x, y, orient) in macros.items():
+        w, h = sizes[master]
+        boxes.append((x - HALO_UM + 0.001, y - HALO_UM + 0.001, x + w + HALO_UM - 0.001, y + h + HALO_UM - 0.001))
+    intruders = []
+    for name, (master, status, x, y, orient) in components.items():
+        if name in macros or master not in sizes:
+            continue
+        w, h = sizes[master]
+        for bx0, by0, bx1, by1 in boxes:
+            if x < bx1 and x + w > bx0 and y < by1 and y + h > by0:
+                intruders.append(name)
+                break
+    check("macro_keepout", not intruders, f"{len(intruders)} cells within {HALO_UM} um of a macro {intruders[:3]}")
+
+    # pins on their edges, in the plan's order
+    def edge_of(x, y):
+        if abs(y - die[3]) < 0.5:
+            return "north"
+        if abs(y - die[1]) < 0.5:
+            return "south"
+        if abs(x - die[0]) < 0.5:
+            return "west"
+        if abs(x - die[2]) < 0.5:
+            return "east"
+        return "inside"
+
+    def expected(port):
+        found = re.match(r"ch(\d)_", port)
+        if found:
+            channel = int(found.group(1))
+            return {1: ("north", "west"), 2: ("north", "east"), 3: ("south", "west"), 0: ("south", "east")}[channel]
+        return ("west", None)
+
+    wrong = []
+    for port, (x, y, layer, special) in pins.items():
+        if special or port in ("VDD", "VSS"):
+            continue
+        edge, half = expected(re.sub(r"\[.*", "", port))
+        got = edge_of(x, y)
+        if got != edge:
+            wrong.append(f"{port} on {got}")
+        elif half == "west" and x > width / 2 or half == "east" and x < width / 2:
+            wrong.append(f"{port} in the wrong half")
+    check("pin_edges", not wrong and pins, f"{len(pins)} pins, {len(wrong)} misplaced {wrong[:3]}")
+
+    def lowest(prefix):
+        ys = [y for p, (x, y, *_) in pins.items() if p.startswith(prefix)]
+        return (min(ys), max(ys)) if ys else (None, None)
+
+    order = [lowest(p) for p in ("ing_", "clk_", "apb_", "rbo_")]
+    ok = all(a[0] is not None for a in order) and all(order[i][0] > order[i + 1][1] for i in range(3))
+    check("west_order", ok, "ingress above clocks above APB above readback output")
+
+    # routing layers
+    max_layer = re.search(r"MAX_ROUTING_LAYER\s*=\s*(\S+)", config)
+    min_layer = re.search(r"MIN_ROUTING_LAYER\s*=\s*(\S+)", config)
+    check("routing_layers", bool(max_layer and max_layer.group(1) == "M7" and min_layer),
+          f"signal layers {min_layer.group(1) if min_layer else '?'} to {max_layer.group(1) if max_layer else '?'}")
+    high_pins = [p for p, (x, y, layer, special) in pins.items() if not special and layer in ("M8", "M9")]
+    check("signal_pins_below_M8", not high_pins, f"{len(high_pins)} signal pins on M8 or M9")
+
+    # scan chains
+    by_pin = {}
+    for net, ends in nets.items():
+        for inst, pin in ends:
+            by_pin[(inst, pin)] = net
+    net_ends = nets
+
+    def clock_port(inst, depth=0):
+        net = by_pin.get((inst, "CLK"))
+        while net is not None and depth < 16:
+            ends = net_ends.get(net, [])
+            for a, b in ends:
+                if a == "PIN":
+                    return b
+            drivers = [(a, b) for a, b in ends if b in ("GCLK", "Y")]
+            if not drivers:
+                return None
+            driver = drivers[0][0]
+            net = by_pin.get((driver, "CLK")) or by_pin.get((driver, "A"))
+            depth += 1
+        return None
+
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    visited = set()
+    for chain in range(CHAINS):
+        net = by_pin.get(("PIN", f"scan_in[{chain}]"))
+        length, clocks, broken = 0, set(), ""
+        while net is not None:
+            loads = [a for a, b in net_ends.get(net, []) if b == "SI"]
+            buffers = [a for a, b in net_ends.get(net, []) if b == "A" and components.get(a, ("",))[0].startswith("BUF")]
+            if not loads and len(buffers) == 1:
+                net = by_pin.get((buffers[0], "Y"))
+                continue
+            if not loads:
+                break
+            if len(loads) > 1:
+                broken = f"net {net} feeds {len(loads)} scan inputs"
+                break
+            inst = loads[0]
+            if inst in visited:
+                broken = f"{inst} is in two chains"
+                break
+            visited.add(inst)
+            if "sync" in inst:
+                broken = f"{inst} is a synchronizer stage"
+            clocks.add(clock_port(inst))
+            length += 1
+            net = by_pin.get((inst, "QN"))
+        ends_right = net is not None and ("PIN", f"scan_out[{chain}]") in net_ends.get(net, [])
+        want_clock = "clk_core" if chain < CORE_CHAINS else "clk_apb"
+        ok = length > 0 and ends_right and clocks == {want_clock} and not broken
+        check(f"scan_chain {chain}", ok, f"{length} flops on {sorted(map(str, clocks))}, "
+              f"{'ends at' if ends_right else 'does not end at'} scan_out[{chain}] {broken}")
+    check("scan_coverage", visited == scan_flops, f"{len(visited)} of {len(scan_flops)} scan flops on a chain")
+
+    failed = 0
+    for name, ok, detail in results:
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        failed += not ok
+    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

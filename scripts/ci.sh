@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# The checks that every landing runs; each step passes or fails on its own
+set -uo pipefail
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -4 "build/ci/$name.log"
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -40 "build/ci/$name.log"
+    echo "--- $name: FAIL"
+  fi
+}
+
+step tools make tools-present
+step function signoff run signoff/cdist.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step place make place
+step check-place make check-place
+step check-floorplan make check-floorplan
+step check-cells make check-cells
+step eqcheck make eqcheck
+step early make early
+step own-checks-fail make own-checks-fail
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
