@@ -8,11 +8,7 @@ EQUIVALENCE_TOOL ?= eqcheck
 TOOL_THREADS     ?= 8
 
 # synthesis: $(1) output folder, $(2) restricted library folder, $(3) SDC, $(4) file list
-define synthesize
-	mkdir -p $(1)
-	$(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
-	grep -E "^(Chip area|Cells|Warning: \[FLOW)" $(1)/synth.log | head -20 || true
-endef
+synthesize = mkdir -p $(1) && { $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; }; } && { grep -E "FLOW-040|FLOW-044|FLOW-046" $(1)/synth.log || true; }
 
 # the OpenROAD flow scripts, run by the layout tool
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,21 +19,19 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # a layout script run alone: $(1) script, then its words as environment
-define layout_script
-	$(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS) $(1)
-endef
+layout_script = $(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS) $(1)
 
 # simulation: $(1) file list, $(2) top, $(3) plusargs, $(4) log
-define simulate
-	$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); exit $$status
-endef
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); exit $$status
 
 # equivalence of a netlist with the RTL: $(1) work folder (a real path), $(2) netlist,
-# $(3) RTL file list, $(4) Liberty files, $(5) synthesis stages folder
+# $(3) RTL file list, $(4) Liberty files, $(5) synthesis stages folder.
+# The checker refuses inputs behind a link or in its own folder, so all go one folder down.
 define prove_equal
-	rm -rf $(1) && mkdir -p $(1)/in
+	rm -rf $(1) && mkdir -p $(1)/in/lib
+	cp $(4) $(1)/in/lib/
 	$(SYNTHESIS_TOOL) ref --top cdist $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
-		-o $(1)/in/ref.v --findings $(1)/in/ref.found $$(cat $(3))
+		-o $(1)/in/ref.v --findings $(1)/in/ref.found $$(cat $(3)) > $(1)/ref.log 2>&1 || { tail $(1)/ref.log; exit 1; }
 	python3 scripts/drop_ports.py $(2) cdist scan_out > $(1)/in/net.v
 	cp -r $(5) $(1)/in/stages
 	printf '%s\n' \
@@ -46,7 +40,7 @@ define prove_equal
 		"  - ['in/net.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: 'cdist'" \
 		"verilog_design2_top: 'cdist'" \
-		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'in/lib/$(notdir $(lib))'))]" \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
@@ -54,12 +48,19 @@ define prove_equal
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
 		"hints: ['in/stages']" \
+		"threads: $(TOOL_THREADS)" \
 		"budget_wall_s: 1500" \
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(1)/job.yaml
-	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml --threads $(TOOL_THREADS)
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -15 $(1)/run.log; exit $$status
 endef
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# every tool that the build calls is installed
+.PHONY: tools-present
+tools-present:
+	@for program in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL) signoff openroad verilator; do \
+	  command -v $$program > /dev/null || { echo "$$program is not installed"; exit 1; }; done
