@@ -31,7 +31,7 @@ FLOW_FILES  := flow/config.mk flow/outline.mk flow/pins.tcl flow/macros.tcl flow
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
 .PHONY: lib synth floorplan place cts route final views check-cells check-floorplan check-place timing-place picture-place \
-        eqcheck early sim bench model signoff ci clean
+        eqcheck early sim bench model signoff ci clean own-checks-fail
 
 # restricted libraries
 lib:
@@ -112,6 +112,22 @@ sim:
 	mkdir -p $(BUILD)/sim
 	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,cdist_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+
+# each of the project's own checks fails on its bad input in tests/cases
+K_LEF := $(KIT)/lef
+own-checks-fail: lib place
+	! python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt tests/cases/cell_check_bad.v
+	! python3 scripts/restrict_lib.py $(BUILD)/restrict_lib_bad --kit tests/cases/restrict_lib_bad --flavours R --corners SS
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/config_bad.mk \
+	    --outline tests/cases/outline_bad.mk --lef $(K_LEF)/asap7_tech_1x_201209.lef \
+	    --lef $(LIB_DIR)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(K_LEF)/fakeregfile_128x64.lef
+	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=tests/cases/place_bad.sdc CDIST_LIBS="$(SS_LIBS)" \
+	    $(call layout_script,scripts/check_place.tcl) > $(BUILD)/check_place_bad.log 2>&1
+	grep -q "no_such_port" $(BUILD)/check_place_bad.log
+	@echo "own checks: each failed on its bad input"
+
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/cdist $(BUILD)/stamps $(BUILD)/sim

@@ -4,7 +4,7 @@
 // and sent back by the merge unit. Control and status sit in the register
 // file, reached over APB from its own clock domain.
 module cdist #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_apb,

@@ -4,7 +4,9 @@
 // start flit in its ring, or flushes the ring after an abort. Beats pass from the macro's own
 // output register into an output register with one skid entry, and only their hold enables see
 // rbo_ready.
-module cdist_merge (
+module cdist_merge
+  import cdist_pkg::*;
+(
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
@@ -30,10 +32,6 @@ module cdist_merge (
   output logic [127:0]      rbo_data,
   output logic              rbo_last
 );
-
-  localparam logic [1:0] KIND_START = 2'd0;
-  localparam logic [1:0] KIND_DATA = 2'd1;
-  localparam logic [1:0] KIND_LAST = 2'd2;
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_HEADER = 2'd1;
@@ -106,6 +104,7 @@ module cdist_merge (
   logic [3:0]       search;
   logic [3:0]       engine_on;
   logic [3:0]       fetch_holds;
+  logic [3:0]       head_ready;
   logic [3:0]       peek;
   logic [3:0]       discard;
   logic [3:0]       decide;
@@ -158,7 +157,8 @@ module cdist_merge (
 
   // slot accounting
   assign load = (state == STATE_IDLE) & (queue_level != 3'd0);
-  assign slots_used_next = slots_used + {2'd0, rb_reserve} - {2'd0, rb_release} - {2'd0, trailer_issue};
+  assign slots_used_next = slots_used + {2'd0, rb_reserve} - {2'd0, rb_release}
+                         - {2'd0, trailer_issue};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,7 +243,7 @@ module cdist_merge (
   end
 
   // issue decisions
-  assign wanted_kind = last_beat ? KIND_LAST : KIND_DATA;
+  assign wanted_kind = last_beat ? RETURN_LAST : RETURN_DATA;
   assign current_ready = current_synced & current_valid;
   assign kind_good = current_kind == wanted_kind;
   assign fetch_free = !fetch_valid | !skid_valid;
@@ -257,7 +257,7 @@ module cdist_merge (
 
   // A start flit where data is due stays in the ring for the next command.
   assign main_read = current_die & {4{data_issue}};
-  assign main_consume = current_die & {4{data_issue | (bad_flit & (current_kind != KIND_START))}};
+  assign main_consume = current_die & {4{data_issue | (bad_flit & (current_kind != RETURN_START))}};
 
   // sequencer
   always_ff @(posedge clk) begin
@@ -328,8 +328,9 @@ module cdist_merge (
     assign search[d] = command_open & active_mask[d] & !synced[d] & !flush_active[d];
     assign engine_on[d] = search[d] | flush_active[d];
     assign fetch_holds[d] = fetch_valid & fetch_data & fetch_ring[d];
-    assign peek[d] = engine_on[d] & (phase[d] == PHASE_READY) & head_valid[d] & (head_kind[d] == KIND_START) & !fetch_holds[d];
-    assign discard[d] = engine_on[d] & (phase[d] == PHASE_READY) & head_valid[d] & (head_kind[d] != KIND_START);
+    assign head_ready[d] = engine_on[d] & (phase[d] == PHASE_READY) & head_valid[d];
+    assign peek[d] = head_ready[d] & (head_kind[d] == RETURN_START) & !fetch_holds[d];
+    assign discard[d] = head_ready[d] & (head_kind[d] != RETURN_START);
     assign decide[d] = engine_on[d] & (phase[d] == PHASE_DECIDE);
     assign take_start[d] = decide[d] & (!flush_active[d] | tag_in_window[d]);
     assign flush_done[d] = decide[d] & flush_active[d] & !tag_in_window[d];
@@ -452,9 +453,11 @@ module cdist_merge (
     end
   end
 
-  assign header_beat = {72'd0, active_tag, active_count, active_addr, 2'b00, 2'b01, active_mask};
+  assign header_beat = {72'd0, active_tag, active_count, active_addr, 2'b00, OP_READBACK, active_mask};
   assign trailer_beat = {95'd0, fetch_aborted, crc_state};
-  assign fetch_beat = (ring_beat & {128{fetch_data}}) | (header_beat & {128{fetch_header}}) | (trailer_beat & {128{fetch_trailer}});
+  assign fetch_beat = (ring_beat & {128{fetch_data}})
+                    | (header_beat & {128{fetch_header}})
+                    | (trailer_beat & {128{fetch_trailer}});
   assign fetch_move = fetch_valid & !skid_valid;
 
   // skid entry
@@ -529,7 +532,7 @@ module cdist_merge (
 
   always_ff @(posedge clk) begin
     if (rst | (fetch_move & fetch_trailer)) begin
-      crc_state <= 32'hFFFFFFFF;
+      crc_state <= CRC_INIT;
     end else if (term_valid) begin
       crc_state <= term ^ state_term;
     end

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row a run that decided something, failed ones too. Stage is the last stage
+reached. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV
+unless the record says otherwise; placement figures use estimated wires and an
+ideal clock. Overflow is the global router's final count, DRC the detailed
+router's markers. Area is standard-cell area plus macros (2,201.5 um2 at their
+Liberty area) from synthesis, or the placed design area where marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - s1, SKID_DEPTH 4
+     - synthesis
+     - -2 (estimate)
+     -
+     -
+     -
+     -
+     - 6,097
+     - `first synthesis <s1-first-synthesis.rst>`_
+   * - s1, SKID_DEPTH 8
+     - synthesis
+     - -2 (estimate)
+     -
+     -
+     -
+     -
+     - 6,909
+     - `first synthesis <s1-first-synthesis.rst>`_
+   * - p1
+     - placement
+     - 0 (worst +69)
+     - 0
+     - +19
+     -
+     -
+     - 6,982 placed
+     - `first placement <p1-first-placement.rst>`_
+   * - r1
+     - detailed route
+     -
+     -
+     -
+     - 59
+     - 953
+     -
+     - `macro pin access <r1-macro-pin-access.rst>`_
+   * - r2
+     - detailed route
+     -
+     -
+     -
+     - 81
+     - 853
+     -
+     - `macro pin access <r1-macro-pin-access.rst>`_
+   * - r3
+     - detailed route
+     -
+     -
+     -
+     - 43
+     - 659
+     -
+     - `macro pin access <r1-macro-pin-access.rst>`_
+   * - r4
+     - GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `macro pin access <r1-macro-pin-access.rst>`_
