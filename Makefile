@@ -31,7 +31,7 @@ FLOW_FILES  := flow/config.mk flow/outline.mk flow/pins.tcl flow/macros.tcl flow
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
 .PHONY: lib synth floorplan place cts route final views check-cells check-floorplan check-place timing-place picture-place \
-        eqcheck early sim bench model signoff ci clean own-checks-fail
+        equivalence early sim bench model signoff ci clean own-checks-fail
 
 # restricted libraries
 lib:
@@ -99,8 +99,8 @@ picture-place: place
 	  openroad -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL
-eqcheck: place
-	$(call prove_equal,$(realpath $(BUILD))/cdist/eqcheck,$(realpath $(BUILD))/cdist/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
+equivalence: place
+	$(call prove_equal,$(realpath $(BUILD))/cdist/equivalence,$(realpath $(BUILD))/cdist/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
 
 # sign-off's early checks on the placed layout
 early: place

@@ -28,7 +28,7 @@ step place make place
 step check-place make check-place
 step check-floorplan make check-floorplan
 step check-cells make check-cells
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early make early
 step own-checks-fail make own-checks-fail
 
