@@ -30,7 +30,7 @@ FLOW_FILES  := flow/config.mk flow/outline.mk flow/pins.tcl flow/macros.tcl flow
 # clock gates (instantiated), fractional drives and the SRAM threshold
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
-.PHONY: lib synth floorplan place cts route final views check-cells check-floorplan check-place timing-place picture-place \
+.PHONY: lib synth floorplan place cts route final views report-final check-cells check-floorplan check-place timing-place picture-place \
         equivalence early sim bench model signoff ci clean own-checks-fail
 
 # restricted libraries
@@ -73,6 +73,26 @@ final: route
 	  cp $(RESULTS)/6_final.def $(FINAL_DIR)/cdist.def && cp $(RESULTS)/6_final.gds $(FINAL_DIR)/cdist.gds && \
 	  cp $(RESULTS)/6_final.v $(FINAL_DIR)/cdist.v && cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/cdist.sdc && \
 	  $(STAGE) done final $(BUILD)/stamps/route; fi
+
+# utilization, clock insertion delay and skew of the finished layout, slow corner
+report-final: final
+	CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(FINAL_DIR) \
+	  $(call layout_script,scripts/report_final.tcl) > $(FINAL_DIR)/report_final.log 2>&1 || { tail -20 $(FINAL_DIR)/report_final.log; exit 1; }
+	cat $(FINAL_DIR)/final_report.txt
+
+# hand-off views: GDS, LEF, Liberty and SPEF a corner each, scan-inserted netlist, SDC by mode
+VIEWS_DIR := $(BUILD)/cdist/views
+views: final
+	mkdir -p $(VIEWS_DIR)
+	for mode in func shift; do grep -v set_driving_cell constraints/cdist_$$mode.sdc > $(VIEWS_DIR)/views_$$mode.sdc; done
+	for corner in SS TT FF; do \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=$(VIEWS_DIR)/views_func.sdc CDIST_CORNER=$$corner CDIST_OUT=$(VIEWS_DIR) \
+	  CDIST_LIBS="$$(ls $(LIB_DIR)/*_$${corner}_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib" \
+	  $(call layout_script,scripts/views.tcl) > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/cdist.gds $(FINAL_DIR)/cdist.v $(VIEWS_DIR)/
+	cp constraints/cdist_func.sdc constraints/cdist_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
 
 # own checks on the placed design
 SS_LIBS  = $(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
