@@ -81,7 +81,20 @@ module cdist_apb (
     end
   end
 
-  assign setup = psel_q & ~penable_q;
+  // A transfer starts at its setup phase, or at an access phase that no setup
+  // phase was seen for because it began while this side was still in reset.
+  // The access phase right after a transfer ends is that transfer's own.
+  logic ended_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ended_q <= 1'b0;
+    end else begin
+      ended_q <= (state == DONE);
+    end
+  end
+
+  assign setup = psel_q & (~penable_q | ~ended_q);
 
   // Command held for clk_core
   // Loaded only while idle, so it stays still while the request is high.

@@ -1,0 +1,272 @@
+Baku-CDIST verification
+=======================
+
+The block is verified by one self-checking testbench, ``tb/cdist_tb.sv``
+(module ``cdist_tb``), written from the interface specification alone. It
+instantiates ``cdist`` with its default ``SKID_DEPTH``, drives every port and
+checks every output against a reference model of the specification, the
+package ``cdist_ref_pkg`` in ``model/cdist_ref_pkg.sv``. The model decodes
+each beat accepted at the ingress as the block must, and from it predicts the
+flits of every channel, the per-die CRC domains, the registers and each
+readback output packet. It holds the CRC-32 function, the header check, the
+packet builders and the frame contents that the dies should hold.
+
+Testbench
+---------
+
+Around the block sit four die models, one per channel. Each keeps a flit
+buffer behind the outbound credits and returns a credit for every flit it
+drains. It stores the frames of every write whose end flit is good, and
+answers every readback whose end flit is good with a start flit and its
+frames, sending only while it holds return credits. A die follows the link
+rule of the specification: while ``chN_link_up`` is low it drops its credits,
+its partial packet and its pending readbacks, and after the rise it gives its
+buffer as credit pulses. Buffer size, drain rate, send rate and the delay
+before each answer are set per run, so credits run out and dies answer in any
+order.
+
+A front-end driver sends the packets that a run queues, with optional gaps in
+``ing_valid``, and after a bad header it flushes the rest of that packet as
+software is expected to. A consumer takes the readback output with
+``rbo_ready`` high in a set share of cycles, or held low for a set time. An
+APB master makes one transfer at a time and starts each at a falling edge of
+``clk_apb``.
+
+``clk_core`` runs at the period given by ``+period_ns`` (0.909 ns when it is
+absent) and ``clk_apb`` at 10 ns, offset so that no two edges meet. Both resets
+are held low for their minimum of 40 ns at the start of every run. Inputs
+change at falling clock edges and outputs are sampled there, so the bench runs
+unchanged on the RTL and on netlists without delays. A watchdog ends a run
+after 200 us of simulated time, and a run stops early after 40 errors. The
+last line of every run is ``BENCH PASS`` or ``BENCH FAIL``.
+
+A readback can be told to misbehave at the die. The fault travels in the
+reserved bits [63:48] of the readback header, which the block forwards
+unchanged, and the output header does not carry them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - [51:48]
+     - dies that commit the fault
+   * - [55:52]
+     - frame in which it happens
+   * - [59:56]
+     - fault: 1 a frame of 15 flits, 2 a frame of 17 flits, 3 no answer, 4 a
+       pause before the frame, 5 a kind 3 flit, 6 no frames from that one
+       on, 7 three stray data flits ahead of the start flit
+   * - [63:60]
+     - pause, in units of 128 cycles
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - What is checked
+   * - ``chN_tx_*``
+     - Every flit equals the model's next flit for that channel, kind and all
+       128 bits, so order, tags, reserved bits and end kinds are exact. No
+       flit is sent without a credit in hand or while ``chN_link_up`` is low.
+   * - ``chN_link_up``, credits
+     - All four rise together, 32 to 38 cycles after ``rst_core_n`` rises,
+       and stay high until the next core reset. No return credit is given
+       while the link is low, a die never holds more than 128 return
+       credits, and at rest every die holds exactly 128.
+   * - ``rbo_*``
+     - Data and ``rbo_last`` hold while ``rbo_ready`` is low. Each output
+       packet belongs to the next readback with a good trailer, and its
+       header, its frames in frame-address and channel order, its trailer
+       CRC and its aborted bit are exact. An aborted packet must be a proper
+       prefix of the full packet.
+   * - ``ing_*``
+     - After a bad header at most two more beats are accepted, ``ing_ready``
+       is low from the third cycle on and stays low until software writes 1
+       to ``STATUS.header_error``. The next beat accepted is decoded as a
+       header.
+   * - APB
+     - A transfer with a core reset between the rise of ``apb_psel`` and
+       its last cycle must end with PSLVERR, and a transfer with no core
+       reset anywhere in its cycles must end OKAY on a listed register. An
+       unlisted address always gives PSLVERR.
+   * - Registers
+     - At rest every register equals the model, ``CHN_CREDIT`` included,
+       whose outbound count must equal the die's own count.
+   * - Reset
+     - While ``rst_core_n`` is low, from the second cycle on, ``ing_ready``,
+       ``rbo_valid``, every ``chN_tx_valid``, ``chN_rx_credit`` and
+       ``chN_link_up`` are low. No control output is unknown after the first
+       reset.
+
+A few points of the specification leave room, and the bench reads them as
+follows. A bad header may let two more beats in, because ``ing_ready`` is
+registered after the decode stage. The APB outputs are registered, so a core
+reset that begins in the last cycle of a transfer, or ends in the half cycle
+before ``apb_psel`` rises, may give either response. A write that ends OKAY
+after the reset must then have taken effect, and one that ends with PSLVERR
+must not. A silent die gets its next readback only after the time-out has
+aborted the silent one, because the search for the next start flit would
+otherwise discard it. In case (a) below the pause lies between one and two
+time-outs, so that the second command's own wait for its start flit stays
+short.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and, where it draws random traffic,
+``+seed=N``. Together the twelve runs take under three seconds of simulation
+on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Run
+     - What it checks
+     - Finding or case
+   * - ``workload``
+     - A sustained mix of broadcast writes to all dies, writes to random
+       masks, readbacks of one to four dies and CRC checks, with ample credits
+       and ``rbo_ready`` high. Prints the three figures below.
+     - R4, R5
+   * - ``broadcast +seed=1``
+     - Writes to every die mask (one, two, three and four dies),
+       back-to-back packets of each opcode, four readbacks back to back, and
+       readbacks of one and several dies answered in reverse and forward
+       channel order, checking the merge order.
+     -
+   * - ``stall +seed=2``
+     - Dies with one to four buffer entries and slow drains, a die that stops
+       returning credits inside a broadcast write (``ing_ready`` must fall),
+       all four readback slots taken with the output stopped (exactly four
+       headers leave, and a write behind the fifth waits), and ring wrap
+       with random ``rbo_ready``, every beat exactly once.
+     - R4
+   * - ``header``
+     - Each kind of bad header (check, reserved opcode, empty mask, zero
+       count for a write and for a readback), followed by beats that look
+       like good headers and accepted while ``ing_ready`` falls. Nothing is
+       issued, the error holds until cleared, then traffic resumes. Also a
+       bad header inside traffic with gaps, good headers with reserved bits
+       set, a CRC check of count 0, and a bad trailer that keeps the framing.
+     - R3, R13, case (c)
+   * - ``crc``
+     - Write, corrupted write, resend and CRC check expecting a match. A CRC
+       check with a bad trailer changes nothing. A check over three dies with
+       one match, ``CRC_RESULT`` clearing, and readbacks with bad trailers
+       followed by good ones, so that every slot must have been freed.
+     - R2, R6
+   * - ``rx_faults``
+     - Frames of 15 and 17 flits, a kind 3 flit, a start flit inside the
+       frames, stray flits before the start flit and a silent die, each
+       followed by a good readback from the same die. Two readbacks of two
+       frames from die 1, the first paused past the time-out. A die that
+       ignores its return credits overflows its ring, then a core reset
+       restores both credit loops.
+     - R1, R2, R11, R12, case (a)
+   * - ``rb_long``
+     - Nine frames from one die (its ring wraps), 20 frames with the output
+       held for 15 time-outs twice, a readback whose end flit waits for
+       outbound credits longer than the time-out, and long readbacks of two
+       and four dies with random ``rbo_ready``.
+     - R8, R12, case (b)
+   * - ``core_reset +seed=3``
+     - A core reset alone in mid-write, in mid-readback with the output half
+       sent, with readbacks queued and dies answering, and during a header
+       error, with dies sending noise while the link is low. Each is followed
+       by full traffic, checked readbacks and registers at their reset
+       values. A packet and an APB transfer waiting in the first cycle after
+       the reset ends.
+     - R1, R7
+   * - ``apb_reset``
+     - A core reset of minimum length started at 41 offsets, 2.5 ns apart,
+       around an APB read or write, so that its start and its end fall in
+       every cycle of the transfer and of its handshake into the core. An
+       access right after a core reset, an APB reset alone in each cycle of
+       a transfer with traffic running, an access in the first cycle after
+       it, and both resets together at 40 ns and 70 ns.
+     - R7
+   * - ``reset_random +seed=4``
+     - Twenty resets, core, APB or both, mostly of minimum length, at random
+       times in random traffic and with an APB transfer on its way, each
+       followed by an access in the first cycle after and a full check.
+     - R1, R7
+   * - ``regs``
+     - Reset values, ignored address bits [1:0], field widths, read-only
+       registers, unlisted addresses, the outbound count saturating at 255,
+       return ring entries, 262 readbacks so that the tag wraps, frame
+       addresses wrapping at 24 bits, and ``RB_TIMEOUT`` off and then set
+       while a command waits.
+     -
+   * - ``random +seed=5``
+     - Random packets of every opcode with bad trailers, random dies, gaps and
+       ``rbo_ready``, readback faults now and then and a bad header, checked
+       in twelve rounds.
+     - R2, R11
+
+Figures
+-------
+
+The ``workload`` run prints three figures, which the specification's goals
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``write_cycles_per_frame``
+     - Inside a 16-frame broadcast write, the cycles from the first data beat
+       to the last, both counted, divided by 16. Taken at the ingress and at
+       every channel, and the largest is printed.
+     - 16
+   * - ``readback_cycles_per_frame``
+     - Inside a four-die readback of four frames and a one-die readback of
+       eight, the cycles from the first frame beat at the output to the last,
+       both counted, divided by the frames sent (frame count times dies). The
+       larger is printed.
+     - 16
+   * - ``ingress_to_flit_cycles``
+     - The largest number of cycles, over the whole run, from the cycle in
+       which a data beat is accepted at ``ing_*`` to the cycle in which its
+       flit is valid at ``chN_tx_*``. A beat counts only if no channel ran
+       out of credit and the readback queue was not full between its
+       acceptance and its flit, and if its channel had emptied since the
+       last such stall.
+     - 6
+
+Header and trailer beats are packet overhead and are left out of both
+throughput figures.
+
+Running
+-------
+
+The bench is built with Verilator from the project's root, with the
+simulation models of the macro and the clock gate ahead of the RTL and the
+bench after it, in the order of ``design.json``::
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+       --top-module cdist_tb sim/*.sv RTL_FILES \
+       model/cdist_ref_pkg.sv tb/cdist_tb.sv
+   obj_dir/Vcdist_tb +test=rx_faults
+
+The same files run in the four-state simulator through ``make sim
+TEST=NAME`` (see ``tools/README.rst``). The bench sets its own time scale, so
+it needs no option for it there.
+
+Not covered
+-----------
+
+* A sticky bit set by hardware in the cycle in which software clears it. The
+  bench can't place an APB write on a chosen core cycle.
+* A readback header taking a slot in the cycle after a command ends, and the
+  ``PACKETS`` count wrapping.
+* ``SKID_DEPTH`` other than its default, which the bench never overrides.
+* Scan shift, which has its own simulation, and the findings that the bench
+  can't see: R9 (clock slew at the macro clock pins) and R10 (instance
+  count).
