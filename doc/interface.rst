@@ -14,8 +14,10 @@ Ports
 -----
 
 All data ports are registered at the block edge, with at most a buffer
-between the pin and its flip-flop. The one exception is ``rbo_ready``, which
-drives the hold enable of the readback output register directly.
+between the pin and its flip-flop. There are two exceptions. ``rbo_ready``
+drives the hold enable of the readback output register directly, and
+``apb_pslverr`` is the registered error ORed with a core reset that starts in
+the last cycle of a transfer (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +516,10 @@ in their own domain.
      - 40 ns (4 ``clk_apb`` periods)
      - clears the APB state and its synchronizers
 
-While the core domain is in reset, ``ing_ready``, ``rbo_valid``, every
-``chN_tx_valid``, ``chN_rx_credit`` and ``chN_link_up`` are low. ``ing_ready``
+From the first ``clk_core`` edge after ``rst_core_n`` falls until the internal
+core reset ends, ``ing_ready``, ``rbo_valid``, every ``chN_tx_valid``,
+``chN_rx_credit`` and ``chN_link_up`` are low. Both clocks must run during a
+reset, because every flip-flop but the synchronizers resets synchronously. ``ing_ready``
 and ``rbo_valid`` may rise in the first cycle after the internal core reset
 ends. A core reset clears every register, the queue and the rings.
 
@@ -525,7 +529,9 @@ with PSLVERR and has no effect. The core acts only on requests raised after
 its reset has ended.
 
 An APB reset alone does not disturb traffic or any register, because every
-register lives in the core domain. A transfer cut by an APB reset is lost.
+register lives in the core domain. A transfer cut by an APB reset is served
+once the reset ends, as is a transfer whose setup phase came while the APB
+side was still in reset; a write cut by the reset may so take effect twice.
 
 Where requests meet
 -------------------

@@ -307,10 +307,11 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle at 56 % starting utilization, counted as the
-standard-cell area plus the macro area over the core area. It is sized from the
-first synthesis and fixed at RTL freeze. A 2:1 core of area A is the square
-root of 2A wide, so the estimate below gives a core of about 182 x 91 µm, near
-180 x 90 µm.
+standard-cell area plus the macro area over the core area. It was sized from
+the first synthesis (``scripts/outline.py`` writes ``flow/outline.mk``) and is
+fixed at RTL freeze. The core keeps a margin of four rows (1.08 µm) inside the
+die on every side. For a core of area A and margin m, the die height H solves
+(2H - 2m)(H - 2m) = A, rounded to the 0.27 µm row.
 
 .. list-table::
    :header-rows: 1
@@ -318,24 +319,27 @@ root of 2A wide, so the estimate below gives a core of about 182 x 91 µm, near
    * - Quantity
      - Estimate
      - First synthesis
-   * - instances (without macros)
-     - 50,000
-     - not yet run
    * - ``SKID_DEPTH``
      - 4
-     - not yet run
+     - 8
+   * - synthesized cells
+     - 50,000
+     - 27,330
    * - standard-cell area
      - 7,000 µm²
-     - not yet run
+     - 4,708 µm²
    * - macro area (8 x 8.36 x 33.6 µm)
      - 2,247 µm²
      - 2,247 µm²
    * - core area (sum / 0.56)
      - 16,513 µm²
-     - not yet run
+     - 12,431 µm²
    * - core width x height
      - 182 x 91 µm
-     - not yet run
+     - 158.76 x 78.30 µm
+   * - die width x height
+     -
+     - 160.92 x 80.46 µm
 
 Pins
 ~~~~
@@ -368,62 +372,52 @@ Pins
 
 Each channel has 265 pins: 131 for the outbound flit (valid, kind, data), 131
 for the return flit, and ``chN_tx_credit``, ``chN_rx_credit`` and
-``chN_link_up``. Its pins run west to east in the order of the port table of
-the interface specification. The west edge holds ``ing_*`` (130), ``rbo_*``
-(131), ``apb_*`` (81), ``scan_*`` (19) and the two clocks and two resets. Pins
-are spread evenly over their stretch of the edge, which sets the pitch each
-edge needs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-     - Length
-     - Per pin
-     - Tracks per pin
-   * - north, south (each)
-     - 530
-     - 180 µm
-     - 0.34 µm
-     - 7 on M5 (0.048 µm)
-   * - west
-     - 365
-     - 90 µm
-     - 0.25 µm
-     - 5 on M4 (0.048 µm)
-
-The west edge is the densest, at about one pin in every five M4 tracks, which
-still leaves room to route away from the pins.
+``chN_link_up``. They run west to east as ``tx_valid``, ``tx_kind``,
+``tx_data``, ``tx_credit``, ``link_up``, ``rx_valid``, ``rx_kind``,
+``rx_data``, ``rx_credit``, each bus lowest bit first, spread evenly over the
+half edge less 3 µm at the corner and 1 µm at the middle. That is one pin in
+0.29 µm, or one in six M5 tracks. The west edge holds ``ing_*`` (130),
+``rbo_*`` (131), ``apb_*`` (81), ``scan_*`` (19) and the two clocks and two
+resets over 74.5 µm, one pin in 0.20 µm, or one in four M4 tracks.
+``flow/pins.tcl`` places every pin by name and fails if any port is left.
 
 Placement
 ~~~~~~~~~
 
-The ingress sits by its pins at the upper west. The hub sits at the die centre
-with all four skid FIFOs and credit counters, so each quadrant's channel edge
-is about the same distance away. Each channel's launch and receive registers
-lie along its pin group.
+The eight macros stand in one row across the middle of the die's west part,
+from x = 6 µm, a pair per die in channel order. A macro's pins are all on one
+vertical edge on M4 (the west edge in R0). In each pair the high half is
+mirrored (MY), so that its pins face east, and the low half stays R0 with its
+pins facing west, so both pin edges face an 11 µm channel between them that
+takes the pair's 424 pin connections. Pairs stand back to back, 1.5 µm apart,
+where neither macro has pins. The row is 115 µm wide and 33.6 µm tall, which
+leaves 22 µm above and below it for the channel registers at the north and
+south edges and for the traffic that crosses the row.
 
-The eight macros form one group between the hub and the west edge, one pair per
-die in a column of its own, the high half above the low half. A macro's pins
-are all on its left edge in R0, on M4, so every macro is placed R0 with its
-pins facing west, toward the store and merge logic and the readback pins. A
-channel of standard-cell rows in front of each column takes that column's pin
-connections. The merge unit lies between the group and the ``rbo_*`` pins at
-the lower west. Two macros of 33.6 µm and a 3 µm gap take about 70 µm of the
-91 µm height, which leaves about 10 µm above and below for the registers of
-channels 1 and 3. Four columns of 8.36 µm, each with an 11 µm channel, take
-about 77 µm of width, so the group fills most of the west half and ends just
-west of the hub. The macros are placed on the placement grid by a script that
-finds them by instance name (``u_store.g_ring[N].u_ram_high.u_macro`` and
-``u_ram_low``), with a halo.
+Each pin edge sits at a fixed phase of the M3 and M5 tracks, which line up
+every 144 nm: 18 nm for an R0 macro and 98 nm for a mirrored one, both
+multiples of the 54 nm site. At other phases the router left hundreds of M4
+spacing faults at the pins (the run record on macro pin access). Each channel
+carries a soft placement blockage, so global placement keeps logic out and the
+pin connections leave at the channel's mouths; the rows keep 3 µm (x) and
+1 µm (y) from every macro. ``flow/macros.tcl`` finds the macros by instance
+name (``u_store.g_ring[N].u_ram_high.u_macro`` and ``u_ram_low``) and fails on
+any other.
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and
-M2 rails along the cell rows, M5 and M6 straps, and an M8 and M9 mesh whose M9
-straps are the block's supply pins. The macros block M1 to M4 and have their
-supply rails on M4, so they join the grid through M5 straps over them. Static
-IR drop must stay within 2 % per rail (14 mV at 0.7 V) with 4 mW per macro,
-that is 32 mW for the eight macros. Results are not yet measured.
+The ingress sits by its pins at the upper west, the merge unit by the
+``rbo_*`` pins at the lower west, and the hub with the four skid FIFOs near the
+die centre, east of the macro row's middle. Channel launch and receive
+registers lie along their pin groups.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails along the rows, M5
+straps (5.4 µm pitch) and M6 straps, and an M8 and M9 mesh (10.8 µm pitch,
+1.6 µm straps) whose M9 straps are the block's supply pins. M7 carries
+0.544 µm straps at the M9 pitch, only because the grid cannot stack a via from
+M6 to M8 across an empty M7; they take about a tenth of the M7 tracks. The
+macros block M1 to M4 and have their supply rails on M4, so they join the grid
+through three pairs of M5 straps each, kept 1.5 µm clear of both vertical edges
+to leave the pin stubs open. Static IR drop must stay within 2 % per rail
+(14 mV at 0.7 V) with 4 mW per macro, 32 mW for the eight macros.
 
 Cell list
 ---------
@@ -433,52 +427,58 @@ installed ASAP7 Liberty and LEF, every logic cell of fractional drive (xp2,
 xp25, xp33, xp5, xp67 and xp75), every AND-OR or OR-AND compound with more than
 four inputs, and every latch except the integrated clock gates. It only
 removes, so the stock rule decks still apply, and physical-only cells (tap,
-fill and decap) stay. Synthesis, repair, the clock tree and hold repair see
-only the restricted libraries. A check script counts off-list instances in the
-routed netlist, including clock tree, hold and tie cells, and counts SLVT
-instances against all logic instances, physical-only cells and macros
-excluded.
+fill and decap) stay. Of 636 cells in the three thresholds, 366 are approved
+(336 logic, 30 physical-only) and 270 removed. Synthesis, repair, the clock
+tree and hold repair see only the restricted libraries. Synthesis maps to RVT
+and LVT, and only layout repair may use SLVT. A check script counts off-list
+instances in the routed netlist, including clock tree, hold and tie cells, and
+counts SLVT instances against all logic instances, physical-only cells and
+macros excluded.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Limit
-     - Result
+     - Result (first routed layout)
    * - off-list instances
      - 0
-     - not yet measured
+     - 0
    * - SLVT share of logic instances
      - 25 %
-     - not yet measured
+     - 0.7 % (282 of 37,930)
 
 Scan
 ----
 
-Scan uses the ASAP7 mux-D scan flop (``SDFH``), swapped in for each plain flop
-before placement. Chains are stitched after placement in placement order.
-Chains 0 to 7 hold the ``clk_core`` flops in eight chains of nearly equal
-length, and chain 8 holds the ``clk_apb`` flops. No chain mixes clocks, because
-the approved list has no latch to serve as a lock-up latch. Synchronizer stages
-and the reset synchronizers stay plain flops outside the chains, so no chain
-passes through a crossing. The macros are not scanned. In shift mode both
-clocks run at 10 ns with ``scan_en`` high, and since ``scan_en`` opens every
-clock gate the macros are clocked and their contents are lost. Chain lengths
-are not yet known.
+Scan uses the ASAP7 mux-D scan flop ``SDFHxN``, which has the D, CLK and QN of
+``DFFHQNxN`` plus SE and SI. ``flow/scan_swap.tcl`` swaps every plain flop for
+its scan twin of the same drive and threshold after the floorplan, and
+``flow/scan_stitch.tcl`` stitches the chains after global placement in a
+serpentine over 10 µm vertical bands. Chains 0 to 7 hold the ``clk_core`` flops
+in eight chains of 1,164 or 1,165 flops, and chain 8 holds the 75 ``clk_apb``
+flops. No chain mixes clocks, because the approved list has no latch to serve
+as a lock-up latch. Synchronizer stages and the reset synchronizers stay plain
+flops outside the chains, so no chain passes through a crossing or ends on a
+synchronizer's first stage. Since QN feeds the next SI, the data inverts at
+each stage. The macros are not scanned. In shift mode both clocks run at 10 ns
+with ``scan_en`` high, which also opens every clock gate, so the macros are
+clocked and their contents are lost.
 
 Sizing
 ------
 
 ``SKID_DEPTH`` sets the depth of each channel's FIFO. It is the lever on the
 instance count, since the throughput holds at any depth from 2 up. At the
-first synthesis it is set to the value from 2 to 8 that brings the instance
+first synthesis it was set to the value from 2 to 8 that brings the instance
 count nearest 50,000, and written as the default of ``cdist``, never
-overridden. One step adds 130 flops a channel (data and kind), 520 in all, and
-their read-mux cells, roughly a thousand instances by estimate. The lever
-therefore spans from about 2,000 fewer at depth 2 to about 4,000 more at
-depth 8. The specification's cell limit of 100,000 is twice the estimate,
-because synthesis settings alone can move the count by half, and it is not the
-sizing target.
+overridden. Depth 4 gave 23,728 cells and depth 8 gave 27,330, so the depth is
+8. After layout the design holds 37,930 logic instances (scan, clock tree and
+buffers included) and 32,267 physical-only cells. The estimate of 50,000 was
+high because the block is mostly registers and wide multiplexers; no logic is
+added to reach a size. The specification's cell limit of 100,000 is twice the
+estimate, because synthesis settings alone can move the count by half, and it
+is not the sizing target.
 
 Resetting one domain
 --------------------
@@ -495,7 +495,8 @@ therefore does not depend on when the synchronizers catch the reset.
 
 An APB reset alone clears the APB slave and its synchronizers. Traffic and
 every register are untouched, because all registers live in the core domain. A
-transfer cut by the reset gets no response, although a write whose request had
-already reached the register file may have taken effect. The request is a
-level that the APB reset can only lower, so the reset never starts a transfer
-in the core.
+transfer cut by the reset is served again once the reset ends, because the
+slave also starts on an access phase whose setup phase it missed; a write
+whose request had already reached the register file may so take effect twice.
+The request is a level that the APB reset can only lower, so the reset never
+starts a transfer in the core.
