@@ -24,6 +24,25 @@ layout_script = $(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS) $(1)
 # simulation: $(1) file list, $(2) top, $(3) plusargs, $(4) log
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); exit $$status
 
+# a self-checking run whose verdict line must read "$(4) PASS": $(1) file list, $(2) top, $(3) log,
+# $(4) verdict word, $(5) more options. A time-out, a crash or a missing verdict line fails the run.
+SIM_THREADS    ?= 4
+SIM_TIME_LIMIT ?= 600
+checked_sim = { rm -f $(3); timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(5) > $(3) 2>&1; status=$$?; \
+	tail -n 25 $(3); verdict=$$(grep -E '^$(4) (PASS|FAIL)$$' $(3) | tail -n 1); \
+	if [ $$status -eq 124 ]; then echo "$(2): stopped after $(SIM_TIME_LIMIT) s"; \
+	elif [ $$status -ne 0 ]; then echo "$(2): the simulator ended with status $$status"; \
+	elif [ -z "$$verdict" ]; then echo "$(2): no $(4) verdict in $(3)"; fi; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "$(4) PASS" ]; }
+
+# scan shift through a netlist, cell models without timing: $(1) file list, $(2) top,
+# $(3) folder of the generated includes, $(4) log
+scan_sim = $(call checked_sim,$(1),$(2),$(4),SCAN,-nospecify +incdir+$(3))
+
+# unknown control outputs after reset, from the simulator's unknown start: $(1) file list, $(2) top, $(3) log
+xcheck_sim = $(call checked_sim,$(1),$(2),$(3),XCHECK,-nospecify)
+
 # equivalence of a netlist with the RTL: $(1) work folder (a real path), $(2) netlist,
 # $(3) RTL file list, $(4) Liberty files, $(5) synthesis stages folder.
 # The checker refuses inputs behind a link or in its own folder, so all go one folder down.
