@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include mk/model.mk
 
 BUILD      := build
 LIB_DIR    := $(BUILD)/lib
@@ -30,7 +31,7 @@ FLOW_FILES  := flow/config.mk flow/outline.mk flow/pins.tcl flow/macros.tcl flow
 # clock gates (instantiated), fractional drives and the SRAM threshold
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
-.PHONY: lib synth floorplan place cts route final views report-final check-cells check-floorplan check-place timing-place picture-place \
+.PHONY: lib synth floorplan place cts route final views report-final check-cells check-cells-place check-floorplan check-place timing-place picture-place \
         equivalence early sim bench model signoff ci clean own-checks-fail
 
 # restricted libraries
@@ -106,8 +107,49 @@ check-place: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/cdist.def --config flow/config.mk $(foreach lef,$(ALL_LEFS),--lef $(lef))
 
-check-cells: place
+check-cells-place: place
 	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(PLACE_DIR)/cdist.def
+
+# the routed netlist, clock tree, hold and tie cells included
+check-cells: final
+	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(FINAL_DIR)/cdist.def
+
+# own simulation checks on a netlist, the routed one unless CHECK_NETLIST names another;
+# each first shows that it fails on its bad input in tests/cases
+CHECK_NETLIST ?= $(FINAL_DIR)/cdist.v
+CELL_MODELS   := $(BUILD)/cell_models
+SCAN_CLOCKS   := --clock 0-7=clk_core --clock 8=clk_apb
+XCHECK_DIR    := $(BUILD)/xcheck
+need_netlist   = { test -s $(1) || { echo "$(1) is missing"; false; }; }
+cell_models    = python3 scripts/cell_models.py $(KIT)/verilog/stdcell --out $(CELL_MODELS)
+
+# scan shift: $(1) netlist, $(2) top, $(3) folder
+scan_shift = $(call need_netlist,$(1)) && mkdir -p $(3) && \
+	python3 scripts/scan_chains.py $(1) --top $(2) --out $(3) $(SCAN_CLOCKS) && \
+	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(1) tb/scan/cdist_scan_tb.sv; } > $(3)/files.f && \
+	$(call scan_sim,$(3)/files.f,cdist_scan_tb,$(3),$(3)/scan.log)
+
+.PHONY: scan-sim xcheck
+scan-sim:
+	$(cell_models)
+	@echo "scan-sim: the cut chain of tests/cases/scan_cut.v must fail"
+	! { $(call scan_shift,tests/cases/scan_cut.v,scan_cut,$(BUILD)/scan_cut); }
+	grep -q "^SCAN FAIL" $(BUILD)/scan_cut/scan.log
+	$(call scan_shift,$(CHECK_NETLIST),cdist,$(BUILD)/scan)
+
+xcheck:
+	$(cell_models)
+	mkdir -p $(XCHECK_DIR)/unreset $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist
+	@echo "xcheck: the unreset flop of tests/cases/xcheck_unreset.sv must fail"
+	printf '%s\n' tests/cases/xcheck_unreset.sv tb/xcheck/cdist_xcheck_tb.sv > $(XCHECK_DIR)/unreset/files.f
+	! $(call xcheck_sim,$(XCHECK_DIR)/unreset/files.f,cdist_xcheck_tb,$(XCHECK_DIR)/unreset/xcheck.log)
+	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/unreset/xcheck.log
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tb/xcheck/cdist_xcheck_tb.sv > $(XCHECK_DIR)/rtl/files.f
+	$(call xcheck_sim,$(XCHECK_DIR)/rtl/files.f,cdist_xcheck_tb,$(XCHECK_DIR)/rtl/xcheck.log)
+	$(call need_netlist,$(CHECK_NETLIST))
+	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(CHECK_NETLIST) tb/xcheck/cdist_xcheck_tb.sv; } \
+	  > $(XCHECK_DIR)/netlist/files.f
+	$(call xcheck_sim,$(XCHECK_DIR)/netlist/files.f,cdist_xcheck_tb,$(XCHECK_DIR)/netlist/xcheck.log)
 
 timing-place: place
 	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(PLACE_DIR)/timing \
@@ -148,6 +190,11 @@ own-checks-fail: lib place
 
 ci:
 	bash scripts/ci.sh
+
+# the whole sign-off: every stage from the committed files, the hand-off views,
+# the sign-off command and the project's own checks
+signoff: final views report-final check-cells check-floorplan scan-sim xcheck
+	signoff run signoff/cdist.toml -j 8
 
 clean:
 	rm -rf $(BUILD)/cdist $(BUILD)/stamps $(BUILD)/sim

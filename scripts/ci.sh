@@ -27,7 +27,7 @@ step function signoff run signoff/cdist.toml --only lock,design,bench,mutants --
 step place make place
 step check-place make check-place
 step check-floorplan make check-floorplan
-step check-cells make check-cells
+step check-cells make check-cells-place
 step equivalence make equivalence
 step early make early
 step own-checks-fail make own-checks-fail

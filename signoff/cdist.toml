@@ -22,6 +22,27 @@ name = "rst_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# Scan ports: chains 0 to 7 sit with the front end on the west edge and take
+# its budget; chain 8 holds the clk_apb flops and takes the APB budget
+[[timing.port]]
+name = "scan_in[8]"
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[8]"
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # Scan shift keeps the functional port budgets
 [[timing.port]]
 name = "ing_*"

@@ -119,7 +119,7 @@ ruleset offer: boolean; mask: mask_t; readback: boolean; slot_free: boolean;
              & forall c: channel_t do bit(broadcast.mask, c) -> space[c] end;
     if plenty & broadcast.valid & !issue then stalled := true; endif;
 
-    -- channel: launch from the FIFO head, or bypass the empty FIFO
+    -- launch from FIFO head or bypass
     for c: channel_t do
       undefine next_launch[c];
       next_launch[c].valid := false;
@@ -138,6 +138,7 @@ ruleset offer: boolean; mask: mask_t; readback: boolean; slot_free: boolean;
         next_launch[c].valid := true;
         next_launch[c].seq := source;
         if !bypass then
+          assert fifo_n[c] > 0 "skid FIFO underflow";
           for i: 0..SKID_DEPTH-1 do
             if i + 1 < fifo_n[c] then fifo[c][i] := fifo[c][i+1]; endif;
           end;
@@ -152,13 +153,13 @@ ruleset offer: boolean; mask: mask_t; readback: boolean; slot_free: boolean;
         fifo_n[c] := fifo_n[c] + 1;
       endif;
 
-      -- credit count, a pulse and a flit in one cycle cancel
+      -- credit count
       if load then
         assert credit[c] > 0 "credit below zero";
         credit[c] := credit[c] - 1;
       endif;
 
-      -- die frees an entry, then returns a credit for a free entry
+      -- die buffer and credit pulse
       if bit(drain, c) & die_held[c] > 0 then
         die_held[c] := die_held[c] - 1;
         die_unadvertised[c] := die_unadvertised[c] + 1;

@@ -320,7 +320,7 @@ ruleset d: die_t do
     die_drop(d);
   end;
 
-  -- the store advertises its whole ring
+  -- store advertises whole ring
   rule "die sees link up"
     link & !die_link[d]
   ==>
@@ -371,7 +371,7 @@ ruleset d: die_t do
     die[d].length := FLEN;
   end;
 
-  -- a faulty die sends one frame short or long by a flit
+  -- frame flits, one frame may be short or long
   ruleset length: FLEN-1..FLEN+1 do
     rule "die sends frame flit"
       die_link[d] & die[d].state = D_RETURN & die[d].start_sent
@@ -406,7 +406,7 @@ ruleset d: die_t do
     end;
   end;
 
-  -- receive register into the ring, dropped while the link is low
+  -- receive register into ring
   rule "return flit reaches store"
     wire_full[d]
   ==>

@@ -1,0 +1,313 @@
+Protocol models
+===============
+
+Two Murphi models check the protocols of the block.
+``model/readback.m`` follows the readback messages from the hub through the
+dies and the return store to the readback output. ``model/issue_pipe.m``
+follows the broadcast issue pipeline of the write path cycle by cycle. Both
+are checked with rumur (Debian package ``rumur``) by ``make model``, which
+runs outside CI and installs nothing. Each model checks in under five minutes
+on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+     - Result
+   * - ``model/readback.m``
+     - 5,968,771
+     - 107 s
+     - no error, no deadlock, liveness holds
+   * - ``model/issue_pipe.m``
+     - 146,181
+     - 73 s
+     - no error, no deadlock, liveness holds
+
+Most of the run time goes into the liveness proof. Exploring the states
+alone takes 33 s and 15 s.
+
+Readback model
+--------------
+
+The model holds the readback part of the hub, an outbound path per channel,
+two dies, the receive register and ring of each die, the merge unit with its
+start-flit search, its aborts and the background flush, and the link state.
+Messages are taken one at a time in any order, so every interleaving of the
+units is covered. A message that its receiver does not expect in its state
+(an end flit without a header, a write to a full ring, a credit beyond the
+ring size) is an error.
+
+Sizes are cut to the smallest at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Design
+     - Model
+   * - dies
+     - 4
+     - 2
+   * - queue slots
+     - 4
+     - 1, so a second readback header waits for a slot
+   * - command records
+     - not limited
+     - 2, reused once nothing of a command is left
+   * - readback tag
+     - 8 bits
+     - 2 values, so the tag wraps
+   * - frames a command
+     - up to 65,535
+     - 1 or 2
+   * - flits a frame
+     - 16
+     - 2
+   * - ring entries a die
+     - 128
+     - 2, less than one start flit and frame
+   * - outbound path
+     - skid FIFO and launch register
+     - one flit
+   * - core resets
+     - any number
+     - at most one a run
+
+The readback packet's end flit is good or bad at random, and the time-out is
+an event that may fire whenever its count runs, that is, while the merge unit
+waits on an empty ring, the output register has room and the channel has no
+outbound flit waiting. One start state has the time-out switched off, so a
+readback that nothing will ever complete shows up as a deadlock there.
+A die may send one frame a flit short or a flit long once in a run.
+
+The model checks:
+
+* ownership: a ring entry is written only into a free place of a credited
+  ring, and read only after it is written, and return credits held by the
+  die, in the receive register and in the ring always add up to the ring
+  size while the link is up,
+* data: every beat sent to the output belongs to the command being output
+  and to the frame and die that the sequencer expects, in frame-address and
+  channel order,
+* order: the queue holds committed commands in issue order, and the merge
+  unit serves its head,
+* no loss: the flush never discards an entry of a reserved or queued
+  command, and the start-flit search never discards anything,
+* deadlock freedom, with rumur's default deadlock check, and a liveness
+  property that from every state the queue, the merge unit and all rings
+  can drain.
+
+The search never discarding an entry is stronger than the specification asks.
+It holds because the dies of the model never break the return order, so with
+a correct flush every entry that an aborted command leaves behind is removed
+before the next command looks at the ring.
+
+Decisions
+~~~~~~~~~
+
+The flush ends by counting start flits, not by comparing tags. Each die keeps
+the number of start flits that its flush must still pass. An abort adds one
+for every addressed die whose start flit the merge unit has not yet taken,
+and turns the flush on for every addressed die. The flush discards and
+credits the ring head unless it is a start flit with the count at zero, and a
+start flit that it discards takes one from the count. Because a die returns
+readbacks in the order of their good end flits, the entries of a ring always
+belong to commands in queue order, so the count is exact. The model reaches a
+count of two, when a second command times out on a die that has not yet
+answered the first.
+
+The start-flit search of a die waits until the flush of that die has ended.
+Otherwise the search, and not the flush, would find the leftovers of an
+aborted command and flag them as ``STATUS.rx_error``.
+
+A queue slot is freed when the merge unit sends the command's trailer,
+good or aborted.
+
+Each die returns readbacks in the order of their good end flits, with one
+start flit each. It holds one more readback packet while it returns another,
+and takes no outbound flit while that place is taken. This is the die
+behaviour that the specification expects, written down as the model uses it.
+
+The link rises only after every die has seen it low and every receive
+register is empty. In the design this means that the 32 cycles of
+``chN_link_up`` low after a core reset must cover the die's reaction and the
+link latency in both directions.
+
+The time-out counts while the awaited start flit sits in the channel's
+receive register, because only the ring is looked at. With the counting flush
+this does no harm, and the model keeps that behaviour.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write and CRC-check packets, packet CRCs and the output CRC, the APB side
+and the cycle timing of the merge unit are not modelled. Dies 2 and 3, a
+second queue slot and more than two live commands are cut for run time. The
+store advertises the whole ring in one step when a die sees the link rise,
+where the design sends 128 pulses one a cycle. The die faults are limited to
+one frame a flit short or long. A die that sends a kind 3 flit, drops a frame
+or never answers a readback is not modelled. With the counting flush, a die
+that skips a whole readback shifts the count, and every later readback to it
+ends by time-out until a core reset.
+
+Issue pipeline model
+--------------------
+
+The model takes one rule firing for each ``clk_core`` cycle. Its state is the
+broadcast register, the registered space flag of each channel, the beat in
+flight from the hub to each channel, the skid FIFO of each channel at
+``SKID_DEPTH`` = 2, the launch register at the pins, the outbound credit
+count, and a die with a two-entry buffer. The inputs of a cycle are a new
+beat with a random die mask, whether a readback queue slot is free, and per
+die a credit pulse and a buffer entry freed.
+
+The pipeline has only the stalls and the bypass that the plan states. A beat
+in the broadcast register is issued when every addressed channel's space
+flag is set, and a readback header also waits for a queue slot. The beat in
+flight is written into the FIFO in the next cycle, or goes straight into the
+launch register when the FIFO is empty and the count is not zero. The launch
+register is loaded only when the count is not zero, and the count goes down
+at the load.
+
+The space flag of a channel is registered as::
+
+   space = fifo_entries_next + beat_issued_this_cycle <= SKID_DEPTH - 1
+
+so it counts the beat in flight. With the FIFO empty and credits present the
+beat in flight bypasses the FIFO, and the flag stays set, so a beat goes out
+every cycle.
+
+The model checks that the FIFO never overflows or reads empty, that each die
+receives its beats exactly once and in issue order (beats carry a sequence
+number per channel), that the credit count never goes below zero or above the
+die's buffer, and that credits are conserved between the count, the launch
+register and the die. In a second start state credits are plentiful (the
+die frees an entry and returns its credit in the cycle the flit arrives), and
+the invariant that no beat ever waits in the broadcast register there shows
+that one beat a cycle is sustained. Liveness holds: every issued beat can
+reach its die.
+
+The same model at ``SKID_DEPTH`` = 3 passes as well, and at ``SKID_DEPTH`` =
+1 it fails the throughput invariant because the flag then allows a beat only
+every other cycle. Two entries are the smallest depth that keeps one beat a
+cycle.
+
+The model leaves out the data path, the per-die CRC domains, the
+frame-address counter, channels 2 and 3, and the link state, and its credit
+counter is two entries deep instead of 8 bits.
+
+Findings
+--------
+
+The issue pipeline as planned passed at once. The readback model found two
+faults in the specification's flush rule, which ended the flush at the first
+start flit whose tag differs from the aborted command's. A flush that passes
+a window of aborted tags, widened by each further abort on the die, removes
+the second fault but not the first, and fails the model in the same way. Any
+rule that compares tags fails the first fault, because the tag of a later
+readback can equal the aborted one. The rule in Decisions above replaces it,
+and the specification's section on readback commands must say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Trace
+     - Effect
+   * - the flush eats a readback whose tag wrapped onto the aborted one
+     - readback A to die 0 is aborted after every entry of die 0 was taken,
+       so die 0's flush waits on an empty ring; the tag wraps; readback C to
+       die 0 gets A's tag and the flush discards C's start flit
+     - C never completes with the time-out off, and is aborted with
+       ``rx_timeout`` otherwise, though die 0 answered correctly
+   * - a second abort replaces the first flush
+     - readback A to die 0 times out while its start flit is in the receive
+       register; readback B to die 0 times out while it waits for the
+       flush; the flush now waits for a tag other than B's and stops at A's
+       start flit
+     - A's entries stay in the ring, so the next search flags
+       ``rx_error``, and with a wrapped tag takes A's frames as its own
+
+Broken variants
+---------------
+
+Each model is shown to fail on a deliberately broken variant. The variants
+are kept in ``tests/cases/`` and every one of them must fail. ``make model``
+checks that each fails with the error listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Must fail with
+   * - ``readback_flush_by_tag.m``
+     - flush ended at the first start flit with another tag
+     - flush discards a live command's entry
+   * - ``readback_flush_by_tag_window.m``
+     - flush passes a window of aborted tags
+     - flush discards a live command's entry
+   * - ``readback_no_flush.m``
+     - no background flush
+     - search discards an entry
+   * - ``readback_keep_credits.m``
+     - a die keeps its return credits over a link drop
+     - invariant "return credits conserved"
+   * - ``issue_pipe_flag_ignores_flight.m``
+     - space flag ignores the beat in flight
+     - skid FIFO overflow
+   * - ``issue_pipe_flag_spare_entry.m``
+     - space flag keeps a spare FIFO entry
+     - invariant "one beat a cycle while credits are plentiful"
+   * - ``issue_pipe_bypass_busy_fifo.m``
+     - the beat in flight bypasses a FIFO that holds beats
+     - flit lost, repeated or out of order
+
+Testbench cases
+---------------
+
+Each counterexample is written below as a run of the top-level testbench.
+
+Tag wrap after an abort.
+   Send readback A to die 0 with one frame, and let the die 0 model mark
+   flit 15 of the frame as the last one, so A ends aborted with
+   ``rx_error``. Then send 255 readbacks to die 1 with a bad trailer CRC,
+   which move the tag on without any return, and then readback C to die 0
+   with one frame and a correct return. C carries A's tag. Run it once with
+   ``RB_TIMEOUT`` = 0 and once with the reset value, under a watchdog of a
+   few thousand cycles. C's output packet must hold its frame and a good
+   trailer in both runs, and ``STATUS.rx_timeout`` must stay clear.
+
+Two time-outs before a die answers.
+   Set ``RB_TIMEOUT`` to 8 and let the die 0 model answer readbacks A and
+   B, both to die 0 with two frames, only 40 cycles after each good end
+   flit. Then send readback C to die 0 with a prompt die. A and B must end
+   aborted with ``rx_timeout``, C must come out complete with a good trailer,
+   ``STATUS.rx_error`` must stay clear, and once the traffic has stopped the
+   ring count of die 0 in ``CH0_CREDIT`` must read 0.
+
+Time-out as the start flit arrives.
+   With ``RB_TIMEOUT`` at 8, repeat a readback to die 1 while the die 1
+   model answers after a delay swept from 4 to 12 cycles, so that the start
+   flit is in the receive register as the count expires. Follow each with a
+   readback to die 1 that is answered at once. Every readback must end
+   either complete or aborted with ``rx_timeout``, every following readback
+   must be complete, and ``STATUS.rx_error`` must stay clear.
+
+Link drop with return credits held.
+   Start a readback of two frames from die 2 and pulse ``rst_core_n`` alone,
+   at its minimum length, while die 2 returns it and still holds unused
+   return credits. The die 2 model drops its credits while
+   ``ch2_link_up`` is low. After the link rises, run readbacks of eight
+   frames from die 2 with ``rbo_ready`` high. ``STATUS.store_overflow`` must
+   stay clear and every frame must come out once.
+
+Skid FIFO fill and release.
+   Send a write to dies 0 and 1 while the die 1 model withholds its credits
+   until the broadcast stalls, then returns one credit a cycle, with some
+   credit pulses in the same cycles as flits. Every flit must reach each die
+   once and in order, die 1 must never receive more flits than it gave
+   credits, and from the cycle the credits return, die 1 must see one flit a
+   cycle with no gap.
