@@ -14,12 +14,24 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
-# unconstrained endpoints, unclocked registers, loops
-tee -variable setup_log {check_setup -verbose}
+# unconstrained endpoints, unclocked registers, loops, outputs without delay
+tee -variable setup_log {check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks}
 foreach line [split $setup_log "\n"] {
   if {[string trim $line] ne ""} {
     lappend faults "check_setup: $line"
   }
+}
+
+# inputs without delay: only the two asynchronous resets, which the
+# constraints bound by a maximum delay instead
+set asynchronous_inputs {rst_core_n rst_apb_n}
+tee -variable input_log {check_setup -verbose -no_input_delay}
+foreach line [split $input_log "\n"] {
+  set word [string trim $line]
+  if {$word eq "" || [lsearch -exact $asynchronous_inputs $word] >= 0 || [regexp {input ports missing set_input_delay} $word]} {
+    continue
+  }
+  lappend faults "check_setup: $line"
 }
 
 # macros inside the core, on the manufacturing grid, placed and apart
