@@ -8,8 +8,9 @@ It is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the slow
 corner. Ports, packet formats, flit rules and registers are given in the
 interface specification, and the internal structure and floorplan in the
 plan. These notes list what the chip must supply and what it receives. The
-block is not yet signed off, and no figure below is measured yet unless it
-says so.
+block is not yet signed off (the README lists what is open). Measured figures
+below come from the first whole sign-off run on the routed layout, recorded in
+runs/.
 
 Clocks and resets
 -----------------
@@ -163,8 +164,10 @@ directly, so the front end must launch it from a register.
      - ``clk_apb``
      - 4.5 ns
 
-The clock latency from each clock pin to the registers is given in the
-block's Liberty views and is not yet measured.
+The clock latency from each clock pin to the registers is in the block's
+Liberty views. On the first routed layout the mean arrival at the registers of
+``clk_core`` was 301 ps at SS, 211 ps at TT and 160 ps at FF, and of
+``clk_apb`` 149, 100 and 73 ps.
 
 Scan
 ----
@@ -183,8 +186,11 @@ Scan
 
 Both clocks shift at 100 MHz. The macros are not scanned, and because
 ``scan_en`` opens their clock gates, the store's contents are lost after a
-shift. Synchronizer flops are not in any chain. Chain lengths are not yet
-known.
+shift. Synchronizer flops are not in any chain. On the first routed layout chains 0
+to 7 hold 1,165 or 1,166 flops and chain 8 holds 75. Each scan flop's output
+is inverted, and repair buffers and inverters sit on some chains, so a chain's
+output is its input delayed by its length and inverted or not; ``make
+scan-sim`` traces both from the netlist and shifts through every chain.
 
 Hand-off views
 --------------
