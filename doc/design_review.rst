@@ -161,12 +161,18 @@ that no run covers yet.
      - high
      - Each die sends a start flit carrying the readback tag ahead of its
        frames. The merge unit reads a die's ring until it finds the start
-       flit with the command's tag, and after an abort flushes the ring in
-       the background up to a start flit with another tag (interface
+       flit with the command's tag. After an abort it flushes the ring in
+       the background and counts the start flits that the flush must pass,
+       one for each aborted command whose start flit it had not taken from
+       that die. The search on a die waits until its flush has ended. A
+       flush that ended at a start flit with another tag failed in the
+       readback protocol model after a tag wrap and after a second time-out
+       on one die, and the counting flush passes the model (interface
        specification, section Readback commands).
      - ``rx_faults`` (each abort is followed by a readback from the same die
        while the aborted frames still arrive, expecting only its own frames)
-       and the readback protocol model.
+       and the readback protocol model. The model's tag-wrap and double
+       time-out cases have no run yet (TBD).
      - not yet run
    * - R12
      - The readback time-out aborts a healthy command when ``rbo_ready`` is

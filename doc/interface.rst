@@ -387,11 +387,26 @@ aborted bit is set, when:
 * a kind 3 flit comes (``STATUS.rx_error``); it is consumed,
 * the time-out below expires (``STATUS.rx_timeout``).
 
-After an abort, each die of the aborted command has its ring flushed in the
-background: entries are discarded and credited until the head of the ring is
-a start flit whose tag is not the aborted command's. The flush does not set
-``STATUS.rx_error``. Frames of the aborted command that are still on their
-way are so removed, and the next command sees only its own frames.
+After an abort, the ring of each die that the aborted command addresses is
+flushed in the background. Each die keeps a count of the start flits that its
+flush must still pass. The abort adds one to the count of each addressed die
+whose start flit for the aborted command the merge unit had not yet taken, and
+nothing for a die whose start flit was taken. The flush discards and credits
+the entries at the head of the ring. It stops at a start flit found while the
+count is zero and leaves that flit in the ring. A start flit found while the
+count is above zero is discarded and takes one from the count. The flush does
+not set ``STATUS.rx_error``. The merge unit begins the search on a die only
+after that die's flush has ended.
+
+A die returns readbacks in the order of their good end flits, so the count is
+exact and tags play no part in the flush. Frames of aborted commands that are
+still on their way are removed, and the next command sees only its own frames.
+For example, when two readbacks to die 1 time out before die 1 has answered
+either, the count of die 1 is two. The flush then passes both returns and
+stops at the start flit of the next readback to die 1. A die that never
+answers a readback leaves its count one too high. Its next return is then
+flushed as well, and each later readback to that die ends by time-out until a
+core reset.
 
 The time-out counts ``clk_core`` cycles in which the merge unit waits for an
 entry from a die's ring while that ring is empty, the readback output has room

@@ -30,7 +30,9 @@ A front-end driver sends the packets that a run queues, with optional gaps in
 software is expected to. A consumer takes the readback output with
 ``rbo_ready`` high in a set share of cycles, or held low for a set time. An
 APB master makes one transfer at a time and starts each at a falling edge of
-``clk_apb``.
+``clk_apb``. When an APB reset cuts a transfer, the master normally drops it,
+but where a run asks, it holds ``apb_psel`` and ``apb_penable`` high through
+the reset and waits for the block to serve the transfer afterwards.
 
 ``clk_core`` runs at the period given by ``+period_ns`` (0.909 ns when it is
 absent) and ``clk_apb`` at 10 ns, offset so that no two edges meet. Both resets
@@ -92,7 +94,10 @@ Checks
      - A transfer with a core reset between the rise of ``apb_psel`` and
        its last cycle must end with PSLVERR, and a transfer with no core
        reset anywhere in its cycles must end OKAY on a listed register. An
-       unlisted address always gives PSLVERR.
+       unlisted address always gives PSLVERR. From the second ``clk_apb``
+       rising edge of an APB reset until the reset ends, ``apb_pready`` and
+       ``apb_pslverr`` are low, because a transfer cut by the reset is served
+       only after it.
    * - Registers
      - At rest every register equals the model, ``CHN_CREDIT`` included,
        whose outbound count must equal the die's own count.
@@ -108,11 +113,10 @@ registered after the decode stage. The APB outputs are registered, so a core
 reset that begins in the last cycle of a transfer, or ends in the half cycle
 before ``apb_psel`` rises, may give either response. A write that ends OKAY
 after the reset must then have taken effect, and one that ends with PSLVERR
-must not. A silent die gets its next readback only after the time-out has
-aborted the silent one, because the search for the next start flit would
-otherwise discard it. In case (a) below the pause lies between one and two
-time-outs, so that the second command's own wait for its start flit stays
-short.
+must not. A die that never answers a readback leaves its flush owing a start
+flit, so the bench applies a core reset before it sends that die another
+readback. In case (a) below the pause lies between one and two time-outs, so
+that the second command's own wait for its start flit stays short.
 
 Runs
 ----
@@ -162,24 +166,31 @@ on the RTL.
      - R2, R6
    * - ``rx_faults``
      - Frames of 15 and 17 flits, a kind 3 flit, a start flit inside the
-       frames, stray flits before the start flit and a silent die, each
-       followed by a good readback from the same die. Two readbacks of two
-       frames from die 1, the first paused past the time-out. A die that
-       ignores its return credits overflows its ring, then a core reset
-       restores both credit loops.
+       frames and stray flits before the start flit, each followed by a good
+       readback from the same die, and a silent die, followed by a core
+       reset and a good readback. Two readbacks of two frames to each die,
+       the first paused past the time-out. A die that answers only after the
+       time-out, whose late start flit and frames must be flushed with no
+       ``rx_error`` and no entry left in the ring. Two readbacks to each die
+       that both time out before it answers either, with the first answer
+       swept over 16 cycles across the second time-out. A die that ignores
+       its return credits overflows its ring, then a core reset restores
+       both credit loops.
      - R1, R2, R11, R12, case (a)
    * - ``rb_long``
      - Nine frames from one die (its ring wraps), 20 frames with the output
        held for 15 time-outs twice, a readback whose end flit waits for
-       outbound credits longer than the time-out, and long readbacks of two
-       and four dies with random ``rbo_ready``.
+       outbound credits longer than the time-out, a time-out of one cycle set
+       once every answer is in the rings, which must not fire, and long
+       readbacks of two and four dies with random ``rbo_ready``.
      - R8, R12, case (b)
    * - ``core_reset +seed=3``
      - A core reset alone in mid-write, in mid-readback with the output half
-       sent, with readbacks queued and dies answering, and during a header
-       error, with dies sending noise while the link is low. Each is followed
-       by full traffic, checked readbacks and registers at their reset
-       values. A packet and an APB transfer waiting in the first cycle after
+       sent, with readbacks queued and dies answering, three frames into a
+       write of 8,193 frames (the fewest with more than 131,072 data beats),
+       and during a header error, with dies sending noise while the link is
+       low. Each is followed by full traffic, checked readbacks and registers
+       at their reset values. A packet and an APB transfer waiting in the first cycle after
        the reset ends.
      - R1, R7
    * - ``apb_reset``
@@ -187,8 +198,10 @@ on the RTL.
        around an APB read or write, so that its start and its end fall in
        every cycle of the transfer and of its handshake into the core. An
        access right after a core reset, an APB reset alone in each cycle of
-       a transfer with traffic running, an access in the first cycle after
-       it, and both resets together at 40 ns and 70 ns.
+       a transfer with traffic running, an APB reset in each half cycle of a
+       write that the master holds through it (the write must end OKAY after
+       the reset and take effect), an access in the first cycle after an APB
+       reset, and both resets together at 40 ns and 70 ns.
      - R7
    * - ``reset_random +seed=4``
      - Twenty resets, core, APB or both, mostly of minimum length, at random
@@ -200,7 +213,7 @@ on the RTL.
        registers, unlisted addresses, the outbound count saturating at 255,
        return ring entries, 262 readbacks so that the tag wraps, frame
        addresses wrapping at 24 bits, and ``RB_TIMEOUT`` off and then set
-       while a command waits.
+       while a command waits for a silent die, followed by a core reset.
      -
    * - ``random +seed=5``
      - Random packets of every opcode with bad trailers, random dies, gaps and
@@ -270,3 +283,23 @@ Not covered
 * Scan shift, which has its own simulation, and the findings that the bench
   can't see: R9 (clock slew at the macro clock pins) and R10 (instance
   count).
+* The cycle in which the merge unit starts to look for a command's start
+  flit. The specification bounds neither the gap between an output header and
+  its first frame beat nor the cycle in which a start flit is credited, so a
+  search that starts only once the header has left changes nothing that the
+  bench may judge.
+
+Two internal changes can't reach any port in functional mode, so no test can
+show them. With either one made, the port traces of all twelve runs stay the
+same, cycle for cycle. The sign-off mutant check can't prove this within its
+depth and lists them as survivors.
+
+* A reserved-opcode header taken as a CRC-check header where the hub keeps
+  ``expected_crc``. The ingress drops every header that is not good, so no
+  header with opcode 3 ever reaches the hub while ``scan_en`` is low. Even
+  if one did, the value is read only at the end flit of a CRC-check packet,
+  and the header issued just before that end flit is always the packet's own.
+* Extra reads of a ring head while the merge unit reads and compares a start
+  flit's tag. Until that start flit is taken, no entry of the ring is
+  consumed and no write can reach the head, so each extra read loads the
+  macro's output register with the start flit that it already holds.

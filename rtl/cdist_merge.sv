@@ -97,22 +97,25 @@ module cdist_merge
   logic [3:0][1:0]  phase;
   logic [3:0][7:0]  start_tag;
   logic [3:0]       tag_match;
-  logic [3:0]       tag_in_window;
-  logic [3:0]       flush_active;
-  logic [3:0][7:0]  flush_first;
-  logic [3:0][7:0]  flush_span;
+  logic [3:0]       head_start;
   logic [3:0]       search;
-  logic [3:0]       engine_on;
   logic [3:0]       fetch_holds;
   logic [3:0]       head_ready;
   logic [3:0]       peek;
   logic [3:0]       discard;
   logic [3:0]       decide;
-  logic [3:0]       take_start;
-  logic [3:0]       flush_done;
   logic [3:0]       found;
   logic [3:0]       search_error;
   logic [3:0]       search_take;
+
+  // background flush
+  logic [3:0]       flush_active;
+  logic [3:0][3:0]  owed_starts;
+  logic [3:0]       owed;
+  logic [3:0]       owed_add;
+  logic [3:0]       flush_discard;
+  logic [3:0]       flush_pass;
+  logic [3:0]       flush_done;
 
   // time-out
   logic [23:0]      timeout_count;
@@ -323,23 +326,21 @@ module cdist_merge
     end
   end
 
-  // start flit search and flush, per die
+  // start flit search, per die
   for (genvar d = 0; d < 4; d++) begin : g_engine
     assign search[d] = command_open & active_mask[d] & !synced[d] & !flush_active[d];
-    assign engine_on[d] = search[d] | flush_active[d];
+    assign head_start[d] = head_kind[d] == RETURN_START;
     assign fetch_holds[d] = fetch_valid & fetch_data & fetch_ring[d];
-    assign head_ready[d] = engine_on[d] & (phase[d] == PHASE_READY) & head_valid[d];
-    assign peek[d] = head_ready[d] & (head_kind[d] == RETURN_START) & !fetch_holds[d];
-    assign discard[d] = head_ready[d] & (head_kind[d] != RETURN_START);
-    assign decide[d] = engine_on[d] & (phase[d] == PHASE_DECIDE);
-    assign take_start[d] = decide[d] & (!flush_active[d] | tag_in_window[d]);
-    assign flush_done[d] = decide[d] & flush_active[d] & !tag_in_window[d];
-    assign found[d] = decide[d] & search[d] & tag_match[d];
-    assign search_error[d] = search[d] & (discard[d] | (decide[d] & !tag_match[d]));
-    assign search_take[d] = search[d] & (discard[d] | decide[d]);
+    assign head_ready[d] = search[d] & (phase[d] == PHASE_READY) & head_valid[d];
+    assign peek[d] = head_ready[d] & head_start[d] & !fetch_holds[d];
+    assign discard[d] = head_ready[d] & !head_start[d];
+    assign decide[d] = search[d] & (phase[d] == PHASE_DECIDE);
+    assign found[d] = decide[d] & tag_match[d];
+    assign search_error[d] = discard[d] | (decide[d] & !tag_match[d]);
+    assign search_take[d] = discard[d] | decide[d];
 
     always_ff @(posedge clk) begin
-      if (rst | !engine_on[d] | trailer_issue | (abort & active_mask[d])) begin
+      if (rst | !search[d] | abort) begin
         phase[d] <= PHASE_READY;
       end else begin
         case (phase[d])
@@ -368,25 +369,40 @@ module cdist_merge
       end
       if (phase[d] == PHASE_COMPARE) begin
         tag_match[d] <= start_tag[d] == active_tag;
-        tag_in_window[d] <= (start_tag[d] - flush_first[d]) <= flush_span[d];
+      end
+    end
+  end
+
+  // background flush, per die
+  for (genvar d = 0; d < 4; d++) begin : g_flush
+    assign owed[d] = owed_starts[d] != 4'd0;
+    assign flush_discard[d] = flush_active[d] & head_valid[d] & (!head_start[d] | owed[d]);
+    assign flush_pass[d] = flush_discard[d] & head_start[d];
+    assign flush_done[d] = flush_active[d] & head_valid[d] & head_start[d] & !owed[d];
+
+    // A start flit that the search takes in the abort cycle counts as taken.
+    assign owed_add[d] = abort & active_mask[d] & !synced[d] & !found[d];
+
+    // We size the count for a die that holds at most one readback beside the one it returns. The
+    // owed start flits then belong to those two, to at most four readbacks in a skid FIFO of
+    // eight and its launch register, and to at most seven whole returns in the ring, 13 in all.
+    // The queue slots bound nothing here, because an aborted command frees its slot before its
+    // die answers.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        owed_starts[d] <= 4'd0;
+      end else if (owed_add[d] & !flush_pass[d]) begin
+        owed_starts[d] <= owed_starts[d] + 4'd1;
+      end else if (!owed_add[d] & flush_pass[d]) begin
+        owed_starts[d] <= owed_starts[d] - 4'd1;
       end
     end
 
-    // A die that is still flushing when another command on it aborts widens its window, because
-    // every command on that die in between must have aborted too.
     always_ff @(posedge clk) begin
       if (rst) begin
         flush_active[d] <= 1'b0;
-        flush_first[d] <= 8'd0;
-        flush_span[d] <= 8'd0;
       end else if (abort & active_mask[d]) begin
         flush_active[d] <= 1'b1;
-        if (flush_active[d]) begin
-          flush_span[d] <= active_tag - flush_first[d];
-        end else begin
-          flush_first[d] <= active_tag;
-          flush_span[d] <= 8'd0;
-        end
       end else if (flush_done[d]) begin
         flush_active[d] <= 1'b0;
       end
@@ -394,7 +410,7 @@ module cdist_merge
   end
 
   assign ring_read = main_read | peek;
-  assign ring_consume = main_consume | discard | take_start;
+  assign ring_consume = main_consume | discard | decide | flush_discard;
 
   always_ff @(posedge clk) begin
     if (rst) begin

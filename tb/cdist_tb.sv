@@ -859,8 +859,10 @@ module cdist_tb;
   // before the end) must give PSLVERR, none in its whole span must give OKAY
   // on a listed register; the outputs are registered, so a reset that begins
   // in the last cycle or ends in the half cycle before psel may give either.
+  // With hold set, an APB reset does not make the master give up: it keeps
+  // psel and penable high until the slave ends the transfer after the reset.
   task automatic apb_perform(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata,
-                             output bit slverr, output bit lost);
+                             output bit slverr, output bit lost, input bit hold = 0);
     int waited = 0;
     bit listed;
     rdata = 0;
@@ -875,7 +877,7 @@ module cdist_tb;
     if (write && {address[11:2], 2'b00} == REG_STATUS && wdata[STATUS_HEADER_ERROR])
       model.clear_pending = 1;
     @(negedge clk_apb);
-    if (rst_apb_n !== 1'b1) begin
+    if (rst_apb_n !== 1'b1 && !hold) begin
       apb_idle();
       lost = 1;
       return;
@@ -883,13 +885,21 @@ module cdist_tb;
     apb_penable = 1'b1;
     forever begin
       #0.01;
-      if (rst_apb_n !== 1'b1) begin
+      if (rst_apb_n !== 1'b1 && !hold) begin
         apb_idle();
         lost = 1;
         return;
       end
-      if (apb_pready === 1'b1)
-        break;
+      if (apb_pready === 1'b1 && rst_apb_n === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        @(posedge clk_apb);
+        apb_end_time = $realtime;
+
+        // a held transfer cut in its last half cycle is served again
+        if (rst_apb_n === 1'b1 || !hold)
+          break;
+      end
       @(negedge clk_apb);
       waited++;
       if (waited > 400) begin
@@ -899,10 +909,6 @@ module cdist_tb;
         return;
       end
     end
-    rdata = apb_prdata;
-    slverr = apb_pslverr;
-    @(posedge clk_apb);
-    apb_end_time = $realtime;
     if (rst_apb_n !== 1'b1)
       lost = 1;
     @(negedge clk_apb);
@@ -935,6 +941,7 @@ module cdist_tb;
     bit [31:0] rdata;
     bit slverr;
     bit lost;
+    bit hold;
     bit done;
     realtime start_time;
     realtime end_time;
@@ -950,7 +957,8 @@ module cdist_tb;
       if (apb_requests.size() == 0 || rst_apb_n !== 1'b1)
         continue;
       request = apb_requests.pop_front();
-      apb_perform(request.write, request.address, request.wdata, request.rdata, request.slverr, request.lost);
+      apb_perform(request.write, request.address, request.wdata, request.rdata, request.slverr, request.lost,
+                  request.hold);
       if (request.lost)
         apb_lost++;
       request.start_time = apb_start_time;
@@ -959,12 +967,24 @@ module cdist_tb;
     end
   end
 
+  // An APB reset clears the slave, so from its second clk_apb edge on no
+  // transfer may end until it is over.
+  int apb_reset_edges = 0;
+
+  always @(posedge clk_apb)
+    apb_reset_edges <= rst_apb_n === 1'b1 ? 0 : apb_reset_edges + 1;
+
+  always @(negedge clk_apb)
+    if (rst_apb_n !== 1'b1 && apb_reset_edges >= 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b apb_pslverr %b in an APB reset", apb_pready, apb_pslverr));
+
   task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata,
-                              output bit slverr, output bit lost);
+                              output bit slverr, output bit lost, input bit hold = 0);
     apb_request request = new();
     request.write = write;
     request.address = address;
     request.wdata = wdata;
+    request.hold = hold;
     apb_requests.push_back(request);
     while (!request.done)
       @(clk_apb);
@@ -1413,10 +1433,16 @@ module cdist_tb;
                                  bit [4:0] status_bits, string label);
     send_readback(mask, 24'h000500, count, 0, fault == FAULT_JUNK ? OUTPUT_EXACT : OUTPUT_ABORT_PREFIX,
                   fault_code(fault_die, fault, frame));
-    // The search for a start flit would discard the next command's, so a
-    // silent die is given its next command only after the time-out.
-    if (fault == FAULT_DROP)
+    // A silent die leaves its flush owing a start flit, which would take the
+    // next command's, so only a core reset brings the die back.
+    if (fault == FAULT_DROP) begin
       wait_quiet();
+      expect_status(status_bits, label);
+      pulse_core_reset(40.0);
+      wait_link();
+      apb_write(REG_RB_TIMEOUT, 300);
+      status_bits = 5'b00000;
+    end
     send_readback(mask, 24'h000508, 2);
     wait_quiet();
     expect_status(status_bits, label);
@@ -1440,18 +1466,55 @@ module cdist_tb;
     fault_then_good(4'hF, 4'h8, FAULT_DROP, 0, 1, 5'b01000, "one die of four silent");
     check_registers();
 
-    // Two commands to die 1, the first paused past the time-out. The pause
-    // is kept under two time-outs, so that the second command's own wait
-    // for its start flit stays short.
+    // Two commands to each die, the first paused past the time-out. The
+    // pause is kept under two time-outs, so that the second command's own
+    // wait for its start flit stays short.
     apb_write(REG_RB_TIMEOUT, 300);
-    send_readback(4'h2, 24'h000500, 2, 0, OUTPUT_ABORT_PREFIX, fault_code(4'h2, FAULT_PAUSE, 1, 3));
-    send_readback(4'h2, 24'h000504, 2);
-    wait_quiet();
-    expect_status(5'b01000, "paused die");
-    clear_status();
+    for (int n = 0; n < 4; n++) begin
+      send_readback(4'(1 << n), 24'h000500, 2, 0, OUTPUT_ABORT_PREFIX, fault_code(4'(1 << n), FAULT_PAUSE, 1, 3));
+      send_readback(4'(1 << n), 24'h000504, 2);
+      wait_quiet();
+      expect_status(5'b01000, $sformatf("paused die %0d", n));
+      clear_status();
+    end
     send_readback(4'h3, 24'h000502, 3);
     wait_quiet();
     check_registers();
+
+    // A die that answers only after the time-out. Its start flit and frames
+    // must be flushed without an rx_error, leaving the ring empty at rest.
+    die[1].start_delay_min = 700;
+    die[1].start_delay_max = 700;
+    send_readback(4'h2, 24'h000500, 2, 0, OUTPUT_ABORT_PREFIX);
+    wait_quiet();
+    die[1].start_delay_min = 0;
+    die[1].start_delay_max = 8;
+    expect_status(5'b01000, "late answer");
+    check_registers();
+    send_readback(4'h2, 24'h000506, 2);
+    wait_quiet();
+    expect_status(5'b01000, "readback after a late answer");
+    clear_status();
+
+    // Two readbacks to one die that both time out before it answers either.
+    // The flush must pass both returns and stop at the next readback's start
+    // flit. The first answer is swept across the second time-out.
+    apb_write(REG_RB_TIMEOUT, 100);
+    for (int n = 0; n < 4; n++)
+      for (int delay = 200; delay < 216; delay++) begin
+        die[n].start_delay_min = delay;
+        die[n].start_delay_max = delay;
+        send_readback(4'(1 << n), 24'h000500, 1, 0, OUTPUT_ABORT_PREFIX);
+        send_readback(4'(1 << n), 24'h000502, 1, 0, OUTPUT_ABORT_PREFIX);
+        wait_quiet();
+        die[n].start_delay_min = 0;
+        die[n].start_delay_max = 8;
+        send_readback(4'(1 << n), 24'h000504, 1);
+        wait_quiet();
+        expect_status(5'b01000, $sformatf("die %0d answering %0d cycles late", n, delay));
+        clear_status();
+      end
+    apb_write(REG_RB_TIMEOUT, 300);
 
     // a die that ignores its return credits
     rbo_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1512,6 +1575,20 @@ module cdist_tb;
     wait_quiet();
     expect_status(5'b00000, "readback behind a credit stall");
 
+    // A time-out of one cycle, set once every answer is in the rings: the
+    // rings never run empty, so neither command may be aborted.
+    rbo_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    send_readback(4'h2, 24'h002000, 2);
+    send_readback(4'h9, 24'h004000, 2);
+    wait_cycles(400);
+    if (die[0].responses.size() + die[1].responses.size() + die[3].responses.size() != 0)
+      fail("bench: answers still on their way with the output held");
+    apb_write(REG_RB_TIMEOUT, 1);
+    rbo_hold_until = 0;
+    wait_quiet();
+    expect_status(5'b00000, "time-out of one cycle with the answers waiting");
+    apb_write(REG_RB_TIMEOUT, 100);
+
     rbo_ready_percent = 40;
     send_readback(4'h9, 24'h004000, 12);
     rbo_ready_percent = 100;
@@ -1571,6 +1648,26 @@ module cdist_tb;
     send_readback(4'h8, 24'h000700, 4);
     wait_quiet();
     check_registers();
+
+    // A write of 8,193 frames, the fewest whose data beats pass 2^17, cut by
+    // a core reset after its first three frames
+    begin
+      beat_q packet = random_frames(3);
+      int waited = 0;
+      packet.push_front(header_beat(4'h5, OP_WRITE, 24'h000800, 16'd8193));
+      send(packet);
+      while ((fe_current != null || fe_queue.size() != 0 || model.tx_expect[0].size() != 0 ||
+              model.tx_expect[2].size() != 0) && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail("first frames of a long write did not leave");
+      #0.3;
+      pulse_core_reset(40.0);
+      wait_link();
+      check_registers();
+    end
 
     // a header error is cleared by the reset
     packet_bad_header();
@@ -1718,6 +1815,31 @@ module cdist_tb;
       apb_write(REG_RB_TIMEOUT, 32'h0001_0000);
     end
     wait_quiet();
+    check_registers();
+
+    // APB reset in each cycle of a write that the master holds through it
+    for (int k = 0; k < 11; k++) begin
+      bit [31:0] value = 32'h0000_3000 + 32'(k);
+      realtime rise;
+      @(negedge clk_apb);
+      fork
+        begin
+          #(12.5 + 5.0 * real'(k) + 0.37);
+          pulse_apb_reset(40.0);
+          rise = $realtime;
+        end
+        begin
+          #0.001;
+          apb_transfer(1, REG_RB_TIMEOUT, value, data, slverr, lost, 1);
+        end
+      join
+      if (lost || slverr)
+        fail($sformatf("write held through an APB reset ended %s", lost ? "cut" : "with PSLVERR"));
+      else if (apb_end_time > rise - 40.0 && apb_end_time < rise)
+        fail("write held through an APB reset ended inside the reset");
+      expect_register(REG_RB_TIMEOUT, value, "RB_TIMEOUT after a write held through an APB reset");
+    end
+    apb_write(REG_RB_TIMEOUT, 32'h0001_0000);
     check_registers();
 
     // APB reset in mid-traffic, then the first cycle after it
@@ -1871,7 +1993,8 @@ module cdist_tb;
     apb_write(REG_RB_TIMEOUT, 40);
     wait_quiet();
     expect_status(5'b01000, "time-out set while waiting");
-    clear_status();
+    pulse_core_reset(40.0);
+    wait_link();
     send_readback(4'h4, 24'h000040, 1);
     wait_quiet();
     check_registers();
