@@ -21,8 +21,12 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Scan shift is off in this mode, and the clock gates' test enable with it
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow leaves scan_en free, so that it buffers the enable's net for
+# slew and repairs hold on the shift paths as well
+if {![info exists ::env(CDIST_FLOW)]} {
+  # Scan shift is off in this mode, and the clock gates' test enable with it
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

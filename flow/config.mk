@@ -11,6 +11,7 @@ KIT        := $(FLOW_HOME)/platforms/asap7
 export SYNTH_NETLIST_FILES = $(CDIST_ROOT)/build/cdist/synth/cdist.v
 export SDC_FILE            = $(CDIST_ROOT)/constraints/cdist_func.sdc
 export CDIST_SDC           = $(SDC_FILE)
+export CDIST_FLOW          = 1
 
 # Restricted libraries: the slow corner times setup, the fast one hold
 export ASAP7_USE_VT      = RVT
@@ -59,6 +60,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY           = 0.62
 export POST_GLOBAL_PLACE_TCL   = $(CDIST_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT         = 100
+
+# repair_design aims 10 % under the slew and capacitance limits, for what
+# later stages add
+export SLEW_MARGIN             = 10
+export CAP_MARGIN              = 10
 export SKIP_REPORT_METRICS     = 1
 
 # Clock tree and repair after it

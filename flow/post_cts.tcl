@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 source $::env(CDIST_SDC)
 estimate_parasitics -placement
 
+# slew and capacitance first: the tree and legalization move loads, and the
+# scan enable's tree sat within 4 % of the slew limit after placement
+repair_design_helper
+
 # setup first, then hold at both corners
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -77,14 +77,25 @@ proc serpentine {entries} {
   return $order
 }
 
-# one chain: scan_in[N] -> SI ... QN -> SI ... QN -> scan_out[N]
+# one chain: scan_in[N] -> buffer -> SI ... QN -> SI ... QN -> buffer -> scan_out[N]
+# Each scan port gets a buffer of its own beside its first or last flop,
+# because the ports were buffered before the chains joined them.
 proc stitch {block chain insts} {
-  set first_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if {$first_net eq "NULL"} {
-    set first_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $first_net
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$in_term getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_term connect $port_net
   }
-  set previous $first_net
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm Y] connect $previous
+  lassign [[lindex $insts 0] getLocation] x y
+  $in_buffer setLocation $x $y
+  $in_buffer setPlacementStatus PLACED
+
   foreach inst $insts {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -111,7 +122,14 @@ proc stitch {block chain insts} {
     $out_term disconnect
     odb::dbNet_destroy $old_net
   }
-  $out_term connect $previous
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$out_buffer findITerm Y] connect $out_net
+  $out_term connect $out_net
+  lassign [[lindex $insts end] getLocation] x y
+  $out_buffer setLocation $x $y
+  $out_buffer setPlacementStatus PLACED
   return [llength $insts]
 }
 
@@ -129,3 +147,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 set apb_order [serpentine [dict get $flops clk_apb]]
 set length [stitch $block $core_chains $apb_order]
 puts "scan: chain $core_chains on clk_apb, $length flops"
+
+# supplies of the new buffers
+global_connect

@@ -24,7 +24,7 @@ step() {
 
 step tools make tools-present
 step lib make lib
-step function signoff run signoff/cdist.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/cdist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
 step check-place make check-place
 step check-floorplan make check-floorplan
