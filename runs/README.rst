@@ -83,3 +83,39 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      -
      - `macro pin access <r1-macro-pin-access.rst>`_
+   * - f1
+     - sign-off
+     - +48.8 (SS)
+     - 0
+     - +4.95 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `first whole sign-off <f1-first-signoff.rst>`_
+   * - r5
+     - GDS
+     - +66.3 (SS)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     -
+     - `scan-enable slew <r5-scan-enable-slew.rst>`_
+   * - r6
+     - GDS
+     - +103.7 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     -
+     - `scan-enable slew <r5-scan-enable-slew.rst>`_
+   * - r7
+     - GDS
+     - +49.9 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     -
+     - `scan-enable slew <r5-scan-enable-slew.rst>`_
