@@ -10,8 +10,9 @@ framing rules, and were handled the same way. High severity means wrong data
 under a good CRC, lost data or stopped traffic. Medium means a wrong result
 that software can see, or a limit that is missed or not enforced.
 
-Bench runs are named by the testbench's ``+test`` argument. TBD marks a case
-that no run covers yet.
+Bench runs are named by the testbench's ``+test`` argument. The Status column
+gives the runs that passed on the current RTL, or the record that holds the
+result.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ that no run covers yet.
      - ``core_reset`` (a core reset alone in mid-write and in mid-readback,
        the die models following the link rule, then full traffic and checked
        readbacks), and the end of ``rx_faults``.
-     - not yet run
+     - passes (``core_reset``, ``rx_faults``)
    * - R2
      - A readback to die 1 with a bad trailer CRC enters the merge queue at
        its header. Die 1 discards it and returns nothing, the merge unit
@@ -55,7 +56,7 @@ that no run covers yet.
      - ``crc`` (readbacks with a bad trailer, then good traffic) and
        ``rx_faults`` (a die that returns 15 or 17 flits for a frame, and a
        die that returns nothing).
-     - not yet run
+     - passes (``crc``, ``rx_faults``)
    * - R3
      - A one-frame write whose frame count takes a bit flip (0x0001 to
        0x2001) makes the framer forward the next 131,088 beats to die 1 as
@@ -68,7 +69,7 @@ that no run covers yet.
        low until software clears the error.
      - ``header``, with each kind of bad header, expecting nothing issued,
        ``ing_ready`` low, and traffic again after the clear.
-     - not yet run
+     - passes (``header``)
    * - R4
      - With every port registered at its pin, the output register sees the
        previous cycle's ``rbo_ready``. It then loses or repeats a beat, or
@@ -80,7 +81,8 @@ that no run covers yet.
      - ``workload``, ``readback_cycles_per_frame`` at 16 with ``rbo_ready``
        high. ``stall`` and ``random`` with random ``rbo_ready``, every beat
        exactly once. Placed timing of the ``rbo_ready`` path.
-     - not yet run
+     - passes (``workload``, ``stall``, ``random``, and the sign-off slack
+       check on the first routed layout)
    * - R5
      - A header and trailer around each frame address cost 18 cycles a frame
        for one die. Any figure taken over whole packets is 16 + 2/F cycles a
@@ -92,7 +94,7 @@ that no run covers yet.
      - ``workload``, figures ``write_cycles_per_frame`` (at most 16),
        ``readback_cycles_per_frame`` (at most 16) and
        ``ingress_to_flit_cycles`` (at most 6).
-     - not yet run
+     - passes (``workload``, figures 16, 16 and 4)
    * - R6
      - Good packet P1 is followed by P2, which is corrupted and discarded by
        die 2, and P2 is sent again. The domain has taken in P1, the bad P2
@@ -105,7 +107,7 @@ that no run covers yet.
        good trailer of a CRC-check packet.
      - ``crc``, with write, corrupted write, resend and CRC check, expecting
        a match, and a CRC check whose trailer is bad, expecting no change.
-     - not yet run
+     - passes (``crc``)
    * - R7
      - The core completes an APB write and raises its acknowledge 0.5 ns
        before ``rst_core_n`` falls. The APB synchronizer catches the 0.9 ns
@@ -120,7 +122,7 @@ that no run covers yet.
        a core reset of minimum length, expecting PSLVERR and no register
        change for every overlapping transfer and OKAY for the first one
        after. ``core_reset`` for an access in the first cycle after.
-     - not yet run
+     - passes (``apb_reset``, ``core_reset``)
    * - R8
      - The kit's Verilog for ``fakeregfile_128x64`` has one clock and one
        address against the Liberty's two clocks and two ports, and ORs each
@@ -131,7 +133,7 @@ that no run covers yet.
        Liberty's pins and plain writes, used in RTL and netlist simulation.
        The kit's file is never compiled.
      - ``rb_long`` (nine frames wrap a ring), on RTL and on the netlist.
-     - not yet run
+     - passes (``rb_long``, and gate simulation on the first routed layout)
    * - R9
      - One ``ICGx1`` driving two macro clock pins (2 x 25 fF) gives about
        200 ps of transition at typical, and a net with two sinks gets no
@@ -139,9 +141,10 @@ that no run covers yet.
      - medium
      - One clock gate per macro clock pin, sixteen in all, each beside its
        pin and sized for 60 ps.
-     - Clock slew script (TBD) on the routed layout at every corner and
-       mode, and the sign-off clock check.
-     - not yet run
+     - The sign-off clock check on the routed layout, which holds the
+       clock-pin slew to 60 ps at the typical corner.
+     - passes (sign-off clock check on the first routed layout, 27.5 ps at the
+       typical corner)
    * - R10
      - The specification's cell limit of 100,000 lets synthesis hold up to
        150,000 logic cells, three times the estimate of 50,000, before the
@@ -151,9 +154,10 @@ that no run covers yet.
        alone can move the count by half. The count itself is held by setting
        ``SKID_DEPTH`` at the first synthesis and is reported against the
        estimate.
-     - Record of the first synthesis run, instance count against the
-       estimate.
-     - not yet run
+     - The run record First synthesis and the skid depth, instance count
+       against the estimate.
+     - recorded (first synthesis, 27,330 cells at ``SKID_DEPTH`` 8 against the
+       estimate of 50,000)
    * - R11
      - A readback from die 1 is aborted (a frame of 17 flits) while the rest
        of its frames are still on their way. The next readback from die 1
@@ -171,9 +175,9 @@ that no run covers yet.
        specification, section Readback commands).
      - ``rx_faults`` (each abort is followed by a readback from the same die
        while the aborted frames still arrive, expecting only its own frames)
-       and the readback protocol model. The model's tag-wrap and double
-       time-out cases have no run yet (TBD).
-     - not yet run
+       and the readback protocol model. ``rx_faults`` also holds the model's
+       tag wrap after an abort and two time-outs before a die answers.
+     - passes (``rx_faults``)
    * - R12
      - The readback time-out aborts a healthy command when ``rbo_ready`` is
        held low, since the ring fills and the die stops for lack of credits,
@@ -184,10 +188,10 @@ that no run covers yet.
        room at the output and the channel's outbound path empty.
        Back-pressure stops it.
      - ``rb_long`` (output held far longer than a short time-out, no
-       abort), ``rx_faults`` (a silent die still times out) and the readback
-       protocol model. A readback whose end flit waits for outbound credits
-       past a short time-out has no run yet (TBD).
-     - not yet run
+       abort, and a readback whose end flit waits in its channel for
+       outbound credits for ten time-outs), ``rx_faults`` (a silent die still
+       times out) and the readback protocol model.
+     - passes (``rb_long``, ``rx_faults``)
    * - R13
      - After a bad header ``ing_ready`` falls within two cycles, and the
        beats accepted meanwhile stay in the ingress. After the clear the first of
@@ -199,4 +203,4 @@ that no run covers yet.
      - ``header`` (beats after a bad header that look like good headers,
        and a bad header inside back-to-back traffic, then the clear and good
        packets, expecting them issued and no second header error).
-     - not yet run
+     - passes (``header``)

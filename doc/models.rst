@@ -208,7 +208,7 @@ a window of aborted tags, widened by each further abort on the die, removes
 the second fault but not the first, and fails the model in the same way. Any
 rule that compares tags fails the first fault, because the tag of a later
 readback can equal the aborted one. The rule in Decisions above replaces it,
-and the specification's section on readback commands must say so.
+and the interface specification states it in its section Readback commands.
 
 .. list-table::
    :header-rows: 1
@@ -268,46 +268,67 @@ checks that each fails with the error listed.
 Testbench cases
 ---------------
 
-Each counterexample is written below as a run of the top-level testbench.
+The two counterexamples and three more hazards that the models check are
+also cases in runs of the top-level testbench (Baku-CDIST verification,
+section Runs). The bench checks every flit, credit and output beat in these
+cases as in any other, so the table gives only the stimulus and what each
+case adds.
 
-Tag wrap after an abort.
-   Send readback A to die 0 with one frame, and let the die 0 model mark
-   flit 15 of the frame as the last one, so A ends aborted with
-   ``rx_error``. Then send 255 readbacks to die 1 with a bad trailer CRC,
-   which move the tag on without any return, and then readback C to die 0
-   with one frame and a correct return. C carries A's tag. Run it once with
-   ``RB_TIMEOUT`` = 0 and once with the reset value, under a watchdog of a
-   few thousand cycles. C's output packet must hold its frame and a good
-   trailer in both runs, and ``STATUS.rx_timeout`` must stay clear.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
 
-Two time-outs before a die answers.
-   Set ``RB_TIMEOUT`` to 8 and let the die 0 model answer readbacks A and
-   B, both to die 0 with two frames, only 40 cycles after each good end
-   flit. Then send readback C to die 0 with a prompt die. A and B must end
-   aborted with ``rx_timeout``, C must come out complete with a good trailer,
-   ``STATUS.rx_error`` must stay clear, and once the traffic has stopped the
-   ring count of die 0 in ``CH0_CREDIT`` must read 0.
-
-Time-out as the start flit arrives.
-   With ``RB_TIMEOUT`` at 8, repeat a readback to die 1 while the die 1
-   model answers after a delay swept from 4 to 12 cycles, so that the start
-   flit is in the receive register as the count expires. Follow each with a
-   readback to die 1 that is answered at once. Every readback must end
-   either complete or aborted with ``rx_timeout``, every following readback
-   must be complete, and ``STATUS.rx_error`` must stay clear.
-
-Link drop with return credits held.
-   Start a readback of two frames from die 2 and pulse ``rst_core_n`` alone,
-   at its minimum length, while die 2 returns it and still holds unused
-   return credits. The die 2 model drops its credits while
-   ``ch2_link_up`` is low. After the link rises, run readbacks of eight
-   frames from die 2 with ``rbo_ready`` high. ``STATUS.store_overflow`` must
-   stay clear and every frame must come out once.
-
-Skid FIFO fill and release.
-   Send a write to dies 0 and 1 while the die 1 model withholds its credits
-   until the broadcast stalls, then returns one credit a cycle, with some
-   credit pulses in the same cycles as flits. Every flit must reach each die
-   once and in order, die 1 must never receive more flits than it gave
-   credits, and from the cycle the credits return, die 1 must see one flit a
-   cycle with no gap.
+   * - Case
+     - Run
+     - Stimulus and expected result
+   * - tag wrap after an abort
+     - ``rx_faults``
+     - Readback A of one frame to die 0, whose die model marks flit 15 of the
+       frame as the last one, so A ends aborted with ``rx_error`` after every
+       entry of die 0 was taken. Then 255 readbacks to die 1 with a bad
+       trailer CRC, which move the tag on without any return, and readback C
+       to die 0, which gets A's tag and a correct return. The case runs first
+       with ``RB_TIMEOUT`` at its reset value and then at 0. In both, C must
+       come out complete with a good trailer within 4,000 cycles, and
+       ``STATUS`` must read ``trailer_error`` and ``rx_error`` with
+       ``rx_timeout`` clear. The earlier merge unit, whose flush passed a
+       window of aborted tags, fails both, because its flush discards C's
+       start flit and frames.
+   * - two time-outs before a die answers
+     - ``rx_faults``
+     - With ``RB_TIMEOUT`` at 100, two readbacks of one frame to one die,
+       which answers each 200 to 215 cycles late, so that the first answer
+       arrives around the second time-out. A third readback to that die is
+       answered at once. Both first readbacks must end aborted, the third
+       complete, ``rx_error`` must stay clear, and the register check after
+       the sweep must read 0 ring entries in every ``CHN_CREDIT``. Each die
+       is swept in turn.
+   * - time-out as the start flit arrives
+     - ``rx_faults``
+     - With ``RB_TIMEOUT`` at 8, a readback of two frames to die 1, which
+       answers after a delay swept from 0 to 15 cycles, each followed by a
+       readback to die 1 answered at once. The first may end complete
+       or aborted with ``rx_timeout`` (the bench fails if the sweep gives
+       only one outcome), the second must be complete, and ``rx_error`` must
+       stay clear. A second sweep lets die 0 time out on a readback to dies
+       0 and 1 while die 1's start flit is taken before, in or after the
+       abort cycle, and the next readback to both dies must be complete.
+   * - link drop with return credits held
+     - ``core_reset``
+     - A core reset of minimum length while dies 1 and 2 return a readback
+       of eight frames and die 2 still holds unused return credits, and a
+       core reset of 45 ns while die 3 returns queued readbacks with the
+       output held. The
+       die models drop their credits while the link is low. After the link
+       rises, readbacks of eight frames from the same dies wrap their rings.
+       ``STATUS.store_overflow`` must stay clear, no die may hold more than
+       128 return credits, and every frame must come out once.
+   * - skid FIFO fill and release
+     - ``stall``
+     - A broadcast write of six frames while die 2, with an eight-entry
+       buffer, withholds its credits until the broadcast stalls and
+       ``ing_ready`` has been low for most of 600 cycles. The die then
+       returns one credit a cycle, some in the same cycles as flits. Every
+       flit must reach each die once and in order, die 2 must never receive
+       a flit without a credit, and from the first flit after the release
+       to the end of the write die 2 must see a flit in every cycle.

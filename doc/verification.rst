@@ -148,8 +148,10 @@ on the RTL.
        returning credits inside a broadcast write (``ing_ready`` must fall),
        all four readback slots taken with the output stopped (exactly four
        headers leave, and a write behind the fifth waits), and ring wrap
-       with random ``rbo_ready``, every beat exactly once.
-     - R4
+       with random ``rbo_ready``, every beat exactly once. Once die 2's
+       credits come back, it must see a flit in every cycle to the end of the
+       write.
+     - R4, the protocol model's skid FIFO case
    * - ``header``
      - Each kind of bad header (check, reserved opcode, empty mask, zero
        count for a write and for a readback), followed by beats that look
@@ -173,15 +175,22 @@ on the RTL.
        time-out, whose late start flit and frames must be flushed with no
        ``rx_error`` and no entry left in the ring. Two readbacks to each die
        that both time out before it answers either, with the first answer
-       swept over 16 cycles across the second time-out. A die that ignores
-       its return credits overflows its ring, then a core reset restores
-       both credit loops.
-     - R1, R2, R11, R12, case (a)
+       swept over 16 cycles across the second time-out. A tag wrap: a
+       readback to die 0 aborted after all its entries were taken, 255
+       readbacks with a bad trailer, then a readback to die 0 with the same
+       tag, which must come out whole, with the time-out at its reset value
+       and off. A time-out swept over 16 cycles around the arrival of die 1's
+       start flit, and one on die 0 while die 1's start flit is being taken.
+       A die that ignores its return credits overflows its ring, then a core
+       reset restores both credit loops.
+     - R1, R2, R11, R12, case (a), the protocol model's flush cases
    * - ``rb_long``
      - Nine frames from one die (its ring wraps), 20 frames with the output
        held for 15 time-outs twice, a readback whose end flit waits for
        outbound credits longer than the time-out, a time-out of one cycle set
-       once every answer is in the rings, which must not fire, and long
+       once every answer is in the rings, which must not fire (the end flit
+       is held back by a write and three CRC checks that use all 24 of the
+       die's credits), and long
        readbacks of two and four dies with random ``rbo_ready``.
      - R8, R12, case (b)
    * - ``core_reset +seed=3``

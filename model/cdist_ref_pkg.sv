@@ -334,8 +334,9 @@ package cdist_ref_pkg;
   endfunction
 
   // How strictly an output packet is compared: in full, as a prefix ended
-  // by an aborted trailer, or by its header and aborted trailer alone.
-  typedef enum int {OUTPUT_EXACT, OUTPUT_ABORT_PREFIX, OUTPUT_ABORT_ANY} output_check_e;
+  // by an aborted trailer, by its header and aborted trailer alone, or in
+  // full unless its trailer says aborted, where a time-out may fall either way.
+  typedef enum int {OUTPUT_EXACT, OUTPUT_ABORT_PREFIX, OUTPUT_ABORT_ANY, OUTPUT_EXACT_OR_PREFIX} output_check_e;
 
   class rb_command;
     bit [3:0] die_mask;

@@ -625,6 +625,7 @@ module cdist_tb;
     int beats = out_beats.size();
     int frames;
     real figure;
+    output_check_e check;
 
     output_packets++;
     model.readbacks_open--;
@@ -644,7 +645,10 @@ module cdist_tb;
     if (trailer[32])
       aborted_packets++;
 
-    case (command.check)
+    check = command.check;
+    if (check == OUTPUT_EXACT_OR_PREFIX)
+      check = trailer[32] ? OUTPUT_ABORT_PREFIX : OUTPUT_EXACT;
+    case (check)
       OUTPUT_EXACT: begin
         if (trailer[32])
           fail($sformatf("readback tag %0d aborted after %0d beats", command.tag, beats));
@@ -1250,6 +1254,7 @@ module cdist_tb;
     // one die stops returning credits inside a broadcast write
     set_dies(8, 100, 100);
     ing_gap_percent = 0;
+    base_flits = flits_seen[2];
     send_write(4'hF, 24'h000100, 6);
     wait_cycles(30);
     die[2].hold_credits = 1;
@@ -1263,7 +1268,31 @@ module cdist_tb;
       if (low_cycles < 500)
         fail($sformatf("ing_ready low for only %0d of 600 cycles while die 2 held its credits", low_cycles));
     end
+
+    // Once its credits return, one a cycle, die 2 must see a flit in every
+    // cycle from the first until the write has left. Samples are taken just
+    // after the falling edge, where the bench's own step has run.
     die[2].hold_credits = 0;
+    begin
+      int write_end = base_flits + 6 * BEATS_PER_FRAME + 2;
+      int waited = 0;
+      int gaps = 0;
+      do begin
+        @(negedge clk_core);
+        #0.01;
+        waited++;
+      end while (tx_valid[2] !== 1'b1 && waited < 50);
+      while (flits_seen[2] < write_end && waited < 400) begin
+        @(negedge clk_core);
+        #0.01;
+        waited++;
+        if (tx_valid[2] !== 1'b1)
+          gaps++;
+      end
+      if (gaps != 0 || flits_seen[2] != write_end)
+        fail($sformatf("die 2 saw %0d empty cycles and %0d of %0d flits after its credits returned", gaps,
+                       flits_seen[2] - base_flits, write_end - base_flits));
+    end
     wait_quiet();
 
     // all four readback slots taken
@@ -1449,11 +1478,43 @@ module cdist_tb;
     clear_status();
   endtask
 
+  // Tag wrap after an abort. Readback A to die 0 ends on a 15-flit frame
+  // once every entry of die 0 was taken, so die 0's flush waits on an empty
+  // ring. 255 readbacks to die 1 with a bad trailer move the tag on, and
+  // readback C to die 0 gets A's tag. The flush must stop at C's start flit,
+  // which a flush that compares tags discards.
+  task automatic tag_wrap_after_abort(string label);
+    bit [7:0] wrap_tag = model.tag;
+    int waited = 0;
+    send_readback(4'h1, 24'h000500, 1, 0, OUTPUT_ABORT_PREFIX, fault_code(4'h1, FAULT_SHORT, 0));
+    wait_quiet();
+    for (int i = 0; i < 255; i++)
+      send_readback(4'h2, 24'(24'h000500 + 24'(i % 8)), 1, 1);
+    send_readback(4'h1, 24'h000504, 1);
+    while ((fe_queue.size() != 0 || fe_current != null || model.rb_expect.size() != 0) && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail($sformatf("tag wrap, %s: readback C not out after %0d cycles", label, waited));
+      apb_write(REG_RB_TIMEOUT, 40);
+    end
+    wait_quiet();
+    if (model.tag != wrap_tag + 8'd1)
+      fail($sformatf("bench: readback C did not get tag %0d", wrap_tag));
+    expect_status(5'b00110, $sformatf("tag wrap, %s", label));
+    clear_status();
+  endtask
+
   task automatic run_rx_faults();
     set_dies(16, 100, 100, 0, 8);
     rbo_ready_percent = 100;
     send_write(4'hF, 24'h000500, 10);
     wait_quiet();
+
+    tag_wrap_after_abort("time-out at its reset value");
+    apb_write(REG_RB_TIMEOUT, 0);
+    tag_wrap_after_abort("time-out off");
     apb_write(REG_RB_TIMEOUT, 300);
 
     fault_then_good(4'h2, 4'h2, FAULT_SHORT, 1, 3, 5'b00100, "15-flit frame");
@@ -1515,6 +1576,64 @@ module cdist_tb;
         clear_status();
       end
     apb_write(REG_RB_TIMEOUT, 300);
+    check_registers();
+
+    // A time-out that expires as the start flit arrives. Die 1's answer is
+    // swept across a time-out of 8 cycles, so that the abort falls while the
+    // start flit is in the receive register, in the ring or being compared.
+    // Each readback may end either way, and the next one must be complete.
+    begin
+      int outcomes[2] = '{0, 0};
+      int aborted_before;
+      bit aborted;
+      for (int delay = 0; delay < 16; delay++) begin
+        apb_write(REG_RB_TIMEOUT, 8);
+        die[1].start_delay_min = delay;
+        die[1].start_delay_max = delay;
+        aborted_before = aborted_packets;
+        send_readback(4'h2, 24'h000500, 2, 0, OUTPUT_EXACT_OR_PREFIX);
+        wait_quiet();
+        aborted = aborted_packets != aborted_before;
+        outcomes[aborted]++;
+        die[1].start_delay_min = 0;
+        die[1].start_delay_max = 0;
+        apb_write(REG_RB_TIMEOUT, 300);
+        send_readback(4'h2, 24'h000506, 2);
+        wait_quiet();
+        expect_status({1'b0, aborted, 3'b000}, $sformatf("start flit %0d cycles late", delay));
+        clear_status();
+      end
+      $display("time-out as the start flit arrives: %0d readbacks complete, %0d aborted", outcomes[0], outcomes[1]);
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail($sformatf("bench: %0d readbacks complete and %0d aborted, so the sweep missed the time-out",
+                       outcomes[0], outcomes[1]));
+      die[1].start_delay_max = 8;
+      check_registers();
+    end
+
+    // A time-out on die 0 as die 1's start flit is taken. Die 1's answer is
+    // swept across the abort, so that its start flit is taken before, in or
+    // after the abort cycle, and the next readback to both dies must find
+    // only its own entries.
+    for (int delay = 0; delay < 16; delay++) begin
+      apb_write(REG_RB_TIMEOUT, 8);
+      die[0].start_delay_min = 300;
+      die[0].start_delay_max = 300;
+      die[1].start_delay_min = delay;
+      die[1].start_delay_max = delay;
+      send_readback(4'h3, 24'h000500, 1, 0, OUTPUT_ABORT_PREFIX);
+      wait_quiet();
+      for (int n = 0; n < 2; n++) begin
+        die[n].start_delay_min = 0;
+        die[n].start_delay_max = 8;
+      end
+      apb_write(REG_RB_TIMEOUT, 300);
+      send_readback(4'h3, 24'h000506, 1);
+      wait_quiet();
+      expect_status(5'b01000, $sformatf("die 1 answering %0d cycles into a time-out on die 0", delay));
+      clear_status();
+    end
+    check_registers();
 
     // a die that ignores its return credits
     rbo_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1565,12 +1684,19 @@ module cdist_tb;
     wait_quiet();
     expect_status(5'b00000, "long readback with the output held");
 
-    // end flit held back by a die without credit: no time-out either
+    // End flit held back by a die without credit: no time-out either. The
+    // write and three CRC checks use all 24 of die 2's credits, so the
+    // readback's header and end flit wait in channel 2.
     die[2].hold_credits = 1;
     send_write(4'h4, 24'h003000, 1);
+    for (int i = 0; i < 3; i++)
+      send_crc_check(4'h4, random32());
     wait_cycles(100);
     send_readback(4'h4, 24'h003000, 2);
     wait_cycles(1000);
+    if (die[2].balance != 0 || model.tx_expect[2].size() != 2 || model.rb_expect.size() != 1)
+      fail($sformatf("bench: %0d flits wait for die 2 with %0d credits, expected the readback's two with none",
+                     model.tx_expect[2].size(), die[2].balance));
     die[2].hold_credits = 0;
     wait_quiet();
     expect_status(5'b00000, "readback behind a credit stall");
@@ -1602,6 +1728,7 @@ module cdist_tb;
 
   task automatic run_core_reset();
     bit [31:0] data;
+    int base_sent;
     set_dies(16, 90, 90, 0, 12);
     for (int n = 0; n < 4; n++)
       die[n].noise_while_down = 1;
@@ -1627,6 +1754,8 @@ module cdist_tb;
     while (out_beats.size() < 40)
       @(negedge clk_core);
     #0.2;
+    if (die[2].rx_held == 0 || die[2].responses.size() == 0)
+      fail("bench: die 2 is not returning with unused return credits at the reset");
     pulse_core_reset(40.0);
     wait_link();
     send_readback(4'h6, 24'h000700, 8);
@@ -1636,16 +1765,17 @@ module cdist_tb;
 
     // readbacks queued and die answers under way
     rbo_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    base_sent = die[3].flits_sent;
     for (int i = 0; i < 3; i++)
       send_readback(4'h8, 24'(24'h000700 + 24'(i)), 4);
-    while (die[3].flits_sent < 40)
+    while (die[3].flits_sent < base_sent + 40)
       @(negedge clk_core);
     #0.4;
     pulse_core_reset(45.0);
     rbo_hold_until = 0;
     wait_link();
     check_registers();
-    send_readback(4'h8, 24'h000700, 4);
+    send_readback(4'h8, 24'h000700, 8);
     wait_quiet();
     check_registers();
 
