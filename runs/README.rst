@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen at the commit that recorded run f2, with the die outline
+160.92 x 80.46 um (12,947.6 um2; core 158.76 x 78.30 um, 12,430.9 um2). A
+later RTL change needs a reason from a report, a review or a failing test.
+
 One row a run that decided something, failed ones too. Stage is the last stage
 reached. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV
 unless the record says otherwise; placement figures use estimated wires and an
@@ -119,3 +123,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      -
      - `scan-enable slew <r5-scan-enable-slew.rst>`_
+   * - f2
+     - sign-off
+     - +49.9 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `whole sign-off: pass <f2-signoff-pass.rst>`_

@@ -17,35 +17,46 @@ die.
 
 ## Status
 
-**Not signed off.** The design is laid out to GDS with a clean detailed
-route, and timing, slew and clock checks of the sign-off command pass on the
-routed layout; the whole sign-off run and its open items are listed below and
-in `signoff/pending`.
+**Signed off: SIGNOFF PASS** from the whole sign-off command (28 checks passed,
+none open) on the routed layout of run f2, with the project's own checks
+passing on the same layout. No item is open, so there is no
+`signoff/pending`. The RTL is frozen, with the die outline 160.92 x 80.46 um
+(12,947.6 um2). Figures below are from run f2 and the commit that recorded
+`runs/signoff.csv`; paths and power that touch the macros rest on their
+typical-only Liberty view and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 909 ps, slack >= 0 | +48.8 ps (estimate: macro paths use a typical view) | sign-off `slack` on r4 |
-| Hold at SS and FF | slack >= 0 | +4.95 ps | sign-off `slack` on r4 |
-| Clock-pin slew, port skew, built tree | sign-off `clocks` | pass (16 of 16) | sign-off `clocks` on r4 |
-| Slew, capacitance, fanout | sign-off `electrical` | pass (13 of 13) | sign-off `electrical` on r4 |
-| Off-list instances in the routed netlist | 0 | 0 | `make check-cells` on r4 |
-| SLVT share of logic instances | <= 25 % | 0.7 % (282 of 37,930) | `make check-cells` on r4 |
-| Outline | 2:1 at 56 % starting utilization | 160.92 x 80.46 um, 55.95 % | s1 |
-| Detailed-route markers | 0 | 0 | r4 |
-| Write throughput | 16 cycles a frame | see bench | workload run |
-| Readback throughput | 16 cycles a frame | see bench | workload run |
-| Ingress beat to flit | <= 6 cycles | see bench | workload run |
-| Static IR drop | <= 2 % per rail | not yet run | |
-| DRC, LVS | no class beyond a stock block's | not yet run | |
+| Core clock, setup at SS with 5 % OCV | 909 ps, slack >= 0 | +49.9 ps (TT +202.5, FF +251.2) | sign-off `slack` |
+| Hold, every corner and mode | slack >= 0 | +7.5 ps at FF (SS +24.9) | sign-off `slack` |
+| Scan shift at 100 MHz | slack >= 0 | setup +647.7 ps at SS, hold +7.5 ps at FF | sign-off `slack` |
+| Clock tree | built, slew <= 60 ps at TT, port skew <= 30 ps | slew 32.9 ps, skew 16.7 ps, port skew 9.0 ps, latency 312 ps | sign-off `clocks` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off `electrical` |
+| Static IR drop | <= 2 % per rail at 4 mW a macro | 0.98 % (6.85 mV) | sign-off `ir` |
+| DRC, LVS | no class beyond a stock block's | pass | sign-off `drc`, `lvs` |
+| Write throughput | <= 16 cycles a frame | 16 | bench `workload` |
+| Readback throughput | <= 16 cycles a frame | 16 | bench `workload` |
+| Ingress beat to flit | <= 6 cycles | 4 | bench `workload` |
+| Off-list instances in the routed netlist | 0 | 0 | `make check-cells` |
+| SLVT share of logic instances | <= 25 % | 0.5 % (174 of 37,353) | `make check-cells` |
+| Outline | 2:1 at 56 % starting utilization | 160.92 x 80.46 um, 55.95 % | `make check-floorplan` |
+| Scan | 8 core chains and 1 APB chain, none mixing clocks | 1,159 or 1,160 core flops a chain, 76 APB flops; every chain shifts | `make check-floorplan`, `make scan-sim` |
+| Control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make xcheck` |
+| Coverage, mutants | 90 % lines and branches; 85 % and 70 % of mutants | 98.9 % and 99.0 %; 93 % and 100 % | sign-off `coverage`, `mutants` |
+| Power on the workload | reported | 55.7 mW (macros 39.4 mW) | sign-off `power` |
 
-Figures are from commit-time runs recorded in `runs/`.
+The design is flat, so flat timing across a hierarchy has nothing to judge.
+The protocol models (`make model`) run outside CI, and passed on the frozen
+RTL's rules.
 
 ## Building
 
     make place        # restricted libraries, synthesis, floorplan and placement
     make final        # clock tree, routing and GDS in build/cdist/final
     make ci           # the checks that every landing runs
-    make signoff      # everything from a clean checkout, then the whole sign-off
+    make views        # hand-off views: GDS, LEF, Liberty a corner, SPEF, netlist, SDC
+    make signoff      # everything from the committed files, own checks, the whole sign-off
+    make model        # the protocol models (outside CI)
 
 The test command that CI runs is **`make ci`**. It runs the sign-off command's
 function checks (lock, design, bench, mutants), the flow through placement,
