@@ -103,7 +103,7 @@ var
   flush_on: array[die_t] of boolean;
   flush_tag: array[die_t] of tag_t;
 
--- helpers
+-- functions
 
 function addressed(m: mask_t; d: die_t): boolean;
 begin

@@ -104,7 +104,7 @@ var
   flush_tag: array[die_t] of tag_t;
   flush_span: array[die_t] of tag_t;
 
--- helpers
+-- functions
 
 function addressed(m: mask_t; d: die_t): boolean;
 begin

@@ -103,7 +103,7 @@ var
   flush_on: array[die_t] of boolean;
   flush_starts: array[die_t] of 0..CMDS;
 
--- helpers
+-- functions
 
 function addressed(m: mask_t; d: die_t): boolean;
 begin
