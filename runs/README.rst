@@ -132,3 +132,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `whole sign-off: pass <f2-signoff-pass.rst>`_
+   * - f3
+     - sign-off, clean checkout
+     - +49.9 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `sign-off from a clean checkout <f3-clean-signoff.rst>`_

@@ -17,12 +17,13 @@ die.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** from the whole sign-off command (28 checks passed,
-none open) on the routed layout of run f2, with the project's own checks
-passing on the same layout. No item is open, so there is no
+**Signed off: SIGNOFF PASS.** `make signoff` on a clean checkout of commit
+4658b87 rebuilt everything to GDS, passed the project's own checks and ended
+SIGNOFF PASS with 29 checks passed and none open, its figures within 2 % of
+`runs/signoff.csv` (run f3, 12 min 6 s at 8 cores). The figures below are
+from run f2 on the same commit. No item is open, so there is no
 `signoff/pending`. The RTL is frozen, with the die outline 160.92 x 80.46 um
-(12,947.6 um2). Figures below are from run f2 and the commit that recorded
-`runs/signoff.csv`; paths and power that touch the macros rest on their
+(12,947.6 um2). Paths and power that touch the macros rest on their
 typical-only Liberty view and are estimates.
 
 | Target | Specification | Measured | Check |
