@@ -406,7 +406,9 @@ either, the count of die 1 is two. The flush then passes both returns and
 stops at the start flit of the next readback to die 1. A die that never
 answers a readback leaves its count one too high. Its next return is then
 flushed as well, and each later readback to that die ends by time-out until a
-core reset.
+core reset. The count holds up to 15. More than 15 readbacks to one die that
+time out before it answers any of them are outside this specification and need
+a core reset.
 
 The time-out counts ``clk_core`` cycles in which the merge unit waits for an
 entry from a die's ring while that ring is empty, the readback output has room
