@@ -83,3 +83,10 @@ max = 16
 [[goal]]
 figure = "bench_ingress_to_flit_cycles"
 max = 6
+
+# die outline, fixed at RTL freeze: a 2:1 rectangle of 160.92 x 80.46 um,
+# sized from the first synthesis at 56 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12947
+max = 12948
