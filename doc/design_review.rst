@@ -147,7 +147,7 @@ result.
        typical corner)
    * - R10
      - The specification's cell limit of 100,000 lets synthesis hold up to
-       150,000 logic cells, three times the estimate of 50,000, before the
+       150,000 logic cells, three times the first estimate of 50,000, before the
        size check fails.
      - medium
      - None. The limit is twice the estimate because synthesis settings
@@ -157,7 +157,9 @@ result.
      - The run record First synthesis and the skid depth, instance count
        against the estimate.
      - recorded (first synthesis, 27,330 cells at ``SKID_DEPTH`` 8 against the
-       estimate of 50,000)
+       first estimate of 50,000; the frozen RTL measures 27,134 synthesized
+       cells and 37,353 logic instances after layout, run f2, which is the
+       planned size)
    * - R11
      - A readback from die 1 is aborted (a frame of 17 flits) while the rest
        of its frames are still on their way. The next readback from die 1

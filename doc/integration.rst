@@ -8,9 +8,8 @@ It is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the slow
 corner. Ports, packet formats, flit rules and registers are given in the
 interface specification, and the internal structure and floorplan in the
 plan. These notes list what the chip must supply and what it receives. The
-block is not yet signed off (the README lists what is open). Measured figures
-below come from the first whole sign-off run on the routed layout, recorded in
-runs/.
+block is signed off (SIGNOFF PASS, run f2, with run f3 repeating it from a
+clean checkout). Measured figures below come from run f2, recorded in runs/.
 
 Clocks and resets
 -----------------
@@ -39,7 +38,9 @@ be asserted alone or both together, in any order.
 A core reset alone clears the distributor and takes every link down, as below.
 APB transfers that overlap it end with PSLVERR and have no effect. An APB
 reset alone leaves traffic and every register as they are, and a transfer that
-it cuts gets no response.
+it cuts is served once the reset ends, so a master that holds the transfer
+through the reset gets its response then (interface specification, section
+Resets).
 
 Link state
 ----------
@@ -186,8 +187,8 @@ Scan
 
 Both clocks shift at 100 MHz. The macros are not scanned, and because
 ``scan_en`` opens their clock gates, the store's contents are lost after a
-shift. Synchronizer flops are not in any chain. On the first routed layout chains 0
-to 7 hold 1,165 or 1,166 flops and chain 8 holds 75. Each scan flop's output
+shift. Synchronizer flops are not in any chain. In run f2 chains 0 to 7 hold
+1,159 or 1,160 flops and chain 8 holds 76. Each scan flop's output
 is inverted, and repair buffers and inverters sit on some chains, so a chain's
 output is its input delayed by its length and inverted or not; ``make
 scan-sim`` traces both from the netlist and shifts through every chain.

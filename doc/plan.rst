@@ -10,7 +10,8 @@ network. Readback flits return on the same channels into a reorder store of
 eight 128x64 macros, and a merge unit returns the frames to the front end in
 frame-address order under a CRC of its own. Control and status go over APB.
 The block is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the
-slow corner, with about 50,000 instances besides the macros. What is seen at
+slow corner. At ``SKID_DEPTH`` 8 it holds 27,134 synthesized cells and, after
+layout, 37,353 logic instances besides the macros (run f2). What is seen at
 the ports and in the registers is given in the interface specification, and
 this plan describes what lies behind them and how it is laid out.
 
@@ -317,7 +318,7 @@ die on every side. For a core of area A and margin m, the die height H solves
    :header-rows: 1
 
    * - Quantity
-     - Estimate
+     - First estimate
      - First synthesis
    * - ``SKID_DEPTH``
      - 4
@@ -440,13 +441,13 @@ macros excluded.
 
    * - Check
      - Limit
-     - Result (first routed layout)
+     - Result
    * - off-list instances
      - 0
      - 0
    * - SLVT share of logic instances
      - 25 %
-     - 0.7 % (282 of 37,930)
+     - 0.5 % (174 of 37,353, run f2)
 
 Scan
 ----
@@ -456,8 +457,8 @@ Scan uses the ASAP7 mux-D scan flop ``SDFHxN``, which has the D, CLK and QN of
 its scan twin of the same drive and threshold after the floorplan, and
 ``flow/scan_stitch.tcl`` stitches the chains after global placement in a
 serpentine over 10 µm vertical bands. Chains 0 to 7 hold the ``clk_core`` flops
-in eight chains of 1,164 or 1,165 flops, and chain 8 holds the 75 ``clk_apb``
-flops. No chain mixes clocks, because the approved list has no latch to serve
+in eight chains of 1,159 or 1,160 flops, and chain 8 holds the 76 ``clk_apb``
+flops (run f2). No chain mixes clocks, because the approved list has no latch to serve
 as a lock-up latch. Synchronizer stages and the reset synchronizers stay plain
 flops outside the chains, so no chain passes through a crossing or ends on a
 synchronizer's first stage. Since QN feeds the next SI, the data inverts at
@@ -471,14 +472,17 @@ Sizing
 ``SKID_DEPTH`` sets the depth of each channel's FIFO. It is the lever on the
 instance count, since the throughput holds at any depth from 2 up. At the
 first synthesis it was set to the value from 2 to 8 that brings the instance
-count nearest 50,000, and written as the default of ``cdist``, never
-overridden. Depth 4 gave 23,728 cells and depth 8 gave 27,330, so the depth is
-8. After layout the design holds 37,930 logic instances (scan, clock tree and
-buffers included) and 32,267 physical-only cells. The estimate of 50,000 was
-high because the block is mostly registers and wide multiplexers; no logic is
-added to reach a size. The specification's cell limit of 100,000 is twice the
-estimate, because synthesis settings alone can move the count by half, and it
-is not the sizing target.
+count nearest the first estimate of 50,000, and written as the default of
+``cdist``, never overridden. Depth 4 gave 23,728 cells and depth 8 gave
+27,330, so the depth is 8. The estimate was high because the block is mostly
+registers and wide multiplexers, and no logic is added to reach a size.
+
+The planned size is what the frozen RTL measures at depth 8 (run f2): 27,134
+synthesized cells, and after layout 37,353 logic instances (scan, clock tree,
+repair and hold buffers included) and 32,926 physical-only cells. The
+specification's cell limit of 100,000 is twice the first estimate, because
+synthesis settings alone can move the count by half, and it is not the sizing
+target.
 
 Resetting one domain
 --------------------
