@@ -160,6 +160,15 @@ picture-place: place
 	CDIST_DEF=$(PLACE_DIR)/cdist.def CDIST_LEFS="$(ALL_LEFS)" CDIST_PNG=$(PLACE_DIR)/cdist.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
+# unit and routing pictures of the finished layout
+.PHONY: picture
+PICTURE_DIR := $(BUILD)/picture
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+picture: final
+	mkdir -p $(PICTURE_DIR)
+	$(KLAYOUT_PYTHON) scripts/picture_units.py --def $(FINAL_DIR)/cdist.def $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
+	  --out $(PICTURE_DIR)/cdist_layout.png --routed $(PICTURE_DIR)/cdist_routed.png | tee $(PICTURE_DIR)/picture.log
+
 # equivalence of the placed netlist with the RTL
 equivalence: place
 	$(call prove_equal,$(realpath $(BUILD))/cdist/equivalence,$(realpath $(BUILD))/cdist/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
