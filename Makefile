@@ -81,18 +81,54 @@ report-final: final
 	  $(call layout_script,scripts/report_final.tcl) > $(FINAL_DIR)/report_final.log 2>&1 || { tail -20 $(FINAL_DIR)/report_final.log; exit 1; }
 	cat $(FINAL_DIR)/final_report.txt
 
-# hand-off views: GDS, LEF, Liberty and SPEF a corner each, scan-inserted netlist, SDC by mode
-VIEWS_DIR := $(BUILD)/cdist/views
+# hand-off views: GDS, netlist, LEF, Liberty a corner, SPEF, SDC by mode and the scan
+# chains; each check of the views first fails on its bad input in tests/cases
+VIEWS_DIR    := $(BUILD)/cdist/views
+VIEWS_LOGS    = $(VIEWS_DIR)/logs
+VIEWS_CHAINS := --expect 0-7=clk_core:1159-1160 --expect 8=clk_apb:76
+corner_libs   = $$(ls $(LIB_DIR)/*_$(1)_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+views_script  = $(call layout_script,$(1)) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(2).log; exit 1; }
+read_back     = CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=$(1) \
+                CDIST_LIBS="$(call corner_libs,SS)" $(call layout_script,scripts/check_sdc.tcl)
+
 views: final
-	mkdir -p $(VIEWS_DIR)
-	for mode in func shift; do grep -v set_driving_cell constraints/cdist_$$mode.sdc > $(VIEWS_DIR)/views_$$mode.sdc; done
-	for corner in SS TT FF; do \
-	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=$(VIEWS_DIR)/views_func.sdc CDIST_CORNER=$$corner CDIST_OUT=$(VIEWS_DIR) \
-	  CDIST_LIBS="$$(ls $(LIB_DIR)/*_$${corner}_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib" \
-	  $(call layout_script,scripts/views.tcl) > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
+	mkdir -p $(VIEWS_LOGS)
 	cp $(FINAL_DIR)/cdist.gds $(FINAL_DIR)/cdist.v $(VIEWS_DIR)/
-	cp constraints/cdist_func.sdc constraints/cdist_shift.sdc $(VIEWS_DIR)/
+	grep -v set_driving_cell constraints/cdist_func.sdc > $(VIEWS_LOGS)/model_func.sdc
+	for corner in SS TT FF; do \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=$(VIEWS_LOGS)/model_func.sdc CDIST_CORNER=$$corner CDIST_OUT=$(VIEWS_DIR) \
+	  CDIST_LIBS="$(call corner_libs,$${corner})" $(call views_script,scripts/views.tcl,views_$$corner); \
+	done
+	for mode in func shift; do \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=constraints/cdist_$$mode.sdc \
+	  CDIST_MODE=$$mode CDIST_CORNER=SS CDIST_LIBS="$(call corner_libs,SS)" CDIST_OUT=$(VIEWS_DIR)/cdist_$$mode.sdc \
+	  $(call views_script,scripts/handoff_sdc.tcl,sdc_$$mode); \
+	done
+	CDIST_ODB=$(RESULTS)/6_final.odb CDIST_OUT=$(VIEWS_DIR)/cdist_scan_chains.txt \
+	  $(call views_script,scripts/scan_chain_file.tcl,scan_chains)
+	@echo "views: tests/cases/views_bad.sdc must fail the read-back"
+	! $(call read_back,tests/cases/views_bad.sdc) > $(VIEWS_LOGS)/check_sdc_bad.log 2>&1
+	grep -E "FAULT (standalone|constraints)|check_sdc:" $(VIEWS_LOGS)/check_sdc_bad.log
+	grep -q "no_such_port" $(VIEWS_LOGS)/check_sdc_bad.log
+	grep -q "output ports missing set_output_delay" $(VIEWS_LOGS)/check_sdc_bad.log
+	for mode in func shift; do \
+	  $(call read_back,$(VIEWS_DIR)/cdist_$$mode.sdc) > $(VIEWS_LOGS)/check_sdc_$$mode.log 2>&1 \
+	    || { grep -E "FAULT|check_sdc|Error" $(VIEWS_LOGS)/check_sdc_$$mode.log; exit 1; }; \
+	  grep "check_sdc:" $(VIEWS_LOGS)/check_sdc_$$mode.log; \
+	done
+	@echo "views: tests/cases/abstract_bad.lef must fail"
+	! python3 scripts/check_abstract.py tests/cases/abstract_bad.lef | tee $(VIEWS_LOGS)/check_abstract_bad.log
+	grep -q "^check_abstract: [0-9]* passed, [1-9][0-9]* failed" $(VIEWS_LOGS)/check_abstract_bad.log
+	python3 scripts/check_abstract.py $(VIEWS_DIR)/cdist.lef --netlist $(VIEWS_DIR)/cdist.v
+	@echo "views: tests/cases/liberty_bad.lib must fail"
+	! python3 scripts/check_liberty.py tests/cases/liberty_bad.lib | tee $(VIEWS_LOGS)/check_liberty_bad.log
+	grep -q "^check_liberty: [0-9]* passed, [1-9][0-9]* failed" $(VIEWS_LOGS)/check_liberty_bad.log
+	python3 scripts/check_liberty.py --netlist $(VIEWS_DIR)/cdist.v $(foreach corner,SS TT FF,$(VIEWS_DIR)/cdist_$(corner).lib)
+	@echo "views: tests/cases/scan_chains_bad.txt must fail against tests/cases/scan_cut.v"
+	! python3 scripts/check_scan_file.py tests/cases/scan_chains_bad.txt --netlist tests/cases/scan_cut.v --top scan_cut \
+	    --expect 0=clk_core:3 | tee $(VIEWS_LOGS)/check_scan_file_bad.log
+	grep -q "^check_scan_file: [0-9]* passed, [1-9][0-9]* failed" $(VIEWS_LOGS)/check_scan_file_bad.log
+	python3 scripts/check_scan_file.py $(VIEWS_DIR)/cdist_scan_chains.txt --netlist $(VIEWS_DIR)/cdist.v $(VIEWS_CHAINS)
 	ls -l $(VIEWS_DIR)
 
 # own checks on the placed design

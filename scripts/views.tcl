@@ -1,22 +1,48 @@
-# Hand-off timing view and parasitics of the finished layout at one corner.
-# A session holds one corner only: with several loaded, the fast view took the
-# slow clock-to-output. Reads CDIST_ODB, CDIST_LIBS, CDIST_SDC, CDIST_CORNER, CDIST_OUT.
+# Hand-off timing view of the finished layout at one corner, and at the slow
+# corner also the parasitics and the abstract. A session holds one corner only:
+# with several loaded, the fast view took the slow clock-to-output.
+# Reads CDIST_ODB, CDIST_LIBS, CDIST_SDC, CDIST_CORNER, CDIST_OUT.
 foreach library $::env(CDIST_LIBS) {
   read_liberty $library
 }
 read_db $::env(CDIST_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CDIST_SDC)
-set_propagated_clock [all_clocks]
-
 set corner $::env(CDIST_CORNER)
 set out $::env(CDIST_OUT)
 file mkdir $out
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Parasitics
+# ASAP7 has one set of RC rules, so the slow corner's extraction serves all three.
+if {$corner eq "SS"} {
+  # Same cut resistances (ohms) as the sign-off extraction, so that both SPEFs agree
+  foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $out/cdist.spef
+}
+# The timer sees the extracted wires only through a SPEF that it reads.
+read_spef $out/cdist.spef
+
+# Constraints of the model
+# The model leaves scan_en free, as the layout flow does, so that the enable
+# keeps its own setup and hold arcs for shift at the top.
+set ::env(CDIST_FLOW) 1
+set ::clock_tree_built 1
+read_sdc $::env(CDIST_SDC)
+set_propagated_clock [all_clocks]
+# Both resets reach only the reset synchronizers, which retime their release.
+# They get no arcs: the model would turn the synchronizers' recovery checks
+# into setup arcs, which the top would then time as data.
+set_false_path -from [get_ports {rst_core_n rst_apb_n}]
+
 write_timing_model -library_name cdist_$corner $out/cdist_$corner.lib
 
-# ASAP7 has one set of RC rules, so the parasitics and the abstract come once
+# Abstract
+# The clock ports are marked as clocks, which the database leaves as signals.
 if {$corner eq "SS"} {
-  write_spef $out/cdist.spef
+  set block [ord::get_db_block]
+  foreach name {clk_core clk_apb} {
+    [$block findBTerm $name] setSigType CLOCK
+  }
   write_abstract_lef -bloat_occupied_layers $out/cdist.lef
 }
