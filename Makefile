@@ -81,6 +81,31 @@ report-final: final
 	  $(call layout_script,scripts/report_final.tcl) > $(FINAL_DIR)/report_final.log 2>&1 || { tail -20 $(FINAL_DIR)/report_final.log; exit 1; }
 	cat $(FINAL_DIR)/final_report.txt
 
+# worst paths and port budgets of the finished layout with the sign-off's parasitics,
+# setup at SS and hold at FF, one timing session a mode and corner
+PATHS_DIR     := $(BUILD)/cdist/paths
+PATHS_SIGNOFF := $(BUILD)/signoff/cdist
+.PHONY: paths
+paths: final
+	@for corner in SS FF; do test -s $(PATHS_SIGNOFF)/parasitics/$$corner.spef || \
+	  { echo "paths: $(PATHS_SIGNOFF)/parasitics/$$corner.spef is missing, run the sign-off first"; exit 1; }; done
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	for session in func:SS:max func:FF:min shift:SS:max shift:FF:min; do \
+	  IFS=: read mode corner delay <<< "$$session"; \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/cdist_$$mode.sdc CDIST_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	  CDIST_LIBS="$$(ls $(LIB_DIR)/*_$${corner}_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib" CDIST_DELAY=$$delay \
+	  CDIST_OUT=$(PATHS_DIR)/$${mode}_$$corner $(call layout_script,scripts/report_paths.tcl) \
+	    > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || { tail -20 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	@echo "paths: the unreadable slack line of tests/cases/paths_bad_worst.rpt must fail"
+	rm -rf $(PATHS_DIR)/bad && mkdir -p $(PATHS_DIR)/bad && cp -r $(PATHS_DIR)/func_SS $(PATHS_DIR)/func_FF $(PATHS_DIR)/shift_SS $(PATHS_DIR)/shift_FF $(PATHS_DIR)/bad/ && \
+	  cp tests/cases/paths_bad_worst.rpt $(PATHS_DIR)/bad/func_SS/worst.rpt
+	! python3 scripts/path_summary.py $(PATHS_DIR)/bad --signoff $(PATHS_SIGNOFF)/report.json --layout $(FINAL_DIR)/cdist.def \
+	  -o $(PATHS_DIR)/bad/summary.txt
+	python3 scripts/path_summary.py $(PATHS_DIR) --signoff $(PATHS_SIGNOFF)/report.json --layout $(FINAL_DIR)/cdist.def \
+	  -o $(PATHS_DIR)/summary.txt
+	cat $(PATHS_DIR)/summary.txt
+
 # hand-off views: GDS, netlist, LEF, Liberty a corner, SPEF, SDC by mode and the scan
 # chains; each check of the views first fails on its bad input in tests/cases
 VIEWS_DIR    := $(BUILD)/cdist/views
