@@ -411,11 +411,14 @@ die centre, east of the macro row's middle. Channel launch and receive
 registers lie along their pin groups.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails along the rows, M5
-straps (5.4 µm pitch) and M6 straps, and an M8 and M9 mesh (10.8 µm pitch,
-1.6 µm straps) whose M9 straps are the block's supply pins. M7 carries
-0.544 µm straps at the M9 pitch, only because the grid cannot stack a via from
-M6 to M8 across an empty M7; they take about a tenth of the M7 tracks. The
-macros block M1 to M4 and have their supply rails on M4, so they join the grid
+straps (5.4 µm pitch), M6 straps, and M9 straps (10.8 µm pitch, 1.6 µm wide)
+that are the block's supply pins. M6 and M8 both run horizontally in ASAP7,
+so they cannot be joined by a via without a vertical M7 shape between them.
+Each M6 strap is therefore joined straight to every M9 strap of its net that it
+crosses, by a via stack whose M7 and M8 pads are 0.628 x 0.288 µm. M7 carries
+no straps, which leaves it 11.7 % more routing resource than a grid with M7
+straps at the M9 pitch, and M8 carries no power at all. The run record Power
+grid without M7 straps compares the grids. The macros block M1 to M4 and have their supply rails on M4, so they join the grid
 through three pairs of M5 straps each, kept 1.5 µm clear of both vertical edges
 to leave the pin stubs open. Static IR drop must stay within 2 % per rail
 (14 mV at 0.7 V) with 4 mW per macro, 32 mW for the eight macros.

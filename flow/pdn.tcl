@@ -1,4 +1,4 @@
-# Power grid: M1/M2 rails, M5/M6 straps, an M8/M9 mesh whose M9 straps are the supply pins
+# Power grid: M1/M2 rails, M5/M6 straps, M9 straps that are the supply pins
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -11,20 +11,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# The grid cannot stack a via from M6 to M8 across an empty M7, so M7 gets
-# straps under the M8/M9 pitch only, which leaves most of its tracks to signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# V6 cuts at the deck's 45 nm spacing, V8 cuts clear of each other
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+# M6 and M8 both run horizontally, so they never cross and no via can join
+# them. M6 is joined straight to the vertical M9 straps by a via stack at each
+# crossing, which leaves only small M7 and M8 pads and every other M7 track to
+# signals. M8 carries no straps: with straps there the grid builds no stack
+# across them. Two cut columns keep each M7 pad under the deck's 0.64 um width,
+# and the cut pitch keeps V6 at its 45 nm spacing.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
 # Macros join through three pairs of M5 straps over their M4 rails. The straps
 # keep 1.5 um clear of both vertical edges, so that the M4 pin stubs on the pin
