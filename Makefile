@@ -75,11 +75,14 @@ final: route
 	  cp $(RESULTS)/6_final.v $(FINAL_DIR)/cdist.v && cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/cdist.sdc && \
 	  $(STAGE) done final $(BUILD)/stamps/route; fi
 
-# utilization, clock insertion delay and skew of the finished layout, slow corner
+# utilization, clock insertion delay and skew of the finished layout, a corner a session
 report-final: final
-	CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(FINAL_DIR) \
-	  $(call layout_script,scripts/report_final.tcl) > $(FINAL_DIR)/report_final.log 2>&1 || { tail -20 $(FINAL_DIR)/report_final.log; exit 1; }
-	cat $(FINAL_DIR)/final_report.txt
+	for corner in SS TT FF; do \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_CORNER=$$corner CDIST_OUT=$(FINAL_DIR) \
+	  CDIST_LIBS="$$(ls $(LIB_DIR)/*_$${corner}_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib" \
+	  $(call layout_script,scripts/report_final.tcl) > $(FINAL_DIR)/report_final_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/report_final_$$corner.log; exit 1; }; \
+	done
+	cat $(FINAL_DIR)/final_report_SS.txt $(FINAL_DIR)/final_report_TT.txt $(FINAL_DIR)/final_report_FF.txt
 
 # worst paths and port budgets of the finished layout with the sign-off's parasitics,
 # setup at SS and hold at FF, one timing session a mode and corner
