@@ -2,8 +2,9 @@ Runs
 ====
 
 The RTL is frozen at the commit that recorded run f2, with the die outline
-160.92 x 80.46 um (12,947.6 um2; core 158.76 x 78.30 um, 12,430.9 um2). A
-later RTL change needs a reason from a report, a review or a failing test.
+160.92 x 80.46 um (12,947.6 um2; core 158.76 x 78.30 um, 12,430.9 um2), which
+the specification's limits now fix. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 One row a run that decided something, failed ones too. Stage is the last stage
 reached. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV
@@ -141,3 +142,39 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `sign-off from a clean checkout <f3-clean-signoff.rst>`_
+   * - g1a, g1b
+     - floorplan (grid)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power grid without M7 straps <g1-power-grid.rst>`_
+   * - g1c
+     - sign-off subset
+     - +40.7 (SS)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     -
+     - `power grid without M7 straps <g1-power-grid.rst>`_
+   * - g1d
+     - sign-off subset
+     - +105.6 (SS)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     -
+     - `power grid without M7 straps <g1-power-grid.rst>`_
+   * - f4
+     - sign-off
+     - +105.6 (SS)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `whole sign-off on the locked outline <f4-locked-outline.rst>`_
