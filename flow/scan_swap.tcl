@@ -15,8 +15,10 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavour]} {
     continue
   }
+  # Only the synchronizer instances themselves: a bare match on "sync" also
+  # took the merge unit's functional synced flags out of the chains.
   set name [$inst getName]
-  if {[regexp {sync} $name]} {
+  if {[regexp {(^|\.)u_[a-z_]+_(sync|monitor)\.} $name]} {
     incr kept
     continue
   }

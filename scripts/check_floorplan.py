@@ -19,6 +19,7 @@ UTILIZATION_TOLERANCE = 0.5
 HALO_UM = 1.0
 CHAINS = 9
 CORE_CHAINS = 8
+SYNCHRONIZER = re.compile(r"(^|\.)u_[a-z_]+_(sync|monitor)\.")
 
 
 def fail(message):
@@ -234,7 +235,7 @@ def main():
                 broken = f"{inst} is in two chains"
                 break
             visited.add(inst)
-            if "sync" in inst:
+            if SYNCHRONIZER.search(inst):
                 broken = f"{inst} is a synchronizer stage"
             clocks.add(clock_port(inst))
             length += 1
@@ -245,6 +246,8 @@ def main():
         check(f"scan_chain {chain}", ok, f"{length} flops on {sorted(map(str, clocks))}, "
               f"{'ends at' if ends_right else 'does not end at'} scan_out[{chain}] {broken}")
     check("scan_coverage", visited == scan_flops, f"{len(visited)} of {len(scan_flops)} scan flops on a chain")
+    plain = sorted(n for n, c in components.items() if c[0].startswith("DFF") and not SYNCHRONIZER.search(n))
+    check("scan_replaced", not plain, f"{len(plain)} flops outside the synchronizers are not scan flops {plain[:4]}")
 
     failed = 0
     for name, ok, detail in results:

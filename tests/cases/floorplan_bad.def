@@ -4,10 +4,11 @@ BUSBITCHARS "[]" ;
 DESIGN cdist ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 80000 ) ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_store.g_ring[0].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 6000 20000 ) N ;
     - u_ingress.data_q[0] SDFHx1_ASAP7_75t_R + PLACED ( 6500 30000 ) N ;
     - u_hub.data_q[0] SDFHx1_ASAP7_75t_R + PLACED ( 50000 30000 ) N ;
+    - u_merge.synced[0] DFFHQNx1_ASAP7_75t_R + PLACED ( 60000 30000 ) N ;
 END COMPONENTS
 PINS 4 ;
     - ing_valid + NET ing_valid + DIRECTION INPUT + USE SIGNAL
