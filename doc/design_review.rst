@@ -158,7 +158,7 @@ result.
        against the estimate.
      - recorded (first synthesis, 27,330 cells at ``SKID_DEPTH`` 8 against the
        first estimate of 50,000; the frozen RTL measures 27,134 synthesized
-       cells and 37,353 logic instances after layout, run f2, which is the
+       cells and 37,631 logic instances after layout, run f5, which is the
        planned size)
    * - R11
      - A readback from die 1 is aborted (a frame of 17 flits) while the rest

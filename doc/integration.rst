@@ -7,9 +7,10 @@ and the three interposer links, and returns readback frames to the front end.
 It is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the slow
 corner. Ports, packet formats, flit rules and registers are given in the
 interface specification, and the internal structure and floorplan in the
-plan. These notes list what the chip must supply and what it receives. The
-block is signed off (SIGNOFF PASS, run f2, with run f3 repeating it from a
-clean checkout). Measured figures below come from run f2, recorded in runs/.
+plan. These notes list what the chip must supply, what it receives and which
+hand-off view serves each step of integration. The block is signed off
+(SIGNOFF PASS). Measured figures below come from run f5, recorded in runs/,
+unless a line names another run.
 
 Clocks and resets
 -----------------
@@ -33,7 +34,9 @@ The block's flops reset synchronously behind reset synchronizers, so both
 clocks must run while their resets are low. The 40 ns minimum is four APB
 periods. It lets the APB side see every core reset through its synchronizer,
 and is 44 core cycles, far more than the core itself needs. Either reset may
-be asserted alone or both together, in any order.
+be asserted alone or both together, in any order. Both reset inputs reach only
+the reset synchronizers, and the chip must bring each to them within one core
+period (909 ps), which the hand-off constraints state as a maximum delay.
 
 A core reset alone clears the distributor and takes every link down, as below.
 APB transfers that overlap it end with PSLVERR and have no effect. An APB
@@ -41,6 +44,55 @@ reset alone leaves traffic and every register as they are, and a transfer that
 it cuts is served once the reset ends, so a master that holds the transfer
 through the reset gets its response then (interface specification, section
 Resets).
+
+Each clock is built as one tree from its pin. The insertion delay below is the
+clock arrival at the register clock pins without the on-chip variation
+derates, and the skew is the spread between the earliest and the latest
+register. The eight store macros sit at the late end of the ``clk_core`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, mean (min to max)
+     - Skew
+     - Macros
+   * - ``clk_core``
+     - SS
+     - 329 ps (315 to 342)
+     - 27 ps
+     - 326 to 337 ps
+   * - ``clk_core``
+     - TT
+     - 231 ps (219 to 239)
+     - 21 ps
+     - 226 to 235 ps
+   * - ``clk_core``
+     - FF
+     - 175 ps (165 to 183)
+     - 18 ps
+     - 170 to 179 ps
+   * - ``clk_apb``
+     - SS
+     - 142 ps (140 to 144)
+     - 4 ps
+     -
+   * - ``clk_apb``
+     - TT
+     - 95 ps (93 to 96)
+     - 2 ps
+     -
+   * - ``clk_apb``
+     - FF
+     - 68 ps (67 to 70)
+     - 2 ps
+     -
+
+These come from ``make report-final``. The sign-off's clock check, which
+counts only the registers at the ports, measured a mean arrival of 318, 223
+and 170 ps for ``clk_core`` and 136, 90 and 66 ps for ``clk_apb`` at SS, TT
+and FF, a port skew of 12.6 ps and a clock-pin slew of 32.5 ps at TT.
 
 Link state
 ----------
@@ -105,6 +157,7 @@ register ends with PSLVERR. A transfer takes at least four ``clk_apb`` cycles, b
 registers live in the core domain. The register map is in the interface
 specification, section Registers.
 
+
 Pins and power
 --------------
 
@@ -134,11 +187,19 @@ Pins and power
      - 0
      -
 
-The block's supply pins are the VDD and VSS straps of its M9 mesh, and the
-chip's grid connects to them from above. The block uses every layer up to M9,
-so no chip signal can route over it. Static IR drop inside the block is held to
-2 % per rail from its M9 pins, with 4 mW per macro. The chip's own drop above
-those pins adds to it and must be budgeted separately.
+The supply pins are the block's M9 straps, VDD and VSS alternating, 1.6 µm
+wide at a 10.8 µm pitch and running the full core height, 15 of each. The chip
+connects to them on M9 or from above. Signals route on M2 to M7 and the grid
+uses M1, M2, M5, M6 and M9, with via stacks from M6 to M9. The abstract
+obstructs every layer up to M9 over the whole block, so no chip signal can
+route over it.
+
+On the bench's workload at TT the block draws 55.7 mW: 39.4 mW in the eight
+macros, 2.7 mW in the clock tree, 5.9 mW in combinational logic, 7.7 mW in
+registers and 1.0 mW of leakage. The static IR drop inside the block, fed at
+its M9 pins with each macro at 4 mW, is 5.9 mV (0.84 %) on VDD and 6.3 mV
+(0.91 %) on VSS at 0.7 V, within the specification's 2 % a rail. The chip's
+own drop above those pins adds to it and must be budgeted separately.
 
 Timing at the boundary
 ----------------------
@@ -147,28 +208,44 @@ Port delays count from the mean clock arrival at the block's port registers,
 with each input driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
 5 fF. Every data port is registered at the block edge behind a buffer except
 ``rbo_ready``, which drives the readback output register's hold enables
-directly, so the front end must launch it from a register.
+directly, so the front end must launch it from a register. The budget is the
+external part of the period, and the block's part is what it uses of the
+rest, with the clock skew to the reference register, the setup time and the
+uncertainty, from ``make paths`` at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output delay
-   * - ``ing_*``, ``rbo_*``
+     - Budget, in and out
+     - Used inside, inputs
+     - Used inside, outputs
+   * - ``ing_*``
      - ``clk_core``
      - 365 ps
-   * - ``chN_*``
+     - 260 ps
+     - 312 ps
+   * - ``rbo_*``
+     - ``clk_core``
+     - 365 ps
+     - 441 ps (``rbo_ready``)
+     - 328 ps
+   * - ``ch0_*`` to ``ch3_*``
      - ``clk_core``
      - 500 ps
+     - 265 to 298 ps
+     - 267 to 297 ps
    * - ``apb_*``
      - ``clk_apb``
      - 4.5 ns
+     - 176 ps
+     - 268 ps
 
-The clock latency from each clock pin to the registers is in the block's
-Liberty views. On the first routed layout the mean arrival at the registers of
-``clk_core`` was 301 ps at SS, 211 ps at TT and 160 ps at FF, and of
-``clk_apb`` 149, 100 and 73 ps.
+Each group has setup slack at SS and hold slack at FF, and the smallest hold
+slack at a port is 9.3 ps (``apb_pwdata[7]``). The output figures are a few
+tens of picoseconds pessimistic against the sign-off's, as the run record of
+f4 explains.
 
 Scan
 ----
@@ -185,42 +262,105 @@ Scan
    * - ``scan_in[8]``, ``scan_out[8]``
      - chain 8, on ``clk_apb``
 
-Both clocks shift at 100 MHz. The macros are not scanned, and because
-``scan_en`` opens their clock gates, the store's contents are lost after a
-shift. Synchronizer flops are not in any chain. In run f2 chains 0 to 7 hold
-1,159 or 1,160 flops and chain 8 holds 76. Each scan flop's output
-is inverted, and repair buffers and inverters sit on some chains, so a chain's
-output is its input delayed by its length and inverted or not; ``make
-scan-sim`` traces both from the netlist and shifts through every chain.
+Both clocks shift at 100 MHz, with ``scan_en`` high. Chains 0 to 7 hold 1,159
+or 1,160 flops each on ``clk_core``, and chain 8 holds the 76 ``clk_apb``
+flops, 9,353 scan flops in all. Each scan flop's output is
+inverted, and repair buffers and inverters sit on some chains, so a chain's
+output is its input delayed by its length and inverted or not. The chain file
+of the hand-off views gives each chain's ports, clock, length and output
+polarity and its flops in shift order, each marked true or inverted. ``make
+scan-sim`` shifts through every chain of the routed netlist.
+
+Not scanned are the 10 flops of the reset synchronizers and of the
+synchronizer stages between the two clocks, and the eight macros. Scan therefore does not test those
+flops, the macros' arrays, the logic whose only load is a macro input
+(address, write data and enables) or the logic between a macro's read data
+and the next scan flop. A functional test through APB writes and readbacks, or
+a memory test, must cover them. ``scan_en`` also opens the macros' clock
+gates, so the store's contents are lost after a shift.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make views`` writes every view from the routed database into
+``build/cdist/views`` and checks it. Each check first fails on a bad input in
+``tests/cases``, and then runs on the view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 22 18 60
 
    * - View
-     - Contents
-     - Corners or modes
-   * - GDS
-     - the routed block, with the reorder-store macros as empty cells
+     - Written by
+     - Contents and check
+   * - ``cdist.gds``
+     - the flow
+     - the routed block, with the store macros as empty cells
        (``fakeregfile_128x64`` has no layout in the kit)
-     -
-   * - LEF
-     - abstract with pins and obstructions
-     -
-   * - Liberty
-     - timing model of the block, one file per corner
-     - SS 0.63 V 100 °C, TT 0.7 V 25 °C, FF 0.77 V 0 °C
-   * - netlist
-     - scan-inserted Verilog of the routed block
-     -
-   * - SPEF
-     - extracted parasitics, one file per corner
-     - as for Liberty
-   * - SDC
-     - clocks, port delays, drivers and loads, one file per mode
-     - ``func``, ``shift``
+   * - ``cdist.v``
+     - the flow
+     - scan-inserted Verilog netlist of the routed block
+   * - ``cdist.lef``
+     - ``scripts/views.tcl``
+     - abstract: every signal pin on its planned edge and layer, the clocks
+       marked as clocks, VDD and VSS on M9, every layer obstructed
+       (``scripts/check_abstract.py``)
+   * - ``cdist_SS.lib``, ``cdist_TT.lib``, ``cdist_FF.lib``
+     - ``scripts/views.tcl``
+     - timing model, one session a corner (``scripts/check_liberty.py``)
+   * - ``cdist.spef``
+     - ``scripts/views.tcl``
+     - parasitics of the routed block, one extraction for all corners, since
+       ASAP7 has one set of RC rules
+   * - ``cdist_func.sdc``, ``cdist_shift.sdc``
+     - ``scripts/handoff_sdc.tcl``
+     - standalone constraints of each mode, with every port delay resolved to
+       a register clock pin of the netlist; read back with the netlist,
+       Liberty and SPEF only (``scripts/check_sdc.tcl``)
+   * - ``cdist_scan_chains.txt``
+     - ``scripts/scan_chain_file.tcl``
+     - the chains in shift order (``scripts/check_scan_file.py``)
+
+The timing model is written from the parasitics of the routed block and the
+functional constraints without their driving cells, so that no port arc counts
+a driver that the chip supplies itself. It keeps the clock pins with their
+insertion delay, the setup and hold arcs of each input against its clock, the
+clock-to-output arcs of each output and the minimum period. ``scan_en`` keeps
+setup and hold arcs against both clocks, as the layout flow leaves it free. It
+leaves out the paths between registers inside the block, which the block's own
+sign-off covers, the on-chip variation derates, which the chip applies to the
+block's arcs as to its own cells, the crossing exceptions, which act only
+inside, and arcs on the two resets, which the chip bounds by a maximum delay
+instead. It carries no power data, and there is no model of the shift mode.
+The ten inputs that drive nothing (``apb_paddr[1:0]``, ``apb_pwdata[31:24]``)
+have no arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Integration step
+     - Views
+   * - floorplan, placement and routing at the top
+     - ``cdist.lef``
+   * - timing at the top with the block as a model
+     - ``cdist_SS.lib``, ``cdist_TT.lib``, ``cdist_FF.lib``
+   * - flat timing, or timing the block alone
+     - ``cdist.v``, ``cdist.spef``, ``cdist_func.sdc``, ``cdist_shift.sdc``
+   * - GDS merge, DRC and LVS
+     - ``cdist.gds``, ``cdist.v``, and the store macro's own layout
+   * - scan insertion at the top and pattern generation
+     - ``cdist.v``, ``cdist_scan_chains.txt``, ``cdist_shift.sdc``
+   * - power and IR drop at the top
+     - ``cdist.lef`` for the supply pins, and the power and drop figures above
+
+Estimates
+---------
+
+The store macro has only a typical Liberty view. Timing through it takes a
+10 % derate each way at every corner, its power is the typical view's, and the
+IR drop assumes 4 mW a macro. Paths that touch the macros, the power figure
+and the drop are therefore estimates, and must be checked again when the real
+macro's views arrive. The hand-off SPEF comes from the project's extraction
+and reads about 9 % more wire capacitance than the sign-off's, so timing on
+the hand-off views is a few picoseconds more pessimistic than the sign-off
+(worst setup +87.0 ps against +95.1 ps at SS).

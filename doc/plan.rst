@@ -11,7 +11,7 @@ eight 128x64 macros, and a merge unit returns the frames to the front end in
 frame-address order under a CRC of its own. Control and status go over APB.
 The block is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the
 slow corner. At ``SKID_DEPTH`` 8 it holds 27,134 synthesized cells and, after
-layout, 37,353 logic instances besides the macros (run f2). What is seen at
+layout, 37,631 logic instances besides the macros (run f5). What is seen at
 the ports and in the registers is given in the interface specification, and
 this plan describes what lies behind them and how it is laid out.
 
@@ -423,6 +423,13 @@ through three pairs of M5 straps each, kept 1.5 µm clear of both vertical edges
 to leave the pin stubs open. Static IR drop must stay within 2 % per rail
 (14 mV at 0.7 V) with 4 mW per macro, 32 mW for the eight macros.
 
+.. image:: images/cdist_routed.png
+   :width: 100%
+
+The routed layout, with each signal wire in the colour of the unit that owns
+its net and the clock nets grey (``make picture``). The store's wires cross the
+macro row in the channels between the mirrored pairs.
+
 Cell list
 ---------
 
@@ -450,7 +457,7 @@ macros excluded.
      - 0
    * - SLVT share of logic instances
      - 25 %
-     - 0.5 % (174 of 37,353, run f2)
+     - 0.7 % (273 of 37,631, run f5)
 
 Scan
 ----
@@ -461,7 +468,7 @@ its scan twin of the same drive and threshold after the floorplan, and
 ``flow/scan_stitch.tcl`` stitches the chains after global placement in a
 serpentine over 10 µm vertical bands. Chains 0 to 7 hold the ``clk_core`` flops
 in eight chains of 1,159 or 1,160 flops, and chain 8 holds the 76 ``clk_apb``
-flops (run f2). No chain mixes clocks, because the approved list has no latch to serve
+flops (run f5). No chain mixes clocks, because the approved list has no latch to serve
 as a lock-up latch. Synchronizer stages and the reset synchronizers stay plain
 flops outside the chains, so no chain passes through a crossing or ends on a
 synchronizer's first stage. Since QN feeds the next SI, the data inverts at
@@ -480,9 +487,9 @@ count nearest the first estimate of 50,000, and written as the default of
 27,330, so the depth is 8. The estimate was high because the block is mostly
 registers and wide multiplexers, and no logic is added to reach a size.
 
-The planned size is what the frozen RTL measures at depth 8 (run f2): 27,134
-synthesized cells, and after layout 37,353 logic instances (scan, clock tree,
-repair and hold buffers included) and 32,926 physical-only cells. The
+The planned size is what the frozen RTL measures at depth 8 (run f5): 27,134
+synthesized cells, and after layout 37,631 logic instances (scan, clock tree,
+repair and hold buffers included) and 32,630 physical-only cells. The
 specification's cell limit of 100,000 is twice the first estimate, because
 synthesis settings alone can move the count by half, and it is not the sizing
 target.

@@ -178,3 +178,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `whole sign-off on the locked outline <f4-locked-outline.rst>`_
+   * - f5
+     - sign-off
+     - +95.1 (SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `every functional flop scanned <f5-scan-flags.rst>`_

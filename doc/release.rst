@@ -1,0 +1,58 @@
+Baku-CDIST release 1.0
+======================
+
+Release 1.0 is the signed-off Baku-CDIST block: the frozen RTL, closed in
+ASAP7 on the yield-approved cell list at 1.1 GHz (909 ps) at the slow corner,
+on the fixed 160.92 x 80.46 µm die. The release run built it from a clean
+checkout with ``make signoff`` and then ran the sign-off command with its
+release bars. The README names the run, the commit it built and its figures.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, top module ``cdist``, ``SKID_DEPTH`` 8
+     - ``rtl/``
+   * - testbench, reference model and protocol models
+     - ``tb/``, ``model/``
+   * - constraints of the functional and scan shift modes
+     - ``constraints/``
+   * - flow settings and scripts, floorplan, power grid, scan
+     - ``flow/``
+   * - library restriction script and cell-list check
+     - ``scripts/restrict_lib.py``, ``scripts/check_cells.py``
+   * - hand-off views: GDS, LEF, Liberty at SS, TT and FF, SPEF, scan-inserted
+       netlist, SDC of each mode, scan chain file
+     - ``make views``, into ``build/cdist/views``
+   * - specification, integration notes, design review, verification
+     - ``doc/``
+   * - run records and the sign-off figures
+     - ``runs/``
+
+Every view is rebuilt from the committed files and the installed tools, and
+none is committed. The integration notes say which view serves each step of
+integration.
+
+Known limits
+------------
+
+- The store macro ``fakeregfile_128x64`` has only a typical Liberty view and
+  no layout. Timing through it carries a 10 % derate, its power is the typical
+  view's, the IR drop assumes 4 mW a macro, and the GDS holds it as an empty
+  cell. These figures are estimates until the real macro's views arrive.
+- The scan shift simulation and the X check after reset run on the netlist
+  with zero delay. Shift timing rests on the sign-off's shift mode.
+- No automatic test pattern generation was run, so no fault coverage is
+  given. The synchronizer flops, the macros and the logic that only a macro
+  observes or controls are outside the chains.
+- The DRC deck ran on 36 of the die's 153 windows, as every sign-off run
+  does, and ASAP7 has no LVS deck: the sign-off traced the GDS's metal and
+  vias to the cells' pins without extracting devices.
+- The timing model leaves out on-chip variation, internal paths, the
+  crossing exceptions and the resets, and carries no power data.
+- The block's share of each channel's credit round trip is not measured.
+- The protocol models (``make model``) run outside CI.
