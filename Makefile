@@ -232,6 +232,7 @@ picture: final
 	mkdir -p $(PICTURE_DIR)
 	$(KLAYOUT_PYTHON) scripts/picture_units.py --def $(FINAL_DIR)/cdist.def $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
 	  --out $(PICTURE_DIR)/cdist_layout.png --routed $(PICTURE_DIR)/cdist_routed.png | tee $(PICTURE_DIR)/picture.log
+	cp $(PICTURE_DIR)/cdist_layout.png $(PICTURE_DIR)/cdist_routed.png doc/images/
 
 # equivalence of the placed netlist with the RTL
 equivalence: place
