@@ -153,10 +153,9 @@ APB
 
 The block is an AMBA 3 APB slave with a 12-bit byte address, a 4 KiB window.
 The registers lie in its first 80 bytes, and any address that is not a
-register ends with PSLVERR. A transfer takes at least four ``clk_apb`` cycles, because the
-registers live in the core domain. The register map is in the interface
+register ends with PSLVERR. A transfer takes at least four ``clk_apb``
+cycles, because the registers live in the core domain. The register map is in the interface
 specification, section Registers.
-
 
 Pins and power
 --------------

@@ -187,3 +187,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `every functional flop scanned <f5-scan-flags.rst>`_
+   * - v1.0
+     - release, clean checkout
+     - +95.1 (SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release run 1.0 <v1.0-release.rst>`_

@@ -22,14 +22,18 @@ die edge (`make picture`, run f5).
 
 ## Status
 
-**Release 1.0, signed off: SIGNOFF PASS.** The release run (`runs/v1.0-release.rst`) ran `make
-signoff` on a clean checkout and then `signoff run signoff/cdist.toml
---release` on its build; its record names the commit whose tree it built. No
-item is open, so there is no `signoff/pending`.
+**Release 1.0, signed off: SIGNOFF PASS.** The release run
+(`runs/v1.0-release.rst`) built the tree of commit c6a110a from a clean
+checkout: `make signoff` passed every own check and ended SIGNOFF PASS with 29
+checks passed, record included, and `signoff run signoff/cdist.toml
+--release` on the same build ended SIGNOFF PASS too (22 min together at 8
+cores). Nothing is open, so there is no `signoff/pending`, and no check is
+waived. Later commits touch only documents and run records.
 
 The figures below are from run f5 (commit f1e94b1), whose layout the release
-run rebuilt. Paths and power that touch the macros rest on their typical-only
-Liberty view and are estimates. The RTL is frozen, and the die outline is the
+run rebuilt byte for byte, with every figure equal. Paths and power that touch
+the macros rest on their typical-only Liberty view and are estimates. The RTL
+is frozen, and the die outline is the
 specification's fixed 160.92 x 80.46 um (12,947.6 um2).
 
 | Target | Specification | Measured | Check |
