@@ -15,10 +15,7 @@ die.
 
 ![Layout of run f5](doc/images/cdist_layout.png)
 
-Cells by unit: ingress orange, hub yellow, channels 0 to 3 blue, green, cyan
-and violet, store red, merge magenta, APB lime, registers pink, buffers and
-clock tree grey; macro pairs outlined in white, pins coloured by group on the
-die edge (`make picture`, run f5).
+Run f5 by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey; macro pairs outlined, pins by group on the edge.
 
 ## Status
 
