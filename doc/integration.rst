@@ -242,7 +242,10 @@ uncertainty, from ``make paths`` at SS.
      - 268 ps
 
 Each group has setup slack at SS and hold slack at FF, and the smallest hold
-slack at a port is 9.3 ps (``apb_pwdata[7]``). The output figures are a few
+slack at a port is 9.3 ps (``apb_pwdata[7]``). Inside the block the worst hold
+slack is +5.8 ps at FF, on scan shift paths into a channel's FIFO, so a flat
+timing run at the top, which can read hold a few picoseconds worse than the
+block alone, should look at those paths first. The output figures are a few
 tens of picoseconds pessimistic against the sign-off's, as the run record of
 f4 explains.
 
