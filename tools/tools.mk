@@ -10,10 +10,10 @@ TOOL_THREADS     ?= 8
 # synthesis: $(1) output folder, $(2) restricted library folder, $(3) SDC, $(4) file list
 synthesize = mkdir -p $(1) && { $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; }; } && { grep -E "FLOW-040|FLOW-044|FLOW-046" $(1)/synth.log || true; }
 
-# the OpenROAD flow scripts, run by the layout tool
+# the OpenROAD flow scripts, run by the layout tool, on the grade's settings and folder
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/build/cdist/orfs \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	NUM_CORES=$(TOOL_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
