@@ -10,28 +10,55 @@ SHELL := /bin/bash
 include tools/tools.mk
 include mk/model.mk
 
+# Two grades build side by side from one checkout, each with its own design
+# description, constraints, layout settings, build folder and sign-off
+# configuration: GRADE=1100 (1.1 GHz, the default) or GRADE=1250 (1.25 GHz).
+# A target with the grade's number appended (make signoff-1250) sets it.
+GRADE ?= 1100
+ifeq ($(GRADE),1100)
+TAG         := cdist
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
+STAMP_TAG   :=
+else ifeq ($(GRADE),1250)
+TAG         := cdist_1250
+DESIGN_JSON := design_$(GRADE).json
+FLOW_CONFIG := flow/config_$(GRADE).mk
+STAMP_TAG   := $(TAG)-
+else
+$(error GRADE is 1100 or 1250, not $(GRADE))
+endif
+SDC_FUNC     := constraints/$(TAG)_func.sdc
+SDC_SHIFT    := constraints/$(TAG)_shift.sdc
+SIGNOFF_TOML := signoff/$(TAG).toml
+# a grade's SDC with the 1.1 GHz file that it sources written in place, for a
+# copy that stands in another folder: $(1) the grade's SDC, $(2) func or shift
+flat_sdc = sed -e '/^source \[file join/r constraints/cdist_$(2).sdc' -e '/^source \[file join/d' $(1)
+
 BUILD      := build
 LIB_DIR    := $(BUILD)/lib
-SYNTH_DIR  := $(BUILD)/cdist/synth
-ORFS_DIR   := $(BUILD)/cdist/orfs
+GRADE_DIR  := $(BUILD)/$(TAG)
+SYNTH_DIR  := $(GRADE_DIR)/synth
+ORFS_DIR   := $(GRADE_DIR)/orfs
+STAMPS     := $(BUILD)/stamps/$(STAMP_TAG)
 RESULTS    := $(ORFS_DIR)/results/asap7/cdist/base
 REPORTS    := $(ORFS_DIR)/reports/asap7/cdist/base
 LOGS       := $(ORFS_DIR)/logs/asap7/cdist/base
-PLACE_DIR  := $(BUILD)/cdist/place
+PLACE_DIR  := $(GRADE_DIR)/place
 STAGE      := python3 scripts/stage.py
 KIT        := $(FLOW_HOME)/platforms/asap7
 
-RTL_FILES   := $(shell python3 scripts/design_files.py rtl)
-BENCH_FILES := $(shell python3 scripts/design_files.py bench)
+RTL_FILES   := $(shell python3 scripts/design_files.py rtl $(DESIGN_JSON))
+BENCH_FILES := $(shell python3 scripts/design_files.py bench $(DESIGN_JSON))
 SIM_MODELS  := sim/fakeregfile_128x64.sv sim/asap7_icg.sv
-FLOW_FILES  := flow/config.mk flow/outline.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
-               flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/pre_final_report.tcl
+FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+               flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/pre_final_report.tcl scripts/stage_paths.tcl
 
 # cells the flow may not add: no scan twin, scan cells (swapped in by script),
 # clock gates (instantiated), fractional drives and the SRAM threshold
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
-.PHONY: lib synth floorplan place cts route final views report-final check-cells check-cells-place check-floorplan check-place timing-place picture-place \
+.PHONY: lib synth floorplan place cts groute route final paths-place views report-final check-cells check-cells-place check-floorplan check-place timing-place picture-place \
         equivalence early sim bench model signoff ci clean own-checks-fail
 
 # restricted libraries
@@ -40,45 +67,54 @@ lib:
 	  python3 scripts/restrict_lib.py $(LIB_DIR) && $(STAGE) done lib scripts/restrict_lib.py $(KIT)/lib/NLDM $(KIT)/lef; fi
 
 # synthesis at the slow corner
-SYNTH_INPUTS = $(BUILD)/stamps/lib design.json $(RTL_FILES) constraints/cdist_func.sdc tools/synth.tcl
+SYNTH_INPUTS = $(BUILD)/stamps/lib $(DESIGN_JSON) $(RTL_FILES) $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl
 synth: lib
-	@if $(STAGE) fresh synth $(SYNTH_INPUTS); then echo "synth: up to date"; else \
-	  mkdir -p $(SYNTH_DIR) && python3 scripts/design_files.py rtl > $(SYNTH_DIR)/files.f && \
-	  $(call synthesize,$(SYNTH_DIR),$(LIB_DIR),constraints/cdist_func.sdc,$(SYNTH_DIR)/files.f) && \
-	  $(STAGE) done synth $(SYNTH_INPUTS); fi
+	@if $(STAGE) fresh $(STAMP_TAG)synth $(SYNTH_INPUTS); then echo "synth $(GRADE): up to date"; else \
+	  mkdir -p $(SYNTH_DIR) && python3 scripts/design_files.py rtl $(DESIGN_JSON) > $(SYNTH_DIR)/files.f && \
+	  $(call synthesize,$(SYNTH_DIR),$(LIB_DIR),$(SDC_FUNC),$(SYNTH_DIR)/files.f) && \
+	  $(STAGE) done $(STAMP_TAG)synth $(SYNTH_INPUTS); fi
 
 # floorplan and placement
-PLACE_INPUTS = $(BUILD)/stamps/synth $(SYNTH_DIR)/cdist.v constraints/cdist_func.sdc $(FLOW_FILES)
+PLACE_INPUTS = $(STAMPS)synth $(SYNTH_DIR)/cdist.v $(sort constraints/cdist_func.sdc $(SDC_FUNC)) $(FLOW_FILES)
 place: synth
-	@if $(STAGE) fresh place $(PLACE_INPUTS); then echo "place: up to date"; else \
+	@if $(STAGE) fresh $(STAMP_TAG)place $(PLACE_INPUTS); then echo "place $(GRADE): up to date"; else \
 	  rm -rf $(ORFS_DIR) && mkdir -p $(RESULTS) && \
-	  cp $(SYNTH_DIR)/cdist.v $(RESULTS)/1_2_yosys.v && cp constraints/cdist_func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  cp $(SYNTH_DIR)/cdist.v $(RESULTS)/1_2_yosys.v && $(call flat_sdc,$(SDC_FUNC),func) > $(RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW) do-1_synth do-floorplan do-place && \
 	  CDIST_ODB=$(RESULTS)/3_place.odb CDIST_OUT=$(PLACE_DIR) CDIST_NAME=cdist $(call layout_script,scripts/write_def.tcl) && \
-	  $(STAGE) done place $(PLACE_INPUTS); fi
+	  $(STAGE) done $(STAMP_TAG)place $(PLACE_INPUTS); fi
 
 # clock tree, routing and the finished layout
-CTS_INPUTS = $(BUILD)/stamps/place
+CTS_INPUTS = $(STAMPS)place
 cts: place
-	@if $(STAGE) fresh cts $(CTS_INPUTS); then echo "cts: up to date"; else \
-	  $(FLOW) do-cts && $(STAGE) done cts $(CTS_INPUTS); fi
+	@if $(STAGE) fresh $(STAMP_TAG)cts $(CTS_INPUTS); then echo "cts $(GRADE): up to date"; else \
+	  $(FLOW) do-cts && $(STAGE) done $(STAMP_TAG)cts $(CTS_INPUTS); fi
 
-route: cts
-	@if $(STAGE) fresh route $(BUILD)/stamps/cts; then echo "route: up to date"; else \
-	  $(FLOW) do-route && $(STAGE) done route $(BUILD)/stamps/cts; fi
+# global route; its hook writes the setup paths at this stage into $(REPORTS)/paths_grt
+GROUTE_DIR := $(GRADE_DIR)/groute
+groute: cts
+	@if $(STAGE) fresh $(STAMP_TAG)groute $(STAMPS)cts; then echo "groute $(GRADE): up to date"; else \
+	  $(FLOW) do-5_1_grt && $(STAGE) done $(STAMP_TAG)groute $(STAMPS)cts; fi
+	mkdir -p $(GROUTE_DIR)
+	python3 scripts/stage_summary.py $(REPORTS)/paths_grt --stage "global route ($(TAG))" -o $(GROUTE_DIR)/summary.txt > /dev/null
+	head -30 $(GROUTE_DIR)/summary.txt
 
-FINAL_DIR := $(BUILD)/cdist/final
+route: groute
+	@if $(STAGE) fresh $(STAMP_TAG)route $(STAMPS)groute; then echo "route $(GRADE): up to date"; else \
+	  $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(STAGE) done $(STAMP_TAG)route $(STAMPS)groute; fi
+
+FINAL_DIR := $(GRADE_DIR)/final
 final: route
-	@if $(STAGE) fresh final $(BUILD)/stamps/route; then echo "final: up to date"; else \
+	@if $(STAGE) fresh $(STAMP_TAG)final $(STAMPS)route; then echo "final $(GRADE): up to date"; else \
 	  $(FLOW) do-finish do-gds && mkdir -p $(FINAL_DIR) && \
 	  cp $(RESULTS)/6_final.def $(FINAL_DIR)/cdist.def && cp $(RESULTS)/6_final.gds $(FINAL_DIR)/cdist.gds && \
 	  cp $(RESULTS)/6_final.v $(FINAL_DIR)/cdist.v && cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/cdist.sdc && \
-	  $(STAGE) done final $(BUILD)/stamps/route; fi
+	  $(STAGE) done $(STAMP_TAG)final $(STAMPS)route; fi
 
 # utilization, clock insertion delay and skew of the finished layout, a corner a session
 report-final: final
 	for corner in SS TT FF; do \
-	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_CORNER=$$corner CDIST_OUT=$(FINAL_DIR) \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=$(SDC_FUNC) CDIST_CORNER=$$corner CDIST_OUT=$(FINAL_DIR) \
 	  CDIST_LIBS="$$(ls $(LIB_DIR)/*_$${corner}_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib" \
 	  $(call layout_script,scripts/report_final.tcl) > $(FINAL_DIR)/report_final_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/report_final_$$corner.log; exit 1; }; \
 	done
@@ -86,8 +122,8 @@ report-final: final
 
 # worst paths and port budgets of the finished layout with the sign-off's parasitics,
 # setup at SS and hold at FF, one timing session a mode and corner
-PATHS_DIR     := $(BUILD)/cdist/paths
-PATHS_SIGNOFF := $(BUILD)/signoff/cdist
+PATHS_DIR     := $(GRADE_DIR)/paths
+PATHS_SIGNOFF := $(BUILD)/signoff/$(TAG)
 .PHONY: paths
 paths: final
 	@for corner in SS FF; do test -s $(PATHS_SIGNOFF)/parasitics/$$corner.spef || \
@@ -95,7 +131,7 @@ paths: final
 	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
 	for session in func:SS:max func:FF:min shift:SS:max shift:FF:min; do \
 	  IFS=: read mode corner delay <<< "$$session"; \
-	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/cdist_$$mode.sdc CDIST_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/$(TAG)_$$mode.sdc CDIST_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
 	  CDIST_LIBS="$$(ls $(LIB_DIR)/*_$${corner}_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib" CDIST_DELAY=$$delay \
 	  CDIST_OUT=$(PATHS_DIR)/$${mode}_$$corner $(call layout_script,scripts/report_paths.tcl) \
 	    > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || { tail -20 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -111,7 +147,7 @@ paths: final
 
 # hand-off views: GDS, netlist, LEF, Liberty a corner, SPEF, SDC by mode and the scan
 # chains; each check of the views first fails on its bad input in tests/cases
-VIEWS_DIR    := $(BUILD)/cdist/views
+VIEWS_DIR    := $(GRADE_DIR)/views
 VIEWS_LOGS    = $(VIEWS_DIR)/logs
 VIEWS_CHAINS := --expect 0-7=clk_core:1159-1160 --expect 8=clk_apb:76
 corner_libs   = $$(ls $(LIB_DIR)/*_$(1)_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
@@ -122,13 +158,13 @@ read_back     = CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SPEF=$(VIEWS_DIR)/cdist
 views: final
 	mkdir -p $(VIEWS_LOGS)
 	cp $(FINAL_DIR)/cdist.gds $(FINAL_DIR)/cdist.v $(VIEWS_DIR)/
-	grep -v set_driving_cell constraints/cdist_func.sdc > $(VIEWS_LOGS)/model_func.sdc
+	$(call flat_sdc,$(SDC_FUNC),func) | grep -v set_driving_cell > $(VIEWS_LOGS)/model_func.sdc
 	for corner in SS TT FF; do \
 	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=$(VIEWS_LOGS)/model_func.sdc CDIST_CORNER=$$corner CDIST_OUT=$(VIEWS_DIR) \
 	  CDIST_LIBS="$(call corner_libs,$${corner})" $(call views_script,scripts/views.tcl,views_$$corner); \
 	done
 	for mode in func shift; do \
-	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=constraints/cdist_$$mode.sdc \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=constraints/$(TAG)_$$mode.sdc \
 	  CDIST_MODE=$$mode CDIST_CORNER=SS CDIST_LIBS="$(call corner_libs,SS)" CDIST_OUT=$(VIEWS_DIR)/cdist_$$mode.sdc \
 	  $(call views_script,scripts/handoff_sdc.tcl,sdc_$$mode); \
 	done
@@ -164,12 +200,12 @@ SS_LIBS  = $(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.
 ALL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeregfile_128x64.lef
 
 check-place: place
-	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_LIBS="$(SS_LIBS)" \
+	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=$(SDC_FUNC) CDIST_LIBS="$(SS_LIBS)" \
 	  $(call layout_script,scripts/check_place.tcl) > $(PLACE_DIR)/check_place.log 2>&1 || { grep -E "FAULT|check_place|Error" $(PLACE_DIR)/check_place.log | head -40; exit 1; }
 	grep "check_place:" $(PLACE_DIR)/check_place.log
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/cdist.def --config flow/config.mk $(foreach lef,$(ALL_LEFS),--lef $(lef))
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/cdist.def $(foreach config,$(sort flow/config.mk $(FLOW_CONFIG)),--config $(config)) $(foreach lef,$(ALL_LEFS),--lef $(lef))
 
 check-cells-place: place
 	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(PLACE_DIR)/cdist.def
@@ -183,7 +219,7 @@ check-cells: final
 CHECK_NETLIST ?= $(FINAL_DIR)/cdist.v
 CELL_MODELS   := $(BUILD)/cell_models
 SCAN_CLOCKS   := --clock 0-7=clk_core --clock 8=clk_apb
-XCHECK_DIR    := $(BUILD)/xcheck
+XCHECK_DIR    := $(GRADE_DIR)/xcheck
 need_netlist   = { test -s $(1) || { echo "$(1) is missing"; false; }; }
 cell_models    = python3 scripts/cell_models.py $(KIT)/verilog/stdcell --out $(CELL_MODELS)
 
@@ -199,7 +235,7 @@ scan-sim:
 	@echo "scan-sim: the cut chain of tests/cases/scan_cut.v must fail"
 	! { $(call scan_shift,tests/cases/scan_cut.v,scan_cut,$(BUILD)/scan_cut); }
 	grep -q "^SCAN FAIL" $(BUILD)/scan_cut/scan.log
-	$(call scan_shift,$(CHECK_NETLIST),cdist,$(BUILD)/scan)
+	$(call scan_shift,$(CHECK_NETLIST),cdist,$(GRADE_DIR)/scan)
 
 xcheck:
 	$(cell_models)
@@ -216,9 +252,18 @@ xcheck:
 	$(call xcheck_sim,$(XCHECK_DIR)/netlist/files.f,cdist_xcheck_tb,$(XCHECK_DIR)/netlist/xcheck.log)
 
 timing-place: place
-	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=constraints/cdist_func.sdc CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(PLACE_DIR)/timing \
+	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=$(SDC_FUNC) CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(PLACE_DIR)/timing \
 	  $(call layout_script,scripts/report_timing.tcl) > $(PLACE_DIR)/timing.log 2>&1
 	cat $(PLACE_DIR)/timing/summary.rpt
+
+# setup paths at placement by kind and port group; the summary first fails on a bad input
+paths-place: place
+	! python3 scripts/stage_summary.py tests/cases/stage_paths_bad --stage "bad case" > $(PLACE_DIR)/stage_summary_bad.log 2>&1
+	grep -q "unexpected line" $(PLACE_DIR)/stage_summary_bad.log
+	CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=$(SDC_FUNC) CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(PLACE_DIR)/paths \
+	  $(call layout_script,scripts/stage_paths.tcl) > $(PLACE_DIR)/paths.log 2>&1 || { tail -20 $(PLACE_DIR)/paths.log; exit 1; }
+	python3 scripts/stage_summary.py $(PLACE_DIR)/paths --stage "placement ($(TAG))" -o $(PLACE_DIR)/paths/summary.txt > /dev/null
+	head -30 $(PLACE_DIR)/paths/summary.txt
 
 picture-place: place
 	CDIST_DEF=$(PLACE_DIR)/cdist.def CDIST_LEFS="$(ALL_LEFS)" CDIST_PNG=$(PLACE_DIR)/cdist.png QT_QPA_PLATFORM=offscreen \
@@ -226,28 +271,28 @@ picture-place: place
 
 # unit and routing pictures of the finished layout
 .PHONY: picture
-PICTURE_DIR := $(BUILD)/picture
+PICTURE_DIR := $(GRADE_DIR)/picture
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture: final
 	mkdir -p $(PICTURE_DIR)
 	$(KLAYOUT_PYTHON) scripts/picture_units.py --def $(FINAL_DIR)/cdist.def $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
-	  --out $(PICTURE_DIR)/cdist_layout.png --routed $(PICTURE_DIR)/cdist_routed.png | tee $(PICTURE_DIR)/picture.log
-	cp $(PICTURE_DIR)/cdist_layout.png $(PICTURE_DIR)/cdist_routed.png doc/images/
+	  --out $(PICTURE_DIR)/$(TAG)_layout.png --routed $(PICTURE_DIR)/$(TAG)_routed.png | tee $(PICTURE_DIR)/picture.log
+	cp $(PICTURE_DIR)/$(TAG)_layout.png $(PICTURE_DIR)/$(TAG)_routed.png doc/images/
 
 # equivalence of the placed netlist with the RTL
 equivalence: place
-	$(call prove_equal,$(realpath $(BUILD))/cdist/equivalence,$(realpath $(BUILD))/cdist/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
+	$(call prove_equal,$(realpath $(BUILD))/$(TAG)/equivalence,$(realpath $(BUILD))/$(TAG)/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
 
 # sign-off's early checks on the placed layout
 early: place
-	signoff run signoff/cdist.toml --early $(BUILD)/cdist/place/cdist.def
+	signoff run $(SIGNOFF_TOML) --early $(PLACE_DIR)/cdist.def
 
 # simulation with the project's simulator (TEST names one run of the bench)
 TEST ?= workload
 sim:
-	mkdir -p $(BUILD)/sim
-	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BUILD)/sim/files.f
-	$(call simulate,$(BUILD)/sim/files.f,cdist_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+	mkdir -p $(GRADE_DIR)/sim
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(GRADE_DIR)/sim/files.f
+	$(call simulate,$(GRADE_DIR)/sim/files.f,cdist_tb,+test=$(TEST),$(GRADE_DIR)/sim/$(TEST).log)
 
 # each of the project's own checks fails on its bad input in tests/cases
 K_LEF := $(KIT)/lef
@@ -258,8 +303,8 @@ own-checks-fail: lib place
 	    --outline tests/cases/outline_bad.mk --lef $(K_LEF)/asap7_tech_1x_201209.lef \
 	    --lef $(LIB_DIR)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(K_LEF)/fakeregfile_128x64.lef
 	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=tests/cases/place_bad.sdc CDIST_LIBS="$(SS_LIBS)" \
-	    $(call layout_script,scripts/check_place.tcl) > $(BUILD)/check_place_bad.log 2>&1
-	grep -q "no_such_port" $(BUILD)/check_place_bad.log
+	    $(call layout_script,scripts/check_place.tcl) > $(GRADE_DIR)/check_place_bad.log 2>&1
+	grep -q "no_such_port" $(GRADE_DIR)/check_place_bad.log
 	@echo "own checks: each failed on its bad input"
 
 ci:
@@ -268,7 +313,15 @@ ci:
 # the whole sign-off: every stage from the committed files, the hand-off views,
 # the sign-off command and the project's own checks
 signoff: final views report-final check-cells check-floorplan scan-sim xcheck
-	signoff run signoff/cdist.toml -j 8
+	signoff run $(SIGNOFF_TOML) -j 8
 
 clean:
-	rm -rf $(BUILD)/cdist $(BUILD)/stamps $(BUILD)/sim
+	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/stamps
+
+# the same targets with the grade named: make signoff-1250, make place-1100
+GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
+                 check-cells check-cells-place check-floorplan check-place timing-place equivalence early \
+                 sim scan-sim xcheck own-checks-fail signoff
+$(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
+	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
+.PHONY: $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS))

@@ -1,5 +1,11 @@
 # cdist, scan shift mode (times in ps, capacitances in fF)
 
+# The functional core period: 909 ps for the 1.1 GHz grade. A faster grade's
+# constraints set ::cdist_core_period before they source this file.
+if {![info exists ::cdist_core_period]} {
+  set ::cdist_core_period 909
+}
+
 # Clocks
 # The tester shifts both domains at 100 MHz.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -78,20 +84,20 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 # Resets
 set resets [get_ports {rst_core_n rst_apb_n}]
 # Both resets are asynchronous inputs that reach only the reset synchronizers, whose
-# release is retimed by two flops. Their wire delay is bounded to 909 ps, one
+# release is retimed by two flops. Their wire delay is bounded to one
 # functional core period.
-set_max_delay 909 -ignore_clock_latency -from $resets
+set_max_delay $::cdist_core_period -ignore_clock_latency -from $resets
 # Removal has no meaning for a release that the synchronizer retimes.
 set_false_path -hold -from $resets
 
 # Crossings between clk_apb and clk_core
 # The clocks are asynchronous. Every crossing is a two-flop synchronizer, or data held
 # still while a synchronized request or acknowledge is pending, which takes at least two
-# cycles of the receiving clock. The data path is bounded to 909 ps, one functional
-# core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+# cycles of the receiving clock. The data path is bounded to one functional core
+# period.
+set_max_delay $::cdist_core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Same bound for the acknowledge and read data going back to clk_apb.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $::cdist_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Hold between asynchronous clocks has no meaning, as the synchronizers resolve any overlap.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Same for the path back to clk_apb.

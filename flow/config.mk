@@ -73,6 +73,9 @@ export POST_CTS_TCL           = $(CDIST_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# Global route: its hook writes the stage's setup paths for scripts/stage_summary.py
+export POST_GLOBAL_ROUTE_TCL = $(CDIST_ROOT)/scripts/stage_paths.tcl
+
 # Finishing: filler cells fill every row; ASAP7 has no metal density rule to fill for
 export USE_FILL = 0
 export PRE_FINAL_REPORT_TCL = $(CDIST_ROOT)/flow/pre_final_report.tcl

@@ -99,14 +99,15 @@ def read_outline(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="layout settings, in the order the flow reads them; the last setting counts")
     parser.add_argument("--outline", default="flow/outline.mk")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
     die, components, pins, nets = read_def(args.def_path)
-    config = open(args.config).read()
+    config = "\n".join(open(path).read() for path in args.config)
     results = []
 
     def check(name, ok, detail):
@@ -185,8 +186,8 @@ def main():
     check("west_order", ok, "ingress above clocks above APB above readback output")
 
     # routing layers
-    max_layer = re.search(r"MAX_ROUTING_LAYER\s*=\s*(\S+)", config)
-    min_layer = re.search(r"MIN_ROUTING_LAYER\s*=\s*(\S+)", config)
+    max_layer = ([None] + list(re.finditer(r"MAX_ROUTING_LAYER\s*=\s*(\S+)", config)))[-1]
+    min_layer = ([None] + list(re.finditer(r"MIN_ROUTING_LAYER\s*=\s*(\S+)", config)))[-1]
     check("routing_layers", bool(max_layer and max_layer.group(1) == "M7" and min_layer),
           f"signal layers {min_layer.group(1) if min_layer else '?'} to {max_layer.group(1) if max_layer else '?'}")
     high_pins = [p for p, (x, y, layer, special) in pins.items() if not special and layer in ("M8", "M9")]

@@ -33,6 +33,16 @@ step equivalence make equivalence
 step early make early
 step own-checks-fail make own-checks-fail
 
+# the 1.25 GHz grade, from the same checkout into its own build folder
+step function-1250 signoff run signoff/cdist_1250.toml --only design,bench --out build/signoff/ci-function-1250
+step place-1250 make place-1250
+step check-place-1250 make check-place-1250
+step check-floorplan-1250 make check-floorplan-1250
+step check-cells-1250 make check-cells-place-1250
+step paths-place-1250 make paths-place-1250
+step equivalence-1250 make equivalence-1250
+step early-1250 make early-1250
+
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Prints a file list of design.json: rtl, bench or all."""
+"""Prints a file list of a design description: rtl or bench.
+
+design_files.py [rtl|bench] [DESIGN.json]   (default: rtl of design.json)
+"""
 import json
 import sys
 
-design = json.load(open("design.json"))
 kind = sys.argv[1] if len(sys.argv) > 1 else "rtl"
+design = json.load(open(sys.argv[2] if len(sys.argv) > 2 else "design.json"))
 if kind == "rtl":
     files = design["files"]
 elif kind == "bench":

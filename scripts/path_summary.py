@@ -22,6 +22,8 @@ NUMBER = r"-?\d+(?:\.\d+)?"
 HEADER = re.compile(r"^(Startpoint|Endpoint): (\S+)(?: \((.*)\))?$")
 HEADER_MORE = re.compile(r"^\s+\((.*)\)$")
 GROUP = re.compile(r"^Path Group: (.+)$")
+# a session with several corners names the path's corner; setup comes from the slow one
+CORNER = re.compile(r"^Corner: (\S+)$")
 TYPE = re.compile(r"^Path Type: (max|min)$")
 COLUMNS = re.compile(r"^\s*Delay\s+Time\s+Description$")
 RULE = re.compile(r"^-+$")
@@ -109,11 +111,16 @@ def parse_block(lines, where):
             if match := GROUP.match(line):
                 path.group = match[1]
                 continue
+
             if match := TYPE.match(line):
                 path.check = match[1]
                 side = "launch"
                 continue
             raise ReportError(f"{where}: unexpected header line: {line.strip()}")
+        if (match := CORNER.match(line)) and side == "launch" and not path.launch:
+            if match[1] not in ("slow", "fast"):
+                raise ReportError(f"{where}: unknown corner {match[1]}")
+            continue
         if match := SLACK.match(line):
             path.slack = float(match[1])
             side = "done"
@@ -301,7 +308,7 @@ def main():
     try:
         reports = {}
         for session in SESSIONS:
-            names = ["worst", "shift"] + [f"port_{interface}_{direction}" for interface, _ in INTERFACES
+            names = ["worst", "shift"] + (["risk_die_crc", "risk_broadcast_ready"] if session.startswith("func") else []) + [f"port_{interface}_{direction}" for interface, _ in INTERFACES
                                           for direction in ("in", "out")]
             reports[session] = {name: read_report(os.path.join(options.folder, session, f"{name}.rpt"))
                                 for name in names}
@@ -313,6 +320,12 @@ def main():
         lines += ["", "Hold, func, FF: ten worst endpoints", ""]
         lines += table(["from", "startpoint", "to", "endpoint", "slack"],
                        [path_row(path) for path in worst_endpoints(reports["func_FF"]["worst"], 10)], right=(4,))
+        lines += ["", "Known risks, func: the worst path into a die's CRC-32 register in the hub, and from a",
+                  "channel's space flag through the broadcast ready; setup at SS, hold at FF", ""]
+        lines += table(["risk", "check", "from", "startpoint", "to", "endpoint", "slack"],
+                       [[label, check] + path_row(worst(reports[session][name]))
+                        for label, name in (("die CRC loop", "risk_die_crc"), ("broadcast ready", "risk_broadcast_ready"))
+                        for check, session in (("setup", "func_SS"), ("hold", "func_FF"))], right=(6,))
         lines += [""] + port_section(reports)
         lines += [""] + shift_section(reports)
         lines += [""] + signoff_section(reports, options.signoff, options.layout)

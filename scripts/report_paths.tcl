@@ -36,6 +36,11 @@ foreach {interface patterns} $interfaces {
   report_checks -path_delay $delay -to $outputs -digits 3 > $out/port_${interface}_out.rpt
 }
 
+# the known risks: each die's CRC-32 loop in the hub, and the broadcast ready from
+# the channels' space flags
+report_checks -path_delay $delay -to [get_cells u_hub.running_q*] -digits 3 > $out/risk_die_crc.rpt
+report_checks -path_delay $delay -from [get_cells g_channel*.u_channel.space_q*] -digits 3 > $out/risk_broadcast_ready.rpt
+
 # scan shift: into the scan flops and out at the scan outputs
 set shift_ends [get_ports scan_out*]
 foreach pin [all_registers -data_pins] {

@@ -1,0 +1,6 @@
+# Layout settings of cdist at 1.25 GHz: the 1.1 GHz grade's settings, with its
+# own netlist and constraints; what differs is set below, with its reason
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SYNTH_NETLIST_FILES = $(CDIST_ROOT)/build/cdist_1250/synth/cdist.v
+export SDC_FILE            = $(CDIST_ROOT)/constraints/cdist_1250_func.sdc
