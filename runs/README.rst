@@ -196,3 +196,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `release run 1.0 <v1.0-release.rst>`_
+   * - h0, 1.25 GHz
+     - sign-off subset
+     - +26.2 (SS)
+     - 0
+     - +6.9 (FF)
+     - 134
+     - 0
+     -
+     - `start figures of the 1.25 GHz grade <h0-start-1250.rst>`_
