@@ -51,8 +51,7 @@ KIT        := $(FLOW_HOME)/platforms/asap7
 RTL_FILES   := $(shell python3 scripts/design_files.py rtl $(DESIGN_JSON))
 BENCH_FILES := $(shell python3 scripts/design_files.py bench $(DESIGN_JSON))
 SIM_MODELS  := sim/fakeregfile_128x64.sv sim/asap7_icg.sv
-FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
-               flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/pre_final_report.tcl scripts/stage_paths.tcl
+FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG) flow/outline.mk $(wildcard flow/*.tcl)) scripts/stage_paths.tcl
 
 # cells the flow may not add: no scan twin, scan cells (swapped in by script),
 # clock gates (instantiated), fractional drives and the SRAM threshold
@@ -78,7 +77,7 @@ synth: lib
 PLACE_INPUTS = $(STAMPS)synth $(SYNTH_DIR)/cdist.v $(sort constraints/cdist_func.sdc $(SDC_FUNC)) $(FLOW_FILES)
 place: synth
 	@if $(STAGE) fresh $(STAMP_TAG)place $(PLACE_INPUTS); then echo "place $(GRADE): up to date"; else \
-	  rm -rf $(ORFS_DIR) && mkdir -p $(RESULTS) && \
+	  rm -rf $(ORFS_DIR) $(foreach stage,cts groute route final,$(STAMPS)$(stage)) && mkdir -p $(RESULTS) && \
 	  cp $(SYNTH_DIR)/cdist.v $(RESULTS)/1_2_yosys.v && $(call flat_sdc,$(SDC_FUNC),func) > $(RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW) do-1_synth do-floorplan do-place && \
 	  CDIST_ODB=$(RESULTS)/3_place.odb CDIST_OUT=$(PLACE_DIR) CDIST_NAME=cdist $(call layout_script,scripts/write_def.tcl) && \

@@ -49,9 +49,20 @@ proc snap_phase {value phase} {
 set mirrored_phase 0.378
 set plain_phase 0.162
 
+# Pair slots from the west, by ring. Ring N holds channel N's readback frames
+# and trades 132 nets with it, so a grade may set CDIST_RING_ORDER to put each
+# pair below or above its channel's pins.
+set ring_order {0 1 2 3}
+if {[info exists ::env(CDIST_RING_ORDER)]} {
+  set ring_order $::env(CDIST_RING_ORDER)
+}
+if {[lsort $ring_order] ne {0 1 2 3}} {
+  error "CDIST_RING_ORDER must name rings 0 to 3 once each, not $ring_order"
+}
+
 set pair_width [expr {2 * $macro_width + $channel_width + $pair_gap}]
 dict for {ring halves} $macros {
-  set pair_west [expr {$row_west + $ring * $pair_width}]
+  set pair_west [expr {$row_west + [lsearch -exact $ring_order $ring] * $pair_width}]
   set y [snap $row_y $row_height]
   set high_x [snap_phase $pair_west $mirrored_phase]
   set low_x [snap_phase [expr {$pair_west + $macro_width + $channel_width}] $plain_phase]

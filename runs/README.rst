@@ -205,3 +205,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      -
      - `start figures of the 1.25 GHz grade <h0-start-1250.rst>`_
+   * - h1f, 1.25 GHz
+     - sign-off subset
+     - +13.4 (SS)
+     - 0
+     - +14.2 (FF)
+     -
+     - 0
+     -
+     - `port registers at their pins <h1-port-floorplan.rst>`_

@@ -1,0 +1,21 @@
+# Scan stitching, then the placement regions of flow/port_regions.tcl let go
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# The regions have done their work once global placement is over: later steps
+# only legalize locally, and the buffers that repair and the clock tree add
+# join no group, so they would be pushed out of every region.
+set block [ord::get_db_block]
+set released 0
+foreach group [$block getGroups] {
+  if {[regexp {^(port|body)_} [$group getName]]} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[regexp {^(port|body)_} [$region getName]]} {
+    odb::dbRegion_destroy $region
+    incr released
+  }
+}
+puts "port_regions: $released placement regions released"
