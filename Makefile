@@ -278,6 +278,15 @@ picture: final
 	  --out $(PICTURE_DIR)/$(TAG)_layout.png --routed $(PICTURE_DIR)/$(TAG)_routed.png | tee $(PICTURE_DIR)/picture.log
 	cp $(PICTURE_DIR)/$(TAG)_layout.png $(PICTURE_DIR)/$(TAG)_routed.png doc/images/
 
+# logic cells by threshold voltage, with leakage and total power of the sign-off's
+# workload run; the count first fails on tests/cases/vt_mix_bad.def
+.PHONY: vt-mix
+vt-mix:
+	! python3 scripts/vt_mix.py tests/cases/vt_mix_bad.def > $(GRADE_DIR)/vt_mix_bad.log 2>&1
+	grep -q "can't be read" $(GRADE_DIR)/vt_mix_bad.log
+	python3 scripts/vt_mix.py $(FINAL_DIR)/cdist.def --macro fakeregfile_128x64 --signoff $(BUILD)/signoff/$(TAG)/report.json \
+	  | tee $(GRADE_DIR)/vt_mix.txt
+
 # equivalence of the placed netlist with the RTL
 equivalence: place
 	$(call prove_equal,$(realpath $(BUILD))/$(TAG)/equivalence,$(realpath $(BUILD))/$(TAG)/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
@@ -319,7 +328,7 @@ clean:
 
 # the same targets with the grade named: make signoff-1250, make place-1100
 GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
-                 check-cells check-cells-place check-floorplan check-place timing-place equivalence early \
+                 check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix \
                  sim scan-sim xcheck own-checks-fail signoff
 $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)

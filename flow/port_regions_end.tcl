@@ -19,3 +19,8 @@ foreach region [$block getRegions] {
   }
 }
 puts "port_regions: $released placement regions released"
+
+# Timing-driven global placement can take out the buffer behind an input port
+# (here rst_apb_n lost its own and met its reset flops directly, and most APB
+# inputs met an inverter). Every input without a buffer gets one again.
+buffer_ports -inputs
