@@ -31,7 +31,7 @@ the last cycle of a transfer (section Resets).
      - in
      - 1
      -
-     - core clock, 909 ps
+     - core clock, 909 ps (1.1 GHz grade) or 800 ps (1.25 GHz grade)
    * - ``clk_apb``
      - in
      - 1

@@ -300,6 +300,11 @@ registers, so a register clocked up to 30 ps early loses that much, and the
 late derate takes 5 % of what remains. For ``rbo_ready`` that still leaves
 about 460 ps, which is why this one input can stay unregistered.
 
+The 1.25 GHz grade keeps the outside delays in ns, so at 800 ps its inside
+budgets are 408 ps at the front end and 273 ps at the links. ``rbo_ready``
+used 406 ps of its 435 ps (before uncertainty) at global route in run h0, so
+it still needs no register, and the channel registers stand at their pins.
+
 A macro's read data appears 218 ps after ``rclk`` in its typical view, 240 ps
 derated, which leaves about 640 ps (909 - 240 - 27) for wire and logic to the
 next register. Its inputs need 50 ps of setup. These figures are estimates.
@@ -429,6 +434,58 @@ to leave the pin stubs open. Static IR drop must stay within 2 % per rail
 The routed layout, with each signal wire in the colour of the unit that owns
 its net and the clock nets grey (``make picture``). The store's wires cross the
 macro row in the channels between the mirrored pairs.
+
+The 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~
+
+The faster grade is the same RTL on the same die, with the core clock at
+800 ps and every other target unchanged. Synthesis and layout run from their
+own settings (``design_1250.json``, ``constraints/cdist_1250_*.sdc``, which
+source the 1.1 GHz files with the shorter period, and ``flow/config_1250.mk``,
+which includes ``flow/config.mk``), into ``build/cdist_1250``. No path at
+800 ps called for an RTL change (run h0), so both grades synthesize the same
+sources. What the grade changes is all in the floorplan and the flow settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Setting
+     - 1.1 GHz
+     - 1.25 GHz
+   * - macro pairs from the west
+     - rings 0, 1, 2, 3
+     - rings 3, 1, 0, 2
+   * - placement regions
+     - none
+     - port registers in strips at their pins, each channel's logic behind its
+       own strip, released after global placement
+   * - hold repair target
+     - 10 ps over the check
+     - 25 ps over the check
+   * - setup repair target
+     - 0 ps
+     - 20 ps, which hold repair keeps
+   * - threshold voltage
+     - as synthesis and repair left it
+     - every LVT and SLVT cell back to RVT where its paths keep 10 ps of setup
+       (18 ps on port paths), after routing
+
+Ring N's macro pair trades 132 nets with channel N. In ring order the pairs
+pulled channel 3 (south-west pins) east and channel 0 (south-east pins) west,
+so the faster grade puts the two west pairs under the channels with pins on
+the west halves (1 and 3). ``flow/port_regions.tcl`` then fences, during
+global placement only, each port's register in a strip along its pins, and
+the rest of each channel in a band behind the strip at the core's mean
+density. The ingress and merge units keep the west edge between the bands.
+The run record on port registers compares six floorplans.
+
+.. image:: images/cdist_1250_layout.png
+   :width: 100%
+
+The 1.25 GHz layout by unit (``make picture-1250``): each channel behind its
+own pins, the front end along the west edge, the hub and the store's shared
+logic east of the macro row.
 
 Cell list
 ---------

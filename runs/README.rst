@@ -214,3 +214,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      -
      - `port registers at their pins <h1-port-floorplan.rst>`_
+   * - h2, 1.25 GHz
+     - sign-off
+     - +14.4 (SS)
+     - 0
+     - +11.8 (FF)
+     -
+     - 0
+     - 12,947.6 die
+     - `closure of the 1.25 GHz grade <h2-closure-1250.rst>`_

@@ -15,3 +15,19 @@ cdist,setup_slack_ns,0.095106
 cdist,synth_cells,27134
 cdist,timed_endpoints,40270
 cdist,wire_length_um,313018
+cdist_1250,bench_ingress_to_flit_cycles,4
+cdist_1250,bench_readback_cycles_per_frame,16
+cdist_1250,bench_write_cycles_per_frame,16
+cdist_1250,cell_area_um2,6703.27
+cdist_1250,core_area_um2,12430.9
+cdist_1250,die_area_um2,12947.6
+cdist_1250,excepted_endpoints,304
+cdist_1250,exceptions,14
+cdist_1250,hold_slack_ns,0.011806
+cdist_1250,max_delays_ns,0.8
+cdist_1250,period_ns,0.8
+cdist_1250,power_mw,58.8292
+cdist_1250,setup_slack_ns,0.014381
+cdist_1250,synth_cells,27215
+cdist_1250,timed_endpoints,40270
+cdist_1250,wire_length_um,322802
