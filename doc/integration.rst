@@ -4,13 +4,76 @@ Baku-CDIST integration notes
 Baku-CDIST is a flat hard block, top module ``cdist``, that distributes
 configuration packets from the front end to the master's configuration network
 and the three interposer links, and returns readback frames to the front end.
-It is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the slow
-corner. Ports, packet formats, flit rules and registers are given in the
+It is closed in ASAP7 on the yield-approved cell list on the slow corner in
+two grades, 1.1 GHz and 1.25 GHz, with the same ports, protocol and port
+budgets in ns. Ports, packet formats, flit rules and registers are given in the
 interface specification, and the internal structure and floorplan in the
 plan. These notes list what the chip must supply, what it receives and which
-hand-off view serves each step of integration. The block is signed off
-(SIGNOFF PASS). Measured figures below come from run f5, recorded in runs/,
-unless a line names another run.
+hand-off view serves each step of integration. Both grades are signed off
+(SIGNOFF PASS). Measured figures below are the 1.1 GHz grade's, from run f5
+recorded in runs/, unless a line names another run. The next section gives
+what differs in the 1.25 GHz grade (run h2).
+
+Grades
+------
+
+The two grades are the same RTL on the same die, with the same pins, supply
+pins, scan chains and registers. A chip picks one by the hand-off views that
+it takes: ``build/cdist/views`` for 1.1 GHz and ``build/cdist_1250/views``
+for 1.25 GHz (``make views`` and ``make views-1250``). The faster grade's
+floorplan holds each channel's logic behind its own pins, so its clock tree
+and hold buffering differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.1 GHz, run f5
+     - 1.25 GHz, run h2
+   * - ``clk_core`` period
+     - 909 ps
+     - 800 ps
+   * - ``clk_core`` insertion delay at SS, TT, FF (mean)
+     - 329, 231, 175 ps
+     - 321, 225, 171 ps
+   * - ``clk_core`` skew at SS, TT, FF
+     - 27, 21, 18 ps
+     - 20, 19, 18 ps
+   * - ``clk_apb`` insertion delay at SS, TT, FF (mean)
+     - 142, 95, 68 ps
+     - 222, 156, 118 ps
+   * - port skew of ``clk_core`` at SS (sign-off)
+     - 12.6 ps
+     - 8.1 ps
+   * - channel ports, used inside of the period less the budget
+     - 265 to 298 ps of 409 ps
+     - 273 to 293 ps of 300 ps
+   * - front end, used inside
+     - 260 to 328 ps of 544 ps, ``rbo_ready`` 441 ps
+     - 280 to 293 ps of 435 ps, ``rbo_ready`` 411 ps
+   * - worst hold slack at FF
+     - +5.8 ps (a scan shift path)
+     - +11.8 ps (``ch0_rx_data[15]`` into its register)
+   * - power on the workload at TT, leakage
+     - 55.7 mW, 1.04 mW
+     - 58.8 mW, 1.04 mW
+   * - static IR drop, VDD and VSS
+     - 0.84 % and 0.91 %
+     - 0.81 % and 0.95 %
+   * - logic instances, LVT and SLVT share
+     - 37,631, 4.5 % and 0.7 %
+     - 43,038, 1.3 % and 0.6 %
+
+The APB logic of the faster grade stands east of the macro row, away from
+its west-edge pins, so ``clk_apb`` reaches it about 80 ps later; the APB
+ports have 4.5 ns of budget and keep over 5 ns of slack. The channel and
+front-end figures are from ``make paths-1250`` against the sign-off's
+parasitics, which reads outputs a few picoseconds pessimistic. Scan is the
+same in both grades: eight core chains of 1,159 or 1,160 flops and one APB
+chain of 76, on the same ports. The order of flops in a chain follows each
+grade's placement and is given by that grade's scan chain file. The faster grade keeps 6 ps of hold beyond the 4 to 6 ps that a
+flat run at the top can read worse than the block alone.
 
 Clocks and resets
 -----------------

@@ -1,5 +1,44 @@
-Baku-CDIST release 1.0
-======================
+Baku-CDIST releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the faster grade of the same block: the same RTL, ports and
+die, closed at 1.25 GHz (800 ps) at the slow corner with every other target
+of the 1.1 GHz design. The 1.1 GHz design is unchanged, so release 1.1
+carries both grades, each built and signed off from one clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added in 1.1
+     - Where
+   * - the grade's design description, constraints (the 1.1 GHz files with an
+       800 ps period), sign-off configuration and the specification's limits
+     - ``design_1250.json``, ``constraints/cdist_1250_*.sdc``,
+       ``signoff/cdist_1250.toml``, ``signoff/cdist_1250.limits.toml``
+   * - the grade's flow settings: macro pairs ordered by their channels' pins,
+       placement regions that hold port registers and channels at their pins,
+       hold and setup repair targets, threshold voltage by slack after routing
+     - ``flow/config_1250.mk``, ``flow/port_regions.tcl``,
+       ``flow/port_regions_end.tcl``, ``flow/vt_by_slack.tcl``
+   * - make targets for either grade (``make signoff-1250``), each grade in its
+       own build folder
+     - ``Makefile``
+   * - setup paths by unit and port group at placement and global route, and
+       the threshold mix with leakage and power
+     - ``make paths-place``, ``make groute``, ``make vt-mix``
+   * - hand-off views of the 1.25 GHz grade, with the same checks
+     - ``make views-1250``, into ``build/cdist_1250/views``
+
+The grades differ in clock, floorplan, hold margin and threshold mix; the
+integration notes, section Grades, give the figures that a chip needs. The
+1.25 GHz grade adds no known limit of its own: its hold margin covers a flat
+run at the top, and the limits below hold for both grades.
+
+Release 1.0
+-----------
 
 Release 1.0 is the signed-off Baku-CDIST block: the frozen RTL, closed in
 ASAP7 on the yield-approved cell list at 1.1 GHz (909 ps) at the slow corner,
@@ -8,7 +47,7 @@ checkout with ``make signoff`` and then ran the sign-off command with its
 release bars. The README names the run, the commit it built and its figures.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +77,7 @@ none is committed. The integration notes say which view serves each step of
 integration.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The store macro ``fakeregfile_128x64`` has only a typical Liberty view and
   no layout. Timing through it carries a 10 % derate, its power is the typical
