@@ -76,6 +76,12 @@ export SETUP_SLACK_MARGIN     = 0
 # Global route: its hook writes the stage's setup paths for scripts/stage_summary.py
 export POST_GLOBAL_ROUTE_TCL = $(CDIST_ROOT)/scripts/stage_paths.tcl
 
+# Threshold voltage by slack on the routed layout (flow/pre_final_report.tcl):
+# every LVT and SLVT cell whose paths keep 10 ps of setup (18 ps on port paths)
+# and lose no hold below 10 ps goes back to RVT, or SLVT to LVT, so that low
+# thresholds stand only where a path needs them.
+export CDIST_VT_BY_SLACK = $(CDIST_ROOT)/flow/vt_by_slack.tcl
+
 # Finishing: filler cells fill every row; ASAP7 has no metal density rule to fill for
 export USE_FILL = 0
 export PRE_FINAL_REPORT_TCL = $(CDIST_ROOT)/flow/pre_final_report.tcl

@@ -28,8 +28,3 @@ export CDIST_RING_ORDER = 3 1 0 2
 # stand at the pins, with short wires) took up to 120 ps of the 300 ps inside,
 # and routing left those paths 7 ps short.
 export SETUP_SLACK_MARGIN = 20
-
-# Threshold voltage by slack on the routed layout (flow/pre_final_report.tcl):
-# every LVT and SLVT cell whose paths keep 10 ps of setup (18 ps on port paths)
-# and lose no hold below 10 ps goes back to RVT, or SLVT to LVT.
-export CDIST_VT_BY_SLACK = $(CDIST_ROOT)/flow/vt_by_slack.tcl

@@ -223,3 +223,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `closure of the 1.25 GHz grade <h2-closure-1250.rst>`_
+   * - f6
+     - sign-off
+     - +18.7 (SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `threshold voltage by slack at 1.1 GHz <f6-vt-by-slack.rst>`_

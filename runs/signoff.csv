@@ -10,8 +10,8 @@ cdist,exceptions,14
 cdist,hold_slack_ns,0.005846
 cdist,max_delays_ns,0.909
 cdist,period_ns,0.909
-cdist,power_mw,55.6842
-cdist,setup_slack_ns,0.095106
+cdist,power_mw,55.6102
+cdist,setup_slack_ns,0.018704
 cdist,synth_cells,27134
 cdist,timed_endpoints,40270
 cdist,wire_length_um,313018
