@@ -10,8 +10,10 @@ budgets in ns. Ports, packet formats, flit rules and registers are given in the
 interface specification, and the internal structure and floorplan in the
 plan. These notes list what the chip must supply, what it receives and which
 hand-off view serves each step of integration. Both grades are signed off
-(SIGNOFF PASS). Measured figures below are the 1.1 GHz grade's, from run f5
-recorded in runs/, unless a line names another run. The next section gives
+(SIGNOFF PASS). Measured figures below are the 1.1 GHz grade's, from run f6
+recorded in runs/, unless a line names another run. Run f6 is the layout of
+run f5 with low-threshold cells swapped back where slack allows, so clock,
+scan and hold figures are those of f5. The next section gives
 what differs in the 1.25 GHz grade (run h2).
 
 Grades
@@ -29,7 +31,7 @@ and hold buffering differ.
    :widths: 34 33 33
 
    * - Figure
-     - 1.1 GHz, run f5
+     - 1.1 GHz, run f6
      - 1.25 GHz, run h2
    * - ``clk_core`` period
      - 909 ps
@@ -47,22 +49,22 @@ and hold buffering differ.
      - 12.6 ps
      - 8.1 ps
    * - channel ports, used inside of the period less the budget
-     - 265 to 298 ps of 409 ps
+     - 266 to 347 ps of 409 ps
      - 273 to 293 ps of 300 ps
    * - front end, used inside
-     - 260 to 328 ps of 544 ps, ``rbo_ready`` 441 ps
+     - 260 to 328 ps of 544 ps, ``rbo_ready`` 492 ps
      - 280 to 293 ps of 435 ps, ``rbo_ready`` 411 ps
    * - worst hold slack at FF
      - +5.8 ps (a scan shift path)
      - +11.8 ps (``ch0_rx_data[15]`` into its register)
    * - power on the workload at TT, leakage
-     - 55.7 mW, 1.04 mW
+     - 55.6 mW, 1.04 mW
      - 58.8 mW, 1.04 mW
    * - static IR drop, VDD and VSS
      - 0.84 % and 0.91 %
      - 0.81 % and 0.95 %
    * - logic instances, LVT and SLVT share
-     - 37,631, 4.5 % and 0.7 %
+     - 37,631, 0.1 % and 0.1 %
      - 43,038, 1.3 % and 0.6 %
 
 The APB logic of the faster grade stands east of the macro row, away from
@@ -256,8 +258,8 @@ uses M1, M2, M5, M6 and M9, with via stacks from M6 to M9. The abstract
 obstructs every layer up to M9 over the whole block, so no chip signal can
 route over it.
 
-On the bench's workload at TT the block draws 55.7 mW: 39.4 mW in the eight
-macros, 2.7 mW in the clock tree, 5.9 mW in combinational logic, 7.7 mW in
+On the bench's workload at TT the block draws 55.6 mW: 39.4 mW in the eight
+macros, 2.7 mW in the clock tree, 5.9 mW in combinational logic, 7.6 mW in
 registers and 1.0 mW of leakage. The static IR drop inside the block, fed at
 its M9 pins with each macro at 4 mW, is 5.9 mV (0.84 %) on VDD and 6.3 mV
 (0.91 %) on VSS at 0.7 V, within the specification's 2 % a rail. The chip's
@@ -291,13 +293,13 @@ uncertainty, from ``make paths`` at SS.
    * - ``rbo_*``
      - ``clk_core``
      - 365 ps
-     - 441 ps (``rbo_ready``)
+     - 492 ps (``rbo_ready``)
      - 328 ps
    * - ``ch0_*`` to ``ch3_*``
      - ``clk_core``
      - 500 ps
-     - 265 to 298 ps
-     - 267 to 297 ps
+     - 266 to 298 ps
+     - 322 to 347 ps
    * - ``apb_*``
      - ``clk_apb``
      - 4.5 ns

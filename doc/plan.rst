@@ -466,10 +466,6 @@ sources. What the grade changes is all in the floorplan and the flow settings:
    * - setup repair target
      - 0 ps
      - 20 ps, which hold repair keeps
-   * - threshold voltage
-     - as synthesis and repair left it
-     - every LVT and SLVT cell back to RVT where its paths keep 10 ps of setup
-       (18 ps on port paths), after routing
 
 Ring N's macro pair trades 132 nets with channel N. In ring order the pairs
 pulled channel 3 (south-west pins) east and channel 0 (south-east pins) west,
@@ -479,6 +475,11 @@ global placement only, each port's register in a strip along its pins, and
 the rest of each channel in a band behind the strip at the core's mean
 density. The ingress and merge units keep the west edge between the bands.
 The run record on port registers compares six floorplans.
+
+Both grades then swap every LVT and SLVT cell back to RVT (or SLVT to LVT)
+after routing, wherever its paths keep 10 ps of setup (18 ps on port paths)
+and lose no hold below 10 ps, so that low thresholds stand only where a path
+needs them (``flow/vt_by_slack.tcl``).
 
 .. image:: images/cdist_1250_layout.png
    :width: 100%
@@ -514,7 +515,8 @@ macros excluded.
      - 0
    * - SLVT share of logic instances
      - 25 %
-     - 0.7 % (273 of 37,631, run f5)
+     - 0.1 % (26 of 37,631) at 1.1 GHz, run f6; 0.6 % (271 of 43,038) at
+       1.25 GHz, run h2
 
 Scan
 ----

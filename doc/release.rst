@@ -6,8 +6,11 @@ Release 1.1
 
 Release 1.1 adds the faster grade of the same block: the same RTL, ports and
 die, closed at 1.25 GHz (800 ps) at the slow corner with every other target
-of the 1.1 GHz design. The 1.1 GHz design is unchanged, so release 1.1
-carries both grades, each built and signed off from one clean checkout.
+of the 1.1 GHz design. Release 1.1 carries both grades, each built and
+signed off from one clean checkout. The 1.1 GHz design keeps its RTL, floorplan
+and routing, and now runs the threshold swap by slack after routing as the
+faster grade does (run f6): 0.1 % LVT and 0.1 % SLVT of its logic cells, setup
++18.7 ps at SS, leakage 1.037 mW.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +23,11 @@ carries both grades, each built and signed off from one clean checkout.
        ``signoff/cdist_1250.toml``, ``signoff/cdist_1250.limits.toml``
    * - the grade's flow settings: macro pairs ordered by their channels' pins,
        placement regions that hold port registers and channels at their pins,
-       hold and setup repair targets, threshold voltage by slack after routing
+       hold and setup repair targets
      - ``flow/config_1250.mk``, ``flow/port_regions.tcl``,
-       ``flow/port_regions_end.tcl``, ``flow/vt_by_slack.tcl``
+       ``flow/port_regions_end.tcl``
+   * - threshold voltage by slack after routing, in both grades
+     - ``flow/vt_by_slack.tcl``, run from ``flow/pre_final_report.tcl``
    * - make targets for either grade (``make signoff-1250``), each grade in its
        own build folder
      - ``Makefile``

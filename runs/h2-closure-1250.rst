@@ -198,9 +198,12 @@ and fewer low-threshold cells, because only it has the swap. Leakage is
 almost the same in both: the eight macros leak about 1.03 mW of it, and the
 logic's share is a few microwatts at TT. The 3.1 mW more in total is the
 clock rate (switching and internal power of the logic and the clock tree
-scale with it, 1.25 against 1.1 GHz) and the hold buffers. The 1.1 GHz grade
-keeps its released layout: the same swap on a copy of it gave back 3.5 uW of
-leakage and took its setup slack from +95.1 to +18.7 ps.
+scale with it, 1.25 against 1.1 GHz) and the hold buffers. The same swap on a copy
+of the 1.1 GHz layout gave back 3.5 uW of leakage and took its setup slack
+from +95.1 to +18.7 ps. Run f6 then made the swap part of both grades, so the
+1.1 GHz grade now has 0.1 % LVT and 0.1 % SLVT (42 and 26 cells), 1.037 mW of
+leakage and 55.6 mW in all. With the swap in both, the faster grade's larger
+low-threshold share (1.3 % and 0.6 %) is what its 800 ps paths need.
 
 Hand-off views
 --------------
