@@ -429,5 +429,9 @@ IR drop assumes 4 mW a macro. Paths that touch the macros, the power figure
 and the drop are therefore estimates, and must be checked again when the real
 macro's views arrive. The hand-off SPEF comes from the project's extraction
 and reads about 9 % more wire capacitance than the sign-off's, so timing on
-the hand-off views is a few picoseconds more pessimistic than the sign-off
-(worst setup +87.0 ps against +95.1 ps at SS).
+the hand-off views is a few picoseconds more pessimistic than the sign-off.
+The hand-off SDC's header states the worst setup with that SPEF at SS
+(release run v1.1):
++10.2 ps against the sign-off's +18.7 ps at 1.1 GHz, and +3.6 ps against
++14.4 ps at 1.25 GHz. Both are positive, but a top that times the faster
+grade with the hand-off SPEF has little setup left inside the block.

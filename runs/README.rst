@@ -232,3 +232,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `threshold voltage by slack at 1.1 GHz <f6-vt-by-slack.rst>`_
+   * - v1.1
+     - release, clean checkout, both grades
+     - +18.7 and +14.4 (SS)
+     - 0
+     - +5.8 and +11.8 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release run 1.1 <v1.1-release.rst>`_

@@ -21,12 +21,16 @@ Run h2, the 1.25 GHz grade, by unit: ingress orange, hub yellow, channels 0-3 bl
 
 ## Status
 
-**Both grades are signed off: SIGNOFF PASS.** The 1.1 GHz design was
-released as 1.0 (`runs/v1.0-release.rst`, commit c6a110a). Since then its
-layout has changed only by the threshold swap by slack, which both grades now
-run after routing, and it passed a whole sign-off again in run f6
-(`runs/f6-vt-by-slack.rst`). The 1.25 GHz grade passed a whole sign-off in run
-h2 (`runs/h2-closure-1250.rst`). Nothing is open, so there is no
+**Release 1.1, both grades signed off: SIGNOFF PASS.** The release run
+(`runs/v1.1-release.rst`) built the tree of commit 0e41eeb from a clean
+checkout: `make signoff` and `make signoff-1250` passed every own check and
+ended SIGNOFF PASS with 29 checks passed each, record included, and `signoff
+run ... --release` on the same build passed for both configurations (47 min
+for the four at 8 cores). Each grade's layout is byte for byte that of its
+closure run, f6 for 1.1 GHz and h2 for 1.25 GHz. The 1.1 GHz design was
+released as 1.0 (commit c6a110a); since then its layout has changed only by
+the threshold swap by slack, which both grades now run after routing. Later
+commits touch only documents, run records and pictures. Nothing is open, so there is no
 `tb/pending` or `signoff/pending`, and no check is waived.
 
 Each grade's figures name the run and the commit whose tree it built: run f6
