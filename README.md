@@ -30,15 +30,14 @@ for the four at 8 cores). Each grade's layout is byte for byte that of its
 closure run, f6 for 1.1 GHz and h2 for 1.25 GHz. The 1.1 GHz design was
 released as 1.0 (commit c6a110a); since then its layout has changed only by
 the threshold swap by slack, which both grades now run after routing. Later
-commits touch only documents, run records and pictures. Nothing is open, so there is no
-`tb/pending` or `signoff/pending`, and no check is waived.
+commits touch only documents, run records and pictures. Nothing is open, so
+there is no `tb/pending` or `signoff/pending`, and no check is waived.
 
 Each grade's figures name the run and the commit whose tree it built: run f6
 (commit f8968cb) for 1.1 GHz and run h2 (commit a6fddfd) for 1.25 GHz. Clock,
 scan and hold figures of f6 equal those of f5, since the swap moves no cell
-and no wire. Paths
-and power that touch the macros rest on their typical-only Liberty view and are
-estimates.
+and no wire. Paths and power that touch the macros rest on their typical-only
+Liberty view and are estimates.
 
 | Target | Specification | 1.1 GHz, run f6 (f8968cb) | 1.25 GHz, run h2 (a6fddfd) | Check |
 |---|---|---|---|---|
