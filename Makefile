@@ -120,46 +120,72 @@ report-final: final
 	cat $(FINAL_DIR)/final_report_SS.txt $(FINAL_DIR)/final_report_TT.txt $(FINAL_DIR)/final_report_FF.txt
 
 # worst paths and port budgets of the finished layout with the sign-off's parasitics,
-# setup at SS and hold at FF, one timing session a mode and corner
+# setup at SS and hold at FF, one timing session a mode and corner. The port delays
+# count from the reference registers that the sign-off's constraints name, and each
+# kind of endpoint must agree with the sign-off's worst path within 1 ps.
 PATHS_DIR     := $(GRADE_DIR)/paths
 PATHS_SIGNOFF := $(BUILD)/signoff/$(TAG)
+paths_signoff  = --signoff $(PATHS_SIGNOFF) --layout $(FINAL_DIR)/cdist.def
 .PHONY: paths
 paths: final
-	@for corner in SS FF; do test -s $(PATHS_SIGNOFF)/parasitics/$$corner.spef || \
-	  { echo "paths: $(PATHS_SIGNOFF)/parasitics/$$corner.spef is missing, run the sign-off first"; exit 1; }; done
+	@for session in func/SS shift/SS func/FF shift/FF; do \
+	  for file in parasitics/$${session#*/}.spef timing/$$session/effective.sdc timing/$$session/sta.tsv; do \
+	    test -s $(PATHS_SIGNOFF)/$$file || { echo "paths: $(PATHS_SIGNOFF)/$$file is missing, run the sign-off first"; exit 1; }; \
+	  done; done
 	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
 	for session in func:SS:max func:FF:min shift:SS:max shift:FF:min; do \
 	  IFS=: read mode corner delay <<< "$$session"; \
 	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=constraints/$(TAG)_$$mode.sdc CDIST_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
 	  CDIST_LIBS="$$(ls $(LIB_DIR)/*_$${corner}_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib" CDIST_DELAY=$$delay \
+	  CDIST_REFERENCES=$(PATHS_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
 	  CDIST_OUT=$(PATHS_DIR)/$${mode}_$$corner $(call layout_script,scripts/report_paths.tcl) \
 	    > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || { tail -20 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done
 	@echo "paths: the unreadable slack line of tests/cases/paths_bad_worst.rpt must fail"
 	rm -rf $(PATHS_DIR)/bad && mkdir -p $(PATHS_DIR)/bad && cp -r $(PATHS_DIR)/func_SS $(PATHS_DIR)/func_FF $(PATHS_DIR)/shift_SS $(PATHS_DIR)/shift_FF $(PATHS_DIR)/bad/ && \
 	  cp tests/cases/paths_bad_worst.rpt $(PATHS_DIR)/bad/func_SS/worst.rpt
-	! python3 scripts/path_summary.py $(PATHS_DIR)/bad --signoff $(PATHS_SIGNOFF)/report.json --layout $(FINAL_DIR)/cdist.def \
-	  -o $(PATHS_DIR)/bad/summary.txt
-	python3 scripts/path_summary.py $(PATHS_DIR) --signoff $(PATHS_SIGNOFF)/report.json --layout $(FINAL_DIR)/cdist.def \
-	  -o $(PATHS_DIR)/summary.txt
+	! python3 scripts/path_summary.py $(PATHS_DIR)/bad -o $(PATHS_DIR)/bad/summary.txt
+	@echo "paths: the output path of tests/cases/paths_bad_output.rpt must differ from the sign-off's"
+	rm -rf $(PATHS_DIR)/bad_kinds && for session in func_SS func_FF shift_SS shift_FF; do \
+	  mkdir -p $(PATHS_DIR)/bad_kinds/$$session && cp $(PATHS_DIR)/$$session/kind_*.rpt $(PATHS_DIR)/bad_kinds/$$session/; done
+	cp tests/cases/paths_bad_output.rpt $(PATHS_DIR)/bad_kinds/func_SS/kind_output.rpt
+	python3 scripts/compare_signoff.py paths $(PATHS_DIR)/bad_kinds $(paths_signoff) > $(PATHS_DIR)/bad_kinds/compare.log 2>&1; \
+	  test $$? -eq 1 || { cat $(PATHS_DIR)/bad_kinds/compare.log; exit 1; }
+	grep -E "differs|^compare_signoff:" $(PATHS_DIR)/bad_kinds/compare.log
+	grep -Eq "^func +setup +output .* differs" $(PATHS_DIR)/bad_kinds/compare.log
+	python3 scripts/path_summary.py $(PATHS_DIR) -o $(PATHS_DIR)/summary.txt
 	cat $(PATHS_DIR)/summary.txt
+	python3 scripts/compare_signoff.py paths $(PATHS_DIR) $(paths_signoff) -o $(PATHS_DIR)/signoff.txt
 
 # hand-off views: GDS, netlist, LEF, Liberty a corner, SPEF, SDC by mode and the scan
 # chains; each check of the views first fails on its bad input in tests/cases
-VIEWS_DIR    := $(GRADE_DIR)/views
-VIEWS_LOGS    = $(VIEWS_DIR)/logs
-VIEWS_CHAINS := --expect 0-7=clk_core:1159-1160 --expect 8=clk_apb:76
-corner_libs   = $$(ls $(LIB_DIR)/*_$(1)_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
-views_script  = $(call layout_script,$(1)) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(2).log; exit 1; }
-read_back     = CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=$(1) \
-                CDIST_LIBS="$(call corner_libs,SS)" $(call layout_script,scripts/check_sdc.tcl)
+VIEWS_DIR     := $(GRADE_DIR)/views
+VIEWS_LOGS     = $(VIEWS_DIR)/logs
+VIEWS_CHAINS  := --expect 0-7=clk_core:1159-1160 --expect 8=clk_apb:76
+VIEWS_SIGNOFF := $(BUILD)/signoff/$(TAG)
+VIEWS_LEFS    := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach kind,L R SL SRAM,$(KIT)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
+                 $(KIT)/lef/fakeregfile_128x64.lef
+corner_libs    = $$(ls $(LIB_DIR)/*_$(1)_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+views_script   = $(call layout_script,$(1)) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(2).log; exit 1; }
+read_back      = CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=$(1) \
+                 CDIST_LIBS="$(call corner_libs,SS)" CDIST_SIGNOFF=$(VIEWS_SIGNOFF) CDIST_DEF=$(FINAL_DIR)/cdist.def \
+                 $(call layout_script,scripts/check_sdc.tcl)
 
+# The SPEF is extracted as the sign-off extracts it, by the open extractor from the
+# final DEF with the kit's LEFs, so that a top times the block on the parasitics that
+# were signed off. The router's own extraction reads 7 to 10 % more wire capacitance,
+# and the views come ahead of the sign-off run, which can't hand over its own file yet.
 views: final
 	mkdir -p $(VIEWS_LOGS)
 	cp $(FINAL_DIR)/cdist.gds $(FINAL_DIR)/cdist.v $(VIEWS_DIR)/
+	CDIST_LEFS="$(VIEWS_LEFS)" CDIST_DEF=$(FINAL_DIR)/cdist.def CDIST_OUT=$(VIEWS_DIR)/cdist.spef \
+	  openroad -no_splash -no_init -exit scripts/extract_spef.tcl > $(VIEWS_LOGS)/extract.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/extract.log; exit 1; }
+	python3 scripts/compare_signoff.py spef $(VIEWS_DIR)/cdist.spef --signoff $(VIEWS_SIGNOFF) --layout $(FINAL_DIR)/cdist.def
 	$(call flat_sdc,$(SDC_FUNC),func) | grep -v set_driving_cell > $(VIEWS_LOGS)/model_func.sdc
 	for corner in SS TT FF; do \
-	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SDC=$(VIEWS_LOGS)/model_func.sdc CDIST_CORNER=$$corner CDIST_OUT=$(VIEWS_DIR) \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=$(VIEWS_LOGS)/model_func.sdc \
+	  CDIST_CORNER=$$corner CDIST_OUT=$(VIEWS_DIR) \
 	  CDIST_LIBS="$(call corner_libs,$${corner})" $(call views_script,scripts/views.tcl,views_$$corner); \
 	done
 	for mode in func shift; do \

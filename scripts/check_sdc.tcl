@@ -1,5 +1,8 @@
 # A hand-off SDC read back with the hand-off netlist, Liberty and SPEF alone
-# (CDIST_NETLIST, CDIST_LIBS, CDIST_SPEF, CDIST_SDC); fails on every fault found
+# (CDIST_NETLIST, CDIST_LIBS, CDIST_SPEF, CDIST_SDC); fails on every fault found.
+# With CDIST_SIGNOFF (the sign-off's folder) and CDIST_DEF it also states the
+# difference from the sign-off of that layout.
+source [file join [file dirname [info script]] port_delays.tcl]
 foreach library $::env(CDIST_LIBS) {
   read_liberty $library
 }
@@ -84,9 +87,12 @@ foreach reset $asynchronous_inputs {
   }
 }
 
-# the worst slack that the header states, to the hundredth of a ps
-if {![regexp {Worst slack at \S+: setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps} $text -> setup hold]} {
+# the worst slack that the header states, to the hundredth of a ps, with the
+# port delays timed as the sign-off times them
+if {![regexp {Worst slack at (\S+): setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps} $text -> corner setup hold]} {
   lappend faults "slack: the header states no worst slack"
+} elseif {[catch {restate_port_delays $text} message]} {
+  lappend faults "slack: $message"
 } else {
   foreach side {max min} stated [list $setup $hold] {
     tee -variable report [list report_worst_slack -$side -digits 2]
@@ -103,4 +109,33 @@ if {[llength $faults] > 0} {
   puts "check_sdc: [llength $faults] faults in $sdc"
   exit 1
 }
-puts "check_sdc: $sdc reads back clean, [llength $unread] unread inputs, slack as stated"
+puts "check_sdc: $sdc reads back clean, [llength $unread] unread inputs, slack as stated (setup $setup ps, hold $hold ps at $corner)"
+
+# Against the sign-off of the same layout
+if {[info exists ::env(CDIST_SIGNOFF)]} {
+  set record [file join $::env(CDIST_SIGNOFF) report.json]
+  if {![regexp {, mode (\S+)} $text -> mode]} {
+    puts "check_sdc: the header names no mode"
+    exit 1
+  }
+  set digest [lindex [exec sha256sum $::env(CDIST_DEF)] 0]
+  if {![file readable $record]} {
+    puts "check_sdc: no sign-off record $record, so no difference is stated"
+  } else {
+    set file [open $record]
+    set json [read $file]
+    close $file
+    if {![regexp "\"\[^\"\]*[file tail $::env(CDIST_DEF)]\": \"$digest\"" $json]} {
+      puts "check_sdc: $record signed off another layout, so no difference is stated"
+    } elseif {![regexp "\"setup_slack_${mode}_${corner}_ns\": (\[-0-9.e\]+)," $json -> signoff_setup]
+              || ![regexp "\"hold_slack_${mode}_${corner}_ns\": (\[-0-9.e\]+)," $json -> signoff_hold]} {
+      puts "check_sdc: $record has no setup or hold slack of mode $mode at $corner"
+      exit 1
+    } else {
+      set signoff_setup [expr {$signoff_setup * 1000}]
+      set signoff_hold [expr {$signoff_hold * 1000}]
+      puts [format "check_sdc: mode %s at %s, hand-off setup %.2f ps and hold %.2f ps, sign-off %.2f and %.2f ps, difference %+.2f and %+.2f ps" \
+        $mode $corner $setup $hold $signoff_setup $signoff_hold [expr {$setup - $signoff_setup}] [expr {$hold - $signoff_hold}]]
+    }
+  }
+}

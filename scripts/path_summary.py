@@ -2,8 +2,6 @@
 """Short summary of the worst timing paths that report_paths.tcl reported."""
 
 import argparse
-import hashlib
-import json
 import os
 import re
 import sys
@@ -12,11 +10,6 @@ from dataclasses import dataclass, field
 SESSIONS = ("func_SS", "func_FF", "shift_SS", "shift_FF")
 INTERFACES = (("ingress", "ingress"), ("readback", "readback"), ("ch0", "channel 0"), ("ch1", "channel 1"),
               ("ch2", "channel 2"), ("ch3", "channel 3"), ("apb", "APB"))
-SIGNOFF_FIGURES = (("setup, func, SS", "func_SS", "setup_slack_func_SS_ns"),
-                   ("hold, func, FF", "func_FF", "hold_slack_func_FF_ns"),
-                   ("setup, shift, SS", "shift_SS", "setup_slack_shift_SS_ns"),
-                   ("hold, shift, FF", "shift_FF", "hold_slack_shift_FF_ns"))
-AGREEMENT_PS = 2.0
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 HEADER = re.compile(r"^(Startpoint|Endpoint): (\S+)(?: \((.*)\))?$")
@@ -63,6 +56,7 @@ class Path:
     launch: list = field(default_factory=list)
     capture: list = field(default_factory=list)
     launch_edge: float = None
+    launch_clock: str = ""
     capture_edge: float = None
     capture_clock: str = ""
     bound: float = None
@@ -87,9 +81,6 @@ class Path:
         if self.capture_edge is None or self.launch_edge is None:
             raise ReportError(f"{self.start} to {self.end}: no clock edges")
         return self.capture_edge - self.launch_edge
-
-    def reference(self):
-        return self.capture[-1] if self.output_delay is not None and self.capture else None
 
 
 def parse_block(lines, where):
@@ -140,7 +131,7 @@ def parse_block(lines, where):
         delay, time, text = float(match[1]), float(match[2]), match[3]
         if edge := CLOCK_EDGE.match(text):
             if side == "launch":
-                path.launch_edge = time
+                path.launch_edge, path.launch_clock = time, edge[1]
             else:
                 path.capture_edge, path.capture_clock = time, edge[1]
         elif text == "input external delay":
@@ -208,6 +199,23 @@ def worst_endpoints(paths, count):
     return chosen[:count]
 
 
+def read_references(folder):
+    """clock: (register clock pin, early, late) that the port delays of a session count from"""
+    file_name = os.path.join(folder, "references.txt")
+    references = {}
+    try:
+        with open(file_name, encoding="utf-8") as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                try:
+                    references[words[0]] = (words[1], float(words[2]), float(words[3]))
+                except (IndexError, ValueError):
+                    raise ReportError(f"{file_name}, line {number}: unexpected line: {line.strip()}")
+    except OSError as error:
+        raise ReportError(f"{file_name}: can't be read ({error.strerror})")
+    return references
+
+
 def table(header, rows, right=()):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     lines = []
@@ -223,14 +231,20 @@ def short_reference(pin):
     return f"{unit} {name}"
 
 
-def port_section(reports):
-    rows, references = [], {}
+def port_section(reports, references):
+    rows = []
     for interface, label in INTERFACES:
         for direction in ("in", "out"):
             setup = worst(reports["func_SS"][f"port_{interface}_{direction}"])
             hold = worst(reports["func_FF"][f"port_{interface}_{direction}"])
-            budget = setup.input_delay if direction == "in" else setup.output_delay
-            if budget is None:
+            # the report's port delay holds the late arrival at the reference register
+            clock = setup.launch_clock if direction == "in" else setup.capture_clock
+            late = references["func_SS"].get(clock, ("", 0.0, 0.0))[2]
+            if direction == "in" and setup.input_delay is not None:
+                budget = setup.input_delay - late
+            elif direction == "out" and setup.output_delay is not None:
+                budget = setup.output_delay + late
+            else:
                 raise ReportError(f"{label} {direction}puts: the worst setup path has no port delay")
             period = setup.period()
             inside = setup.end_pin() if direction == "in" else setup.start_pin()
@@ -239,23 +253,17 @@ def port_section(reports):
             rows.append([f"{label} {direction}puts", f"{period:.0f}", f"{budget:.0f}", f"{setup.slack:.1f}",
                          f"{period - budget - setup.slack:.1f}", port, f"{inside_unit} {inside_name}",
                          f"{hold.slack:.1f}"])
-            for corner, path in (("SS", setup), ("FF", hold)):
-                if reference := path.reference():
-                    references[(path.capture_clock, corner)] = short_reference(reference)
     lines = ["Port groups, func: setup at SS against the port delay (budget), hold at FF against 0 ps",
              "used = period - budget - setup slack, the part of the period taken inside the block,",
              "with the skew to the reference register, setup time and uncertainty",
              ""]
     lines += table(["group", "period", "budget", "setup", "used", "port", "register", "hold"], rows,
                    right=(1, 2, 3, 4, 7))
-    if references:
-        lines += ["", "Port delays count from the clock at the reference register that the constraints pick:"]
-        order = sorted(references, key=lambda key: (key[1] != "SS", key))
-        lines += [f"  {clock} at {corner}: {references[(clock, corner)]}" for clock, corner in order]
-    lines += ["",
-              "The timer here takes the clock at an output's reference register as a capture clock, with the",
-              "opposite derate and a reconvergence credit, where the sign-off's timer takes it as it takes the",
-              "launch clock. Output slacks therefore read lower here than in the sign-off."]
+    lines += ["", "Port delays count from the clock at the reference register that the sign-off picked,",
+              "late for setup and early for hold, as the sign-off times them:"]
+    for session, corner, side in (("func_SS", "SS", 2), ("func_FF", "FF", 1)):
+        for clock, reference in sorted(references[session].items()):
+            lines.append(f"  {clock} at {corner}: {short_reference(reference[0])}, {reference[side]:.1f} ps")
     return lines
 
 
@@ -270,38 +278,9 @@ def shift_section(reports):
                          right=(7,))
 
 
-def signoff_section(reports, record_file, layout):
-    try:
-        with open(record_file, encoding="utf-8") as handle:
-            record = json.load(handle)
-        figures, inputs = record["figures"], record["inputs"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        raise ReportError(f"{record_file}: no sign-off figures ({error})")
-    key = os.path.normpath(layout)
-    try:
-        with open(layout, "rb") as handle:
-            digest = hashlib.sha256(handle.read()).hexdigest()
-    except OSError as error:
-        raise ReportError(f"{layout}: can't be read ({error.strerror})")
-    if inputs.get(key) != digest:
-        raise ReportError(f"{layout} is not the layout that the sign-off extracted: run the sign-off again")
-    rows = []
-    for label, session, name in SIGNOFF_FIGURES:
-        if name not in figures:
-            raise ReportError(f"{record_file}: no figure {name}")
-        here = worst(reports[session]["worst"]).slack
-        recorded = float(figures[name]) * 1000
-        note = "" if abs(here - recorded) <= AGREEMENT_PS else "differs"
-        rows.append([label, f"{here:.2f}", f"{recorded:.2f}", f"{here - recorded:+.2f}", note])
-    lines = [f"Against the sign-off record ({record_file})", ""]
-    return lines + table(["worst slack", "here", "sign-off", "difference", ""], rows, right=(1, 2, 3))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with one subfolder a session (func_SS, func_FF, shift_SS, shift_FF)")
-    parser.add_argument("--signoff", required=True, help="the sign-off record, report.json")
-    parser.add_argument("--layout", required=True, help="the layout that the sign-off took, as its record names it")
     parser.add_argument("-o", "--output", required=True)
     options = parser.parse_args()
 
@@ -312,6 +291,8 @@ def main():
                                           for direction in ("in", "out")]
             reports[session] = {name: read_report(os.path.join(options.folder, session, f"{name}.rpt"))
                                 for name in names}
+        references = {session: read_references(os.path.join(options.folder, session))
+                      for session in ("func_SS", "func_FF")}
 
         lines = ["Timing paths of the finished layout with the sign-off parasitics, slack in ps", ""]
         lines += ["Setup, func, SS: ten worst endpoints", ""]
@@ -326,9 +307,8 @@ def main():
                        [[label, check] + path_row(worst(reports[session][name]))
                         for label, name in (("die CRC loop", "risk_die_crc"), ("broadcast ready", "risk_broadcast_ready"))
                         for check, session in (("setup", "func_SS"), ("hold", "func_FF"))], right=(6,))
-        lines += [""] + port_section(reports)
+        lines += [""] + port_section(reports, references)
         lines += [""] + shift_section(reports)
-        lines += [""] + signoff_section(reports, options.signoff, options.layout)
     except ReportError as error:
         print(f"path_summary: {error}", file=sys.stderr)
         return 1

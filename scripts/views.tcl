@@ -1,7 +1,7 @@
 # Hand-off timing view of the finished layout at one corner, and at the slow
-# corner also the parasitics and the abstract. A session holds one corner only:
-# with several loaded, the fast view took the slow clock-to-output.
-# Reads CDIST_ODB, CDIST_LIBS, CDIST_SDC, CDIST_CORNER, CDIST_OUT.
+# corner also the abstract. A session holds one corner only: with several
+# loaded, the fast view took the slow clock-to-output.
+# Reads CDIST_ODB, CDIST_LIBS, CDIST_SPEF, CDIST_SDC, CDIST_CORNER, CDIST_OUT.
 foreach library $::env(CDIST_LIBS) {
   read_liberty $library
 }
@@ -10,18 +10,9 @@ set corner $::env(CDIST_CORNER)
 set out $::env(CDIST_OUT)
 file mkdir $out
 
-# Parasitics
-# ASAP7 has one set of RC rules, so the slow corner's extraction serves all three.
-if {$corner eq "SS"} {
-  # Same cut resistances (ohms) as the sign-off extraction, so that both SPEFs agree
-  foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $out/cdist.spef
-}
-# The timer sees the extracted wires only through a SPEF that it reads.
-read_spef $out/cdist.spef
+# Parasitics of the hand-off, extracted as the sign-off extracts them; ASAP7
+# has one set of RC rules, so one file serves all three corners.
+read_spef $::env(CDIST_SPEF)
 
 # Constraints of the model
 # The model leaves scan_en free, as the layout flow does, so that the enable
