@@ -230,14 +230,16 @@ check-place: place
 	grep "check_place:" $(PLACE_DIR)/check_place.log
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/cdist.def $(foreach config,$(sort flow/config.mk $(FLOW_CONFIG)),--config $(config)) $(foreach lef,$(ALL_LEFS),--lef $(lef))
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/cdist.def $(foreach config,$(sort flow/config.mk $(FLOW_CONFIG)),--config $(config)) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
+	  | tee $(PLACE_DIR)/check_floorplan.txt
 
 check-cells-place: place
 	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(PLACE_DIR)/cdist.def
 
 # the routed netlist, clock tree, hold and tie cells included
 check-cells: final
-	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(FINAL_DIR)/cdist.def
+	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(FINAL_DIR)/cdist.def \
+	  | tee $(FINAL_DIR)/check_cells.txt
 
 # own simulation checks on a netlist, the routed one unless CHECK_NETLIST names another;
 # each first shows that it fails on its bad input in tests/cases
@@ -313,6 +315,17 @@ vt-mix:
 	python3 scripts/vt_mix.py $(FINAL_DIR)/cdist.def --macro fakeregfile_128x64 --signoff $(BUILD)/signoff/$(TAG)/report.json \
 	  | tee $(GRADE_DIR)/vt_mix.txt
 
+# hold buffers of the routed netlist by the path they sit on, with their area;
+# the count first fails on tests/cases/hold_buffers_bad.v
+HOLD_LEFS := $(foreach vt,R L SL,--lef $(LIB_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(KIT)/lef/fakeregfile_128x64.lef
+.PHONY: hold-buffers
+hold-buffers:
+	mkdir -p $(GRADE_DIR)
+	! python3 scripts/hold_buffers.py tests/cases/hold_buffers_bad.v $(HOLD_LEFS) > $(GRADE_DIR)/hold_buffers_bad.log 2>&1
+	grep -q "hold3 has no driver" $(GRADE_DIR)/hold_buffers_bad.log
+	python3 scripts/hold_buffers.py $(FINAL_DIR)/cdist.v --def $(FINAL_DIR)/cdist.def $(HOLD_LEFS) --macro fakeregfile_128x64 \
+	  -o $(GRADE_DIR)/hold_buffers.txt --json $(GRADE_DIR)/hold_buffers.json
+
 # equivalence of the placed netlist with the RTL
 equivalence: place
 	$(call prove_equal,$(realpath $(BUILD))/$(TAG)/equivalence,$(realpath $(BUILD))/$(TAG)/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
@@ -343,6 +356,20 @@ own-checks-fail: lib place
 
 ci:
 	bash scripts/ci.sh
+
+# the README's figure table from both grades' reports, after make signoff, vt-mix and
+# their -1250 twins; RUN_1100 and RUN_1250 name each grade's run and commit (f6:f8968cb),
+# and CHECK=1 only compares. It first fails on tests/cases/readme_figures_bad.json.
+.PHONY: readme-figures
+README_FIGURES = python3 scripts/readme_figures.py --build $(BUILD) --run cdist=$(RUN_1100) --run cdist_1250=$(RUN_1250)
+readme-figures:
+	@test -n "$(RUN_1100)" -a -n "$(RUN_1250)" || { echo "readme-figures: give RUN_1100=RUN:COMMIT and RUN_1250=RUN:COMMIT"; exit 1; }
+	mkdir -p $(BUILD)/readme
+	! $(README_FIGURES) --check --signoff cdist=tests/cases/readme_figures_bad.json > $(BUILD)/readme/bad.log 2>&1
+	grep "readme_figures_bad.json" $(BUILD)/readme/bad.log
+	grep -q "no figure clock_skew_ns" $(BUILD)/readme/bad.log
+	grep -q "drop/VSS: .* can't be read" $(BUILD)/readme/bad.log
+	$(README_FIGURES) $(if $(CHECK),--check)
 
 # the whole sign-off: every stage from the committed files, the hand-off views,
 # the sign-off command and the project's own checks

@@ -37,14 +37,17 @@ Each grade's figures name the run and the commit whose tree it built: run f6
 (commit f8968cb) for 1.1 GHz and run h2 (commit a6fddfd) for 1.25 GHz. Clock,
 scan and hold figures of f6 equal those of f5, since the swap moves no cell
 and no wire. Paths and power that touch the macros rest on their typical-only
-Liberty view and are estimates.
+Liberty view and are estimates. The table is written from each run's reports
+by `scripts/readme_figures.py` (`make readme-figures`), and its last column
+names the check or script behind each row.
 
+<!-- figures begin -->
 | Target | Specification | 1.1 GHz, run f6 (f8968cb) | 1.25 GHz, run h2 (a6fddfd) | Check |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 909 ps or 800 ps, slack >= 0 | +18.7 ps (TT +205.0, FF +254.6) | +14.4 ps (TT +104.6, FF +148.0) | sign-off `slack` |
+| Core clock, setup at SS with 5 % OCV | 909 ps or 800 ps, slack >= 0 | +18.7 ps (TT +201.7, FF +244.8) | +14.4 ps (TT +104.6, FF +148.0) | sign-off `slack` |
 | Hold, every corner and mode | slack >= 0 | +5.8 ps at FF (SS +26.9) | +11.8 ps at FF (SS +43.4) | sign-off `slack` |
 | Scan shift at 100 MHz | slack >= 0 | setup +671.7 ps at SS, hold +5.8 ps at FF | setup +538.4 ps at SS, hold +11.8 ps at FF | sign-off `slack` |
-| Clock tree | built, slew <= 60 ps at TT, port skew within 5 % of the period | slew 32.5 ps, skew 26.5 ps, port skew 12.4 ps, latency 318 ps | slew 34.3 ps, skew 20.2 ps, port skew 8.1 ps, latency 310 ps | sign-off `clocks` |
+| Clock tree | built, slew <= 60 ps at TT, port skew within 5 % of the period | slew 32.5 ps, skew 26.9 ps, port skew 12.4 ps, latency 318 ps | slew 34.3 ps, skew 20.0 ps, port skew 8.1 ps, latency 310 ps | sign-off `clocks` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical` |
 | Static IR drop | <= 2 % per rail at 4 mW a macro | 0.84 % VDD, 0.91 % VSS | 0.81 % VDD, 0.95 % VSS | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
@@ -52,14 +55,15 @@ Liberty view and are estimates.
 | Write throughput | <= 16 cycles a frame | 16 | 16 | bench `workload` |
 | Readback throughput | <= 16 cycles a frame | 16 | 16 | bench `workload` |
 | Ingress beat to flit | <= 6 cycles | 4 | 4 | bench `workload` |
-| Off-list instances in the routed netlist | 0 | 0 | 0 | `make check-cells` |
-| SLVT share of logic instances | <= 25 % | 0.1 % (26 of 37,631) | 0.6 % (271 of 43,038) | `make check-cells` |
-| LVT share of logic instances | only where a path needs it | 0.1 % (after the swap by slack) | 1.3 % (after the swap by slack) | `make vt-mix` |
-| Outline | 2:1 at 56 % starting utilization | 160.92 x 80.46 um, 55.95 % | the same | `make check-floorplan` |
-| Scan | 8 core chains and 1 APB chain, none mixing clocks | 1,159 or 1,160 core flops a chain, 76 APB flops; every flop but the 10 synchronizer flops scanned | the same | `make check-floorplan`, `make scan-sim` |
+| Off-list instances in the routed netlist | 0 | 0 | 0 | `scripts/check_cells.py` (`make check-cells`) |
+| SLVT share of logic instances | <= 25 % | 0.1 % (26 of 37,631) | 0.6 % (271 of 43,038) | `scripts/check_cells.py` (`make check-cells`) |
+| LVT share of logic instances | only where a path needs it | 0.1 % (42 of 37,631) | 1.3 % (546 of 43,038) | `scripts/vt_mix.py` (`make vt-mix`) |
+| Outline | 2:1 at 56 % starting utilization | 160.92 x 80.46 um, 55.95 % | the same | `scripts/check_floorplan.py` (`make check-floorplan`) |
+| Scan | 8 core chains and 1 APB chain, none mixing clocks | 8 chains of 1,159 or 1,160 core flops, 1 of 76 APB flops; every flop but the 10 synchronizer flops scanned | the same | `scripts/scan_chains.py` (`make scan-sim`), `scripts/check_floorplan.py`, sign-off `size` |
 | Control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | `make xcheck` |
 | Coverage, mutants | 90 % lines and branches; 85 % and 70 % of mutants | 98.9 % and 99.0 %; 93 % and 100 % | the same | sign-off `coverage`, `mutants` |
 | Power on the workload, leakage at TT | reported | 55.6 mW (macros 39.4 mW), 1.04 mW | 58.8 mW (macros 39.9 mW), 1.04 mW | sign-off `power` |
+<!-- figures end -->
 
 At 1.1 GHz the worst setup paths, after the swap, are the channels' entry
 clock-gate enables, the store's read pointers and the ingress decode, all
