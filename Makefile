@@ -51,7 +51,7 @@ KIT        := $(FLOW_HOME)/platforms/asap7
 RTL_FILES   := $(shell python3 scripts/design_files.py rtl $(DESIGN_JSON))
 BENCH_FILES := $(shell python3 scripts/design_files.py bench $(DESIGN_JSON))
 SIM_MODELS  := sim/fakeregfile_128x64.sv sim/asap7_icg.sv
-FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG) flow/outline.mk $(wildcard flow/*.tcl)) scripts/stage_paths.tcl
+FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG) flow/outline.mk $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl))) scripts/stage_paths.tcl
 
 # cells the flow may not add: no scan twin, scan cells (swapped in by script),
 # clock gates (instantiated), fractional drives and the SRAM threshold
@@ -349,6 +349,9 @@ own-checks-fail: lib place
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/config_bad.mk \
 	    --outline tests/cases/outline_bad.mk --lef $(K_LEF)/asap7_tech_1x_201209.lef \
 	    --lef $(LIB_DIR)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(K_LEF)/fakeregfile_128x64.lef
+	! python3 scripts/check_floorplan.py --def tests/cases/spare_connected.def --config flow/config.mk \
+	    --lef $(K_LEF)/asap7_tech_1x_201209.lef --lef $(LIB_DIR)/asap7sc7p5t_28_R_1x_220121a.lef > $(GRADE_DIR)/spare_connected.log
+	grep -q "^FAIL spare_cells: .*spare_00_buf_0/Y drives eco_net" $(GRADE_DIR)/spare_connected.log
 	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=tests/cases/place_bad.sdc CDIST_LIBS="$(SS_LIBS)" \
 	    $(call layout_script,scripts/check_place.tcl) > $(GRADE_DIR)/check_place_bad.log 2>&1
 	grep -q "no_such_port" $(GRADE_DIR)/check_place_bad.log

@@ -44,11 +44,19 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set apb_outside [at_mean_arrival clk_apb]
 
+# The layout flow may give hold repair a larger target on the input ports than
+# on registers (CDIST_PORT_HOLD_PS), because its estimate of a port path's
+# hold came out above the routed sign-off's. Everywhere else inputs take 0.
+set input_min 0
+if {[info exists ::env(CDIST_FLOW)] && [info exists ::env(CDIST_PORT_HOLD_PS)]} {
+  set input_min [expr {-$::env(CDIST_PORT_HOLD_PS)}]
+}
+
 # Front end: ingress stream and readback output
 set front_inputs [get_ports {ing_valid ing_data* rbo_ready}]
 set front_outputs [get_ports {ing_ready rbo_valid rbo_data* rbo_last}]
 set_input_delay {*}$core_outside -max 365 $front_inputs
-set_input_delay {*}$core_outside -min 0 $front_inputs
+set_input_delay {*}$core_outside -min $input_min $front_inputs
 set_output_delay {*}$core_outside -max 365 $front_outputs
 set_output_delay {*}$core_outside -min 0 $front_outputs
 
@@ -56,7 +64,7 @@ set_output_delay {*}$core_outside -min 0 $front_outputs
 set channel_inputs [get_ports {ch*_tx_credit ch*_rx_valid ch*_rx_kind* ch*_rx_data*}]
 set channel_outputs [get_ports {ch*_tx_valid ch*_tx_kind* ch*_tx_data* ch*_link_up ch*_rx_credit}]
 set_input_delay {*}$core_outside -max 500 $channel_inputs
-set_input_delay {*}$core_outside -min 0 $channel_inputs
+set_input_delay {*}$core_outside -min $input_min $channel_inputs
 set_output_delay {*}$core_outside -max 500 $channel_outputs
 set_output_delay {*}$core_outside -min 0 $channel_outputs
 
@@ -64,7 +72,7 @@ set_output_delay {*}$core_outside -min 0 $channel_outputs
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$apb_outside -max 4500 $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_input_delay {*}$apb_outside -min $input_min $apb_inputs
 set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
@@ -74,11 +82,11 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 365 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $input_min $core_scan_inputs
 set_output_delay {*}$core_outside -max 365 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 4500 [get_ports {scan_in[8]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_outside -min $input_min [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max 4500 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 

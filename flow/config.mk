@@ -56,9 +56,20 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Placement
+# Floorplan: ring N's macro pair trades 132 nets with channel N, and the rings
+# stood in channel order from the west, which pulled channel 3 (south-west pins)
+# east and channel 0 (south-east pins) west. The west pairs now serve the
+# channels on the west halves of the north and south edges (1 and 3), the east
+# pairs those on the east halves (2 and 0).
+export CDIST_RING_ORDER = 3 1 0 2
+
+# Placement: regions hold the port registers at their pins, each channel
+# behind its own strip and the APB logic at its pins during global placement,
+# and are released after it. The second script also stitches the scan chains
+# and adds the spare cells.
 export PLACE_DENSITY           = 0.62
-export POST_GLOBAL_PLACE_TCL   = $(CDIST_ROOT)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL    = $(CDIST_ROOT)/flow/port_regions.tcl
+export POST_GLOBAL_PLACE_TCL   = $(CDIST_ROOT)/flow/port_regions_end.tcl
 export TNS_END_PERCENT         = 100
 
 # repair_design aims 10 % under the slew and capacitance limits, for what
@@ -70,17 +81,32 @@ export SKIP_REPORT_METRICS     = 1
 # Clock tree and repair after it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CDIST_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Hold: the sign-off must keep 10 ps at FF in every grade, for what a flat run
+# at the top can lose (4 to 6 ps). Registers and scan hops came out about 4 ps
+# under the flow's target at sign-off (run f6), so the repair aims 16 ps. A
+# scan hop inside one clock leaf keeps about 23 ps without a buffer
+# (flow/scan_reorder.tcl), so the target costs buffers only on hops between
+# leaves. Input ports may ask for more (CDIST_PORT_HOLD_PS, read by the SDC in
+# the flow only); at 1.1 GHz they came out within 1 ps of the target.
+export HOLD_SLACK_MARGIN      = 16
+export CDIST_PORT_HOLD_PS     = 0
 
 # Global route: its hook writes the stage's setup paths for scripts/stage_summary.py
 export POST_GLOBAL_ROUTE_TCL = $(CDIST_ROOT)/scripts/stage_paths.tcl
 
 # Threshold voltage by slack on the routed layout (flow/pre_final_report.tcl):
-# every LVT and SLVT cell whose paths keep 10 ps of setup (18 ps on port paths)
-# and lose no hold below 10 ps goes back to RVT, or SLVT to LVT, so that low
-# thresholds stand only where a path needs them.
-export CDIST_VT_BY_SLACK = $(CDIST_ROOT)/flow/vt_by_slack.tcl
+# every LVT and SLVT cell whose paths keep the guard band of setup (8 ps more
+# on port paths) and lose no hold below the hold target goes back to RVT, or
+# SLVT to LVT, so that low thresholds stand only where a path needs them. The
+# guard band is the setup that the block owes its top: the spread between two
+# extractions of the same layout (8.5 ps at 1.1 GHz, run f6), a flat run's loss
+# at the top (6 ps) and a share for the macros' typical-only view (5 ps, half
+# of what their 10 % derate adds on the worst macro path), rounded up.
+export CDIST_VT_BY_SLACK      = $(CDIST_ROOT)/flow/vt_by_slack.tcl
+export CDIST_VT_SETUP_MARGIN  = 20
+export CDIST_VT_HOLD_MARGIN   = 16
 
 # Finishing: filler cells fill every row; ASAP7 has no metal density rule to fill for
 export USE_FILL = 0

@@ -31,7 +31,9 @@ set macro_height [ord::dbu_to_microns [$master getHeight]]
 # edges. Pairs stand back to back, where neither macro has pins.
 set channel_width 11.0
 set pair_gap 1.5
-set row_west 6.0
+# The row starts 9 um from the west edge, so that the rows between it and the
+# APB pins hold the APB logic (44 um2); at 6 um they held 37 um2.
+set row_west 9.0
 set row_y [expr {($die_height - $macro_height) / 2.0}]
 
 # Snapped to the site and row grid, and to a fixed phase of the M3 and M5

@@ -470,6 +470,59 @@ foreach interface {ch0 ch1 ch2 ch3} {
   set body_area [expr {$body_area + $area}]
   set body_free [expr {$body_free + $free}]
 }
+# APB
+# The APB pins face the west end of the macro row, and the narrow rows
+# between them and the first macro hold the clk_apb logic. Left free, the
+# placer moved it east of the row, and clk_apb arrived 80 ps later.
+set apb_bterms {}
+foreach bterm [$block getBTerms] {
+  if {[string match apb_* [$bterm getName]]} {
+    lappend apb_bterms $bterm
+  }
+}
+lassign [pin_extent $apb_bterms] edge low high
+set floor [lindex [dict get $strips readback] 3 3]
+set ceiling [lindex [dict get $strips ingress] 3 1]
+set cells {}
+dict for {inst unit} $unit_of {
+  if {$unit eq "apb" && ![dict exists $port_member $inst]} {
+    lappend cells $inst
+  }
+}
+set area [cells_area $cells]
+
+# the rows west of the macro row end where the first macro's halo begins
+set gap_east [$core xMax]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] == [$core xMin] && [$row_box xMax] < $gap_east
+      && [$row_box yMin] >= $low && [$row_box yMax] <= $high} {
+    set gap_east [$row_box xMax]
+  }
+}
+
+# taller, a row at a time each way, until the cells fill no more than half
+set step [[[lindex [$block getRows] 0] getSite] getHeight]
+while 1 {
+  set box [list [$core xMin] $low $gap_east $high]
+  set free [free_area $box]
+  if {$free > 0 && $area <= $strip_fill * $free} {
+    break
+  }
+  if {$low <= $floor && $high >= $ceiling} {
+    if {$area > 0.85 * $free} {
+      error "port_regions: the APB logic ([expr {$area / $um2}] um2) does not fit west of the macro row"
+    }
+    break
+  }
+  set low [expr {max($floor, $low - $step)}]
+  set high [expr {min($ceiling, $high + $step)}]
+}
+make_region port_apb $box $cells
+report_region port_apb $box $area $free
+set body_area [expr {$body_area + $area}]
+set body_free [expr {$body_free + $free}]
+
 puts [format "port_regions: %.1f um2 of cells left outside the regions, in %.1f um2 of free rows (%.0f %%)" \
         [expr {($total_area - $strip_area - $body_area) / $um2}] [expr {($core_free - $strip_free - $body_free) / $um2}] \
         [expr {100 * ($total_area - $strip_area - $body_area) / ($core_free - $strip_free - $body_free)}]]

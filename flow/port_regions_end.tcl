@@ -24,3 +24,6 @@ puts "port_regions: $released placement regions released"
 # (here rst_apb_n lost its own and met its reset flops directly, and most APB
 # inputs met an inverter). Every input without a buffer gets one again.
 buffer_ports -inputs
+
+# Spare cells, once the logic has its places
+source [file join [file dirname [info script]] spares.tcl]

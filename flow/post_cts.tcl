@@ -1,5 +1,8 @@
 # Repair after the clock tree, with port budgets that follow the built tree
 
+# scan hops within a clock leaf first, before any repair sees them
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # the SDC counts port delays from the mean clock arrival once the tree exists
 set ::clock_tree_built 1
 source $::env(CDIST_SDC)

@@ -117,6 +117,8 @@ def read_verilog(path, top):
         if following != "(":
             raise InputError(f"{path}:{line}: statement '{' '.join(tokens[:6])}' can't be read")
         modules[current][name_of(head)] += 1
+        if tokens[index].lstrip("\\").startswith("spare_"):
+            SPARES[current] += 1
     if current is not None:
         raise InputError(f"{path}: module {current} is never ended")
     if not modules:
@@ -146,6 +148,10 @@ def read_verilog(path, top):
     return masters
 
 
+# spare cells by module (None for a DEF), by instance name
+SPARES = Counter()
+
+
 # DEF
 
 def read_def(path):
@@ -163,6 +169,8 @@ def read_def(path):
         if words[0] != "-" or len(words) < 3:
             raise InputError(f"{path}: component '{' '.join(words[:4])}' can't be read")
         masters[words[2]] += 1
+        if words[1].lstrip("\\").startswith("spare_"):
+            SPARES[None] += 1
         found += 1
     if found != declared:
         raise InputError(f"{path}: COMPONENTS declares {declared} and holds {found}")
@@ -210,6 +218,7 @@ def main():
     print(f"  logic instances   {logic_total}")
     print(f"  off the list      {sum(off_list.values())}")
     print(f"  SLVT              {slvt} ({share:.1f} %, limit {options.slvt_limit:g} %)")
+    print(f"  spare cells       {sum(SPARES.values())} (in the logic instances, tie cells included)")
     print(f"  physical-only     {sum(physical.values())} (not in the share)")
     print(f"  macros            {macros} (not counted)")
     for master, count in sorted(off_list.items(), key=lambda item: (-item[1], item[0])):

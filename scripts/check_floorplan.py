@@ -7,8 +7,9 @@ Checks the starting utilization (56 % of the core from the synthesized area,
 read back from flow/outline.mk), the 2:1 die, the keep-out round each macro,
 the pin edges and order, the macro orientations, the nine scan chains (eight on
 clk_core, one on clk_apb, none through a synchronizer, each from scan_in[N]
-to scan_out[N]) and the routing layers. Prints one line a check and exits 1
-when any fails or cannot be read.
+to scan_out[N]), the spare cells (every input on a spare tie cell, every output
+open, each spare flop on the clk_core tree and off every chain) and the routing
+layers. Prints one line a check and exits 1 when any fails or cannot be read.
 """
 import argparse
 import re
@@ -20,6 +21,11 @@ HALO_UM = 1.0
 CHAINS = 9
 CORE_CHAINS = 8
 SYNCHRONIZER = re.compile(r"(^|\.)u_[a-z_]+_(sync|monitor)\.")
+SPARE = re.compile(r"^spare_\d+_")
+SPARE_TIE = re.compile(r"^spare_\d+_tie$")
+
+
+PINS = {}
 
 
 def fail(message):
@@ -39,6 +45,12 @@ def read_lef_sizes(paths):
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
                 classes[name] = kind.group(1) if kind else ""
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                PINS.setdefault(name, {})[pin] = direction.group(1) if direction else ""
     if not sizes:
         fail("no LEF macro sizes read")
     return sizes, classes
@@ -247,8 +259,41 @@ def main():
         check(f"scan_chain {chain}", ok, f"{length} flops on {sorted(map(str, clocks))}, "
               f"{'ends at' if ends_right else 'does not end at'} scan_out[{chain}] {broken}")
     check("scan_coverage", visited == scan_flops, f"{len(visited)} of {len(scan_flops)} scan flops on a chain")
-    plain = sorted(n for n, c in components.items() if c[0].startswith("DFF") and not SYNCHRONIZER.search(n))
-    check("scan_replaced", not plain, f"{len(plain)} flops outside the synchronizers are not scan flops {plain[:4]}")
+    plain = sorted(n for n, c in components.items()
+                   if c[0].startswith("DFF") and not SYNCHRONIZER.search(n) and not SPARE.search(n))
+    check("scan_replaced", not plain, f"{len(plain)} flops outside the synchronizers and spares are not scan flops {plain[:4]}")
+
+    # spare cells: inputs on their cluster's tie cell, outputs open, flops on
+    # the clk_core tree and off the chains
+    spares = sorted(n for n in components if SPARE.search(n) and not SPARE_TIE.search(n))
+    ties = {n for n in components if SPARE_TIE.search(n)}
+    tie_nets = {by_pin.get((tie, "L")) for tie in ties} - {None}
+    faults = []
+    spare_flops = 0
+    for inst in spares:
+        master = components[inst][0]
+        if master not in PINS:
+            faults.append(f"{inst} ({master}) has no LEF pins")
+            continue
+        for pin, direction in PINS[master].items():
+            net = by_pin.get((inst, pin))
+            if pin == "CLK":
+                spare_flops += 1
+                if clock_port(inst) != "clk_core":
+                    faults.append(f"{inst}/CLK is not on the clk_core tree")
+            elif direction == "OUTPUT":
+                if net is not None:
+                    faults.append(f"{inst}/{pin} drives {net}")
+            elif net not in tie_nets:
+                faults.append(f"{inst}/{pin} is on {net}, not a spare tie")
+        if inst in visited:
+            faults.append(f"{inst} is on a scan chain")
+    for net in tie_nets:
+        strangers = [f"{a}/{b}" for a, b in net_ends.get(net, []) if not SPARE.search(a)]
+        if strangers:
+            faults.append(f"spare tie net {net} also reaches {strangers[:3]}")
+    check("spare_cells", bool(spares) and not faults,
+          f"{len(spares)} spare cells ({spare_flops} flops) in {len(ties)} clusters, {len(faults)} faults {faults[:3]}")
 
     failed = 0
     for name, ok, detail in results:

@@ -23,6 +23,8 @@ UNITS = [
     ("merge", "u_merge.", "MERGE", 0xF032E6, "magenta"),
     ("APB", "u_apb.", "APB", 0xBFEF45, "lime"),
     ("registers", "u_regs.", "REGS", 0xFABED4, "pink"),
+    # spare clusters stand everywhere, so they carry no name on the picture
+    ("spare cells", "spare_", "", 0xFFFFFF, "white"),
 ]
 
 PIN_GROUPS = [
@@ -357,7 +359,7 @@ def unit_picture(die, components, pins, label, sizes, width, window, path):
 
     # unit names where each unit is densest
     for number, boxes in enumerate(unit_boxes):
-        if boxes:
+        if boxes and UNITS[number][2]:
             x, y = densest_spot(boxes, 4000)
             glyphs = text(UNITS[number][2], 3.0, x, y).sized(60)
             inside = die.enlarged(-1500, -1500)
