@@ -110,6 +110,39 @@ final: route
 	  cp $(RESULTS)/6_final.v $(FINAL_DIR)/cdist.v && cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/cdist.sdc && \
 	  $(STAGE) done $(STAMP_TAG)final $(STAMPS)route; fi
 
+# Metal-only ECO on a finished layout (PATCH=eco/NAME.tcl): the patch rewires spare
+# cells in the base's final database and the touched nets are routed again. The
+# flow's final report and GDS then run as the variant eco_NAME with the threshold
+# swap off, because the swap resizes cells. ECO_BASE is the base's results folder.
+ECO_BASE    ?= $(RESULTS)
+ECO_DIR     ?= $(GRADE_DIR)/eco
+ECO_NAME     = $(basename $(notdir $(PATCH)))
+ECO_WORK     = $(ECO_DIR)/orfs
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/cdist/eco_$(ECO_NAME)
+ECO_FINAL    = $(ECO_DIR)/$(ECO_NAME)
+ECO_LOG      = $(ECO_WORK)/logs/asap7/cdist/eco_$(ECO_NAME)/6_report.log
+ECO_FLOW     = $(FLOW) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=eco_$(ECO_NAME) CDIST_VT_BY_SLACK=
+.PHONY: eco
+eco:
+	@test -n "$(PATCH)" && test -f "$(PATCH)" || { echo "eco: give PATCH=eco/NAME.tcl"; exit 1; }
+	@for file in 6_final.odb 6_final.sdc; do test -s $(ECO_BASE)/$$file || { echo "eco: $(ECO_BASE)/$$file is missing"; exit 1; }; done
+	@echo "eco: tests/cases/eco_moves_cell.tcl moves a spare and must be refused"
+	rm -rf $(ECO_WORK)/*/asap7/cdist/eco_bad && mkdir -p $(ECO_WORK)/results/asap7/cdist/eco_bad
+	! CDIST_ECO_BASE=$(abspath $(ECO_BASE))/6_final.odb CDIST_ECO_PATCH=$(abspath tests/cases/eco_moves_cell.tcl) \
+	  CDIST_ECO_CHANGES=$(abspath $(ECO_WORK))/bad_changes.txt \
+	  $(FLOW) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=eco_bad CDIST_VT_BY_SLACK= \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_WORK)/bad.log 2>&1
+	grep -h "cells differ from the base" $(ECO_WORK)/bad.log
+	rm -rf $(ECO_WORK)/*/asap7/cdist/eco_$(ECO_NAME) $(ECO_FINAL) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	CDIST_ECO_BASE=$(abspath $(ECO_BASE))/6_final.odb CDIST_ECO_PATCH=$(abspath $(PATCH)) CDIST_ECO_CHANGES=$(abspath $(ECO_FINAL))/changes.txt \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_FLOW) do-6_report do-gds
+	test -s $(ECO_LOG) && ! grep -q "^vt_by_slack:" $(ECO_LOG)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/cdist.def && cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/cdist.gds && \
+	  cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/cdist.v && cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/cdist.sdc
+	cat $(ECO_FINAL)/changes.txt
+
 # utilization, clock insertion delay and skew of the finished layout, a corner a session
 report-final: final
 	for corner in SS TT FF; do \
@@ -384,8 +417,8 @@ clean:
 
 # the same targets with the grade named: make signoff-1250, make place-1100
 GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
-                 check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix \
-                 sim scan-sim xcheck own-checks-fail signoff
+                 check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix hold-buffers \
+                 sim scan-sim xcheck own-checks-fail signoff eco
 $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 .PHONY: $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS))
