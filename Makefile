@@ -388,6 +388,8 @@ own-checks-fail: lib place
 	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=tests/cases/place_bad.sdc CDIST_LIBS="$(SS_LIBS)" \
 	    $(call layout_script,scripts/check_place.tcl) > $(GRADE_DIR)/check_place_bad.log 2>&1
 	grep -q "no_such_port" $(GRADE_DIR)/check_place_bad.log
+	! python3 scripts/hold_buffers.py tests/cases/hold_buffers_bad.v $(HOLD_LEFS) > $(GRADE_DIR)/hold_buffers_bad.log 2>&1
+	grep -q "hold3 has no driver" $(GRADE_DIR)/hold_buffers_bad.log
 	@echo "own checks: each failed on its bad input"
 
 ci:
