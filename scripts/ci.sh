@@ -32,6 +32,7 @@ step check-cells make check-cells-place
 step equivalence make equivalence
 step early make early
 step own-checks-fail make own-checks-fail
+step eco-config signoff validate signoff/cdist_eco.toml
 
 # the 1.25 GHz grade, from the same checkout into its own build folder
 step function-1250 signoff run signoff/cdist_1250.toml --only design,bench --out build/signoff/ci-function-1250

@@ -23,6 +23,7 @@ REPORTS = {
     "floorplan": "{tag}/place/check_floorplan.txt",
     "scan": "{tag}/scan",
     "xcheck": "{tag}/xcheck",
+    "clock": "{tag}/final",
 }
 
 
@@ -112,6 +113,20 @@ class Run:
     def slacks(self, kind, mode):
         return {corner: self.figure(f"{kind}_slack_{mode}_{corner}_ns") for corner in CORNERS}
 
+    # the project's own clock report, a file a corner
+    def clock(self, corner):
+        return self.load("clock", self.read_clocks)[corner]
+
+    def read_clocks(self, folder):
+        return {corner: self.read_clock(Path(folder) / f"final_report_{corner}.txt") for corner in CORNERS}
+
+    def read_clock(self, path):
+        text = read_text(path)
+        found = re.search(r"^clk_core\s+flops\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$", text, re.M)
+        if not found:
+            raise FigureError(f"{path}: no clk_core flops line")
+        return {"mean": number(found.group(3), f"{path}: mean"), "skew": number(found.group(5), f"{path}: skew")}
+
     # own checks, read from what they print
     def cells(self):
         return self.load("cells", self.read_cells)
@@ -122,6 +137,7 @@ class Run:
         for key, pattern in (("logic", r"^\s+logic instances\s+(\S+)$"),
                              ("off_list", r"^\s+off the list\s+(\S+)$"),
                              ("slvt", r"^\s+SLVT\s+(\S+) \((\S+) %"),
+                             ("spares", r"^\s+spare cells\s+(\S+) "),
                              ("verdict", r"^check_cells: (PASS|FAIL)"),
                              ("design", r"^check_cells: (\S+\.def(?:\.gz)?)$")):
             match = re.search(pattern, text, re.M)
@@ -134,6 +150,7 @@ class Run:
             "off_list": int(number(found["off_list"][0], f"{path}: off the list")),
             "slvt": int(number(found["slvt"][0], f"{path}: SLVT")),
             "slvt_share": number(found["slvt"][1], f"{path}: SLVT share"),
+            "spares": int(number(found["spares"][0], f"{path}: spare cells")),
         }
 
     def vt_mix(self):
@@ -302,6 +319,12 @@ def bench(name):
     return row
 
 
+def clock_insertion(run):
+    figures = [run.clock(corner) for corner in CORNERS]
+    return ("insertion " + ", ".join(f"{figure['mean']:.0f}" for figure in figures) + " ps, skew "
+            + ", ".join(f"{figure['skew']:.1f}" for figure in figures) + " ps")
+
+
 def off_list(run):
     return f"{run.cells()['off_list']:,}"
 
@@ -309,6 +332,18 @@ def off_list(run):
 def slvt_share(run):
     cells = run.cells()
     return f"{cells['slvt_share']:.1f} % ({cells['slvt']:,} of {cells['logic']:,})"
+
+
+def spare_cells(run):
+    cells = run.cells()
+    spares_ok, spares = run.floorplan("spare_cells")
+    found = re.match(r"(\d+) spare cells \((\d+) flops\) in (\d+) clusters", spares)
+    if not spares_ok or not found:
+        raise FigureError(f"{run.paths['floorplan']}: the spare cells fail or can't be read: '{spares}'")
+    count, _, clusters = (int(value) for value in found.groups())
+    return (f"{count:,} and {cells['spares'] - count} tie cells in {clusters} clusters, "
+            f"{100.0 * count / cells['logic']:.1f} % of {cells['logic']:,} logic instances "
+            f"({100.0 * cells['spares'] / cells['logic']:.1f} % with the ties)")
 
 
 def lvt_share(run):
@@ -339,8 +374,12 @@ def scan(run):
     if unscanned < 0 or not synchronizers:
         raise FigureError(f"{run.paths['scan']}: {unscanned} flops left off the chains, "
                           "or flops other than the synchronizers are not scan flops")
+    spares_ok, spares = run.floorplan("spare_cells")
+    spare_flops = re.search(r"\((\d+) flops\)", spares)
+    if not spares_ok or not spare_flops:
+        raise FigureError(f"{run.paths['floorplan']}: the spare cells fail or their flops can't be read: '{spares}'")
     text = (f"{len(core)} chains of {lengths(core)} core flops, {len(apb)} of {lengths(apb)} APB flops; "
-            f"every flop but the {unscanned} synchronizer flops scanned")
+            f"every flop but the {unscanned} synchronizer flops and the {spare_flops.group(1)} spare flops scanned")
     if not run.verdict("scan", "scan.log", "SCAN"):
         text += "; the shift fails"
     return text
@@ -375,6 +414,8 @@ ROWS = (
     ("Scan shift at 100 MHz", "slack >= 0", scan_shift, "sign-off `slack`", False),
     ("Clock tree", "built, slew <= 60 ps at TT, port skew within 5 % of the period", clock_tree,
      "sign-off `clocks`", False),
+    ("clk_core at the register clock pins, SS, TT, FF", "reported", clock_insertion,
+     "`scripts/report_final.tcl` (`make report-final`)", False),
     ("Slew, capacitance, port buffers", "Liberty and SDC limits", lambda run: status_word(run, "electrical"),
      "sign-off `electrical`", False),
     ("Static IR drop", "<= 2 % per rail at 4 mW a macro", ir_drop, "sign-off `ir`", False),
@@ -387,6 +428,8 @@ ROWS = (
     ("Ingress beat to flit", "<= 6 cycles", bench("bench_ingress_to_flit_cycles"), "bench `workload`", False),
     ("Off-list instances in the routed netlist", "0", off_list, "`scripts/check_cells.py` (`make check-cells`)", False),
     ("SLVT share of logic instances", "<= 25 %", slvt_share, "`scripts/check_cells.py` (`make check-cells`)", False),
+    ("Spare cells", "about 1 to 2 % of logic instances, inputs tied, outputs open", spare_cells,
+     "`scripts/check_floorplan.py` (`spare_cells`), `scripts/check_cells.py`", False),
     ("LVT share of logic instances", "only where a path needs it", lvt_share, "`scripts/vt_mix.py` (`make vt-mix`)",
      False),
     ("Outline", "2:1 at 56 % starting utilization", outline,
