@@ -241,3 +241,66 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `release run 1.1 <v1.1-release.rst>`_
+   * - j1, both grades
+     - sign-off subset
+     - +27.7 and +23.5 (SS)
+     - 0
+     - +11.1 and +13.8 (FF)
+     - 0
+     - 0
+     -
+     - `hold buffers by cause <j2-hold-by-cause.rst>`_
+   * - j2, both grades
+     - sign-off subset
+     - +26.5 and +19.5 (SS)
+     - 0
+     - +14.1 and +14.7 (FF)
+     - 0
+     - 0
+     -
+     - `hold buffers by cause <j2-hold-by-cause.rst>`_
+   * - k1
+     - sign-off
+     - +26.5 (SS)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release 1.2 layout at 1.1 GHz <k1-closure-1100.rst>`_
+   * - k2, 1.25 GHz
+     - sign-off
+     - +19.5 (SS)
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release 1.2 layout at 1.25 GHz <k2-closure-1250.rst>`_
+   * - j3 to j6, 1.25 GHz
+     - sign-off subset
+     - +19.1, +24.5, +26.0, +24.6 (SS)
+     - 0
+     - +15.2, +7.3, +10.2, +14.4 (FF)
+     - 0
+     - 0
+     -
+     - `hold buffers by cause <j2-hold-by-cause.rst>`_ (port hold ask 4, 0, 2 and 3 ps)
+   * - k3, 1.25 GHz
+     - sign-off
+     - +24.6 (SS)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release 1.2 layout at 1.25 GHz, port hold ask of 3 ps <k3-closure-1250.rst>`_
+   * - e1, ECO on k1
+     - sign-off
+     - +26.5 (SS)
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `metal-only ECO trial <e1-eco-trial.rst>`_

@@ -2,32 +2,48 @@ name,figure,value
 cdist,bench_ingress_to_flit_cycles,4
 cdist,bench_readback_cycles_per_frame,16
 cdist,bench_write_cycles_per_frame,16
-cdist,cell_area_um2,6257.53
+cdist,cell_area_um2,6133.43
 cdist,core_area_um2,12430.9
 cdist,die_area_um2,12947.6
 cdist,excepted_endpoints,304
 cdist,exceptions,14
-cdist,hold_slack_ns,0.005846
+cdist,hold_slack_ns,0.014086
 cdist,max_delays_ns,0.909
 cdist,period_ns,0.909
-cdist,power_mw,55.6102
-cdist,setup_slack_ns,0.018704
+cdist,power_mw,56.0857
+cdist,setup_slack_ns,0.026504
 cdist,synth_cells,27134
 cdist,timed_endpoints,40270
-cdist,wire_length_um,313018
+cdist,wire_length_um,306834
 cdist_1250,bench_ingress_to_flit_cycles,4
 cdist_1250,bench_readback_cycles_per_frame,16
 cdist_1250,bench_write_cycles_per_frame,16
-cdist_1250,cell_area_um2,6703.27
+cdist_1250,cell_area_um2,6163.9
 cdist_1250,core_area_um2,12430.9
 cdist_1250,die_area_um2,12947.6
 cdist_1250,excepted_endpoints,304
 cdist_1250,exceptions,14
-cdist_1250,hold_slack_ns,0.011806
+cdist_1250,hold_slack_ns,0.014391
 cdist_1250,max_delays_ns,0.8
 cdist_1250,period_ns,0.8
-cdist_1250,power_mw,58.8292
-cdist_1250,setup_slack_ns,0.014381
+cdist_1250,power_mw,58.6078
+cdist_1250,setup_slack_ns,0.024599
 cdist_1250,synth_cells,27215
 cdist_1250,timed_endpoints,40270
-cdist_1250,wire_length_um,322802
+cdist_1250,wire_length_um,319308
+cdist_eco,bench_ingress_to_flit_cycles,4
+cdist_eco,bench_readback_cycles_per_frame,16
+cdist_eco,bench_write_cycles_per_frame,16
+cdist_eco,cell_area_um2,6133.43
+cdist_eco,core_area_um2,12430.9
+cdist_eco,die_area_um2,12947.6
+cdist_eco,excepted_endpoints,304
+cdist_eco,exceptions,14
+cdist_eco,hold_slack_ns,0.014773
+cdist_eco,max_delays_ns,0.909
+cdist_eco,period_ns,0.909
+cdist_eco,power_mw,56.0878
+cdist_eco,setup_slack_ns,0.026504
+cdist_eco,synth_cells,27134
+cdist_eco,timed_endpoints,40270
+cdist_eco,wire_length_um,306859
