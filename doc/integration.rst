@@ -9,73 +9,84 @@ two grades, 1.1 GHz and 1.25 GHz, with the same ports, protocol and port
 budgets in ns. Ports, packet formats, flit rules and registers are given in the
 interface specification, and the internal structure and floorplan in the
 plan. These notes list what the chip must supply, what it receives and which
-hand-off view serves each step of integration. Both grades are signed off
-(SIGNOFF PASS). Measured figures below are the 1.1 GHz grade's, from run f6
-recorded in runs/, unless a line names another run. Run f6 is the layout of
-run f5 with low-threshold cells swapped back where slack allows, so clock,
-scan and hold figures are those of f5. The next section gives
-what differs in the 1.25 GHz grade (run h2).
+hand-off view serves each step of integration. Both grades of release 1.2 are
+signed off (SIGNOFF PASS, 28 checks passed and 6 not applicable in each).
+Measured figures below are the 1.1 GHz grade's, from run k1, the whole
+sign-off of the release 1.2 layout, unless a line names another run. Run k3 is
+the same for the 1.25 GHz grade, and the next section gives what differs in
+it. Runs f6 and h2 are the release 1.1 layouts of the two grades.
 
 Grades
 ------
 
 The two grades are the same RTL on the same die, with the same pins, supply
-pins, scan chains and registers. A chip picks one by the hand-off views that
-it takes: ``build/cdist/views`` for 1.1 GHz and ``build/cdist_1250/views``
-for 1.25 GHz (``make views`` and ``make views-1250``). The faster grade's
-floorplan holds each channel's logic behind its own pins, so its clock tree
-and hold buffering differ.
+pins, scan chains, registers and spare cells. A chip picks one by the hand-off
+views that it takes: ``build/cdist/views`` for 1.1 GHz and
+``build/cdist_1250/views`` for 1.25 GHz (``make views`` and ``make
+views-1250``). Both grades also share one floorplan, with each channel's logic
+behind its own pins and the APB logic beside its pins, west of the macro row.
+The faster grade synthesizes against 800 ps and has a few repair settings of
+its own (the plan, section The 1.25 GHz grade), so its placement, clock tree
+and hold buffers differ in detail.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - 1.1 GHz, run f6
-     - 1.25 GHz, run h2
+     - 1.1 GHz, run k1
+     - 1.25 GHz, run k3
    * - ``clk_core`` period
      - 909 ps
      - 800 ps
-   * - ``clk_core`` insertion delay at SS, TT, FF (mean)
-     - 329, 231, 175 ps
-     - 321, 225, 171 ps
-   * - ``clk_core`` skew at SS, TT, FF
-     - 27, 21, 18 ps
-     - 20, 19, 18 ps
-   * - ``clk_apb`` insertion delay at SS, TT, FF (mean)
-     - 142, 95, 68 ps
-     - 222, 156, 118 ps
-   * - port skew of ``clk_core`` at SS (sign-off)
-     - 12.6 ps
-     - 8.1 ps
-   * - channel ports, used inside of the period less the budget
-     - 266 to 347 ps of 409 ps
-     - 273 to 293 ps of 300 ps
-   * - front end, used inside
-     - 260 to 328 ps of 544 ps, ``rbo_ready`` 492 ps
-     - 280 to 293 ps of 435 ps, ``rbo_ready`` 411 ps
+   * - worst setup slack at SS
+     - +26.5 ps (``u_store``, ring 2's valid flag to ring 0's credit pulse)
+     - +24.6 ps (``ch0_rx_data[42]`` into its register)
    * - worst hold slack at FF
-     - +5.8 ps (a scan shift path)
-     - +11.8 ps (``ch0_rx_data[15]`` into its register)
+     - +14.1 ps (``ch3_rx_data[47]`` into its register)
+     - +14.4 ps (ring 3's read address into its low macro)
+   * - ``clk_core`` insertion delay at SS, TT, FF (mean)
+     - 304, 212, 161 ps
+     - 329, 229, 173 ps
+   * - ``clk_core`` skew at SS, TT, FF
+     - 22.7, 15.6, 14.5 ps
+     - 21.0, 21.2, 21.4 ps
+   * - ``clk_apb`` insertion delay at SS, TT, FF (mean)
+     - 133, 89, 64 ps
+     - 123, 82, 59 ps
+   * - port skew of ``clk_core`` at SS (sign-off)
+     - 6.5 ps
+     - 11.0 ps
+   * - channel ports, used inside of the period less the budget
+     - 251.1 to 338.0 ps of 409 ps
+     - 229.5 to 275.4 ps of 300 ps
+   * - front end, used inside
+     - 262.8 to 288.4 ps of 544 ps, ``rbo_ready`` 503.9 ps
+     - 254.7 to 284.2 ps of 435 ps, ``rbo_ready`` 400.2 ps
    * - power on the workload at TT, leakage
-     - 55.6 mW, 1.04 mW
-     - 58.8 mW, 1.04 mW
+     - 56.1 mW, 1.04 mW
+     - 58.6 mW, 1.04 mW
    * - static IR drop, VDD and VSS
-     - 0.84 % and 0.91 %
-     - 0.81 % and 0.95 %
+     - 0.83 % and 0.92 %
+     - 0.85 % and 0.97 %
    * - logic instances, LVT and SLVT share
-     - 37,631, 0.1 % and 0.1 %
-     - 43,038, 1.3 % and 0.6 %
+     - 36,042, 0.4 % and 0.2 %
+     - 36,340, 2.0 % and 1.0 %
+   * - hold buffers
+     - 3,112
+     - 3,398
 
-The APB logic of the faster grade stands east of the macro row, away from
-its west-edge pins, so ``clk_apb`` reaches it about 80 ps later; the APB
-ports have 4.5 ns of budget and keep over 5 ns of slack. The channel and
-front-end figures are from ``make paths-1250`` against the sign-off's
-parasitics, which reads outputs a few picoseconds pessimistic. Scan is the
-same in both grades: eight core chains of 1,159 or 1,160 flops and one APB
-chain of 76, on the same ports. The order of flops in a chain follows each
-grade's placement and is given by that grade's scan chain file. The faster grade keeps 6 ps of hold beyond the 4 to 6 ps that a
-flat run at the top can read worse than the block alone.
+The channel and front-end figures come from ``make paths`` and ``make
+paths-1250``, which time the finished layout with the sign-off's parasitics
+and count each port delay from the reference register that the sign-off's
+constraints name. In both runs every kind of endpoint agreed with the
+sign-off's worst path within 1 ps (22 of 22 comparisons). At 1.25 GHz the worst
+setup path is a channel 0 input at +24.6 ps, with register paths in the hub,
+the merge, the register file and the channels within 4 ps of it, and the
+other channels' inputs within 11 ps. Scan is the same in both grades: eight core chains of 1,159
+or 1,160 flops and one APB chain of 76, on the same ports. The order of flops
+in a chain follows each grade's clock tree and is given by that grade's scan
+chain file.
 
 Clocks and resets
 -----------------
@@ -87,7 +98,8 @@ Clocks and resets
    * - Port
      - Supply
    * - ``clk_core``
-     - 1.1 GHz (909 ps) in functional mode, 100 MHz in scan shift
+     - 1.1 GHz (909 ps), or 1.25 GHz (800 ps) in the faster grade, in
+       functional mode, 100 MHz in scan shift
    * - ``clk_apb``
      - 100 MHz, asynchronous to ``clk_core``, also 100 MHz in scan shift
    * - ``rst_core_n``
@@ -101,7 +113,8 @@ periods. It lets the APB side see every core reset through its synchronizer,
 and is 44 core cycles, far more than the core itself needs. Either reset may
 be asserted alone or both together, in any order. Both reset inputs reach only
 the reset synchronizers, and the chip must bring each to them within one core
-period (909 ps), which the hand-off constraints state as a maximum delay.
+period (909 ps, or 800 ps in the faster grade), which the hand-off constraints
+state as a maximum delay.
 
 A core reset alone clears the distributor and takes every link down, as below.
 APB transfers that overlap it end with PSLVERR and have no effect. An APB
@@ -113,7 +126,9 @@ Resets).
 Each clock is built as one tree from its pin. The insertion delay below is the
 clock arrival at the register clock pins without the on-chip variation
 derates, and the skew is the spread between the earliest and the latest
-register. The eight store macros sit at the late end of the ``clk_core`` tree.
+register (``make report-final``, run k1). The 9,335 ``clk_core`` flops include
+the 54 spare flops, which the tree serves like any other register. The eight
+store macros arrive within the spread of the flops, close to their mean.
 
 .. list-table::
    :header-rows: 1
@@ -125,39 +140,39 @@ register. The eight store macros sit at the late end of the ``clk_core`` tree.
      - Macros
    * - ``clk_core``
      - SS
-     - 329 ps (315 to 342)
-     - 27 ps
-     - 326 to 337 ps
+     - 304.3 ps (295.3 to 317.9)
+     - 22.7 ps
+     - 300.7 to 309.2 ps
    * - ``clk_core``
      - TT
-     - 231 ps (219 to 239)
-     - 21 ps
-     - 226 to 235 ps
+     - 212.2 ps (205.2 to 220.8)
+     - 15.6 ps
+     - 209.9 to 215.3 ps
    * - ``clk_core``
      - FF
-     - 175 ps (165 to 183)
-     - 18 ps
-     - 170 to 179 ps
+     - 160.6 ps (152.2 to 166.8)
+     - 14.5 ps
+     - 158.8 to 162.9 ps
    * - ``clk_apb``
      - SS
-     - 142 ps (140 to 144)
-     - 4 ps
+     - 132.9 ps (130.5 to 135.0)
+     - 4.5 ps
      -
    * - ``clk_apb``
      - TT
-     - 95 ps (93 to 96)
-     - 2 ps
+     - 88.5 ps (87.7 to 89.4)
+     - 1.7 ps
      -
    * - ``clk_apb``
      - FF
-     - 68 ps (67 to 70)
-     - 2 ps
+     - 63.8 ps (63.0 to 64.2)
+     - 1.3 ps
      -
 
-These come from ``make report-final``. The sign-off's clock check, which
-counts only the registers at the ports, measured a mean arrival of 318, 223
-and 170 ps for ``clk_core`` and 136, 90 and 66 ps for ``clk_apb`` at SS, TT
-and FF, a port skew of 12.6 ps and a clock-pin slew of 32.5 ps at TT.
+The sign-off's clock check, which counts only the registers at the ports,
+measured a mean arrival of 294, 206 and 156 ps for ``clk_core`` and 126, 85
+and 61 ps for ``clk_apb`` at SS, TT and FF, a port skew of 6.5 ps at SS and a
+clock-pin slew of 28.3 ps at TT (run k1).
 
 Link state
 ----------
@@ -222,6 +237,12 @@ register ends with PSLVERR. A transfer takes at least four ``clk_apb``
 cycles, because the registers live in the core domain. The register map is in the interface
 specification, section Registers.
 
+The APB slave and its synchronizers stand in the rows between the APB pins
+and the west end of the macro row, in both grades. ``clk_apb`` reaches its 82 flops at a mean of 133, 89 and 64 ps at SS,
+TT and FF in run k1, and 123, 82 and 59 ps in run k3 (``make report-final``).
+The APB ports have 4.5 ns of budget each way and use at most 270 ps of the
+rest (section Timing at the boundary).
+
 Pins and power
 --------------
 
@@ -258,12 +279,13 @@ uses M1, M2, M5, M6 and M9, with via stacks from M6 to M9. The abstract
 obstructs every layer up to M9 over the whole block, so no chip signal can
 route over it.
 
-On the bench's workload at TT the block draws 55.6 mW: 39.4 mW in the eight
-macros, 2.7 mW in the clock tree, 5.9 mW in combinational logic, 7.6 mW in
-registers and 1.0 mW of leakage. The static IR drop inside the block, fed at
-its M9 pins with each macro at 4 mW, is 5.9 mV (0.84 %) on VDD and 6.3 mV
-(0.91 %) on VSS at 0.7 V, within the specification's 2 % a rail. The chip's
-own drop above those pins adds to it and must be budgeted separately.
+On the bench's workload at TT the block draws 56.1 mW: 39.4 mW in the eight
+macros, 2.9 mW in the clock tree, 6.1 mW in combinational logic and 7.6 mW in
+registers, with 1.04 mW of leakage included in these (run k1). The static IR
+drop inside the block, fed at its M9 pins with each macro at 4 mW, is 5.84 mV
+(0.83 %) on VDD and 6.45 mV (0.92 %) on VSS at 0.7 V, within the
+specification's 2 % a rail. The chip's own drop above those pins adds to it
+and must be budgeted separately.
 
 Timing at the boundary
 ----------------------
@@ -283,36 +305,139 @@ uncertainty, from ``make paths`` at SS.
    * - Ports
      - Clock
      - Budget, in and out
-     - Used inside, inputs
-     - Used inside, outputs
+     - Used inside at 1.1 GHz, inputs and outputs (run k1)
+     - Used inside at 1.25 GHz, inputs and outputs (run k3)
    * - ``ing_*``
      - ``clk_core``
      - 365 ps
-     - 260 ps
-     - 312 ps
+     - 270.2 ps and 262.8 ps
+     - 275.6 ps and 254.7 ps
    * - ``rbo_*``
      - ``clk_core``
      - 365 ps
-     - 492 ps (``rbo_ready``)
-     - 328 ps
+     - 503.9 ps (``rbo_ready``) and 288.4 ps
+     - 400.2 ps (``rbo_ready``) and 284.2 ps
    * - ``ch0_*`` to ``ch3_*``
      - ``clk_core``
      - 500 ps
-     - 266 to 298 ps
-     - 322 to 347 ps
+     - 251.1 to 285.3 ps and 291.0 to 338.0 ps
+     - 265.1 to 275.4 ps and 229.5 to 239.7 ps
    * - ``apb_*``
      - ``clk_apb``
      - 4.5 ns
-     - 176 ps
-     - 268 ps
+     - 189.5 ps and 247.1 ps
+     - 207.4 ps and 265.6 ps
 
-Each group has setup slack at SS and hold slack at FF, and the smallest hold
-slack at a port is 9.3 ps (``apb_pwdata[7]``). Inside the block the worst hold
-slack is +5.8 ps at FF, on scan shift paths into a channel's FIFO, so a flat
-timing run at the top, which can read hold a few picoseconds worse than the
-block alone, should look at those paths first. The output figures are a few
-tens of picoseconds pessimistic against the sign-off's, as the run record of
-f4 explains.
+Each group has setup slack at SS and hold slack at FF. The smallest hold slack
+at an input port is +14.1 ps at 1.1 GHz (``ch3_rx_data[47]``) and +15.9 ps at
+1.25 GHz (``ch0_rx_data[19]``), and at an output port +42.8 and +42.4 ps
+(``ch2_tx_data[61]`` and ``ch1_tx_data[52]``).
+
+Margins for the top
+-------------------
+
+A top that times the block flat reads its inner paths a little worse than the
+block's own sign-off, and the store macros' timing is only an estimate (section
+Estimates). The block therefore keeps margin in setup and in hold beyond its
+sign-off limits.
+
+For setup the margin is set by the threshold swap after routing. It turns an
+LVT or SLVT cell back to RVT, or SLVT to LVT, only where every path through it
+keeps a guard band of setup, 8 ps more on port paths. The guard band is the
+sum of three terms, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 1.1 GHz
+     - 1.25 GHz
+   * - spread between two extractions of one layout (release 1.1, runs f6
+       and h2)
+     - 8.5 ps
+     - 10.8 ps
+   * - loss of a flat run at the top
+     - 6 ps
+     - 6 ps
+   * - the macros' typical-only view
+     - 5 ps
+     - 5 ps
+   * - guard band
+     - 20 ps
+     - 22 ps
+
+The swap times the layout with the router's own extraction, which reads more
+wire capacitance than the sign-off's, so a path that the swap leaves at the
+guard band ends above it at sign-off. At 1.1 GHz the sign-off keeps +26.5 ps
+(run k1). At 1.25 GHz the channel input paths first came out of routing with
+less setup than the guard band (+19.5 ps at sign-off, run k2), under the hold
+buffers that the flow's port target had put there, and the swap cannot restore
+that, since it only turns cells back where slack allows. With the input
+ports' hold ask lowered from 10 to 3 ps the sign-off keeps +24.6 ps (run k3),
+the full 22 ps and 2.6 ps more. A top that times the faster grade flat should
+still look at the channel inputs first.
+
+For hold, the sign-off keeps at least +10 ps at FF in both grades, for what a
+flat run at the top can read worse than the block alone: +14.1 ps at 1.1 GHz
+(run k1) and +14.4 ps at 1.25 GHz (run k3). Hold repair aims 16 ps in both
+grades, and the faster grade's input ports ask 3 ps more in the flow. The
+scan chains are ordered by clock tree leaf once the tree is built, so a hop
+between two flops on one leaf needs no buffer. The hold buffers by the path
+that they sit on (``make hold-buffers``), against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1 GHz, run f6
+     - 1.1 GHz, run k1
+     - 1.25 GHz, run h2
+     - 1.25 GHz, run k3
+   * - scan hop
+     - 3,717
+     - 656
+     - 8,099
+     - 649
+   * - input port
+     - 1,568
+     - 1,443
+     - 1,861
+     - 1,634
+   * - output port
+     - 0
+     - 0
+     - 4
+     - 17
+   * - macro input
+     - 671
+     - 803
+     - 993
+     - 802
+   * - functional
+     - 43
+     - 236
+     - 451
+     - 309
+   * - hold buffers in all
+     - 5,966
+     - 3,112
+     - 10,733
+     - 3,398
+   * - their area
+     - 480.0 µm²
+     - 264.2 µm²
+     - 901.3 µm²
+     - 289.2 µm²
+   * - scan hops with a buffer, of 9,344
+     - 3,497
+     - 633
+     - 6,991
+     - 639
+
+A buffer that serves paths of two classes counts in both, so the classes add
+up to a little more than the total. At 1.1 GHz more buffers now sit on macro
+inputs and functional paths, since the hold target of that grade rose from 10
+to 16 ps and its floorplan changed.
 
 Scan
 ----
@@ -339,12 +464,82 @@ polarity and its flops in shift order, each marked true or inverted. ``make
 scan-sim`` shifts through every chain of the routed netlist.
 
 Not scanned are the 10 flops of the reset synchronizers and of the
-synchronizer stages between the two clocks, and the eight macros. Scan therefore does not test those
-flops, the macros' arrays, the logic whose only load is a macro input
-(address, write data and enables) or the logic between a macro's read data
-and the next scan flop. A functional test through APB writes and readbacks, or
-a memory test, must cover them. ``scan_en`` also opens the macros' clock
-gates, so the store's contents are lost after a shift.
+synchronizer stages between the two clocks, the 54 spare flops and the eight
+macros. Scan therefore does not test those flops, the macros' arrays, the
+logic whose only load is a macro input (address, write data and enables) or
+the logic between a macro's read data and the next scan flop. A functional
+test through APB writes and readbacks, or a memory test, must cover them.
+``scan_en`` also opens the macros' clock gates, so the store's contents are
+lost after a shift.
+
+Spare cells
+-----------
+
+Both grades carry the same spare cells for metal-only changes: 54 clusters on
+a grid of 12 columns by 7 rows, 13.2 x 11.2 µm apart, with the grid points on
+the macro row and its 3 µm halo left out. Each cluster holds 13 RVT cells at
+x1 or x2 and a ``TIELOx1`` that ties every input of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Typical use
+   * - ``DFFHQNx1``
+     - 1
+     - a register bit behind an APB decode, or a counter bit
+   * - ``NAND2x1``
+     - 2
+     - address decode and an enable
+   * - ``NOR2x1``
+     - 1
+     - address decode
+   * - ``AND2x2``
+     - 1
+     - an enable or a mask on a channel's valid or credit
+   * - ``OR2x2``
+     - 1
+     - a second term into a flag or an error
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux on a data bit, with an inverter on its select
+   * - ``XOR2x1``
+     - 1
+     - a counter bit or a CRC tap
+   * - ``AOI21x1``
+     - 1
+     - a set or clear term in front of the flop
+   * - ``INVx1``
+     - 2
+     - the mux select and the flop's QN polarity
+   * - ``BUFx2``
+     - 2
+     - a pair for a hold fix or a load split
+
+That makes 702 spare cells and 54 tie cells. The 756 are 2.1 % of the logic
+instances in both grades (756 of 36,042 in run k1 and of 36,340 in run k3,
+``make check-cells``). The mix follows the changes that this block is likely
+to need, such as a register bit, a decode term, a flag, a mux on a data bit or
+a hold fix, and the cells are RVT at x1 or x2 only. A spare must not add
+leakage, nor a drive that the path it joins was never sized for. The count
+follows from the pitch. Every point of the core lies within half a grid cell's
+diagonal, 8.7 µm, of a grid point, so outside the macro row about one cluster
+stands within 9 µm of every cell, and the logic in the macro channels uses the
+clusters just north and south of the row.
+
+The cells are named by cluster and kind (``spare_03_buf_0``, with the tie cell
+``spare_03_tie`` on net ``spare_03_tie_net``). Every output is open. The spare
+flops hang on the ``clk_core`` root net, so the clock tree takes them as sinks
+and a change needs no new clock wire. They stay off every scan chain, because
+a tied flop holds nothing to test and joining the chains would change the
+chain lengths and the scan chain file that pattern tools read. A register
+built from a spare in an ECO is therefore not scanned, and its test must come
+from a functional pattern, or from a later base that takes the change into its
+RTL. The floorplan check (``make check-floorplan``) enforces all of this in
+its ``spare_cells`` line: every input on its own cluster's tie net, every
+output open, each flop on ``clk_core`` and on no chain.
 
 Hand-off views
 --------------
@@ -376,9 +571,12 @@ Hand-off views
      - ``scripts/views.tcl``
      - timing model, one session a corner (``scripts/check_liberty.py``)
    * - ``cdist.spef``
-     - ``scripts/views.tcl``
-     - parasitics of the routed block, one extraction for all corners, since
-       ASAP7 has one set of RC rules
+     - ``scripts/extract_spef.tcl``
+     - parasitics of the routed block, extracted as the sign-off extracts
+       them (the open extractor on the final DEF with the kit's LEFs), one
+       extraction for all corners, since ASAP7 has one set of RC rules;
+       compared with the sign-off's own file when a sign-off of the layout
+       exists (``scripts/compare_signoff.py``)
    * - ``cdist_func.sdc``, ``cdist_shift.sdc``
      - ``scripts/handoff_sdc.tcl``
      - standalone constraints of each mode, with every port delay resolved to
@@ -427,11 +625,136 @@ The store macro has only a typical Liberty view. Timing through it takes a
 10 % derate each way at every corner, its power is the typical view's, and the
 IR drop assumes 4 mW a macro. Paths that touch the macros, the power figure
 and the drop are therefore estimates, and must be checked again when the real
-macro's views arrive. The hand-off SPEF comes from the project's extraction
-and reads about 9 % more wire capacitance than the sign-off's, so timing on
-the hand-off views is a few picoseconds more pessimistic than the sign-off.
-The hand-off SDC's header states the worst setup with that SPEF at SS
-(release run v1.1):
-+10.2 ps against the sign-off's +18.7 ps at 1.1 GHz, and +3.6 ps against
-+14.4 ps at 1.25 GHz. Both are positive, but a top that times the faster
-grade with the hand-off SPEF has little setup left inside the block.
+macro's views arrive.
+
+The hand-off SPEF equals the sign-off's own extraction of the same layout but
+for its date, in both grades (runs k1 and k3), so a top that times the block
+with the hand-off views sees the parasitics that were signed off. The header
+of each hand-off SDC states the worst setup and hold at SS with the netlist,
+that SPEF and the SDC alone, and ``make views`` sets them beside the
+sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade and mode
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - 1.1 GHz, ``func`` (run k1)
+     - +26.43 ps
+     - +26.50 ps
+     - +33.15 ps
+     - +32.91 ps
+   * - 1.1 GHz, ``shift`` (run k1)
+     - +430.66 ps
+     - +430.63 ps
+     - +33.15 ps
+     - +32.91 ps
+   * - 1.25 GHz, ``func`` (run k3)
+     - +26.08 ps
+     - +24.60 ps
+     - +40.17 ps
+     - +39.85 ps
+   * - 1.25 GHz, ``shift`` (run k3)
+     - +415.18 ps
+     - +414.99 ps
+     - +40.17 ps
+     - +39.85 ps
+
+The hand-off SDC counts each port delay from a register clock pin of its own
+choice near the mean arrival, which need not be the register that the
+sign-off picked. In the faster grade's functional mode the two differ, and the
+hand-off SDC reads 1.48 ps more setup than the sign-off on the channel 0
+inputs. The open timer reads the same +26.11 ps from the hand-off views, so
+the difference is the reference register's late arrival, not the timer. A top
+that times the faster grade with the hand-off SDC should take 1.5 ps off the
+channel input paths, or count them from the sign-off's reference register,
+``g_channel[0].u_channel.g_entry[0].data_q[82]``.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO rewires spare cells of a signed-off base and keeps every
+cell where it is, so only the metal and via masks change. A timing fix takes
+three steps:
+
+1. Write the patch as a Tcl file in ``eco/``. It names registers as the RTL
+   and the timing reports do (``g_channel[3].u_channel.rx_data_q[47]``), and
+   each command takes the nearest cluster with the cells it needs free, so the
+   patch applies to a rebuilt base too. The stage offers ``buffer_pair
+   REGISTER PIN``, which puts a cluster's two buffers in front of a register
+   pin, for hold.
+2. Run ``make eco PATCH=eco/NAME.tcl``, or ``make eco-1250 PATCH=...`` for the
+   faster grade. The stage reads the base's final database and applies the
+   patch. It refuses the patch before routing if any cell was added, removed,
+   moved, resized or turned, and routes again only the nets whose pins
+   changed. Any routing or antenna violation fails it. The final report and
+   GDS then run with the threshold swap off, since the swap resizes cells.
+   The layout goes to ``build/cdist/eco/NAME`` (``build/cdist_1250/eco/NAME``)
+   with ``changes.txt``, the list of changed pins and rerouted nets.
+3. Sign off with ``signoff run signoff/cdist_eco.toml -D patch=NAME``. The
+   configuration takes the grade's limits and settings, the ECO's DEF and GDS,
+   and the base's synthesized netlist as the reference for ``equiv``, since a
+   timing fix keeps the logic. Its ``[frozen]`` section compares the layout
+   with the base's final DEF and keeps ``base_layers``, ``pins``,
+   ``pin_order``, ``outline``, ``placement``, ``clock_tree``, ``ports`` and
+   ``logic``, with the power grid layers M8, M9 and V8. ``-D base=...`` and
+   ``-D eco_dir=...`` point it at another base.
+
+The 1.25 GHz grade has no ECO configuration yet. It would be a copy of
+``signoff/cdist_eco.toml`` on the files and limits of ``cdist_1250``.
+
+The trial patch ``eco/hold_channel_inputs.tcl`` puts a buffer pair in front
+of ``g_channel[3].u_channel.rx_data_q[47]`` and ``rx_data_q[2]``, two of the
+channel 3 input registers with the least hold at FF in run k1, from clusters
+``spare_03`` and ``spare_02``. Run e1, its whole sign-off on run k1's layout,
+ended SIGNOFF PASS with 29 checks passed, ``frozen`` among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run k1, the base
+     - Run e1, the ECO
+   * - cells rewired, nets routed again (``changes.txt``)
+     -
+     - 6 cells (four spare buffers and the two registers), 8 nets
+   * - ``frozen``: cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0, with 8 nets rerouted
+   * - hold at FF into ``rx_data_q[47]`` and ``rx_data_q[2]`` of channel 3
+     - +14.1 and +14.8 ps
+     - +40.0 and +41.5 ps
+   * - setup at SS into the same two registers
+     - +191.2 and +189.7 ps
+     - +132.9 and +130.2 ps
+   * - worst hold at FF
+     - +14.1 ps (``ch3_rx_data[47]``)
+     - +14.8 ps (``ch3_rx_data[56]``)
+   * - worst setup at SS
+     - +26.5 ps
+     - +26.5 ps
+
+Each buffer pair adds about 26 ps of hold and costs about 60 ps of setup on
+its path. The worst hold rose by only 0.7 ps, because ``rx_data_q[56]`` of the
+same channel had a little less hold than ``rx_data_q[2]`` in run k1 (+14.77
+against +14.81 ps) and was left as it was. A hold patch should therefore take
+every endpoint below its aim from the sign-off's own path table, whose slack
+is not rounded.
+
+A functional change takes more steps, because no tool computes the patch:
+
+1. Synthesize the new RTL.
+2. Compare the new netlist with the base's synthesized netlist to find the
+   registers whose next state changed, and their fan-in cones.
+3. Map those cones onto the nearest spare cells in a patch that rewires the
+   spares' pins. The stage offers only ``buffer_pair`` today, so a functional
+   patch adds its own connect commands in the same file.
+4. Run the stage as above.
+5. Sign off with ``files.synth`` set to the new synthesized netlist, so that
+   ``equiv`` proves the ECO'd layout against the new RTL, and with ``logic``
+   removed from ``frozen.keep``, since a functional change alters the logic.
+
+The new registers stay off the scan chains (section Spare cells).

@@ -11,7 +11,8 @@ eight 128x64 macros, and a merge unit returns the frames to the front end in
 frame-address order under a CRC of its own. Control and status go over APB.
 The block is closed in ASAP7 on the yield-approved cell list at 1.1 GHz on the
 slow corner. At ``SKID_DEPTH`` 8 it holds 27,134 synthesized cells and, after
-layout, 37,631 logic instances besides the macros (run f5). What is seen at
+layout, 36,042 logic instances besides the macros, 756 of them spare cells
+(run k1, the sign-off of release 1.2 at 1.1 GHz). What is seen at
 the ports and in the registers is given in the interface specification, and
 this plan describes what lies behind them and how it is laid out.
 
@@ -390,15 +391,21 @@ resets over 74.5 µm, one pin in 0.20 µm, or one in four M4 tracks.
 Placement
 ~~~~~~~~~
 
-The eight macros stand in one row across the middle of the die's west part,
-from x = 6 µm, a pair per die in channel order. A macro's pins are all on one
-vertical edge on M4 (the west edge in R0). In each pair the high half is
-mirrored (MY), so that its pins face east, and the low half stays R0 with its
-pins facing west, so both pin edges face an 11 µm channel between them that
-takes the pair's 424 pin connections. Pairs stand back to back, 1.5 µm apart,
-where neither macro has pins. The row is 115 µm wide and 33.6 µm tall, which
-leaves 22 µm above and below it for the channel registers at the north and
-south edges and for the traffic that crosses the row.
+Both grades use the same floorplan. The eight macros stand in one row across
+the middle of the die's west part, from x = 9 µm, a pair per die. A macro's
+pins are all on one vertical edge on M4 (the west edge in R0). In each pair
+the high half is mirrored (MY), so that its pins face east, and the low half
+stays R0 with its pins facing west, so both pin edges face an 11 µm channel
+between them that takes the pair's 424 pin connections. Pairs stand back to
+back, 1.5 µm apart, where neither macro has pins. The row is 115 µm wide and
+33.6 µm tall, which leaves 22 µm above and below it for the channel registers
+at the north and south edges and for the traffic that crosses the row.
+
+Ring N's macro pair trades 132 nets with channel N. In ring order the pairs
+pulled channel 3 (south-west pins) east and channel 0 (south-east pins) west,
+so the pairs stand in the order of rings 3, 1, 0 and 2 from the west, which
+puts the two west pairs under the channels with pins on the west halves (1
+and 3).
 
 Each pin edge sits at a fixed phase of the M3 and M5 tracks, which line up
 every 144 nm: 18 nm for an R0 macro and 98 nm for a mirrored one, both
@@ -410,10 +417,18 @@ pin connections leave at the channel's mouths; the rows keep 3 µm (x) and
 name (``u_store.g_ring[N].u_ram_high.u_macro`` and ``u_ram_low``) and fails on
 any other.
 
-The ingress sits by its pins at the upper west, the merge unit by the
-``rbo_*`` pins at the lower west, and the hub with the four skid FIFOs near the
-die centre, east of the macro row's middle. Channel launch and receive
-registers lie along their pin groups.
+During global placement only, ``flow/port_regions.tcl`` fences each port's
+register in a strip along its pins, the rest of each channel in a band behind
+its strip at the core's mean density, and the APB slave in the rows between
+the APB pins and the west end of the macro row. The row starts 9 µm from the
+west edge, 3 µm further east than in release 1.1, so that those rows hold the
+APB logic. Left free, the placer had moved it east of the macro row, and in
+the faster grade the sign-off's mean ``clk_apb`` arrival at the APB port
+registers fell from 216 ps (run h2) to 118 ps (run k3) at SS once it stood at
+its pins. The regions are released after global placement. The ingress then
+spreads along the north side of the macro row and the merge unit along its
+south side, and the hub, the register file and the store's shared logic stand
+east of the row. The run record on port registers compares six floorplans.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails along the rows, M5
 straps (5.4 µm pitch), M6 straps, and M9 straps (10.8 µm pitch, 1.6 µm wide)
@@ -431,9 +446,38 @@ to leave the pin stubs open. Static IR drop must stay within 2 % per rail
 .. image:: images/cdist_routed.png
    :width: 100%
 
-The routed layout, with each signal wire in the colour of the unit that owns
-its net and the clock nets grey (``make picture``). The store's wires cross the
-macro row in the channels between the mirrored pairs.
+The routed 1.1 GHz layout, with each signal wire in the colour of the unit
+that owns its net and the clock nets grey (``make picture``). The store's
+wires cross the macro row in the channels between the mirrored pairs.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` adds spare cells after global placement, so that a later
+fix can be made in metal only. The clusters stand on a grid of 12 columns by 7
+rows over the core, 13.2 x 11.2 µm apart, and a grid point is left out where
+its cluster would overlap a macro, its 3 µm halo or a macro channel. That
+leaves 54 clusters. Every point of the core lies within half a grid cell's
+diagonal of a grid point, sqrt(6.6² + 5.6²) = 8.7 µm, so outside the macro row
+a cluster stands within about 9 µm of every cell.
+
+A cluster is two rows of cells, 13 RVT cells at x1 or x2 and a ``TIELOx1``:
+a ``DFFHQNx1``, two ``NAND2x1``, a ``NOR2x1``, an ``AND2x2``, an ``OR2x2``, an
+``AO22x1``, an ``XOR2x1``, an ``AOI21x1``, two ``INVx1`` and two ``BUFx2``.
+That is enough for a register bit with its decode and a set or clear term, a
+mux on a data bit, a counter bit, or a buffer pair for hold. RVT at low drive
+adds little leakage while unused, and drives no harder than a path it joins
+was sized for. The 702 cells and 54 tie cells are 2.1 % of the logic instances
+(756 of 36,042, run k1).
+
+Every input is on the cluster's tie cell and every output is open. The spare
+flops are connected to the ``clk_core`` root net before the clock tree, so the
+tree takes them as sinks, and they are on no scan chain. Every spare but the
+flop is marked dont_touch, so that repair leaves it alone. The flop stays
+free, because the clock tree builder stops at a flop that may not be touched,
+and it has no timing path to repair. The floorplan check's
+``spare_cells`` line verifies the ties, the open outputs and the flops' clock
+and chains on the placed design.
 
 The 1.25 GHz grade
 ~~~~~~~~~~~~~~~~~~
@@ -444,7 +488,8 @@ own settings (``design_1250.json``, ``constraints/cdist_1250_*.sdc``, which
 source the 1.1 GHz files with the shorter period, and ``flow/config_1250.mk``,
 which includes ``flow/config.mk``), into ``build/cdist_1250``. No path at
 800 ps called for an RTL change (run h0), so both grades synthesize the same
-sources. What the grade changes is all in the floorplan and the flow settings:
+sources. Since release 1.2 both grades have the same floorplan, and the grade
+changes only these flow settings:
 
 .. list-table::
    :header-rows: 1
@@ -453,40 +498,75 @@ sources. What the grade changes is all in the floorplan and the flow settings:
    * - Setting
      - 1.1 GHz
      - 1.25 GHz
-   * - macro pairs from the west
-     - rings 0, 1, 2, 3
-     - rings 3, 1, 0, 2
-   * - placement regions
-     - none
-     - port registers in strips at their pins, each channel's logic behind its
-       own strip, released after global placement
-   * - hold repair target
-     - 10 ps over the check
-     - 25 ps over the check
    * - setup repair target
      - 0 ps
      - 20 ps, which hold repair keeps
-
-Ring N's macro pair trades 132 nets with channel N. In ring order the pairs
-pulled channel 3 (south-west pins) east and channel 0 (south-east pins) west,
-so the faster grade puts the two west pairs under the channels with pins on
-the west halves (1 and 3). ``flow/port_regions.tcl`` then fences, during
-global placement only, each port's register in a strip along its pins, and
-the rest of each channel in a band behind the strip at the core's mean
-density. The ingress and merge units keep the west edge between the bands.
-The run record on port registers compares six floorplans.
-
-Both grades then swap every LVT and SLVT cell back to RVT (or SLVT to LVT)
-after routing, wherever its paths keep 10 ps of setup (18 ps on port paths)
-and lose no hold below 10 ps, so that low thresholds stand only where a path
-needs them (``flow/vt_by_slack.tcl``).
+   * - hold repair target on input ports, in the flow only
+     - 16 ps, as on registers
+     - 19 ps
+   * - threshold swap guard band
+     - 20 ps
+     - 22 ps
 
 .. image:: images/cdist_1250_layout.png
    :width: 100%
 
-The 1.25 GHz layout by unit (``make picture-1250``): each channel behind its
-own pins, the front end along the west edge, the hub and the store's shared
-logic east of the macro row.
+The 1.25 GHz layout of run k3 by unit (``make picture-1250``), on the floorplan of both
+grades: each channel behind its own pins, the ingress north and the merge unit
+south of the macro row, the APB slave west of it, and the hub, the register
+file and the store's shared logic east of it. The white marks are the spare
+clusters.
+
+Hold repair
+-----------
+
+The sign-off must keep at least 10 ps of hold at FF in each grade, because a
+flat run at the top can read a path's hold a few picoseconds worse than the
+block alone. The flow's estimate of hold comes out above the routed
+sign-off's, so hold repair aims 16 ps over the check in both grades. In the
+faster grade the setup target of 20 ps limits how much delay repair may add,
+and its input ports came out short of the target, so there they ask 3 ps more
+(``CDIST_PORT_HOLD_PS``, which the SDC reads only when the flow runs it). An
+ask of 10 ps put so many hold buffers on the channel inputs that their setup
+fell under the guard band (run k2); asks of 0, 2, 3 and 4 ps were tried, and
+3 ps is the one that kept both margins (runs j3 to j6). The sign-off keeps
++14.1 ps at 1.1 GHz (run k1, an input of channel 3) and +14.4 ps at 1.25 GHz
+(run k3, a read address into a store macro).
+
+Scan hops set the buffer count. A hop from one flop's QN to the next flop's SI
+has about 23 ps of hold at FF when both flops share a clock tree leaf, and
+loses the skew between the leaves when they do not. ``flow/scan_reorder.tcl``
+therefore orders each chain again once the tree is built: the flops are
+grouped by the leaf net on their clock pin, the groups are visited in a
+serpentine by their centres, and the flops inside a group by nearest
+neighbour. A target of 16 ps then costs buffers only on hops between leaves.
+633 of the 9,344 hops have a hold buffer at 1.1 GHz (run k1) and 639 at
+1.25 GHz (run k3), against 3,497 and 6,991 in release 1.1 (runs f6 and h2),
+and the hold buffers fell from 5,966 to 3,112 and from 10,733 to 3,398.
+
+Threshold swap
+--------------
+
+Synthesis and repair may use LVT, and repair SLVT, wherever a path needs it.
+After routing, ``flow/vt_by_slack.tcl`` turns every LVT and SLVT cell back to
+RVT (or SLVT to LVT) wherever all of its paths keep a guard band of setup, 8 ps
+more on port paths, and none loses hold below the 16 ps target, so that low
+thresholds stand only where a path needs them.
+
+The guard band is the setup that the block owes its top, in three terms. Two
+extractions of one layout read setup 8.5 ps apart at 1.1 GHz and 10.8 ps
+apart at 1.25 GHz (release 1.1, runs f6 and h2). A flat run at the top can
+lose 6 ps. The macros' typical-only view takes 5 ps, half of what their 10 %
+derate adds on the worst macro path. The sums, 19.5 and 21.8 ps, are rounded
+up to 20 ps at 1.1 GHz and 22 ps at 1.25 GHz.
+
+The swap times the layout with the router's own extraction, which reads more
+wire capacitance than the sign-off's, so the sign-off ends above the guard
+band where the swap could reach it: +26.5 ps at 1.1 GHz (run k1), with 0.4 %
+LVT and 0.2 % SLVT of the logic instances, and +24.6 ps at 1.25 GHz (run k3),
+with 2.0 % LVT and 1.0 % SLVT. The swap can only give setup back where a path
+has it: with a port hold ask of 10 ps the faster grade's channel inputs came
+out of routing under the guard band, and the sign-off kept +19.5 ps (run k2).
 
 Cell list
 ---------
@@ -515,23 +595,25 @@ macros excluded.
      - 0
    * - SLVT share of logic instances
      - 25 %
-     - 0.1 % (26 of 37,631) at 1.1 GHz, run f6; 0.6 % (271 of 43,038) at
-       1.25 GHz, run h2
+     - 0.2 % (71 of 36,042) at 1.1 GHz, run k1; 1.0 % (375 of 36,340) at
+       1.25 GHz, run k3
 
 Scan
 ----
 
 Scan uses the ASAP7 mux-D scan flop ``SDFHxN``, which has the D, CLK and QN of
 ``DFFHQNxN`` plus SE and SI. ``flow/scan_swap.tcl`` swaps every plain flop for
-its scan twin of the same drive and threshold after the floorplan, and
+its scan twin of the same drive and threshold after the floorplan.
 ``flow/scan_stitch.tcl`` stitches the chains after global placement in a
-serpentine over 10 µm vertical bands. Chains 0 to 7 hold the ``clk_core`` flops
-in eight chains of 1,159 or 1,160 flops, and chain 8 holds the 76 ``clk_apb``
-flops (run f5). No chain mixes clocks, because the approved list has no latch to serve
+serpentine over 10 µm vertical bands, and ``flow/scan_reorder.tcl`` orders
+them again by clock tree leaf once the tree is built (section Hold repair),
+with the same lengths and ports. Chains 0 to 7 hold the ``clk_core`` flops in
+eight chains of 1,159 or 1,160 flops, and chain 8 holds the 76 ``clk_apb``
+flops (run k1). No chain mixes clocks, because the approved list has no latch to serve
 as a lock-up latch. Synchronizer stages and the reset synchronizers stay plain
 flops outside the chains, so no chain passes through a crossing or ends on a
 synchronizer's first stage. Since QN feeds the next SI, the data inverts at
-each stage. The macros are not scanned. In shift mode both clocks run at 10 ns
+each stage. The macros and the spare flops are not scanned. In shift mode both clocks run at 10 ns
 with ``scan_en`` high, which also opens every clock gate, so the macros are
 clocked and their contents are lost.
 

@@ -1,6 +1,101 @@
 Baku-CDIST releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL, the die and the ports of both grades and changes
+their layout and hand-off. Both grades now share one floorplan, carry 54
+clusters of spare cells for metal-only changes, order their scan chains by
+clock tree leaf after the tree and keep more setup and hold for the top. The
+hand-off SPEF and the path reports now agree with the sign-off. Runs k1
+(1.1 GHz) and k3 (1.25 GHz) are the whole sign-off of the release 1.2
+layouts, both SIGNOFF PASS with 28 checks passed. A metal-only ECO stage and
+its sign-off configuration come with the release, and a trial ECO on the
+1.1 GHz layout signed off with its layout frozen against the base (run e1,
+SIGNOFF PASS with 29 checks passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz, run f6 to run k1
+     - 1.25 GHz, run h2 to run k3
+   * - setup slack at SS
+     - +18.7 to +26.5 ps
+     - +14.4 to +24.6 ps
+   * - hold slack at FF
+     - +5.8 to +14.1 ps
+     - +11.8 to +14.4 ps
+   * - hold buffers
+     - 5,966 to 3,112
+     - 10,733 to 3,398
+   * - logic instances, spare cells included
+     - 37,631 to 36,042
+     - 43,038 to 36,340
+   * - power on the workload at TT
+     - 55.6 to 56.1 mW
+     - 58.8 to 58.6 mW
+   * - mean ``clk_apb`` arrival at the APB port registers, SS (sign-off)
+     - 136 to 126 ps
+     - 216 to 118 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added or changed in 1.2
+     - Where
+   * - spare cells: 54 clusters of 13 RVT cells and a tie cell on a grid that
+       skips the macro row, checked by the floorplan check and counted by the
+       cell-list check
+     - ``flow/spares.tcl``, ``scripts/check_floorplan.py``,
+       ``scripts/check_cells.py``
+   * - scan chains ordered again by clock tree leaf after the tree, with the
+       same lengths and ports
+     - ``flow/scan_reorder.tcl``, run from ``flow/post_cts.tcl``
+   * - hold repair aims 16 ps in both grades, and input ports may ask more in
+       the flow (3 ps at 1.25 GHz)
+     - ``flow/config.mk``, ``flow/config_1250.mk``,
+       ``constraints/cdist_func.sdc``
+   * - one floorplan for both grades: macro pairs in ring order 3, 1, 0, 2,
+       port strips and channel bands during global placement, the APB logic
+       in the rows west of the macro row, which now starts 9 µm from the west
+       edge
+     - ``flow/config.mk``, ``flow/port_regions.tcl``, ``flow/macros.tcl``
+   * - threshold swap with a guard band of 20 ps at 1.1 GHz and 22 ps at
+       1.25 GHz
+     - ``flow/config.mk``, ``flow/config_1250.mk``
+   * - hand-off SPEF extracted as the sign-off extracts it, and the hand-off
+       SDC's setup and hold stated beside the sign-off's
+     - ``scripts/extract_spef.tcl``, ``scripts/check_sdc.tcl``, ``make views``
+   * - path reports that count port delays from the sign-off's reference
+       registers, compared with the sign-off by endpoint kind
+     - ``make paths``, ``scripts/compare_signoff.py``
+   * - hold buffers counted by the path they sit on
+     - ``make hold-buffers``, ``scripts/hold_buffers.py``
+   * - the README's figure table written from the run's reports
+     - ``make readme-figures``, ``scripts/readme_figures.py``
+   * - metal-only ECO stage, the ECO sign-off configuration of the 1.1 GHz
+       grade and a trial patch
+     - ``make eco``, ``flow/eco.tcl``, ``signoff/cdist_eco.toml``,
+       ``eco/hold_channel_inputs.tcl``
+
+The integration notes give the figures of both grades and the ECO procedure.
+Release 1.2 has these known limits of its own, besides those of release 1.0
+below:
+
+- The hand-off SDC counts port delays from reference registers of its own,
+  not those that the sign-off picked. In the 1.25 GHz grade's functional mode
+  it reads setup 1.48 ps above the sign-off on the channel 0 inputs (run k3),
+  so a top that times that grade with it should take 1.5 ps off those paths.
+- Worst hold at FF at 1.25 GHz (+14.4 ps, run k3) is a read address into a
+  store macro, whose timing view is typical only.
+- Only the 1.1 GHz grade has an ECO sign-off configuration. The ECO stage
+  offers only the hold buffer pair as a patch command, so a functional change
+  writes its own connections.
+- Spare flops are on no scan chain, so a register built from one in an ECO is
+  tested only by functional patterns.
+
 Release 1.1
 -----------
 
