@@ -161,30 +161,39 @@ distinct total.
    * - Class
      - v1.1 (h2)
      - j2, k2
+     - k3
    * - scan hop
      - 8,099
      - 655
+     - 649
    * - input port
      - 1,861
      - 1,993
+     - 1,634
    * - output port
      - 4
      - 48
+     - 17
    * - macro
      - 993
      - 789
+     - 802
    * - functional
      - 451
      - 334
+     - 309
    * - distinct
      - 10,733
      - 3,808
+     - 3,398
    * - area
      - 901.3 um2
      - 318.1 um2
+     - 289.2 um2
    * - scan hops with a buffer
      - 6,991 of 9,344
      - 641
+     - 639
 
 The chain order takes about 3,000 buffers off the scan hops at 1.1 GHz and
 7,400 at 1.25 GHz. At 1.1 GHz the target rose from 10 to 16 ps, so register
@@ -196,7 +205,7 @@ flow's own count (71, 3,264 and 374 at the three repair steps).
 Power and hold
 --------------
 
-Power is that of the whole sign-offs (k1, k2) on the bench's workload at TT.
+Power is that of the whole sign-offs (k1, k2, k3) on the bench's workload at TT.
 
 .. list-table::
    :header-rows: 1
@@ -206,31 +215,43 @@ Power is that of the whole sign-offs (k1, k2) on the bench's workload at TT.
      - 1.1 GHz, k1
      - 1.25 GHz, v1.1
      - 1.25 GHz, k2
+     - 1.25 GHz, k3
+   * - standard-cell area (sign-off)
+     - 6,257.5 um2
+     - 6,133.4 um2
+     - 6,703.3 um2
+     - 6,199.9 um2
+     - 6,163.9 um2
    * - total power
      - 55.61 mW
      - 56.09 mW
      - 58.83 mW
      - 58.77 mW
+     - 58.61 mW
    * - leakage
      - 1.037 mW
      - 1.038 mW
      - 1.040 mW
      - 1.041 mW
+     - 1.040 mW
    * - clock power
      - 2.67 mW
      - 2.91 mW
      - 2.90 mW
+     - 2.95 mW
      - 2.95 mW
    * - hold buffer area
      - 480.0 um2
      - 264.2 um2
      - 901.3 um2
      - 318.1 um2
+     - 289.2 um2
    * - worst hold at FF
      - +5.8 ps
      - +14.1 ps
      - +11.8 ps
      - +14.7 ps
+     - +14.4 ps
 
 Total power hardly follows the buffer count. It fell 0.06 mW at 1.25 GHz for
 6,925 fewer buffers and rose 0.48 mW at 1.1 GHz for 2,854 fewer, half of it
