@@ -200,14 +200,21 @@ VIEWS_LEFS    := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach kind,L R SL SRAM,
                  $(KIT)/lef/fakeregfile_128x64.lef
 corner_libs    = $$(ls $(LIB_DIR)/*_$(1)_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 views_script   = $(call layout_script,$(1)) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(2).log; exit 1; }
-read_back      = CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=$(1) \
-                 CDIST_LIBS="$(call corner_libs,SS)" CDIST_SIGNOFF=$(VIEWS_SIGNOFF) CDIST_DEF=$(FINAL_DIR)/cdist.def \
-                 $(call layout_script,scripts/check_sdc.tcl)
+# the open timer's libraries at SS: the clock gates' enabled clock arcs carry no
+# condition (scripts/icg_clock_arcs.py), so that shift mode times the gated registers
+TIMER_LIB_DIR  = $(VIEWS_LOGS)/lib
+timer_libs     = $$(ls $(LIB_DIR)/*_SS_*.lib | grep -v _SEQ_) $$(ls $(TIMER_LIB_DIR)/*_SEQ_*_SS_*.lib) \
+                 $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+read_back      = CDIST_LEFS="$(VIEWS_LEFS)" CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=$(1) \
+                 CDIST_LIBS="$(timer_libs)" CDIST_SIGNOFF=$(VIEWS_SIGNOFF) CDIST_DEF=$(FINAL_DIR)/cdist.def \
+                 openroad -no_splash -no_init -exit scripts/check_sdc.tcl
 
 # The SPEF is extracted as the sign-off extracts it, by the open extractor from the
 # final DEF with the kit's LEFs, so that a top times the block on the parasitics that
 # were signed off. The router's own extraction reads 7 to 10 % more wire capacitance,
 # and the views come ahead of the sign-off run, which can't hand over its own file yet.
+# The hand-off SDC is written by the open timer that the sign-off runs, from the same
+# DEF, so that each port delay counts from the register that the sign-off picks.
 views: final
 	mkdir -p $(VIEWS_LOGS)
 	cp $(FINAL_DIR)/cdist.gds $(FINAL_DIR)/cdist.v $(VIEWS_DIR)/
@@ -221,10 +228,18 @@ views: final
 	  CDIST_CORNER=$$corner CDIST_OUT=$(VIEWS_DIR) \
 	  CDIST_LIBS="$(call corner_libs,$${corner})" $(call views_script,scripts/views.tcl,views_$$corner); \
 	done
+	@echo "views: tests/cases/icg_without_arc.lib must fail"
+	mkdir -p $(TIMER_LIB_DIR) && rm -f $(TIMER_LIB_DIR)/*.lib
+	! python3 scripts/icg_clock_arcs.py tests/cases/icg_without_arc.lib $(TIMER_LIB_DIR)/bad.lib.part 2>&1 | tee $(VIEWS_LOGS)/icg_bad.log
+	grep -q "1 clock gates but only 0 enabled CLK arcs" $(VIEWS_LOGS)/icg_bad.log
+	for library in $(LIB_DIR)/*_SEQ_*_SS_*.lib; do \
+	  python3 scripts/icg_clock_arcs.py $$library $(TIMER_LIB_DIR)/$$(basename $$library) || exit 1; \
+	done
 	for mode in func shift; do \
-	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=constraints/$(TAG)_$$mode.sdc \
-	  CDIST_MODE=$$mode CDIST_CORNER=SS CDIST_LIBS="$(call corner_libs,SS)" CDIST_OUT=$(VIEWS_DIR)/cdist_$$mode.sdc \
-	  $(call views_script,scripts/handoff_sdc.tcl,sdc_$$mode); \
+	  CDIST_LEFS="$(VIEWS_LEFS)" CDIST_DEF=$(FINAL_DIR)/cdist.def CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=constraints/$(TAG)_$$mode.sdc \
+	  CDIST_MODE=$$mode CDIST_CORNER=SS CDIST_LIBS="$(timer_libs)" CDIST_OUT=$(VIEWS_DIR)/cdist_$$mode.sdc \
+	  openroad -no_splash -no_init -exit scripts/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/sdc_$$mode.log; exit 1; }; \
 	done
 	CDIST_ODB=$(RESULTS)/6_final.odb CDIST_OUT=$(VIEWS_DIR)/cdist_scan_chains.txt \
 	  $(call views_script,scripts/scan_chain_file.tcl,scan_chains)

@@ -1,8 +1,12 @@
 # A hand-off SDC read back with the hand-off netlist, Liberty and SPEF alone
-# (CDIST_NETLIST, CDIST_LIBS, CDIST_SPEF, CDIST_SDC); fails on every fault found.
+# (CDIST_NETLIST, CDIST_LIBS, CDIST_SPEF, CDIST_SDC), in the timer that the
+# sign-off runs, which links a netlist only over the LEFs (CDIST_LEFS); fails on
+# every fault found.
+foreach lef $::env(CDIST_LEFS) {
+  read_lef $lef
+}
 # With CDIST_SIGNOFF (the sign-off's folder) and CDIST_DEF it also states the
 # difference from the sign-off of that layout.
-source [file join [file dirname [info script]] port_delays.tcl]
 foreach library $::env(CDIST_LIBS) {
   read_liberty $library
 }
@@ -39,7 +43,7 @@ if {[info exists sdc_log]} {
 # inputs that drive nothing, which no constraint can reach
 set unread {}
 foreach port [get_ports -filter "direction == input"] {
-  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0} {
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]] == 0} {
     lappend unread [get_full_name $port]
   }
 }
@@ -87,12 +91,10 @@ foreach reset $asynchronous_inputs {
   }
 }
 
-# the worst slack that the header states, to the hundredth of a ps, with the
-# port delays timed as the sign-off times them
+# the worst slack that the header states, to the hundredth of a ps; this timer
+# counts the port delays from their reference registers as the sign-off does
 if {![regexp {Worst slack at (\S+): setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps} $text -> corner setup hold]} {
   lappend faults "slack: the header states no worst slack"
-} elseif {[catch {restate_port_delays $text} message]} {
-  lappend faults "slack: $message"
 } else {
   foreach side {max min} stated [list $setup $hold] {
     tee -variable report [list report_worst_slack -$side -digits 2]
