@@ -580,8 +580,9 @@ Hand-off views
    * - ``cdist_func.sdc``, ``cdist_shift.sdc``
      - ``scripts/handoff_sdc.tcl``
      - standalone constraints of each mode, with every port delay resolved to
-       a register clock pin of the netlist; read back with the netlist,
-       Liberty and SPEF only (``scripts/check_sdc.tcl``)
+       a register clock pin of the netlist, written and read back in the
+       sign-off's timer with the netlist, Liberty and SPEF only
+       (``scripts/check_sdc.tcl``)
    * - ``cdist_scan_chains.txt``
      - ``scripts/scan_chain_file.tcl``
      - the chains in shift order (``scripts/check_scan_file.py``)
@@ -643,35 +644,41 @@ sign-off's:
      - Hold, hand-off
      - Hold, sign-off
    * - 1.1 GHz, ``func`` (run k1)
-     - +26.43 ps
      - +26.50 ps
-     - +33.15 ps
+     - +26.50 ps
+     - +32.91 ps
      - +32.91 ps
    * - 1.1 GHz, ``shift`` (run k1)
-     - +430.66 ps
      - +430.63 ps
-     - +33.15 ps
+     - +430.63 ps
+     - +32.91 ps
      - +32.91 ps
    * - 1.25 GHz, ``func`` (run k3)
-     - +26.08 ps
      - +24.60 ps
-     - +40.17 ps
+     - +24.60 ps
+     - +39.85 ps
      - +39.85 ps
    * - 1.25 GHz, ``shift`` (run k3)
-     - +415.18 ps
      - +414.99 ps
-     - +40.17 ps
+     - +414.99 ps
+     - +39.85 ps
      - +39.85 ps
 
-The hand-off SDC counts each port delay from a register clock pin of its own
-choice near the mean arrival, which need not be the register that the
-sign-off picked. In the faster grade's functional mode the two differ, and the
-hand-off SDC reads 1.48 ps more setup than the sign-off on the channel 0
-inputs. The open timer reads the same +26.11 ps from the hand-off views, so
-the difference is the reference register's late arrival, not the timer. A top
-that times the faster grade with the hand-off SDC should take 1.5 ps off the
-channel input paths, or count them from the sign-off's reference register,
-``g_channel[0].u_channel.g_entry[0].data_q[82]``.
+Each port delay counts from the register nearest the clock's mean arrival,
+and the hand-off SDC names that register as its ``-reference_pin``. The SDC is
+written in the timer that the sign-off runs, so it names the sign-off's
+register; written in the layout tool's timer, it named another, and the faster
+grade read 1.48 ps more functional setup than the sign-off (run k3). A top
+that times the block in OpenSTA with the kit's Liberty should free the clock
+gates' enabled clock arcs of their condition, as ``scripts/icg_clock_arcs.py``
+does for the read-back: with it, a gate whose scan enable is held at 1 passes
+no clock, and shift mode leaves the gated registers untimed. The figures above
+are those of ``make views`` and ``make views-1250`` on the k1 and k3 layouts
+after that change, and of the release run. They are at SS. At FF the sign-off
+picks its reference registers again: timed at FF in the same timer, the
+hand-off SDC reads worst hold +13.71 ps at 1.1 GHz against the sign-off's
++14.09 ps, and +14.39 ps at 1.25 GHz, equal to it. No own check compares the FF
+figures.
 
 Metal-only ECOs
 ---------------

@@ -66,8 +66,10 @@ SIGNOFF PASS with 29 checks passed).
        1.25 GHz
      - ``flow/config.mk``, ``flow/config_1250.mk``
    * - hand-off SPEF extracted as the sign-off extracts it, and the hand-off
-       SDC's setup and hold stated beside the sign-off's
-     - ``scripts/extract_spef.tcl``, ``scripts/check_sdc.tcl``, ``make views``
+       SDC written and read back in the sign-off's timer, with its setup and
+       hold stated beside the sign-off's (equal in both grades and modes)
+     - ``scripts/extract_spef.tcl``, ``scripts/handoff_sdc.tcl``,
+       ``scripts/check_sdc.tcl``, ``scripts/icg_clock_arcs.py``, ``make views``
    * - path reports that count port delays from the sign-off's reference
        registers, compared with the sign-off by endpoint kind
      - ``make paths``, ``scripts/compare_signoff.py``
@@ -84,10 +86,12 @@ The integration notes give the figures of both grades and the ECO procedure.
 Release 1.2 has these known limits of its own, besides those of release 1.0
 below:
 
-- The hand-off SDC counts port delays from reference registers of its own,
-  not those that the sign-off picked. In the 1.25 GHz grade's functional mode
-  it reads setup 1.48 ps above the sign-off on the channel 0 inputs (run k3),
-  so a top that times that grade with it should take 1.5 ps off those paths.
+- The hand-off SDC states the slack at SS, where it names the sign-off's
+  reference registers. At FF the sign-off picks them again, so hold at FF
+  from the hand-off views can differ a little: timed at FF in the sign-off's
+  timer, the 1.1 GHz hand-off SDC reads +13.71 ps of hold against the
+  sign-off's +14.09 ps (run k1), and the 1.25 GHz one +14.39 ps, equal to it
+  (run k3). No own check compares the FF figures.
 - Worst hold at FF at 1.25 GHz (+14.4 ps, run k3) is a read address into a
   store macro, whose timing view is typical only.
 - Only the 1.1 GHz grade has an ECO sign-off configuration. The ECO stage

@@ -308,7 +308,13 @@ read-back agrees with the sign-off within 0.24 ps::
    check_sdc: mode shift at SS, hand-off setup 430.66 ps and hold 33.15 ps, sign-off 430.63 and 32.91 ps, difference +0.03 and +0.24 ps
 
 In release 1.1 the hand-off SDC read +10.19 ps against the sign-off's
-+18.7 ps. The scan chains are eight of 1,159 or 1,160 flops and one APB chain
++18.7 ps. After this run the hand-off SDC moved to the sign-off's timer (the
+k3 record, section Hand-off views); ``make views`` on this layout then reads
+the sign-off's figures exactly::
+
+   check_sdc: mode func at SS, hand-off setup 26.50 ps and hold 32.91 ps, sign-off 26.50 and 32.91 ps, difference -0.00 and +0.00 ps
+   check_sdc: mode shift at SS, hand-off setup 430.63 ps and hold 32.91 ps, sign-off 430.63 and 32.91 ps, difference -0.00 and +0.00 ps
+ The scan chains are eight of 1,159 or 1,160 flops and one APB chain
 of 76, and the scan shift simulation passed on the routed netlist.
 
 .. image:: ../doc/images/cdist_layout.png
@@ -321,7 +327,8 @@ Open
 * Worst hold at FF (+14.1 ps, an input port) is 1.9 ps under the flow's
   16 ps target. It keeps the 10 ps that the grade needs.
 * The rise in clock power and the larger tree were not traced.
-* The hand-off SDC names a different ``clk_core`` reference register for the
-  port delays (``g_channel[3].u_channel.tx_valid_q``) than the sign-off
-  (``u_merge.skid_data[81]``). At this grade the read-back still agrees with
-  the sign-off within 0.24 ps.
+* The hand-off SDC of this run named a different ``clk_core`` reference
+  register for the port delays (``g_channel[3].u_channel.tx_valid_q``) than
+  the sign-off (``u_merge.skid_data[81]``), and read within 0.24 ps of it.
+  Since the SDC is written in the sign-off's timer it names the sign-off's
+  register.

@@ -326,8 +326,21 @@ from the ``clk_core`` register nearest the mean arrival in the layout tool's
 timing, where the sign-off picks ``g_channel[0].u_channel.g_entry[0].data_q[82]``
 (343.4 ps late at SS). The open timer, given the same layout, the hand-off SPEF
 and the hand-off SDC, read +26.11 ps on the same endpoint, so the difference
-lies in the reference register, not in the timer. The path reports, which take
-the sign-off's reference registers, agree within 0.2 ps. The scan chains are
+lay in the reference register, not in the timer. The path reports, which take
+the sign-off's reference registers, agree within 0.2 ps.
+
+After this run, the hand-off SDC and its read-back moved to the sign-off's
+timer, on the final DEF, with a run-time copy of the restricted libraries whose
+clock gates pass their clock when enabled (``scripts/icg_clock_arcs.py``;
+without it that timer left the gated registers untimed in shift mode and read
++540.5 ps). In the sign-off's timer the constraints pick
+``g_entry[0].data_q[82]`` as the sign-off does, and ``make views-1250`` on the
+same layout reads the sign-off's figures exactly::
+
+   check_sdc: mode func at SS, hand-off setup 24.60 ps and hold 39.85 ps, sign-off 24.60 and 39.85 ps, difference +0.00 and +0.00 ps
+   check_sdc: mode shift at SS, hand-off setup 414.99 ps and hold 39.85 ps, sign-off 414.99 and 39.85 ps, difference +0.00 and +0.00 ps
+
+The release run builds the views in that form. The scan chains are
 eight of 1,159 or 1,160 flops and one APB chain of 76, and the scan shift
 simulation passed on the routed netlist.
 
@@ -338,10 +351,10 @@ Spare cells are drawn white.
 Open
 ----
 
-* The hand-off SDC reads functional setup 1.48 ps above the sign-off, because
-  its port delays count from another reference register. A top that times the
-  block with it sees the channel 0 inputs 1.5 ps better than they were signed
-  off. check_sdc states the difference but does not bound it.
+* The hand-off SDC of this run read functional setup 1.48 ps above the
+  sign-off, because its port delays counted from another reference register.
+  Written in the sign-off's timer since, it reads the sign-off's figures.
+  check_sdc states a difference but does not bound it.
 * Worst hold at FF (+14.4 ps, a read address into ring 3's low macro, whose
   view is typical only) is 1.6 ps under the flow's 16 ps target. It keeps the
   10 ps that the grade needs.

@@ -34,9 +34,8 @@ hold at FF is +14.1 and +14.4 ps, so at least 10 ps stand in both grades for
 what a flat run at a top can lose. Hold buffers fell from 5,966 to 3,112 and
 from 10,733 to 3,398 (`runs/j2-hold-by-cause.rst`). The hand-off SPEF equals
 the sign-off's extraction, and `make paths` agrees with the sign-off within
-1 ps at every endpoint kind. The 1.25 GHz hand-off SDC reads functional setup
-1.48 ps above the sign-off, since it counts port delays from another reference
-register (integration notes, section Estimates). A metal-only ECO stage
+1 ps at every endpoint kind. The hand-off SDC, written in the sign-off's
+timer, reads the sign-off's setup and hold in both grades and modes. A metal-only ECO stage
 (`make eco`) and its sign-off configuration (`signoff/cdist_eco.toml`) were
 proved on the 1.1 GHz layout: run e1 (`runs/e1-eco-trial.rst`) ended SIGNOFF
 PASS with `frozen` passing and no cell added, removed, moved or resized. The
@@ -106,7 +105,7 @@ leaves out.
 | LEF abstract | `build/cdist/views/cdist.lef` | `scripts/views.tcl`, checked by `scripts/check_abstract.py` |
 | Liberty at SS, TT, FF | `build/cdist/views/cdist_SS.lib`, `cdist_TT.lib`, `cdist_FF.lib` | `scripts/views.tcl`, one session a corner, checked by `scripts/check_liberty.py` |
 | SPEF | `build/cdist/views/cdist.spef` | `scripts/extract_spef.tcl`, extracted as the sign-off extracts; `make views` after a sign-off finds it equal to the sign-off's own |
-| SDC, functional and shift | `build/cdist/views/cdist_func.sdc`, `cdist_shift.sdc` | `scripts/handoff_sdc.tcl`, read back by `scripts/check_sdc.tcl` |
+| SDC, functional and shift | `build/cdist/views/cdist_func.sdc`, `cdist_shift.sdc` | `scripts/handoff_sdc.tcl`, read back by `scripts/check_sdc.tcl`, both in the sign-off's timer |
 | scan chain file | `build/cdist/views/cdist_scan_chains.txt` | `scripts/scan_chain_file.tcl`, checked by `scripts/check_scan_file.py` |
 | library restriction | `build/lib` | `scripts/restrict_lib.py` |
 | cell-list check | | `scripts/check_cells.py` (`make check-cells`) |
