@@ -10,7 +10,11 @@ clusters of spare cells for metal-only changes, order their scan chains by
 clock tree leaf after the tree and keep more setup and hold for the top. The
 hand-off SPEF and the path reports now agree with the sign-off. Runs k1
 (1.1 GHz) and k3 (1.25 GHz) are the whole sign-off of the release 1.2
-layouts, both SIGNOFF PASS with 28 checks passed. A metal-only ECO stage and
+layouts, both SIGNOFF PASS with 28 checks passed. The release run built
+commit fdd91dc from a clean checkout and passed ``make signoff`` and ``make
+signoff-1250`` (29 checks passed each, record included) and the release bars
+of both configurations, with each layout byte for byte that of k1 and k3
+(``runs/v1.2-release.rst``). A metal-only ECO stage and
 its sign-off configuration come with the release, and a trial ECO on the
 1.1 GHz layout signed off with its layout frozen against the base (run e1,
 SIGNOFF PASS with 29 checks passed).

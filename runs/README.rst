@@ -304,3 +304,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `metal-only ECO trial <e1-eco-trial.rst>`_
+   * - v1.2, both grades
+     - release
+     - +26.5 and +24.6 (SS)
+     - 0
+     - +14.1 and +14.4 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release run 1.2 <v1.2-release.rst>`_

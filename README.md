@@ -21,28 +21,32 @@ Run k3, the 1.25 GHz grade, by unit: ingress orange, hub yellow, channels 0-3 bl
 
 ## Status
 
-**Release 1.2 layouts, both grades signed off: SIGNOFF PASS.** Run k1
-(`runs/k1-closure-1100.rst`) and run k3 (`runs/k3-closure-1250.rst`) built
-each grade from the committed files and passed every own check, and `signoff
-run ... --record` ended SIGNOFF PASS with 28 checks passed and 6 not
-applicable in each. Both grades keep the RTL, die, pins and pin order of
-release 1.1 and add spare cells (54 clusters, 702 cells and 54 tie cells),
-scan chains ordered by clock-tree leaf, a hold target of 16 ps, one floorplan
-with the APB logic at its pins, and a threshold guard band of 20 ps at
-1.1 GHz and 22 ps at 1.25 GHz, which both keep (+26.5 and +24.6 ps). Worst
-hold at FF is +14.1 and +14.4 ps, so at least 10 ps stand in both grades for
-what a flat run at a top can lose. Hold buffers fell from 5,966 to 3,112 and
-from 10,733 to 3,398 (`runs/j2-hold-by-cause.rst`). The hand-off SPEF equals
-the sign-off's extraction, and `make paths` agrees with the sign-off within
-1 ps at every endpoint kind. The hand-off SDC, written in the sign-off's
-timer, reads the sign-off's setup and hold in both grades and modes. A metal-only ECO stage
-(`make eco`) and its sign-off configuration (`signoff/cdist_eco.toml`) were
-proved on the 1.1 GHz layout: run e1 (`runs/e1-eco-trial.rst`) ended SIGNOFF
-PASS with `frozen` passing and no cell added, removed, moved or resized. The
-release run of 1.2 from a clean checkout is still to come; release 1.1
-(`runs/v1.1-release.rst`, commit 0e41eeb) is the last released state. Nothing
-is open, so there is no `tb/pending` or `signoff/pending`, and no check is
-waived.
+**Release 1.2, both grades signed off: SIGNOFF PASS.** The release run
+(`runs/v1.2-release.rst`) built the tree of commit fdd91dc from a clean
+checkout: `make signoff` and `make signoff-1250` passed every own check and
+ended SIGNOFF PASS with 29 checks passed each, record included, and `signoff
+run ... --release` on the same build passed for both configurations (63 min
+for the four at 8 cores). Each grade's layout is byte for byte that of its
+closure run: k1 for 1.1 GHz (`runs/k1-closure-1100.rst`) and k3 for 1.25 GHz
+(`runs/k3-closure-1250.rst`), whose `signoff run ... --record` ended SIGNOFF
+PASS with 28 checks passed and 6 not applicable. Both grades keep the RTL,
+die, pins and pin order of release 1.1 and add spare cells (54 clusters, 702
+cells and 54 tie cells), scan chains ordered by clock-tree leaf, a hold target
+of 16 ps, one floorplan with the APB logic at its pins, and a threshold guard
+band of 20 ps at 1.1 GHz and 22 ps at 1.25 GHz, which both keep (+26.5 and
++24.6 ps). Worst hold at FF is +14.1 and +14.4 ps, so at least 10 ps stand in
+both grades for what a flat run at a top can lose. Hold buffers fell from
+5,966 to 3,112 and from 10,733 to 3,398 (`runs/j2-hold-by-cause.rst`). The
+hand-off SPEF equals the sign-off's extraction, and `make paths` agrees with
+the sign-off within 1 ps at every endpoint kind. The hand-off SDC, written in
+the sign-off's timer, reads the sign-off's setup and hold in both grades and
+modes. A metal-only ECO stage (`make eco`) and its sign-off configuration
+(`signoff/cdist_eco.toml`) were proved on the 1.1 GHz layout: run e1
+(`runs/e1-eco-trial.rst`) ended SIGNOFF PASS with `frozen` passing and no cell
+added, removed, moved or resized; the trial is not released. Later commits
+touch only documents and run records. Release 1.1 is recorded in
+`runs/v1.1-release.rst`. Nothing is open, so there is no `tb/pending` or
+`signoff/pending`, and no check is waived.
 
 Each grade's figures name the run and the commit whose tree it built: run k1
 (commit 0c93bb6) for 1.1 GHz and run k3 (commit 0daae08) for 1.25 GHz; the
