@@ -43,6 +43,7 @@ step check-cells-1250 make check-cells-place-1250
 step paths-place-1250 make paths-place-1250
 step equivalence-1250 make equivalence-1250
 step early-1250 make early-1250
+step eco-config-1250 signoff validate signoff/cdist_1250_eco.toml
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
