@@ -701,7 +701,8 @@ three steps:
    GDS then run with the threshold swap off, since the swap resizes cells.
    The layout goes to ``build/cdist/eco/NAME`` (``build/cdist_1250/eco/NAME``)
    with ``changes.txt``, the list of changed pins and rerouted nets.
-3. Sign off with ``signoff run signoff/cdist_eco.toml -D patch=NAME``. The
+3. Sign off with ``signoff run signoff/cdist_eco.toml -D patch=NAME``, or
+   ``signoff/cdist_1250_eco.toml`` for the faster grade. The
    configuration takes the grade's limits and settings, the ECO's DEF and GDS,
    and the base's synthesized netlist as the reference for ``equiv``, since a
    timing fix keeps the logic. Its ``[frozen]`` section compares the layout
@@ -710,8 +711,8 @@ three steps:
    ``logic``, with the power grid layers M8, M9 and V8. ``-D base=...`` and
    ``-D eco_dir=...`` point it at another base.
 
-The 1.25 GHz grade has no ECO configuration yet. It would be a copy of
-``signoff/cdist_eco.toml`` on the files and limits of ``cdist_1250``.
+The 1.25 GHz grade's configuration is that of the 1.1 GHz grade on the files,
+limits and constraints of ``cdist_1250``; run e2 proved it (below).
 
 The trial patch ``eco/hold_channel_inputs.tcl`` puts a buffer pair in front
 of ``g_channel[3].u_channel.rx_data_q[47]`` and ``rx_data_q[2]``, two of the
@@ -750,6 +751,18 @@ same channel had a little less hold than ``rx_data_q[2]`` in run k1 (+14.77
 against +14.81 ps) and was left as it was. A hold patch should therefore take
 every endpoint below its aim from the sign-off's own path table, whose slack
 is not rounded.
+
+At 1.25 GHz, run e2 put pairs from ``eco/hold_worst_1250.tcl`` in front of
+the three pins with the least hold in run k3's path table: a store macro's
+read address ``raddr_in[4]`` (+14.39 to +73.82 ps) and two scan inputs in
+channels 3 and 2 (+14.64 to +47.41 ps, +14.79 to +41.89 ps). Its whole
+sign-off with ``signoff/cdist_1250_eco.toml`` ended SIGNOFF PASS with 29
+checks passed and ``frozen`` passing (no cell added, removed, resized or
+moved; 15 nets routed again, three of them neighbours that the router moved).
+Worst hold rose from +14.39 to +14.92 ps and worst setup from +24.60 to
++26.20 ps. The stage picks the cluster nearest a cell's origin, which for a
+macro is its corner, so a macro pin far from that corner gets a longer detour
+than it needs.
 
 A functional change takes more steps, because no tool computes the patch:
 

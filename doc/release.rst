@@ -17,7 +17,10 @@ of both configurations, with each layout byte for byte that of k1 and k3
 (``runs/v1.2-release.rst``). A metal-only ECO stage and
 its sign-off configuration come with the release, and a trial ECO on the
 1.1 GHz layout signed off with its layout frozen against the base (run e1,
-SIGNOFF PASS with 29 checks passed).
+SIGNOFF PASS with 29 checks passed). After the release run, the faster grade
+got its own ECO sign-off configuration, proved by a trial on the released
+1.25 GHz layout (run e2, SIGNOFF PASS with 29 checks passed); it changes no
+released file.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +84,11 @@ SIGNOFF PASS with 29 checks passed).
      - ``make hold-buffers``, ``scripts/hold_buffers.py``
    * - the README's figure table written from the run's reports
      - ``make readme-figures``, ``scripts/readme_figures.py``
-   * - metal-only ECO stage, the ECO sign-off configuration of the 1.1 GHz
-       grade and a trial patch
+   * - metal-only ECO stage, the ECO sign-off configuration of each grade and
+       a trial patch for each
      - ``make eco``, ``flow/eco.tcl``, ``signoff/cdist_eco.toml``,
-       ``eco/hold_channel_inputs.tcl``
+       ``signoff/cdist_1250_eco.toml``, ``eco/hold_channel_inputs.tcl``,
+       ``eco/hold_worst_1250.tcl``
 
 The integration notes give the figures of both grades and the ECO procedure.
 Release 1.2 has these known limits of its own, besides those of release 1.0
@@ -98,9 +102,8 @@ below:
   (run k3). No own check compares the FF figures.
 - Worst hold at FF at 1.25 GHz (+14.4 ps, run k3) is a read address into a
   store macro, whose timing view is typical only.
-- Only the 1.1 GHz grade has an ECO sign-off configuration. The ECO stage
-  offers only the hold buffer pair as a patch command, so a functional change
-  writes its own connections.
+- The ECO stage offers only the hold buffer pair as a patch command, so a
+  functional change writes its own connections, and none was tried.
 - Spare flops are on no scan chain, so a register built from one in an ECO is
   tested only by functional patterns.
 

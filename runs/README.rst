@@ -313,3 +313,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `release run 1.2 <v1.2-release.rst>`_
+   * - e2, ECO on k3
+     - sign-off
+     - +26.2 (SS)
+     - 0
+     - +14.9 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `metal-only ECO trial at 1.25 GHz <e2-eco-trial-1250.rst>`_

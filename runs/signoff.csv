@@ -31,6 +31,22 @@ cdist_1250,setup_slack_ns,0.024599
 cdist_1250,synth_cells,27215
 cdist_1250,timed_endpoints,40270
 cdist_1250,wire_length_um,319308
+cdist_1250_eco,bench_ingress_to_flit_cycles,4
+cdist_1250_eco,bench_readback_cycles_per_frame,16
+cdist_1250_eco,bench_write_cycles_per_frame,16
+cdist_1250_eco,cell_area_um2,6163.9
+cdist_1250_eco,core_area_um2,12430.9
+cdist_1250_eco,die_area_um2,12947.6
+cdist_1250_eco,excepted_endpoints,304
+cdist_1250_eco,exceptions,14
+cdist_1250_eco,hold_slack_ns,0.014916
+cdist_1250_eco,max_delays_ns,0.8
+cdist_1250_eco,period_ns,0.8
+cdist_1250_eco,power_mw,58.6095
+cdist_1250_eco,setup_slack_ns,0.026197
+cdist_1250_eco,synth_cells,27215
+cdist_1250_eco,timed_endpoints,40270
+cdist_1250_eco,wire_length_um,319375
 cdist_eco,bench_ingress_to_flit_cycles,4
 cdist_eco,bench_readback_cycles_per_frame,16
 cdist_eco,bench_write_cycles_per_frame,16

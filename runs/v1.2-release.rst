@@ -10,7 +10,10 @@ floorplan and scan checks, the scan shift, the X check and the whole sign-off
 with its record compared; then ``signoff run signoff/cdist.toml --release -j 8``
 and ``signoff run signoff/cdist_1250.toml --release -j 8`` on the same build,
 each into a folder of its own. The four steps took 63 min at 8 cores (19.1,
-17.0, 12.9 and 13.6 min). Later commits touch only documents and run records.
+17.0, 12.9 and 13.6 min). Later commits add the 1.25 GHz grade's ECO sign-off
+configuration, its trial patch (run e2) and a CI step that reads it, and touch
+documents and run records; no input of either layout or of its sign-off
+changed.
 
 Every own check first failed on its bad input and then passed, in both grades:
 check_sdc with 5 faults in the bad case and a clean read-back of both modes,

@@ -40,13 +40,16 @@ both grades for what a flat run at a top can lose. Hold buffers fell from
 hand-off SPEF equals the sign-off's extraction, and `make paths` agrees with
 the sign-off within 1 ps at every endpoint kind. The hand-off SDC, written in
 the sign-off's timer, reads the sign-off's setup and hold in both grades and
-modes. A metal-only ECO stage (`make eco`) and its sign-off configuration
-(`signoff/cdist_eco.toml`) were proved on the 1.1 GHz layout: run e1
-(`runs/e1-eco-trial.rst`) ended SIGNOFF PASS with `frozen` passing and no cell
-added, removed, moved or resized; the trial is not released. Later commits
-touch only documents and run records. Release 1.1 is recorded in
-`runs/v1.1-release.rst`. Nothing is open, so there is no `tb/pending` or
-`signoff/pending`, and no check is waived.
+modes. A metal-only ECO stage (`make eco`, `make eco-1250`) and a sign-off
+configuration of an ECO for each grade (`signoff/cdist_eco.toml`,
+`signoff/cdist_1250_eco.toml`) were proved on the released layouts: runs e1
+(`runs/e1-eco-trial.rst`) and e2 (`runs/e2-eco-trial-1250.rst`) ended SIGNOFF
+PASS with `frozen` passing and no cell added, removed, moved or resized; the
+trials are not released. Later commits add the 1.25 GHz ECO configuration, its
+trial patch and the CI step that reads it, and touch documents and run
+records; no input of either released layout or of its sign-off changed.
+Release 1.1 is recorded in `runs/v1.1-release.rst`. Nothing is open, so there
+is no `tb/pending` or `signoff/pending`, and no check is waived.
 
 Each grade's figures name the run and the commit whose tree it built: run k1
 (commit 0c93bb6) for 1.1 GHz and run k3 (commit 0daae08) for 1.25 GHz; the
@@ -146,7 +149,7 @@ cell check, the cell-list check, equivalence of the placed netlist with the RTL,
 sign-off command's early checks on the placed DEF, and shows that each of the
 project's own checks fails on its bad input, and reads the ECO sign-off
 configuration; then the same for the 1.25 GHz grade, with its design and bench
-checks and its placement path summary.
+checks, its placement path summary and its ECO sign-off configuration.
 
 `build/` is best a link to a folder under `/var/cache`; stages are redone when
 the content of their inputs changes.
@@ -168,10 +171,10 @@ the content of their inputs changes.
 | `tb/`, `model/` | the self-checking bench and the reference model; the protocol models for `make model` |
 | `constraints/` | SDC by mode: `cdist_func.sdc`, `cdist_shift.sdc`, and the 1.25 GHz grade's `cdist_1250_*.sdc`, which source them |
 | `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
-| `eco/` | patches for the ECO stage (the trial of run e1) |
+| `eco/` | patches for the ECO stage (the trials of runs e1 and e2) |
 | `scripts/` | library restriction, own checks, outline, timing and picture scripts |
 | `design.json`, `design_1250.json` | each grade's design description: sources, clocks, bench runs, flow settings |
-| `signoff/` | the sign-off configuration of each grade, that of an ECO of the 1.1 GHz grade, and the specification's locked limits |
+| `signoff/` | the sign-off configuration of each grade, that of an ECO of each grade, and the specification's locked limits |
 | `doc/` | the plan (specification), interface, integration notes, design review |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the machine's tools |
