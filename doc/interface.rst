@@ -10,6 +10,11 @@ Channel 0 is the master die's own configuration network. Channels 1, 2 and 3
 are the interposer links to dies 1, 2 and 3. Bit N of a die mask addresses
 channel N.
 
+The page describes release 1.2 and revision 1.3. Revision 1.3 adds the
+``DIE_ENABLE`` register, so that a stack can be built or run with a secondary
+die left unconfigured (section Die enable, revision 1.3). Everything else is
+the same in both.
+
 Ports
 -----
 
@@ -445,7 +450,7 @@ the registers live in the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43440001
+     - 0x43440001 (1.2), 0x43440002 (1.3)
      - block identifier and version
    * - 0x004
      - ``STATUS``
@@ -474,6 +479,11 @@ the registers live in the core domain.
      - RO
      - 0
      - [31:0] packets whose trailer was checked, good or bad, wrapping
+   * - 0x018
+     - ``DIE_ENABLE``
+     - RW
+     - 0x0000000F
+     - [3:0] bit N enables channel N (revision 1.3, unlisted in 1.2)
    * - 0x020 + 4N
      - ``CHN_FRAME``
      - RO
@@ -494,6 +504,48 @@ Where a hardware event and a software write meet on one register in one
 cycle, the hardware event wins: a sticky bit that is set and cleared in one
 cycle stays set, and a count that is bumped while it is read gives the value
 before the bump.
+
+Die enable, revision 1.3
+------------------------
+
+``DIE_ENABLE`` names the channels that packets may use. Bit N enables channel
+N, and bits [31:4] are reserved. A core reset sets it to 0x0000000F, and an
+APB reset leaves it. Release 1.2 behaves as if it always held 0xF.
+
+When a header is decoded, its die mask is ANDed with ``DIE_ENABLE``. The
+result is the packet's die mask for every later step. It names the channels
+that get the header, data and end flits and that the broadcast waits for, the
+CRC domains that take the data and are checked, the bits of ``CRC_RESULT``
+that a check sets, the rings that the readback command reads, the merge
+order, and the die mask of the output header beat. The header flit's payload
+is still the header beat as it came in, with only the readback tag and bits
+[127:104] replaced, so its bits [3:0] keep the front end's mask. The header
+check and the trailer CRC cover the beats as sent.
+
+A header is good only if its mask after the cut is not zero. A header that
+names only disabled channels, and every header while ``DIE_ENABLE`` is 0, is
+therefore treated like a header with an empty mask. It issues nothing, takes
+no readback tag and no queue slot, sets ``STATUS.header_error`` and holds the
+ingress until software clears the error (section Packets at the ingress).
+
+A header is decoded in the ``clk_core`` cycle after the rising edge at which
+it is accepted at ``ing_*``, and it takes the value that ``DIE_ENABLE`` holds
+in that cycle. A write to ``DIE_ENABLE`` takes effect at one ``clk_core``
+rising edge, which lies after ``apb_psel`` rises and before ``apb_pready``
+rises. So a header accepted at that edge or later is cut with the new value,
+and a header accepted before it keeps the old one, even while it still waits
+in the ingress, at the hub or for a readback queue slot. A packet under way
+keeps its mask to its end flit, and a readback keeps it to the end of its
+output packet. Software that needs a packet cut with a new value waits for
+the end of the write before it sends the header.
+
+A disabled channel otherwise works as before. Its link state, its credits in
+both directions, its return ring and its flush all go on, and flits already
+queued for it are still sent. A broadcast whose mask is cut to other channels
+does not wait for the disabled channel, even when that die gives no credits.
+Once the packets decoded before the write have left, the frame-address counter
+and the CRC domain of a disabled channel keep their values, because no later
+packet reaches them.
 
 Per-die CRC domains
 -------------------
@@ -575,3 +627,9 @@ Where requests meet
      - the merge order is unchanged; early frames wait in their ring
    * - APB write to ``RB_TIMEOUT`` while a command waits
      - the new value applies from the next cycle
+   * - header accepted at the edge at which a ``DIE_ENABLE`` write takes
+       effect (revision 1.3)
+     - the header is cut with the new value
+   * - ``DIE_ENABLE`` written while a packet is under way or its header
+       waits at the hub (revision 1.3)
+     - the packet keeps the mask it was decoded with
