@@ -200,21 +200,24 @@ VIEWS_LEFS    := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach kind,L R SL SRAM,
                  $(KIT)/lef/fakeregfile_128x64.lef
 corner_libs    = $$(ls $(LIB_DIR)/*_$(1)_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 views_script   = $(call layout_script,$(1)) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(2).log; exit 1; }
-# the open timer's libraries at SS: the clock gates' enabled clock arcs carry no
-# condition (scripts/icg_clock_arcs.py), so that shift mode times the gated registers
+# the open timer's libraries at corner $(1), SS unless named: the clock gates' enabled clock
+# arcs carry no condition (scripts/icg_clock_arcs.py), so that shift mode times the gated registers
 TIMER_LIB_DIR  = $(VIEWS_LOGS)/lib
-timer_libs     = $$(ls $(LIB_DIR)/*_SS_*.lib | grep -v _SEQ_) $$(ls $(TIMER_LIB_DIR)/*_SEQ_*_SS_*.lib) \
+timer_libs     = $$(ls $(LIB_DIR)/*_$(or $(1),SS)_*.lib | grep -v _SEQ_) $$(ls $(TIMER_LIB_DIR)/*_SEQ_*_$(or $(1),SS)_*.lib) \
                  $(KIT)/lib/NLDM/fakeregfile_128x64.lib
-read_back      = CDIST_LEFS="$(VIEWS_LEFS)" CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=$(1) \
-                 CDIST_LIBS="$(timer_libs)" CDIST_SIGNOFF=$(VIEWS_SIGNOFF) CDIST_DEF=$(FINAL_DIR)/cdist.def \
-                 openroad -no_splash -no_init -exit scripts/check_sdc.tcl
+# read-back of hand-off SDC $(1): alone at SS on the hand-off SPEF, or with corner $(2) against
+# the sign-off's timing there on its own parasitics, $(3) naming every corner compared
+read_back      = CDIST_LEFS="$(VIEWS_LEFS)" CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SDC=$(1) CDIST_CORNER=$(or $(2),SS) \
+                 CDIST_LIBS="$(call timer_libs,$(2))" \
+                 $(if $(2),CDIST_SIGNOFF=$(VIEWS_SIGNOFF) CDIST_DEF=$(FINAL_DIR)/cdist.def CDIST_CORNERS="$(3)",CDIST_SPEF=$(VIEWS_DIR)/cdist.spef) \
+                 openroad -threads 4 -no_splash -no_init -exit scripts/check_sdc.tcl
 
 # The SPEF is extracted as the sign-off extracts it, by the open extractor from the
 # final DEF with the kit's LEFs, so that a top times the block on the parasitics that
-# were signed off. The router's own extraction reads 7 to 10 % more wire capacitance,
-# and the views come ahead of the sign-off run, which can't hand over its own file yet.
+# were signed off; the router's own extraction reads 7 to 10 % more wire capacitance.
 # The hand-off SDC is written by the open timer that the sign-off runs, from the same
-# DEF, so that each port delay counts from the register that the sign-off picks.
+# DEF, so that each port delay counts from the register that the sign-off picks. The
+# views follow the sign-off run, whose record both are compared with.
 views: final
 	mkdir -p $(VIEWS_LOGS)
 	cp $(FINAL_DIR)/cdist.gds $(FINAL_DIR)/cdist.v $(VIEWS_DIR)/
@@ -232,7 +235,7 @@ views: final
 	mkdir -p $(TIMER_LIB_DIR) && rm -f $(TIMER_LIB_DIR)/*.lib
 	! python3 scripts/icg_clock_arcs.py tests/cases/icg_without_arc.lib $(TIMER_LIB_DIR)/bad.lib.part 2>&1 | tee $(VIEWS_LOGS)/icg_bad.log
 	grep -q "1 clock gates but only 0 enabled CLK arcs" $(VIEWS_LOGS)/icg_bad.log
-	for library in $(LIB_DIR)/*_SEQ_*_SS_*.lib; do \
+	for library in $(LIB_DIR)/*_SEQ_*.lib; do \
 	  python3 scripts/icg_clock_arcs.py $$library $(TIMER_LIB_DIR)/$$(basename $$library) || exit 1; \
 	done
 	for mode in func shift; do \
@@ -248,10 +251,19 @@ views: final
 	grep -E "FAULT (standalone|constraints)|check_sdc:" $(VIEWS_LOGS)/check_sdc_bad.log
 	grep -q "no_such_port" $(VIEWS_LOGS)/check_sdc_bad.log
 	grep -q "output ports missing set_output_delay" $(VIEWS_LOGS)/check_sdc_bad.log
-	for mode in func shift; do \
+	@echo "views: the functional SDC without its reference registers must fail against the sign-off at FF"
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/cdist_func.sdc > $(VIEWS_LOGS)/no_reference.sdc
+	! $(call read_back,$(VIEWS_LOGS)/no_reference.sdc,FF,SS TT FF) > $(VIEWS_LOGS)/check_sdc_bad_FF.log 2>&1
+	grep -E "FAULT bound" $(VIEWS_LOGS)/check_sdc_bad_FF.log
+	corners="SS TT FF"; for mode in func shift; do \
 	  $(call read_back,$(VIEWS_DIR)/cdist_$$mode.sdc) > $(VIEWS_LOGS)/check_sdc_$$mode.log 2>&1 \
 	    || { grep -E "FAULT|check_sdc|Error" $(VIEWS_LOGS)/check_sdc_$$mode.log; exit 1; }; \
 	  grep "check_sdc:" $(VIEWS_LOGS)/check_sdc_$$mode.log; \
+	  for corner in $$corners; do \
+	    $(call read_back,$(VIEWS_DIR)/cdist_$$mode.sdc,$${corner},$$corners) > $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log 2>&1 \
+	      || { grep -E "FAULT|check_sdc|Error" $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log; exit 1; }; \
+	    grep "check_sdc:" $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log; \
+	  done; \
 	done
 	@echo "views: tests/cases/abstract_bad.lef must fail"
 	! python3 scripts/check_abstract.py tests/cases/abstract_bad.lef | tee $(VIEWS_LOGS)/check_abstract_bad.log

@@ -632,37 +632,111 @@ The hand-off SPEF equals the sign-off's own extraction of the same layout but
 for its date, in both grades (runs k1 and k3), so a top that times the block
 with the hand-off views sees the parasitics that were signed off. The header
 of each hand-off SDC states the worst setup and hold at SS with the netlist,
-that SPEF and the SDC alone, and ``make views`` sets them beside the
-sign-off's:
+that SPEF and the SDC alone, and ``make views`` reads the SDC back with these
+views and holds the slack to the header's.
+
+``make views`` then times each mode again at every corner that the sign-off
+times, SS, TT and FF for setup and hold alike, in one session a corner, with
+that corner's libraries and the sign-off's own parasitics of that corner, and
+sets the worst setup and hold beside the sign-off's. ASAP7 has one set of RC
+rules, so the sign-off's three parasitics files hold one extraction, and the
+hand-off SPEF equals each of them but for its date. The figures below, in ps,
+are those of runs k1 (1.1 GHz) and k3 (1.25 GHz).
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade and mode
+   * - Grade, mode and corner
      - Setup, hand-off
      - Setup, sign-off
+     - Setup, difference
      - Hold, hand-off
      - Hold, sign-off
-   * - 1.1 GHz, ``func`` (run k1)
-     - +26.50 ps
-     - +26.50 ps
-     - +32.91 ps
-     - +32.91 ps
-   * - 1.1 GHz, ``shift`` (run k1)
-     - +430.63 ps
-     - +430.63 ps
-     - +32.91 ps
-     - +32.91 ps
-   * - 1.25 GHz, ``func`` (run k3)
-     - +24.60 ps
-     - +24.60 ps
-     - +39.85 ps
-     - +39.85 ps
-   * - 1.25 GHz, ``shift`` (run k3)
-     - +414.99 ps
-     - +414.99 ps
-     - +39.85 ps
-     - +39.85 ps
+     - Hold, difference
+   * - 1.1 GHz, ``func``, SS
+     - +26.50
+     - +26.50
+     - 0.00
+     - +32.91
+     - +32.91
+     - 0.00
+   * - 1.1 GHz, ``func``, TT
+     - +183.59
+     - +185.09
+     - -1.50
+     - +20.53
+     - +19.21
+     - +1.32
+   * - 1.1 GHz, ``func``, FF
+     - +245.96
+     - +246.41
+     - -0.45
+     - +13.71
+     - +14.09
+     - -0.38
+   * - 1.1 GHz, ``shift``, SS
+     - +430.63
+     - +430.63
+     - 0.00
+     - +32.91
+     - +32.91
+     - 0.00
+   * - 1.1 GHz, ``shift``, TT
+     - +599.73
+     - +599.73
+     - 0.00
+     - +20.53
+     - +19.21
+     - +1.32
+   * - 1.1 GHz, ``shift``, FF
+     - +691.91
+     - +691.91
+     - 0.00
+     - +13.71
+     - +14.09
+     - -0.38
+   * - 1.25 GHz, ``func``, SS
+     - +24.60
+     - +24.60
+     - 0.00
+     - +39.85
+     - +39.85
+     - 0.00
+   * - 1.25 GHz, ``func``, TT
+     - +109.62
+     - +109.59
+     - +0.03
+     - +24.63
+     - +24.63
+     - 0.00
+   * - 1.25 GHz, ``func``, FF
+     - +151.23
+     - +151.02
+     - +0.21
+     - +14.39
+     - +14.39
+     - 0.00
+   * - 1.25 GHz, ``shift``, SS
+     - +414.99
+     - +414.99
+     - 0.00
+     - +39.85
+     - +39.85
+     - 0.00
+   * - 1.25 GHz, ``shift``, TT
+     - +547.42
+     - +547.42
+     - 0.00
+     - +24.63
+     - +24.63
+     - 0.00
+   * - 1.25 GHz, ``shift``, FF
+     - +622.40
+     - +622.40
+     - 0.00
+     - +14.39
+     - +14.39
+     - 0.00
 
 Each port delay counts from the register nearest the clock's mean arrival,
 and the hand-off SDC names that register as its ``-reference_pin``. The SDC is
@@ -671,14 +745,35 @@ register; written in the layout tool's timer, it named another, and the faster
 grade read 1.48 ps more functional setup than the sign-off (run k3). A top
 that times the block in OpenSTA with the kit's Liberty should free the clock
 gates' enabled clock arcs of their condition, as ``scripts/icg_clock_arcs.py``
-does for the read-back: with it, a gate whose scan enable is held at 1 passes
-no clock, and shift mode leaves the gated registers untimed. The figures above
-are those of ``make views`` and ``make views-1250`` on the k1 and k3 layouts
-after that change, and of the release run. They are at SS. At FF the sign-off
-picks its reference registers again: timed at FF in the same timer, the
-hand-off SDC reads worst hold +13.71 ps at 1.1 GHz against the sign-off's
-+14.09 ps, and +14.39 ps at 1.25 GHz, equal to it. No own check compares the FF
-figures.
+does for the read-back at every corner: with it, a gate whose scan enable is
+held at 1 passes no clock, and shift mode leaves the gated registers untimed.
+
+The SDC is written at SS, and there the two readings agree. The sign-off picks
+its reference registers again at TT and at FF, while the hand-off SDC keeps
+those of SS, so at those corners every port path moves by the gap between the
+two registers' clock arrivals, the late arrival for setup and the early one
+for hold. Where the worst path starts or ends at a port, the difference in the
+table equals that gap to within 0.01 ps, and where it runs between registers,
+as for shift setup, the two readings agree. The largest gap is at 1.1 GHz and
+TT, where the sign-off counts the ``clk_core`` ports from
+``g_channel[0].u_channel.g_entry[0].data_q[109]``. The clock reaches the
+hand-off SDC's ``u_merge.skid_data[81]`` 1.32 ps later on the early arrival
+and 1.49 ps sooner on the late one, so the worst hold, at input
+``ch3_rx_data[47]``, reads 1.32 ps more, and the worst setup, at output
+``ch1_tx_data[26]``, 1.50 ps less.
+
+The read-back fails when a difference passes its bound. At SS the bound is
+0.011 ps, the rounding of the header. At TT and FF it is the widest gap between
+the two files' reference registers of a clock plus 0.011 ps, and the gap
+itself may not pass 2 ps, a quarter of the 8 ps hold uncertainty. In the
+measured runs the gaps are at most 1.49 ps for setup and 1.32 ps for hold. The
+read-back also fails when the sign-off's record lacks the setup or hold figure
+of a corner that it times, and when the sign-off's parasitics or timed
+constraints of that corner are missing. Before the views' own SDCs, it must
+fail on the functional SDC with its reference registers removed, which reads
+144 ps less hold than the sign-off at FF in run k1. On a layout without a
+sign-off of its own, as when ``make signoff`` writes the views ahead of the
+sign-off run, the comparison says so and states no difference.
 
 Metal-only ECOs
 ---------------
