@@ -265,6 +265,90 @@ hold.
 Header and trailer beats are packet overhead and are left out of both
 throughput figures.
 
+Revision 1.3
+------------
+
+Revision 1.3 adds the die enable (interface specification, section Die
+enable, revision 1.3). Its bench and model are those of release 1.2 with
+additions only, so every check above still holds. The model keeps
+``DIE_ENABLE``, cuts each header's mask with the value it holds when the
+header is accepted, takes a mask cut to zero as an empty mask, and still
+expects the header beat as it came in as the header flit's payload. It
+expects ``ID`` to read 0x43440002, and the ``regs`` run tries 0x058 in place
+of 0x018 among the unlisted addresses.
+
+The runs stay the same twelve. Six of them end with a phase of their own,
+after the release 1.2 phases, which so see the same traffic as before. The
+model takes a write to ``DIE_ENABLE`` when the transfer has ended, so these
+phases send no header while such a write is on its way, except in the sweep
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Phase for the die enable
+   * - ``regs``
+     - The reset value 0xF, reserved bits (a write of 0xFFFFFFF0 reads 0,
+       all ones read 0xF), ignored address bits [1:0], each channel's bit
+       alone, a read that ends OKAY and leaves every other register as the
+       model has it, the value kept through an APB reset and back at 0xF
+       after a core reset, then traffic to all four dies.
+   * - ``broadcast +seed=1``
+     - Every enable value from 1 to 14, each with a broadcast write, readback
+       and CRC check and a write and readback to a random mask that shares a
+       channel with it. Flits, the uncut header payload included, and output
+       packets, with the cut die mask and only the enabled dies' frames in
+       channel order, are exact. A readback cut to dies 0, 2 and 3 while the
+       dies answer in reverse channel order.
+   * - ``header``
+     - A mask that names only disabled channels, for a write, a readback and
+       a CRC check, followed by beats that look like good headers. Nothing is
+       issued and the error holds until it is cleared. The traffic queued
+       behind is then cut and goes through, and the readback after it shows
+       that the dropped one took no tag. Then ``DIE_ENABLE`` = 0, where a
+       broadcast header is dropped, and recovery once 0xF is written back.
+   * - ``crc``
+     - A broadcast write and two CRC checks, one with a bad trailer, with die
+       2 disabled. ``CRC_RESULT`` shows dies 0, 1 and 3 checked and matching
+       and die 2 unchecked. A later check of die 2 against 0xFFFFFFFF shows
+       that its domain took nothing.
+   * - ``stall +seed=2``
+     - ``DIE_ENABLE`` written from 0xF to 0x5 while a 16-frame broadcast
+       write is under way. That packet reaches all four dies, the packets
+       sent after the write only dies 0 and 2.
+
+       Eight sweeps of a write from 0xF to 0x7 through a stream of CRC checks
+       to dies 0 and 3 with bad trailers, one header every two cycles, each
+       at another phase to the APB clock. Channel 3 must carry a whole
+       prefix of the stream. The first header cut must be accepted no earlier
+       than the rise of ``apb_psel``, and the last one kept no later than the
+       rise of ``apb_pready``. Such checks change no register, so the flits
+       that the model still holds for channel 3 afterwards are the cut ones
+       and are dropped.
+
+       Die 3 giving no credits after a core reset, with ``DIE_ENABLE`` =
+       0x7. Broadcast writes, a readback and a CRC check must drain within
+       3,000 cycles with no flit on channel 3.
+
+       With the readback queue full and the output held, a fifth readback
+       to dies 0 and 3 waits at the hub while a write drops die 3. It keeps
+       die 3, and the packets sent after the write wait behind it and are
+       cut.
+   * - ``rx_faults``
+     - A readback to die 1 that times out, with die 1 disabled before its
+       late answer comes. The answer must still be flushed, leaving the ring
+       empty and all 128 return credits with the die. Then a broadcast
+       readback without die 1, and readbacks with die 1 enabled again, which
+       must come out whole.
+
+The edge at which a write to ``DIE_ENABLE`` takes effect can't be seen at the
+ports, so no run can place a header exactly on it. The sweep bounds the edge
+by the transfer and checks that the stream switches once. That a header
+accepted at that very edge takes the new value rests on the register and the
+ingress edge register being loaded by the same ``clk_core`` edge.
+
 Running
 -------
 
