@@ -31,13 +31,27 @@ endif
 SDC_FUNC     := constraints/$(TAG)_func.sdc
 SDC_SHIFT    := constraints/$(TAG)_shift.sdc
 SIGNOFF_TOML := signoff/$(TAG).toml
+BUILD_TAG    := $(TAG)
+FLOW_EXTRA   :=
+SYNTH_NEEDS  :=
+
+# REV=13-all: the patched RTL of revision 1.3 through the whole flow, as a later
+# all-layer revision would build it, beside the base in a folder of its own
+ifeq ($(REV),13-all)
+BUILD_TAG    := $(TAG)_rev13
+DESIGN_JSON  := eco/$(notdir $(DESIGN_JSON))
+STAMP_TAG    := $(BUILD_TAG)-
+SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
+FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
+SYNTH_NEEDS  := rev13-src
+endif
 # a grade's SDC with the 1.1 GHz file that it sources written in place, for a
 # copy that stands in another folder: $(1) the grade's SDC, $(2) func or shift
 flat_sdc = sed -e '/^source \[file join/r constraints/cdist_$(2).sdc' -e '/^source \[file join/d' $(1)
 
 BUILD      := build
 LIB_DIR    := $(BUILD)/lib
-GRADE_DIR  := $(BUILD)/$(TAG)
+GRADE_DIR  := $(BUILD)/$(BUILD_TAG)
 SYNTH_DIR  := $(GRADE_DIR)/synth
 ORFS_DIR   := $(GRADE_DIR)/orfs
 STAMPS     := $(BUILD)/stamps/$(STAMP_TAG)
@@ -57,6 +71,8 @@ FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG) flow/outline.mk $(filter-out
 # clock gates (instantiated), fractional drives and the SRAM threshold
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
+include mk/rev13.mk
+
 .PHONY: lib synth floorplan place cts groute route final paths-place views report-final check-cells check-cells-place check-floorplan check-place timing-place picture-place \
         equivalence early sim bench model signoff ci clean own-checks-fail
 
@@ -67,7 +83,7 @@ lib:
 
 # synthesis at the slow corner
 SYNTH_INPUTS = $(BUILD)/stamps/lib $(DESIGN_JSON) $(RTL_FILES) $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl
-synth: lib
+synth: lib $(SYNTH_NEEDS)
 	@if $(STAGE) fresh $(STAMP_TAG)synth $(SYNTH_INPUTS); then echo "synth $(GRADE): up to date"; else \
 	  mkdir -p $(SYNTH_DIR) && python3 scripts/design_files.py rtl $(DESIGN_JSON) > $(SYNTH_DIR)/files.f && \
 	  $(call synthesize,$(SYNTH_DIR),$(LIB_DIR),$(SDC_FUNC),$(SYNTH_DIR)/files.f) && \
@@ -79,7 +95,7 @@ place: synth
 	@if $(STAGE) fresh $(STAMP_TAG)place $(PLACE_INPUTS); then echo "place $(GRADE): up to date"; else \
 	  rm -rf $(ORFS_DIR) $(foreach stage,cts groute route final,$(STAMPS)$(stage)) && mkdir -p $(RESULTS) && \
 	  cp $(SYNTH_DIR)/cdist.v $(RESULTS)/1_2_yosys.v && $(call flat_sdc,$(SDC_FUNC),func) > $(RESULTS)/1_2_yosys.sdc && \
-	  $(FLOW) do-1_synth do-floorplan do-place && \
+	  $(FLOW) $(FLOW_EXTRA) do-1_synth do-floorplan do-place && \
 	  CDIST_ODB=$(RESULTS)/3_place.odb CDIST_OUT=$(PLACE_DIR) CDIST_NAME=cdist $(call layout_script,scripts/write_def.tcl) && \
 	  $(STAGE) done $(STAMP_TAG)place $(PLACE_INPUTS); fi
 
@@ -87,25 +103,25 @@ place: synth
 CTS_INPUTS = $(STAMPS)place
 cts: place
 	@if $(STAGE) fresh $(STAMP_TAG)cts $(CTS_INPUTS); then echo "cts $(GRADE): up to date"; else \
-	  $(FLOW) do-cts && $(STAGE) done $(STAMP_TAG)cts $(CTS_INPUTS); fi
+	  $(FLOW) $(FLOW_EXTRA) do-cts && $(STAGE) done $(STAMP_TAG)cts $(CTS_INPUTS); fi
 
 # global route; its hook writes the setup paths at this stage into $(REPORTS)/paths_grt
 GROUTE_DIR := $(GRADE_DIR)/groute
 groute: cts
 	@if $(STAGE) fresh $(STAMP_TAG)groute $(STAMPS)cts; then echo "groute $(GRADE): up to date"; else \
-	  $(FLOW) do-5_1_grt && $(STAGE) done $(STAMP_TAG)groute $(STAMPS)cts; fi
+	  $(FLOW) $(FLOW_EXTRA) do-5_1_grt && $(STAGE) done $(STAMP_TAG)groute $(STAMPS)cts; fi
 	mkdir -p $(GROUTE_DIR)
 	python3 scripts/stage_summary.py $(REPORTS)/paths_grt --stage "global route ($(TAG))" -o $(GROUTE_DIR)/summary.txt > /dev/null
 	head -30 $(GROUTE_DIR)/summary.txt
 
 route: groute
 	@if $(STAGE) fresh $(STAMP_TAG)route $(STAMPS)groute; then echo "route $(GRADE): up to date"; else \
-	  $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(STAGE) done $(STAMP_TAG)route $(STAMPS)groute; fi
+	  $(FLOW) $(FLOW_EXTRA) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(STAGE) done $(STAMP_TAG)route $(STAMPS)groute; fi
 
 FINAL_DIR := $(GRADE_DIR)/final
 final: route
 	@if $(STAGE) fresh $(STAMP_TAG)final $(STAMPS)route; then echo "final $(GRADE): up to date"; else \
-	  $(FLOW) do-finish do-gds && mkdir -p $(FINAL_DIR) && \
+	  $(FLOW) $(FLOW_EXTRA) do-finish do-gds && mkdir -p $(FINAL_DIR) && \
 	  cp $(RESULTS)/6_final.def $(FINAL_DIR)/cdist.def && cp $(RESULTS)/6_final.gds $(FINAL_DIR)/cdist.gds && \
 	  cp $(RESULTS)/6_final.v $(FINAL_DIR)/cdist.v && cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/cdist.sdc && \
 	  $(STAGE) done $(STAMP_TAG)final $(STAMPS)route; fi
@@ -129,13 +145,14 @@ eco:
 	@echo "eco: tests/cases/eco_moves_cell.tcl moves a spare and must be refused"
 	rm -rf $(ECO_WORK)/*/asap7/cdist/eco_bad && mkdir -p $(ECO_WORK)/results/asap7/cdist/eco_bad
 	! CDIST_ECO_BASE=$(abspath $(ECO_BASE))/6_final.odb CDIST_ECO_PATCH=$(abspath tests/cases/eco_moves_cell.tcl) \
-	  CDIST_ECO_CHANGES=$(abspath $(ECO_WORK))/bad_changes.txt \
+	  CDIST_ECO_CHANGES=$(abspath $(ECO_WORK))/bad_changes.txt CDIST_ECO_SPARES=$(abspath $(ECO_WORK))/bad_spares.txt \
 	  $(FLOW) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=eco_bad CDIST_VT_BY_SLACK= \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_WORK)/bad.log 2>&1
 	grep -h "cells differ from the base" $(ECO_WORK)/bad.log
 	rm -rf $(ECO_WORK)/*/asap7/cdist/eco_$(ECO_NAME) $(ECO_FINAL) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	CDIST_ECO_BASE=$(abspath $(ECO_BASE))/6_final.odb CDIST_ECO_PATCH=$(abspath $(PATCH)) CDIST_ECO_CHANGES=$(abspath $(ECO_FINAL))/changes.txt \
+	  CDIST_ECO_SPARES=$(abspath $(ECO_FINAL))/spares.txt \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_FLOW) do-6_report do-gds
 	test -s $(ECO_LOG) && ! grep -q "^vt_by_slack:" $(ECO_LOG)
@@ -289,9 +306,11 @@ check-place: place
 	  $(call layout_script,scripts/check_place.tcl) > $(PLACE_DIR)/check_place.log 2>&1 || { grep -E "FAULT|check_place|Error" $(PLACE_DIR)/check_place.log | head -40; exit 1; }
 	grep "check_place:" $(PLACE_DIR)/check_place.log
 
+FLOORPLAN_DEF  := $(PLACE_DIR)/cdist.def
+FLOORPLAN_ECO  :=
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/cdist.def $(foreach config,$(sort flow/config.mk $(FLOW_CONFIG)),--config $(config)) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
-	  | tee $(PLACE_DIR)/check_floorplan.txt
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) $(foreach config,$(sort flow/config.mk $(FLOW_CONFIG)),--config $(config)) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
+	  $(FLOORPLAN_ECO) | tee $(dir $(FLOORPLAN_DEF))check_floorplan.txt
 
 check-cells-place: place
 	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(PLACE_DIR)/cdist.def
@@ -304,6 +323,7 @@ check-cells: final
 # own simulation checks on a netlist, the routed one unless CHECK_NETLIST names another;
 # each first shows that it fails on its bad input in tests/cases
 CHECK_NETLIST ?= $(FINAL_DIR)/cdist.v
+SCAN_DIR      := $(GRADE_DIR)/scan
 CELL_MODELS   := $(BUILD)/cell_models
 SCAN_CLOCKS   := --clock 0-7=clk_core --clock 8=clk_apb
 XCHECK_DIR    := $(GRADE_DIR)/xcheck
@@ -322,7 +342,7 @@ scan-sim:
 	@echo "scan-sim: the cut chain of tests/cases/scan_cut.v must fail"
 	! { $(call scan_shift,tests/cases/scan_cut.v,scan_cut,$(BUILD)/scan_cut); }
 	grep -q "^SCAN FAIL" $(BUILD)/scan_cut/scan.log
-	$(call scan_shift,$(CHECK_NETLIST),cdist,$(GRADE_DIR)/scan)
+	$(call scan_shift,$(CHECK_NETLIST),cdist,$(SCAN_DIR))
 
 xcheck:
 	$(cell_models)
@@ -359,12 +379,15 @@ picture-place: place
 # unit and routing pictures of the finished layout
 .PHONY: picture
 PICTURE_DIR := $(GRADE_DIR)/picture
+PICTURE_TAG := $(TAG)
+PICTURE_MARK :=
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture: final
 	mkdir -p $(PICTURE_DIR)
 	$(KLAYOUT_PYTHON) scripts/picture_units.py --def $(FINAL_DIR)/cdist.def $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
-	  --out $(PICTURE_DIR)/$(TAG)_layout.png --routed $(PICTURE_DIR)/$(TAG)_routed.png | tee $(PICTURE_DIR)/picture.log
-	cp $(PICTURE_DIR)/$(TAG)_layout.png $(PICTURE_DIR)/$(TAG)_routed.png doc/images/
+	  --out $(PICTURE_DIR)/$(PICTURE_TAG)_layout.png --routed $(PICTURE_DIR)/$(PICTURE_TAG)_routed.png $(PICTURE_MARK) \
+	  | tee $(PICTURE_DIR)/picture.log
+	cp $(PICTURE_DIR)/$(PICTURE_TAG)_layout.png $(PICTURE_DIR)/$(PICTURE_TAG)_routed.png doc/images/
 
 # logic cells by threshold voltage, with leakage and total power of the sign-off's
 # workload run; the count first fails on tests/cases/vt_mix_bad.def
@@ -412,6 +435,12 @@ own-checks-fail: lib place
 	! python3 scripts/check_floorplan.py --def tests/cases/spare_connected.def --config flow/config.mk \
 	    --lef $(K_LEF)/asap7_tech_1x_201209.lef --lef $(LIB_DIR)/asap7sc7p5t_28_R_1x_220121a.lef > $(GRADE_DIR)/spare_connected.log
 	grep -q "^FAIL spare_cells: .*spare_00_buf_0/Y drives eco_net" $(GRADE_DIR)/spare_connected.log
+	! python3 scripts/check_floorplan.py --def tests/cases/spare_connected.def --config flow/config.mk \
+	    --lef $(K_LEF)/asap7_tech_1x_201209.lef --lef $(LIB_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --eco tests/cases/spares_wrong_net.txt > $(GRADE_DIR)/spares_wrong_net.log
+	grep -q "^FAIL spare_cells: .*spare_00_buf_0 is listed as driving other_net" $(GRADE_DIR)/spares_wrong_net.log
+	! python3 scripts/check_patch.py tests/cases/patch_drops_check.patch > $(GRADE_DIR)/patch_drops_check.log
+	grep -q "^FAIL tb/cdist_tb.sv: .*flit sent while link_up is low" $(GRADE_DIR)/patch_drops_check.log
 	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=tests/cases/place_bad.sdc CDIST_LIBS="$(SS_LIBS)" \
 	    $(call layout_script,scripts/check_place.tcl) > $(GRADE_DIR)/check_place_bad.log 2>&1
 	grep -q "no_such_port" $(GRADE_DIR)/check_place_bad.log
@@ -436,18 +465,50 @@ readme-figures:
 	grep -q "drop/VSS: .* can't be read" $(BUILD)/readme/bad.log
 	$(README_FIGURES) $(if $(CHECK),--check)
 
-# the whole sign-off: every stage from the committed files, the hand-off views,
-# the sign-off command and the project's own checks
-signoff: final views report-final check-cells check-floorplan scan-sim xcheck
+# the whole sign-off of a grade: the base from the committed files with the project's
+# own checks, the sign-off command and the hand-off views, whose SDC is compared with
+# the sign-off's timing; then revision 1.3 on that base as a metal-only change, the
+# same way
+ECO_TOML := signoff/$(TAG)_eco.toml
+signoff: final report-final check-cells check-floorplan scan-sim xcheck
 	signoff run $(SIGNOFF_TOML) -j 8
+	$(MAKE) --no-print-directory GRADE=$(GRADE) views
+	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev13
+
+.PHONY: signoff-rev13
+signoff-rev13: rev13-synth
+	$(MAKE) --no-print-directory GRADE=$(GRADE) eco PATCH=eco/die_enable.tcl
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 report-final check-cells check-floorplan scan-sim xcheck
+	signoff run $(ECO_TOML) -j 8
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 views
 
 clean:
 	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/stamps
 
+# Revision 1.3 (REV=13): the views, reports and own checks of the patched layout
+# that make eco wrote, in its own folders
+ifeq ($(REV),13)
+FINAL_DIR      := $(ECO_DIR)/die_enable
+RESULTS        := $(ECO_DIR)/orfs/results/asap7/cdist/eco_die_enable
+VIEWS_DIR      := $(FINAL_DIR)/views
+VIEWS_SIGNOFF  := $(BUILD)/signoff/$(TAG)_eco
+PATHS_DIR      := $(FINAL_DIR)/paths
+PATHS_SIGNOFF  := $(BUILD)/signoff/$(TAG)_eco
+PICTURE_DIR    := $(FINAL_DIR)/picture
+XCHECK_DIR     := $(FINAL_DIR)/xcheck
+SCAN_DIR       := $(FINAL_DIR)/scan
+CHECK_NETLIST  := $(FINAL_DIR)/cdist.v
+RTL_FILES      := $(shell python3 scripts/design_files.py rtl $(REV13_JSON))
+FLOORPLAN_DEF  := $(FINAL_DIR)/cdist.def
+FLOORPLAN_ECO  := --eco $(FINAL_DIR)/spares.txt
+PICTURE_TAG    := $(TAG)_eco
+PICTURE_MARK   := --mark $(FINAL_DIR)/spares.txt
+endif
+
 # the same targets with the grade named: make signoff-1250, make place-1100
 GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
                  check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix hold-buffers \
-                 sim scan-sim xcheck own-checks-fail signoff eco
+                 sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13
 $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 .PHONY: $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS))

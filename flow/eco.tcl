@@ -1,4 +1,5 @@
-# Metal-only ECO: CDIST_ECO_PATCH rewires spares in CDIST_ECO_BASE, the list goes to CDIST_ECO_CHANGES
+# Metal-only ECO: CDIST_ECO_PATCH rewires spares in CDIST_ECO_BASE, the list goes to
+# CDIST_ECO_CHANGES, and the spares in use and cells retired to CDIST_ECO_SPARES
 source $::env(SCRIPTS_DIR)/util.tcl
 
 read_db $::env(CDIST_ECO_BASE)
@@ -111,7 +112,7 @@ proc buffer_pair {register pin} {
     error "eco: $register has no connected pin $pin"
   }
   set source [$iterm getNet]
-  set prefix [free_buffer_pair {*}[$inst getLocation]]
+  set prefix [free_buffer_pair {*}[pin_position $iterm]]
   set first [$block findInst ${prefix}_buf_0]
   set second [$block findInst ${prefix}_buf_1]
   set middle [odb::dbNet_create $block ${prefix}_buf_0_y]
@@ -126,9 +127,467 @@ proc buffer_pair {register pin} {
   puts "eco: $prefix buffers $register/$pin"
 }
 
+# Functional patches
+# A patch names registers, their pins and the spare kit's functions, never a
+# net or gate that synthesis named, so that one script serves every grade.
+
+# The net on a register's pin
+proc register_net {register pin} {
+  set iterm [[find_register $register] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: $register has no connected pin $pin"
+  }
+  return [$iterm getNet]
+}
+
+proc register_pin {register pin} {
+  set iterm [[find_register $register] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $register has no pin $pin"
+  }
+  return $iterm
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc is_signal {iterm} {
+  return [expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}]
+}
+
+proc is_endpoint {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [$master getType] eq "BLOCK"}]
+}
+
+proc is_repeater {inst} {
+  return [expr {![is_endpoint $inst] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]}]
+}
+
+# Loads of a net, seen through buffers and inverters: {pin parity} pairs,
+# where parity 1 means that the pin sees the net's complement
+proc logical_loads {net {parity 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![is_signal $iterm] || [$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        set flip [regexp {^INV} [[$inst getMaster] getName]]
+        lappend loads {*}[logical_loads [$output getNet] [expr {$parity ^ $flip}]]
+      }
+    } else {
+      lappend loads [list $iterm $parity]
+    }
+  }
+  return $loads
+}
+
+# The register pins that a gate's input reaches, up to the first registers
+proc fanout_endpoints {iterm} {
+  set endpoints {}
+  set seen {}
+  set pending [list [$iterm getInst]]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {![is_signal $output] || ![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![is_signal $load] || [$load isOutputSignal]} {
+          continue
+        }
+        if {[is_endpoint [$load getInst]]} {
+          dict set endpoints [string map {\\ ""} [pin_name $load]] 1
+        } else {
+          lappend pending [$load getInst]
+        }
+      }
+    }
+  }
+  return [dict keys $endpoints]
+}
+
+# Loads of a register's output whose fan-out ends only at register pins that
+# match one of the patterns (regular expressions on the plain name). When
+# strict, a load that reaches both kinds can't be split by metal alone, and
+# stops the patch.
+proc loads_reaching {register pin patterns {strict 1}} {
+  set chosen {}
+  foreach load [logical_loads [register_net $register $pin]] {
+    lassign $load iterm parity
+    if {[is_endpoint [$iterm getInst]]} {
+      set endpoints [list [string map {\\ ""} [pin_name $iterm]]]
+    } else {
+      set endpoints [fanout_endpoints $iterm]
+    }
+    set inside 0
+    set outside 0
+    foreach endpoint $endpoints {
+      set match 0
+      foreach pattern $patterns {
+        if {[regexp -- $pattern $endpoint]} {
+          set match 1
+          break
+        }
+      }
+      incr [expr {$match ? "inside" : "outside"}]
+    }
+    if {$strict && $inside > 0 && $outside > 0} {
+      error "eco: [pin_name $iterm] on $register/$pin reaches $inside chosen and $outside other register pins"
+    }
+    if {$inside > 0 && $outside == 0} {
+      lappend chosen $load
+    }
+  }
+  return $chosen
+}
+
+# The cell that drives a pin, seen back through buffers and inverters
+proc logical_driver {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[is_signal $pin] && [$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Loads of a register's output on gates whose every input comes from the
+# given registers alone, such as a compare of a field with a constant
+proc loads_fed_only_by {register pin registers} {
+  set sources [lmap name $registers {[find_register $name] getName}]
+  set chosen {}
+  foreach load [logical_loads [register_net $register $pin]] {
+    lassign $load iterm parity
+    set inst [$iterm getInst]
+    if {[is_endpoint $inst]} {
+      continue
+    }
+    set inside 1
+    foreach input [$inst getITerms] {
+      if {![is_signal $input] || [$input isOutputSignal]} {
+        continue
+      }
+      set driver [logical_driver $input]
+      if {$driver eq "" || [[$driver getInst] getName] ni $sources} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      lappend chosen $load
+    }
+  }
+  return $chosen
+}
+
+# A net that carries a register's output, or its complement with parity 1,
+# taken from a buffer or inverter of its tree, or from the register's own pin
+# when it drives none. Of these, the one whose driver has the shortest way to
+# a free spare of the given function plus, where pins are given, from there
+# on to their centre. A patch so adds only a short wire to a strong driver,
+# never a load to the weak root of a large tree such as a reset.
+proc register_tap {register pin parity function {near {}}} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^(spare_\\d+)_${function}(_\\d+)?\$" [$inst getName] -> prefix] && [spare_is_free $inst $prefix]} {
+      lappend spares [box_centre [$inst getBBox]]
+    }
+  }
+  if {[llength $spares] == 0} {
+    error "eco: no free spare $function is left"
+  }
+  set target {}
+  if {[llength $near] > 0} {
+    set points [lmap iterm $near {pin_position $iterm}]
+    set target [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}] \
+                     [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]]
+  }
+  set candidates {}
+  set pending [list [list [register_pin $register $pin] 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] driver flip
+    set pending [lrange $pending 1 end]
+    set net [$driver getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set root [expr {[$driver getInst] eq [find_register $register]}]
+    if {$flip == $parity} {
+      lassign [pin_position $driver] driver_x driver_y
+      set distance [tcl::mathfunc::min {*}[lmap spare $spares {
+        lassign $spare spare_x spare_y
+        expr {abs($spare_x - $driver_x) + abs($spare_y - $driver_y)
+              + ([llength $target] ? abs([lindex $target 0] - $spare_x) + abs([lindex $target 1] - $spare_y) : 0)}
+      }]]
+      lappend candidates [list $root $distance [$net getName]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[is_signal $iterm] && ![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+        set inverting [regexp {^INV} [[[$iterm getInst] getMaster] getName]]
+        lappend pending [list [[$iterm getInst] findITerm Y] [expr {$flip ^ $inverting}]]
+      }
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "eco: no net carries $register/$pin with parity $parity"
+  }
+  set best [lindex [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $candidates]]] 0]
+  return [[ord::get_db_block] findNet [lindex $best 2]]
+}
+
+# Spare cells by function: the pins of each, output last
+set ::spare_pins {
+  flop {D QN} nand2 {A B Y} nor2 {A B Y} and2 {A B Y} or2 {A B Y}
+  ao22 {A1 A2 B1 B2 Y} xor2 {A B Y} aoi21 {A1 A2 B Y} inv {A Y} buf {A Y}
+}
+
+proc spare_is_free {inst prefix} {
+  set block [ord::get_db_block]
+  set tie_net [$block findNet ${prefix}_tie_net]
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    } elseif {[$iterm getNet] ne $tie_net} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The position of a pin: the centre of its shapes, else of its cell
+proc pin_position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [box_centre [[$iterm getInst] getBBox]]
+}
+
+# The free spare of a function nearest to a point, by the centre of the spare
+# and then by name, so that a rebuilt base gives the same choice
+proc free_spare {function x y} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^(spare_\\d+)_${function}(_\\d+)?\$" [$inst getName] -> prefix]} {
+      continue
+    }
+    if {[spare_is_free $inst $prefix]} {
+      lassign [box_centre [$inst getBBox]] spare_x spare_y
+      lappend candidates [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] [$inst getName]]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "eco: no free spare $function is left"
+  }
+  return [[ord::get_db_block] findInst [lindex [lsort -integer -index 0 [lsort -index 1 $candidates]] 0 1]]
+}
+
+# The tie pin of the spare cluster nearest to the centre of the given pins,
+# for -near: gates placed by it fill that cluster and then its neighbours, so
+# that a group of them stays together
+proc cluster_near {pins} {
+  set points [lmap iterm $pins {pin_position $iterm}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_tie$} [$inst getName]]} {
+      lassign [box_centre [$inst getBBox]] tie_x tie_y
+      lappend candidates [list [expr {abs($tie_x - $x) + abs($tie_y - $y)}] [$inst getName]]
+    }
+  }
+  set tie [[ord::get_db_block] findInst [lindex [lsort -real -index 0 [lsort -index 1 $candidates]] 0 1]]
+  return [list [$tie findITerm L]]
+}
+
+# A new net for a patch, named after the patch's own signal
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet eco_$name] ne "NULL"} {
+    error "eco: net eco_$name exists"
+  }
+  return [odb::dbNet_create $block eco_$name]
+}
+
+# The driver pins of a net, and its loads
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[is_signal $iterm]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Takes the spare of a function nearest to the pins that it will join, and
+# wires it. inputs is a list of pin and net; options: -loads, the pins that
+# its output will drive; -output, a net of the patch that it drives (else
+# eco_NAME is made); -near, the pins whose centre chooses the spare (else the
+# drivers of its inputs and the pins that its output reaches). Returns the
+# output net.
+proc spare_gate {name function inputs args} {
+  set options [dict merge {-loads {} -output "" -near {}} $args]
+  set pins [dict get $::spare_pins $function]
+  if {[llength $inputs] != 2 * ([llength $pins] - 1)} {
+    error "eco: $name: $function takes inputs [lrange $pins 0 end-1]"
+  }
+  set output [dict get $options -output]
+  set near [dict get $options -near]
+  if {[llength $near] == 0} {
+    foreach {pin net} $inputs {
+      foreach iterm [net_pins $net] {
+        if {[$iterm isOutputSignal]} {
+          lappend near $iterm
+        }
+      }
+    }
+    lappend near {*}[dict get $options -loads]
+    if {$output ne ""} {
+      lappend near {*}[net_pins $output]
+    }
+  }
+  if {[llength $near] == 0} {
+    error "eco: $name has no placed pin to go by"
+  }
+  set points [lmap iterm $near {pin_position $iterm}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  set spare [free_spare $function $x $y]
+
+  if {$output eq ""} {
+    set output [eco_net $name]
+  }
+  foreach {pin net} $inputs {
+    spare_connect $spare $pin $net
+  }
+  spare_connect $spare [lindex $pins end] $output
+  foreach iterm [dict get $options -loads] {
+    move_pin $iterm $output
+  }
+  lassign [box_centre [$spare getBBox]] spare_x spare_y
+  puts [format "eco: %-18s %-6s %-18s %6.1f um from its pins' centre" $name $function [$spare getName] \
+          [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  return $output
+}
+
+# Moves an input pin to another net
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+# Cells whose outputs drive nothing, a port aside
+proc unloaded_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_endpoint $inst] || [[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![is_signal $iterm] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0 || [llength [net_pins $net]] > 1} {
+        set loaded 1
+      }
+    }
+    if {$outputs > 0 && !$loaded} {
+      lappend cells [$inst getName]
+    }
+  }
+  return $cells
+}
+
+proc nearest_tie_net {x y} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_tie$} [$inst getName]]} {
+      lassign [box_centre [$inst getBBox]] tie_x tie_y
+      lappend candidates [list [expr {abs($tie_x - $x) + abs($tie_y - $y)}] [$inst getName]]
+    }
+  }
+  set tie [[ord::get_db_block] findInst [lindex [lsort -integer -index 0 [lsort -index 1 $candidates]] 0 1]]
+  return [[$tie findITerm L] getNet]
+}
+
+# Cells that the patch left without a load: their inputs go to the nearest
+# spare tie net and their output nets are removed, so that they load nothing
+# and can serve as spares. Repeated, since a retired cell can unload its driver.
+proc retire_unloaded {before} {
+  set block [ord::get_db_block]
+  set retired {}
+  while {1} {
+    set cells [lmap name [unloaded_cells] {expr {$name in $before || $name in $retired ? [continue] : $name}}]
+    if {[llength $cells] == 0} {
+      break
+    }
+    foreach name $cells {
+      set inst [$block findInst $name]
+      set tie_net [nearest_tie_net {*}[box_centre [$inst getBBox]]]
+      foreach iterm [$inst getITerms] {
+        if {![is_signal $iterm] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          $iterm disconnect
+          odb::dbNet_destroy $net
+        } else {
+          $tie_net setDoNotTouch 0
+          move_pin $iterm $tie_net
+          $tie_net setDoNotTouch 1
+        }
+      }
+      lappend retired $name
+      puts "eco: $name lost its loads and is tied off"
+    }
+  }
+  return $retired
+}
+
 # Patch
+set unloaded_before [unloaded_cells]
 global_route -start_incremental
-source $::env(CDIST_ECO_PATCH)
+# in a scope of its own, so that its names meet none of this script's
+apply {{path} {source $path}} $::env(CDIST_ECO_PATCH)
+set retired [retire_unloaded $unloaded_before]
 
 # Metal only: the cells, their masters and places are those of the base
 set cells_after [cell_state $block]
@@ -187,6 +646,46 @@ puts $file ""
 puts $file "nets routed again:"
 foreach name [lsort $touched] {
   puts $file "  $name"
+}
+
+# Spares by cluster: those taken and those left
+set used {}
+set left {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_([a-z0-9]+?)(_\d+)?$} [$inst getName] -> prefix function]} {
+    continue
+  }
+  if {$function eq "tie"} {
+    continue
+  }
+  if {[spare_is_free $inst $prefix]} {
+    dict lappend left $prefix $function
+  } else {
+    lappend used $inst
+  }
+}
+puts $file ""
+puts $file "spares left by cluster:"
+dict for {prefix functions} [lsort -stride 2 -index 0 $left] {
+  puts $file [format "  %-10s %2d  %s" $prefix [llength $functions] [lsort $functions]]
+}
+close $file
+
+# Spares that the patch took, with the net each drives, and retired cells,
+# for the floorplan check
+set file [open $::env(CDIST_ECO_SPARES) w]
+puts $file "# [file tail $::env(CDIST_ECO_PATCH)]: spare cells in use and cells retired"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $used] {
+  set drives "-"
+  foreach iterm [$inst getITerms] {
+    if {[is_signal $iterm] && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set drives [[$iterm getNet] getName]
+    }
+  }
+  puts $file "used [$inst getName] [[$inst getMaster] getName] $drives"
+}
+foreach name [lsort $retired] {
+  puts $file "retired $name [[[$block findInst $name] getMaster] getName]"
 }
 close $file
 

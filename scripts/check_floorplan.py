@@ -9,7 +9,10 @@ the pin edges and order, the macro orientations, the nine scan chains (eight on
 clk_core, one on clk_apb, none through a synchronizer, each from scan_in[N]
 to scan_out[N]), the spare cells (every input on a spare tie cell, every output
 open, each spare flop on the clk_core tree and off every chain) and the routing
-layers. Prints one line a check and exits 1 when any fails or cannot be read.
+layers. After a metal-only change, --eco names the spares that the patch took
+and the cells that it retired: those may leave their tie cells, and each spare
+flop taken is listed as a register off the chains, with the reason. Prints one
+line a check and exits 1 when any fails or cannot be read.
 """
 import argparse
 import re
@@ -23,6 +26,8 @@ CORE_CHAINS = 8
 SYNCHRONIZER = re.compile(r"(^|\.)u_[a-z_]+_(sync|monitor)\.")
 SPARE = re.compile(r"^spare_\d+_")
 SPARE_TIE = re.compile(r"^spare_\d+_tie$")
+OFF_CHAIN_REASON = ("a metal-only change can't stitch a flop into a chain, so it stays on the clk_core root "
+                    "and functional patterns test it")
 
 
 PINS = {}
@@ -95,6 +100,27 @@ def read_def(path):
     return die, components, pins, nets
 
 
+def read_eco(path):
+    used, retired = {}, {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"{path}: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "used" and len(words) == 4:
+            used[words[1]] = (words[2], words[3])
+        elif words[0] == "retired" and len(words) == 3:
+            retired[words[1]] = words[2]
+        else:
+            fail(f"{path}:{number}: '{line}' can't be read")
+    if not used:
+        fail(f"{path} names no spare in use")
+    return used, retired
+
+
 def read_outline(path):
     try:
         text = open(path).read()
@@ -115,7 +141,9 @@ def main():
                         help="layout settings, in the order the flow reads them; the last setting counts")
     parser.add_argument("--outline", default="flow/outline.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--eco", help="spares in use and retired cells, as the ECO stage lists them")
     args = parser.parse_args()
+    used, retired = read_eco(args.eco) if args.eco else ({}, {})
 
     sizes, classes = read_lef_sizes(args.lef)
     die, components, pins, nets = read_def(args.def_path)
@@ -270,11 +298,18 @@ def main():
     tie_nets = {by_pin.get((tie, "L")) for tie in ties} - {None}
     faults = []
     spare_flops = 0
+    off_chain = []
+    for name in sorted(set(used) - set(spares)):
+        faults.append(f"{name} is listed in use but is no spare cell")
+    for name in sorted(retired):
+        if name not in components or SPARE.search(name):
+            faults.append(f"{name} is listed as retired but is no cell of the base")
     for inst in spares:
         master = components[inst][0]
         if master not in PINS:
             faults.append(f"{inst} ({master}) has no LEF pins")
             continue
+        outputs = set()
         for pin, direction in PINS[master].items():
             net = by_pin.get((inst, pin))
             if pin == "CLK":
@@ -283,17 +318,32 @@ def main():
                     faults.append(f"{inst}/CLK is not on the clk_core tree")
             elif direction == "OUTPUT":
                 if net is not None:
-                    faults.append(f"{inst}/{pin} drives {net}")
-            elif net not in tie_nets:
+                    outputs.add(net)
+                    if inst not in used:
+                        faults.append(f"{inst}/{pin} drives {net}")
+            elif net not in tie_nets and inst not in used:
                 faults.append(f"{inst}/{pin} is on {net}, not a spare tie")
+        if inst in used and used[inst][1] not in outputs:
+            faults.append(f"{inst} is listed as driving {used[inst][1]}, but drives {sorted(outputs) or 'nothing'}")
         if inst in visited:
             faults.append(f"{inst} is on a scan chain")
+        elif inst in used and "CLK" in PINS[master]:
+            off_chain.append(f"{inst} ({used[inst][1]})")
     for net in tie_nets:
-        strangers = [f"{a}/{b}" for a, b in net_ends.get(net, []) if not SPARE.search(a)]
+        strangers = [f"{a}/{b}" for a, b in net_ends.get(net, []) if not SPARE.search(a) and a not in retired]
         if strangers:
             faults.append(f"spare tie net {net} also reaches {strangers[:3]}")
+    for name in sorted(retired):
+        driven = [net for (inst, pin), net in by_pin.items()
+                  if inst == name and PINS.get(components.get(name, ("",))[0], {}).get(pin) == "OUTPUT"]
+        if driven:
+            faults.append(f"retired {name} still drives {driven[:2]}")
     check("spare_cells", bool(spares) and not faults,
-          f"{len(spares)} spare cells ({spare_flops} flops) in {len(ties)} clusters, {len(faults)} faults {faults[:3]}")
+          f"{len(spares)} spare cells ({spare_flops} flops) in {len(ties)} clusters, {len(used)} in use, "
+          f"{len(retired)} cells retired, {len(faults)} faults {faults[:3]}")
+    if args.eco:
+        check("off_chain", not faults, f"{len(off_chain)} spare flops in use stand off every chain, "
+              f"because {OFF_CHAIN_REASON}: {', '.join(off_chain) or 'none'}")
 
     failed = 0
     for name, ok, detail in results:

@@ -34,6 +34,13 @@ step early make early
 step own-checks-fail make own-checks-fail
 step eco-config signoff validate signoff/cdist_eco.toml
 
+# revision 1.3: the patch keeps every check of the bench, and the patched copy's
+# bench, coverage and mutants pass
+step rev13-patch python3 scripts/check_patch.py eco/die_enable.patch
+step rev13-src make rev13-src
+step rev13-function signoff run signoff/cdist_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-rev13
+step rev13-config signoff validate signoff/cdist_rev13.toml
+
 # the 1.25 GHz grade, from the same checkout into its own build folder
 step function-1250 signoff run signoff/cdist_1250.toml --only design,bench --out build/signoff/ci-function-1250
 step place-1250 make place-1250
@@ -44,6 +51,7 @@ step paths-place-1250 make paths-place-1250
 step equivalence-1250 make equivalence-1250
 step early-1250 make early-1250
 step eco-config-1250 signoff validate signoff/cdist_1250_eco.toml
+step rev13-config-1250 signoff validate signoff/cdist_1250_rev13.toml
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

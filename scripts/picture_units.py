@@ -44,6 +44,7 @@ GREY = 0x6A6A6A
 BACKGROUND = 0x141414
 DIE_FILL = 0x242424
 MACRO_FRAME = 0xF0F0F0
+MARKED = 0xFF2020
 
 # clock tree, port and repair buffers and the reset synchronizers, drawn grey
 GREY_CELLS = re.compile(r"^(clkbuf_|hold\d|rebuffer\d|input\d|output\d|load_slew\d|scan_(in|out)_buffer|u_(core|apb)_reset_sync\.)")
@@ -296,7 +297,7 @@ def routed_picture(die, nets, label, macros, wire_widths, width, path):
     render(layout, view_layers, die.enlarged(2000, 2000), width, path, oversampling=1)
 
 
-def unit_picture(die, components, pins, label, sizes, width, window, path):
+def unit_picture(die, components, pins, label, sizes, width, window, path, marked=()):
     # cell and macro boxes
     layout = db.Layout()
     layout.dbu = 0.001
@@ -337,6 +338,15 @@ def unit_picture(die, components, pins, label, sizes, width, window, path):
     grey = db.Region(grey_boxes)
     grey.merge()
     shapes("grey").insert(grey)
+
+    # spares that a metal-only change took, ringed so that a single cell shows
+    places = {name: (x, y) for name, master, x, y, orient in components}
+    for name in marked:
+        if name not in places:
+            sys.exit("picture: no cell " + name + " to mark")
+        x, y = places[name]
+        ring = db.Box(x - 1200, y - 1200, x + 1400, y + 1500)
+        shapes("marked").insert(db.Region(ring) - db.Region(ring.enlarged(-350, -350)))
 
     # macros with their pin edge and name
     for name, orient, box in sorted(macros):
@@ -424,6 +434,8 @@ def unit_picture(die, components, pins, label, sizes, width, window, path):
     for group in PIN_GROUPS:
         view_layers.append((layers["pin_" + group[0]], group[3], group[3], 0))
     view_layers.append((layers["pin_text"], 0xD0D0D0, 0xD0D0D0, 0))
+    if marked:
+        view_layers.append((layers["marked"], MARKED, MARKED, 0))
     frame = die.enlarged(margin, margin)
     if window:
         frame = db.DBox(*(float(value) for value in window.split(","))).to_itype(layout.dbu)
@@ -468,14 +480,20 @@ def main():
     parser.add_argument("--routed", help="also write a picture of the signal routing")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--window", help="close-up of x1,y1,x2,y2 in um instead of the whole die")
+    parser.add_argument("--mark", help="ring the spares that a metal-only change took (the ECO stage's spares.txt)")
     arguments = parser.parse_args()
+    marked = []
+    if arguments.mark:
+        marked = [line.split()[1] for line in open(arguments.mark) if line.startswith("used ")]
+        if not marked:
+            sys.exit("picture: %s names no spare in use" % arguments.mark)
     start = time.time()
 
     sizes, wire_widths = read_lef(arguments.lef)
     die, components, pins, nets = read_def(arguments.def_path, arguments.routed is not None)
     label, rounds = attribute(components, nets)
     macros, unit_counts, grey_count = unit_picture(die, components, pins, label, sizes,
-                                                   arguments.width, arguments.window, arguments.out)
+                                                   arguments.width, arguments.window, arguments.out, marked)
     made_by = "Drawn by scripts/picture_units.py (make picture) from %s." % arguments.def_path
     tag(arguments.out, made_by)
     if arguments.routed:
@@ -492,7 +510,9 @@ def main():
     for unit, count in zip(UNITS, unit_counts):
         print("  %-10s %6d cells" % (unit[0], count))
     print("  %-10s %6d cells" % ("grey", grey_count))
-    print("legend: " + legend())
+    if marked:
+        print("  %-10s %6d cells, ringed red" % ("ECO spares", len(marked)))
+    print("legend: " + legend() + (" Spares that the metal-only change took are ringed red." if marked else ""))
 
 
 if __name__ == "__main__":

@@ -1,17 +1,18 @@
-# Sign-off configuration of cdist after a metal-only ECO
-include = "signoff/cdist.limits.toml"
-design = "design.json"
+# Sign-off configuration of revision 1.3 of cdist, a metal-only ECO of the
+# released layout
+include = ["signoff/cdist.limits.toml", "signoff/cdist_common.toml"]
+design = "eco/design.json"
 
 # base: the released base's results folder; eco_dir and patch: where make eco put
 # the changed layout (signoff run ... -D base=... -D eco_dir=... -D patch=NAME)
 [vars]
 base = "build/cdist/orfs/results/asap7/cdist/base"
 eco_dir = "build/cdist/eco"
-patch = "hold_channel_inputs"
+patch = "die_enable"
 
-# A timing ECO keeps the base's logic, so the base's synthesized netlist stays the reference
+# The reference is the patched RTL, synthesized with the grade's constraints
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/cdist/rev13/synth/cdist.v"
 def = "$eco_dir/$patch/cdist.def"
 gds = "$eco_dir/$patch/cdist.gds"
 
@@ -19,81 +20,15 @@ gds = "$eco_dir/$patch/cdist.gds"
 # sign-off's reader takes
 [frozen]
 start = "$base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree", "ports", "logic"]
+keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree", "ports"]
 # the power grid above the signal layers
 layers = ["M8", "M9", "V8"]
-reason = "a metal-only ECO rewires spare cells that the base already holds, so every cell, pin and the outline must stay where the base has them"
+reason = "a metal-only ECO rewires spare cells that the base already holds, so every cell, pin and the outline must stay where the base has them; the logic and the netlist change with the revision"
 
 # Longest bound on a crossing or an asynchronous input: one functional core period
 [timing]
 max_delay_ns = 0.909
 
-# Clock and reset pins have the same driver and load as the data ports
-[[timing.port]]
-name = "clk_*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "rst_*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# Scan ports: chains 0 to 7 sit with the front end on the west edge and take
-# its budget; chain 8 holds the clk_apb flops and takes the APB budget
-[[timing.port]]
-name = "scan_in[8]"
-input_ns = [0.0, 4.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_out[8]"
-output_ns = [0.0, 4.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.365]
-output_ns = [0.0, 0.365]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# Scan shift keeps the functional port budgets
-[[timing.port]]
-name = "ing_*"
-modes = ["shift"]
-input_ns = [0.0, 0.365]
-output_ns = [0.0, 0.365]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "rbo_*"
-modes = ["shift"]
-input_ns = [0.0, 0.365]
-output_ns = [0.0, 0.365]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "ch*"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/cdist_func.sdc"]
@@ -102,71 +37,41 @@ sdc = ["constraints/cdist_func.sdc"]
 name = "shift"
 sdc = ["constraints/cdist_shift.sdc"]
 
-# Corners on the restricted libraries, which scripts/restrict_lib.py writes into build/lib
-# from the kit's own files, so that timing sees only the approved cells
-[[corner]]
-name = "SS"
-role = "slow"
-lib = ["build/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
-
-[[corner]]
-name = "TT"
-role = "typical"
-lib = ["build/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
-
-[[corner]]
-name = "FF"
-role = "fast"
-lib = ["build/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
-
-# Reorder-store macro, with our own model in place of the kit's
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-# Crossings between clk_apb and clk_core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request"]
-reason = "APB request, a four-phase handshake into the register file"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.acknowledge"]
-reason = "register file acknowledge, the return half of the handshake"
-
+# DIE_ENABLE, read back on the APB side: the patch names each spare flip-flop's
+# output net eco_enable_n_N
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_data"]
-reason = "APB command, held still while the request is high and captured in clk_core on the synchronized request edge"
+from = ["eco_enable_n_*"]
+reason = "DIE_ENABLE, written only by APB, so it stands still while any transfer is under way; taken in clk_apb with the response on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.response_data", "u_regs.response_error"]
-reason = "read data and error, held still while the acknowledge is high and taken in clk_apb on the synchronized acknowledge"
+# Targets of a metal-only revision: no cell added, removed, moved or resized,
+# setup at SS at least the grade's guard band (20 ps, from the extraction
+# spread, flat timing and the macros' typical-only view) and hold at FF at
+# least 10 ps, which the block owes its top
+[[goal]]
+figure = "cells_added"
+max = 0
 
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_apb_n"]
-modes = ["func"]
-reason = "asynchronous resets, each released through cdist_reset_sync in every domain that it clears"
+[[goal]]
+figure = "cells_removed"
+max = 0
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_apb_n"]
-modes = ["shift"]
-reason = "the reset synchronizers are not scan flops, so shift leaves them as in functional mode"
+[[goal]]
+figure = "cells_moved"
+max = 0
 
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+[[goal]]
+figure = "cells_resized"
+max = 0
 
-# Inputs that no logic reads, by the interface specification
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "APB addresses are word addresses, so bits 1:0 are ignored; no register has a writable bit above 23, and reserved bits ignore writes"
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
