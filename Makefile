@@ -327,6 +327,7 @@ SCAN_DIR      := $(GRADE_DIR)/scan
 CELL_MODELS   := $(BUILD)/cell_models
 SCAN_CLOCKS   := --clock 0-7=clk_core --clock 8=clk_apb
 XCHECK_DIR    := $(GRADE_DIR)/xcheck
+XCHECK_RTL    := $(RTL_FILES)
 need_netlist   = { test -s $(1) || { echo "$(1) is missing"; false; }; }
 cell_models    = python3 scripts/cell_models.py $(KIT)/verilog/stdcell --out $(CELL_MODELS)
 
@@ -351,7 +352,7 @@ xcheck:
 	printf '%s\n' tests/cases/xcheck_unreset.sv tb/xcheck/cdist_xcheck_tb.sv > $(XCHECK_DIR)/unreset/files.f
 	! $(call xcheck_sim,$(XCHECK_DIR)/unreset/files.f,cdist_xcheck_tb,$(XCHECK_DIR)/unreset/xcheck.log)
 	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/unreset/xcheck.log
-	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tb/xcheck/cdist_xcheck_tb.sv > $(XCHECK_DIR)/rtl/files.f
+	printf '%s\n' $(SIM_MODELS) $(XCHECK_RTL) tb/xcheck/cdist_xcheck_tb.sv > $(XCHECK_DIR)/rtl/files.f
 	$(call xcheck_sim,$(XCHECK_DIR)/rtl/files.f,cdist_xcheck_tb,$(XCHECK_DIR)/rtl/xcheck.log)
 	$(call need_netlist,$(CHECK_NETLIST))
 	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(CHECK_NETLIST) tb/xcheck/cdist_xcheck_tb.sv; } \
@@ -392,11 +393,13 @@ picture: final
 # logic cells by threshold voltage, with leakage and total power of the sign-off's
 # workload run; the count first fails on tests/cases/vt_mix_bad.def
 .PHONY: vt-mix
+VT_MIX_SIGNOFF := $(BUILD)/signoff/$(TAG)
+VT_MIX_OUT     := $(GRADE_DIR)/vt_mix.txt
 vt-mix:
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_bad.def > $(GRADE_DIR)/vt_mix_bad.log 2>&1
 	grep -q "can't be read" $(GRADE_DIR)/vt_mix_bad.log
-	python3 scripts/vt_mix.py $(FINAL_DIR)/cdist.def --macro fakeregfile_128x64 --signoff $(BUILD)/signoff/$(TAG)/report.json \
-	  | tee $(GRADE_DIR)/vt_mix.txt
+	python3 scripts/vt_mix.py $(FINAL_DIR)/cdist.def --macro fakeregfile_128x64 --signoff $(VT_MIX_SIGNOFF)/report.json \
+	  | tee $(VT_MIX_OUT)
 
 # hold buffers of the routed netlist by the path they sit on, with their area;
 # the count first fails on tests/cases/hold_buffers_bad.v
@@ -455,7 +458,13 @@ ci:
 # their -1250 twins; RUN_1100 and RUN_1250 name each grade's run and commit (f6:f8968cb),
 # and CHECK=1 only compares. It first fails on tests/cases/readme_figures_bad.json.
 .PHONY: readme-figures
-README_FIGURES = python3 scripts/readme_figures.py --build $(BUILD) --run cdist=$(RUN_1100) --run cdist_1250=$(RUN_1250)
+README_FIGURES = python3 scripts/readme_figures.py --build $(BUILD) --run cdist=$(RUN_1100) --run cdist_1250=$(RUN_1250) \
+                 $(if $(filter 13,$(REV)),$(foreach tag,cdist cdist_1250,$(call readme_eco,$(tag))))
+# with REV=13, each grade's reports of the patched layout
+readme_eco     = --signoff $(1)=$(BUILD)/signoff/$(1)_eco/report.json --cells $(1)=$(BUILD)/$(1)/eco/die_enable/check_cells.txt \
+                 --vt-mix $(1)=$(BUILD)/$(1)/eco/die_enable/vt_mix.txt --floorplan $(1)=$(BUILD)/$(1)/eco/die_enable/check_floorplan.txt \
+                 --scan $(1)=$(BUILD)/$(1)/eco/die_enable/scan --xcheck $(1)=$(BUILD)/$(1)/eco/die_enable/xcheck \
+                 --clock $(1)=$(BUILD)/$(1)/eco/die_enable
 readme-figures:
 	@test -n "$(RUN_1100)" -a -n "$(RUN_1250)" || { echo "readme-figures: give RUN_1100=RUN:COMMIT and RUN_1250=RUN:COMMIT"; exit 1; }
 	mkdir -p $(BUILD)/readme
@@ -486,7 +495,8 @@ clean:
 	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/stamps
 
 # Revision 1.3 (REV=13): the views, reports and own checks of the patched layout
-# that make eco wrote, in its own folders
+# that make eco wrote, in its own folders. Nothing here is an input of a base
+# stage, so the base is never rebuilt from the patched files.
 ifeq ($(REV),13)
 FINAL_DIR      := $(ECO_DIR)/die_enable
 RESULTS        := $(ECO_DIR)/orfs/results/asap7/cdist/eco_die_enable
@@ -498,17 +508,41 @@ PICTURE_DIR    := $(FINAL_DIR)/picture
 XCHECK_DIR     := $(FINAL_DIR)/xcheck
 SCAN_DIR       := $(FINAL_DIR)/scan
 CHECK_NETLIST  := $(FINAL_DIR)/cdist.v
-RTL_FILES      := $(shell python3 scripts/design_files.py rtl $(REV13_JSON))
+XCHECK_RTL     := $(shell python3 scripts/design_files.py rtl $(REV13_JSON))
 FLOORPLAN_DEF  := $(FINAL_DIR)/cdist.def
 FLOORPLAN_ECO  := --eco $(FINAL_DIR)/spares.txt
 PICTURE_TAG    := $(TAG)_eco
 PICTURE_MARK   := --mark $(FINAL_DIR)/spares.txt
+VT_MIX_SIGNOFF := $(BUILD)/signoff/$(TAG)_eco
+VT_MIX_OUT     := $(FINAL_DIR)/vt_mix.txt
 endif
+
+# slack at every endpoint that revision 1.3's spares reach, before and after, each
+# layout timed with its own sign-off's parasitics and constraints: setup at SS and
+# hold at FF; the table first fails on tests/cases/eco_paths_bad.tsv
+.PHONY: eco-paths
+ECO_PATHS_DIR  = $(ECO_DIR)/die_enable/paths
+eco_paths_side = CDIST_LEFS="$(ALL_LEFS)" CDIST_LIBS="$(call corner_libs,$${corner})" CDIST_DEF=$(1) \
+                 CDIST_SPEF=$(2)/parasitics/$${corner}.spef CDIST_SDC=$(2)/timing/func/$${corner}/effective.sdc \
+                 CDIST_DELAY=$${delay} CDIST_ENDPOINTS=$(ECO_PATHS_DIR)/endpoints.txt CDIST_OUT=$(ECO_PATHS_DIR)/$(3)_$${corner}.tsv
+eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	! python3 scripts/eco_paths.py --setup tests/cases/eco_paths_bad.tsv tests/cases/eco_paths_bad.tsv \
+	    --hold tests/cases/eco_paths_bad.tsv tests/cases/eco_paths_bad.tsv > $(ECO_PATHS_DIR)/bad.log 2>&1
+	grep -q "eco_paths_bad.tsv:2: 'slack' is no slack" $(ECO_PATHS_DIR)/bad.log
+	for session in SS:max FF:min; do IFS=: read corner delay <<< "$$session"; \
+	  CDIST_SPARES=$(ECO_DIR)/die_enable/spares.txt $(call eco_paths_side,$(ECO_DIR)/die_enable/cdist.def,$(BUILD)/signoff/$(TAG)_eco,eco) \
+	    $(call layout_script,scripts/eco_paths.tcl) > $(ECO_PATHS_DIR)/eco_$${corner}.log 2>&1 || { tail -5 $(ECO_PATHS_DIR)/eco_$${corner}.log; exit 1; }; \
+	  $(call eco_paths_side,$(GRADE_DIR)/final/cdist.def,$(BUILD)/signoff/$(TAG),base) \
+	    $(call layout_script,scripts/eco_paths.tcl) > $(ECO_PATHS_DIR)/base_$${corner}.log 2>&1 || { tail -5 $(ECO_PATHS_DIR)/base_$${corner}.log; exit 1; }; \
+	done
+	python3 scripts/eco_paths.py --setup $(ECO_PATHS_DIR)/base_SS.tsv $(ECO_PATHS_DIR)/eco_SS.tsv \
+	  --hold $(ECO_PATHS_DIR)/base_FF.tsv $(ECO_PATHS_DIR)/eco_FF.tsv -o $(ECO_PATHS_DIR)/table.txt
 
 # the same targets with the grade named: make signoff-1250, make place-1100
 GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
                  check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix hold-buffers \
-                 sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13
+                 sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13 eco-paths
 $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 .PHONY: $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS))

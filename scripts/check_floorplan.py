@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets.
+"""Holds a placed or routed DEF and the flow's settings to the floorplan and scan targets.
 
-check_floorplan.py --def PLACED.def --config flow/config.mk --lef A.lef [--lef B.lef ...]
+check_floorplan.py --def LAYOUT.def --config flow/config.mk --lef A.lef [--lef B.lef ...]
 
 Checks the starting utilization (56 % of the core from the synthesized area,
 read back from flow/outline.mk), the 2:1 die, the keep-out round each macro,
 the pin edges and order, the macro orientations, the nine scan chains (eight on
 clk_core, one on clk_apb, none through a synchronizer, each from scan_in[N]
-to scan_out[N]), the spare cells (every input on a spare tie cell, every output
+to scan_out[N], through the buffers and inverters that hold repair puts on a
+routed chain), the spare cells (every input on a spare tie cell, every output
 open, each spare flop on the clk_core tree and off every chain) and the routing
 layers. After a metal-only change, --eco names the spares that the patch took
 and the cells that it retired: those may leave their tie cells, and each spare
@@ -25,6 +26,8 @@ CHAINS = 9
 CORE_CHAINS = 8
 SYNCHRONIZER = re.compile(r"(^|\.)u_[a-z_]+_(sync|monitor)\.")
 SPARE = re.compile(r"^spare_\d+_")
+REPEATERS = ("BUF", "INV")
+REPEATER_DEPTH = 8
 SPARE_TIE = re.compile(r"^spare_\d+_tie$")
 OFF_CHAIN_REASON = ("a metal-only change can't stitch a flop into a chain, so it stays on the clk_core root "
                     "and functional patterns test it")
@@ -261,11 +264,16 @@ def main():
         net = by_pin.get(("PIN", f"scan_in[{chain}]"))
         length, clocks, broken = 0, set(), ""
         while net is not None:
-            loads = [a for a, b in net_ends.get(net, []) if b == "SI"]
-            buffers = [a for a, b in net_ends.get(net, []) if b == "A" and components.get(a, ("",))[0].startswith("BUF")]
-            if not loads and len(buffers) == 1:
-                net = by_pin.get((buffers[0], "Y"))
-                continue
+            # the next scan input, on this net or behind buffers and inverters,
+            # which the router's hold repair puts on a routed chain
+            loads, frontier = [], [net]
+            for _ in range(REPEATER_DEPTH):
+                loads = [a for n in frontier for a, b in net_ends.get(n, []) if b == "SI"]
+                if loads:
+                    break
+                frontier = [by_pin.get((a, "Y")) for n in frontier for a, b in net_ends.get(n, [])
+                            if b == "A" and components.get(a, ("",))[0].startswith(REPEATERS)]
+                frontier = [n for n in frontier if n is not None]
             if not loads:
                 break
             if len(loads) > 1:
@@ -281,7 +289,14 @@ def main():
             clocks.add(clock_port(inst))
             length += 1
             net = by_pin.get((inst, "QN"))
-        ends_right = net is not None and ("PIN", f"scan_out[{chain}]") in net_ends.get(net, [])
+        ends_right, frontier = False, [net] if net is not None else []
+        for _ in range(REPEATER_DEPTH):
+            if any(("PIN", f"scan_out[{chain}]") in net_ends.get(n, []) for n in frontier):
+                ends_right = True
+                break
+            frontier = [by_pin.get((a, "Y")) for n in frontier for a, b in net_ends.get(n, [])
+                        if b == "A" and components.get(a, ("",))[0].startswith(REPEATERS)]
+            frontier = [n for n in frontier if n is not None]
         want_clock = "clk_core" if chain < CORE_CHAINS else "clk_apb"
         ok = length > 0 and ends_right and clocks == {want_clock} and not broken
         check(f"scan_chain {chain}", ok, f"{length} flops on {sorted(map(str, clocks))}, "

@@ -341,9 +341,13 @@ def spare_cells(run):
     if not spares_ok or not found:
         raise FigureError(f"{run.paths['floorplan']}: the spare cells fail or can't be read: '{spares}'")
     count, _, clusters = (int(value) for value in found.groups())
-    return (f"{count:,} and {cells['spares'] - count} tie cells in {clusters} clusters, "
+    text = (f"{count:,} and {cells['spares'] - count} tie cells in {clusters} clusters, "
             f"{100.0 * count / cells['logic']:.1f} % of {cells['logic']:,} logic instances "
             f"({100.0 * cells['spares'] / cells['logic']:.1f} % with the ties)")
+    used = re.search(r", (\d+) in use, (\d+) cells retired", spares)
+    if used:
+        text += f"; {used.group(1)} in use by revision 1.3, {count - int(used.group(1))} left"
+    return text
 
 
 def lvt_share(run):
@@ -370,6 +374,17 @@ def scan(run):
     if not core or not apb:
         raise FigureError(f"{run.paths['scan']}: no core chain or no APB chain")
     unscanned = int(run.figure("registers")) - sum(core) - sum(apb)
+    in_use = 0
+    try:
+        off_chain_ok, off_chain = run.floorplan("off_chain")
+    except FigureError:
+        off_chain_ok, off_chain = True, None
+    if off_chain is not None:
+        found = re.match(r"(\d+) spare flops in use stand off every chain", off_chain)
+        if not off_chain_ok or not found:
+            raise FigureError(f"{run.paths['floorplan']}: the spare flops in use fail or can't be read: '{off_chain}'")
+        in_use = int(found.group(1))
+        unscanned -= in_use
     synchronizers, _ = run.floorplan("scan_replaced")
     if unscanned < 0 or not synchronizers:
         raise FigureError(f"{run.paths['scan']}: {unscanned} flops left off the chains, "
@@ -380,6 +395,8 @@ def scan(run):
         raise FigureError(f"{run.paths['floorplan']}: the spare cells fail or their flops can't be read: '{spares}'")
     text = (f"{len(core)} chains of {lengths(core)} core flops, {len(apb)} of {lengths(apb)} APB flops; "
             f"every flop but the {unscanned} synchronizer flops and the {spare_flops.group(1)} spare flops scanned")
+    if in_use:
+        text += f", {in_use} of these holding DIE_ENABLE"
     if not run.verdict("scan", "scan.log", "SCAN"):
         text += "; the shift fails"
     return text
