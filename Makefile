@@ -518,15 +518,21 @@ VT_MIX_OUT     := $(FINAL_DIR)/vt_mix.txt
 endif
 
 # slack at every endpoint that revision 1.3's spares reach, before and after, each
-# layout timed with its own sign-off's parasitics and constraints: setup at SS and
-# hold at FF; the table first fails on tests/cases/eco_paths_bad.tsv
+# layout timed with its own sign-off's parasitics and constraints, and with the clock
+# gates' enabled arcs freed of their condition as in the views: setup at SS and hold
+# at FF; the table first fails on tests/cases/eco_paths_bad.tsv
 .PHONY: eco-paths
 ECO_PATHS_DIR  = $(ECO_DIR)/die_enable/paths
-eco_paths_side = CDIST_LEFS="$(ALL_LEFS)" CDIST_LIBS="$(call corner_libs,$${corner})" CDIST_DEF=$(1) \
+eco_paths_libs = $$(ls $(LIB_DIR)/*_$${corner}_*.lib | grep -v _SEQ_) $$(ls $(ECO_PATHS_DIR)/lib/*_SEQ_*_$${corner}_*.lib) \
+                 $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+eco_paths_side = CDIST_LEFS="$(ALL_LEFS)" CDIST_LIBS="$(eco_paths_libs)" CDIST_DEF=$(1) \
                  CDIST_SPEF=$(2)/parasitics/$${corner}.spef CDIST_SDC=$(2)/timing/func/$${corner}/effective.sdc \
                  CDIST_DELAY=$${delay} CDIST_ENDPOINTS=$(ECO_PATHS_DIR)/endpoints.txt CDIST_OUT=$(ECO_PATHS_DIR)/$(3)_$${corner}.tsv
 eco-paths:
-	mkdir -p $(ECO_PATHS_DIR)
+	mkdir -p $(ECO_PATHS_DIR)/lib
+	for library in $(LIB_DIR)/*_SEQ_*.lib; do \
+	  python3 scripts/icg_clock_arcs.py $$library $(ECO_PATHS_DIR)/lib/$$(basename $$library) || exit 1; \
+	done
 	! python3 scripts/eco_paths.py --setup tests/cases/eco_paths_bad.tsv tests/cases/eco_paths_bad.tsv \
 	    --hold tests/cases/eco_paths_bad.tsv tests/cases/eco_paths_bad.tsv > $(ECO_PATHS_DIR)/bad.log 2>&1
 	grep -q "eco_paths_bad.tsv:2: 'slack' is no slack" $(ECO_PATHS_DIR)/bad.log

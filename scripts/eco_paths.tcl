@@ -14,8 +14,8 @@ foreach library $::env(CDIST_LIBS) {
 read_def $::env(CDIST_DEF)
 read_spef $::env(CDIST_SPEF)
 
-# The sign-off writes its constraints in ns and pF
-set_cmd_units -time ns -capacitance pF
+# The sign-off writes its constraints with times in ns
+set_cmd_units -time ns
 read_sdc $::env(CDIST_SDC)
 set_propagated_clock [all_clocks]
 
@@ -29,7 +29,7 @@ if {[info exists ::env(CDIST_SPARES)]} {
     }
     set inst [get_cells $spare]
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-      foreach endpoint [all_fanout -from $pin -endpoints_only -flat] {
+      foreach endpoint [get_fanout -from $pin -endpoints_only -flat] {
         dict set endpoints [get_full_name $endpoint] 1
       }
     }
