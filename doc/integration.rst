@@ -21,9 +21,13 @@ Grades
 
 The two grades are the same RTL on the same die, with the same pins, supply
 pins, scan chains, registers and spare cells. A chip picks one by the hand-off
-views that it takes: ``build/cdist/views`` for 1.1 GHz and
-``build/cdist_1250/views`` for 1.25 GHz (``make views`` and ``make
-views-1250``). Both grades also share one floorplan, with each channel's logic
+views that it takes. Release 1.3 hands off the patched layouts of revision 1.3
+(section Metal-only ECOs): ``build/cdist/eco/die_enable/views`` for 1.1 GHz
+and ``build/cdist_1250/eco/die_enable/views`` for 1.25 GHz, which ``make
+signoff`` and ``make signoff-1250`` write after the sign-off of each patched
+layout (``make views REV=13``). The views of the release 1.2 bases stand in
+``build/cdist/views`` and ``build/cdist_1250/views`` (``make views`` and
+``make views-1250``). Both grades also share one floorplan, with each channel's logic
 behind its own pins and the APB logic beside its pins, west of the macro row.
 The faster grade synthesizes against 800 ps and has a few repair settings of
 its own (the plan, section The 1.25 GHz grade), so its placement, clock tree
@@ -779,97 +783,284 @@ Metal-only ECOs
 ---------------
 
 A metal-only ECO rewires spare cells of a signed-off base and keeps every
-cell where it is, so only the metal and via masks change. A timing fix takes
-three steps:
+cell where it is, so only the metal and via masks change. Revision 1.3 is
+made so on the release 1.2 layout of each grade.
 
-1. Write the patch as a Tcl file in ``eco/``. It names registers as the RTL
-   and the timing reports do (``g_channel[3].u_channel.rx_data_q[47]``), and
-   each command takes the nearest cluster with the cells it needs free, so the
-   patch applies to a rebuilt base too. The stage offers ``buffer_pair
-   REGISTER PIN``, which puts a cluster's two buffers in front of a register
-   pin, for hold.
-2. Run ``make eco PATCH=eco/NAME.tcl``, or ``make eco-1250 PATCH=...`` for the
-   faster grade. The stage reads the base's final database and applies the
-   patch. It refuses the patch before routing if any cell was added, removed,
-   moved, resized or turned, and routes again only the nets whose pins
-   changed. Any routing or antenna violation fails it. The final report and
-   GDS then run with the threshold swap off, since the swap resizes cells.
-   The layout goes to ``build/cdist/eco/NAME`` (``build/cdist_1250/eco/NAME``)
-   with ``changes.txt``, the list of changed pins and rerouted nets.
-3. Sign off with ``signoff run signoff/cdist_eco.toml -D patch=NAME``, or
-   ``signoff/cdist_1250_eco.toml`` for the faster grade. The
-   configuration takes the grade's limits and settings, the ECO's DEF and GDS,
-   and the base's synthesized netlist as the reference for ``equiv``, since a
-   timing fix keeps the logic. Its ``[frozen]`` section compares the layout
-   with the base's final DEF and keeps ``base_layers``, ``pins``,
-   ``pin_order``, ``outline``, ``placement``, ``clock_tree``, ``ports`` and
-   ``logic``, with the power grid layers M8, M9 and V8. ``-D base=...`` and
-   ``-D eco_dir=...`` point it at another base.
+The ECO stage
+~~~~~~~~~~~~~
 
-The 1.25 GHz grade's configuration is that of the 1.1 GHz grade on the files,
-limits and constraints of ``cdist_1250``; run e2 proved it (below).
-
-The trial patch ``eco/hold_channel_inputs.tcl`` puts a buffer pair in front
-of ``g_channel[3].u_channel.rx_data_q[47]`` and ``rx_data_q[2]``, two of the
-channel 3 input registers with the least hold at FF in run k1, from clusters
-``spare_03`` and ``spare_02``. Run e1, its whole sign-off on run k1's layout,
-ended SIGNOFF PASS with 29 checks passed, ``frozen`` among them.
+``make eco PATCH=eco/NAME.tcl`` (``make eco-1250`` for the faster grade) reads
+the base's final database and sources the patch in a scope of its own. The
+patch names registers as the RTL and the timing reports do
+(``u_apb.request_address[3]``), the spare kit by function and the register
+pins it changes. It never names a gate or net that synthesis or the flow
+named, so one patch serves both grades. The stage offers these commands.
 
 .. list-table::
    :header-rows: 1
+   :widths: 38 62
 
-   * - Figure
-     - Run k1, the base
-     - Run e1, the ECO
+   * - Command
+     - What it does
+   * - ``register_pin``, ``register_net``
+     - a register's pin, or the net on it
+   * - ``register_tap REGISTER PIN PARITY FUNCTION [PINS]``
+     - a net of the register's buffer and inverter tree that carries its
+       output (parity 0) or complement (1), the one whose driver lies
+       nearest to a free spare of the function (and from there to the pins).
+       It taps the register's own pin only when no buffer follows, so a patch
+       never loads the weak root of a large tree such as the core reset.
+   * - ``loads_reaching REGISTER PIN PATTERNS [STRICT]``
+     - the loads of a register's output, seen through buffers and
+       inverters, whose fan-out ends only at register pins that match the
+       patterns. Strict, a load that also reaches other registers stops the
+       patch, because metal alone can't split a shared gate.
+   * - ``loads_fed_only_by REGISTER PIN REGISTERS``
+     - the loads on gates whose every input comes from the given registers,
+       such as a compare of a field with a constant
+   * - ``cluster_near PINS``
+     - the spare cluster nearest to the pins, for ``-near``, so that a group
+       of gates fills that cluster and then its neighbours
+   * - ``spare_gate NAME FUNCTION INPUTS [-loads PINS] [-output NET] [-near PINS]``
+     - takes the free spare of the function nearest to the centre of the
+       pins it will join (its inputs' drivers and its loads, or ``-near``),
+       by the spare's centre and not its origin, wires it, and moves the
+       loads onto its output ``eco_NAME``. Functions are those of the kit
+       (section Spare cells): ``flop``, ``nand2``, ``nor2``, ``and2``,
+       ``or2``, ``ao22``, ``xor2``, ``aoi21``, ``inv`` and ``buf``.
+   * - ``eco_net``, ``move_pin``
+     - a new net of the patch, and a pin moved onto a net
+   * - ``buffer_pair REGISTER PIN``
+     - two spare buffers in front of a register pin, for hold
+
+After the patch, a cell that has lost every load is cut off its nets, with
+its inputs on the nearest spare tie net, so that it loads nothing and can
+serve as a spare. The stage then refuses the change if any cell was added,
+removed, moved, resized or turned, and routes again only the nets whose pins
+changed. It first shows that it refuses ``tests/cases/eco_moves_cell.tcl``.
+Any routing or antenna violation fails it. The final report and GDS then run
+with the threshold swap off, since the swap resizes cells. The layout goes to
+``build/cdist/eco/NAME`` (``build/cdist_1250/eco/NAME``) with
+``changes.txt`` (the changed pins, the rerouted nets and the spares left in
+each cluster) and ``spares.txt`` (the spares in use, with the net each
+drives, and the retired cells).
+
+``signoff/cdist_eco.toml`` and ``signoff/cdist_1250_eco.toml`` sign off the
+patched layout of each grade. Each takes the grade's locked limits and the
+settings that all configurations share (``signoff/cdist_common.toml``), the
+patched copy's design description (``eco/design.json``,
+``eco/design_1250.json``) with its bench, and the patched RTL synthesized with
+the grade's constraints as the reference for ``equiv``. Its ``[frozen]``
+section compares the layout with the base's final DEF and keeps
+``base_layers``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+``clock_tree`` and ``ports``, with the power grid layers M8, M9 and V8. Its
+goals are no cell added, removed, moved or resized, setup at SS at least the
+grade's guard band (20 or 22 ps) and hold at FF at least 10 ps in both modes.
+
+Revision 1.3 as made
+~~~~~~~~~~~~~~~~~~~~
+
+The revision's RTL (``eco/die_enable.patch``) is written for the spare kit.
+``DIE_ENABLE`` is four flip-flops in ``u_regs`` on the ungated ``clk_core``
+with a synchronous reset to 1 and the write as a multiplexer. It is written
+in the access cycle from the command that the APB slave holds
+(``u_apb.request_*``), which the existing qualified crossing covers, rather
+than from the register file's captured copy. That copy feeds the read
+multiplexer, the register file's slowest paths, and the first trials loaded
+it (run record ``runs/e3-die-enable-eco.rst``). For the same reason the APB
+slave answers the revision itself. It ORs ``DIE_ENABLE`` into the response
+when its held address is 0x018, clears ``PSLVERR`` there, and turns the ID's
+version bits from 01 to 10, all in ``clk_apb``. ``DIE_ENABLE`` so crosses into
+``clk_apb`` as held data taken on the synchronized acknowledge (a
+``qualified`` crossing of its own in each configuration). The die mask is cut
+in the ingress edge stage, where the header check and the packet's mask take
+it.
+
+``eco/die_enable.tcl`` maps these cones onto the spares:
+
+* the decode of the held address (0x018 and the ID), the write strobe, the
+  four flip-flops with their write multiplexers and reset gates, in the spare
+  cluster nearest to the APB slave's command registers and its neighbours.
+  The access strobe and the core reset come in from their trees where these
+  pass nearest to a free spare;
+* the readback gates beside the APB slave's ``prdata`` and ``pslverr_q``,
+  on the loads of each response bit that reach only those flops;
+* each mask cut beside its loads. For each of the four mask bits, the loads
+  that reach only the skid's, the decode register's and the packet's mask
+  fields, and the compare of the mask with zero (found as the gate fed by the
+  four mask bits alone that reaches only the drop flags, the error and
+  ready), take the cut mask from a spare OR2 (or AND2 for an inverted load)
+  on the net that now drives them. The CRC terms and the data fields keep
+  the raw header. The enables reach the cuts on spare buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off of the patched layout)
+     - 1.1 GHz, run e3
+     - 1.25 GHz, run e4
+   * - verdict
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - spares in use (``spares.txt``)
+     - 56: 10 NAND2, 4 NOR2, 9 AND2, 7 OR2, 8 AO22, 9 INV, 5 BUF, 4 flip-flops
+     - 48: 10 NAND2, 4 NOR2, 5 AND2, 7 OR2, 8 AO22, 5 INV, 5 BUF, 4 flip-flops
    * - cells rewired, nets routed again (``changes.txt``)
-     -
-     - 6 cells (four spare buffers and the two registers), 8 nets
+     - 70 cells (56 spares and 14 cells whose input moved), 102 nets
+     - 62 cells (48 spares and 14 cells whose input moved), 87 nets
+   * - cells retired
+     - 0
+     - 0
    * - ``frozen``: cells added, removed, resized, moved
-     -
-     - 0, 0, 0, 0, with 8 nets rerouted
-   * - hold at FF into ``rx_data_q[47]`` and ``rx_data_q[2]`` of channel 3
-     - +14.1 and +14.8 ps
-     - +40.0 and +41.5 ps
-   * - setup at SS into the same two registers
-     - +191.2 and +189.7 ps
-     - +132.9 and +130.2 ps
-   * - worst hold at FF
-     - +14.1 ps (``ch3_rx_data[47]``)
-     - +14.8 ps (``ch3_rx_data[56]``)
-   * - worst setup at SS
-     - +26.5 ps
-     - +26.5 ps
+     - 0, 0, 0, 0, with 107 nets rerouted
+     - 0, 0, 0, 0, with 97 nets rerouted
+   * - worst setup at SS, base to patched
+     - +26.5 to +23.8 ps (``u_ingress.edge_data[45]`` to ``decode_q[168]``)
+     - +24.6 to +23.2 ps (``u_ingress.edge_data[4]`` to ``ready_q``)
+   * - worst hold at FF, base to patched
+     - +14.1 to +13.7 ps (``ch3_rx_data[47]``, a path that the revision does not touch)
+     - +14.4 to +14.4 ps
+   * - power on the workload
+     - 56.1 to 56.1 mW
+     - 58.6 to 58.6 mW
 
-Each buffer pair adds about 26 ps of hold and costs about 60 ps of setup on
-its path. The worst hold rose by only 0.7 ps, because ``rx_data_q[56]`` of the
-same channel had a little less hold than ``rx_data_q[2]`` in run k1 (+14.77
-against +14.81 ps) and was left as it was. A hold patch should therefore take
-every endpoint below its aim from the sign-off's own path table, whose slack
-is not rounded.
+``make eco-paths`` (``make eco-paths-1250``) times every endpoint that the
+spares reach, before and after, each layout with its own sign-off's
+parasitics and constraints. It reads setup 0.7 ps below the sign-off at the
+worst endpoint, so its figures compare the two layouts, and the sign-off's
+stand for the margins. Setup at SS and hold at FF, in ps:
 
-At 1.25 GHz, run e2 put pairs from ``eco/hold_worst_1250.tcl`` in front of
-the three pins with the least hold in run k3's path table: a store macro's
-read address ``raddr_in[4]`` (+14.39 to +73.82 ps) and two scan inputs in
-channels 3 and 2 (+14.64 to +47.41 ps, +14.79 to +41.89 ps). Its whole
-sign-off with ``signoff/cdist_1250_eco.toml`` ended SIGNOFF PASS with 29
-checks passed and ``frozen`` passing (no cell added, removed, resized or
-moved; 15 nets routed again, three of them neighbours that the router moved).
-Worst hold rose from +14.39 to +14.92 ps and worst setup from +24.60 to
-+26.20 ps. The stage picks the cluster nearest a cell's origin, which for a
-macro is its corner, so a macro pin far from that corner gets a longer detour
-than it needs.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-A functional change takes more steps, because no tool computes the patch:
+   * - Endpoints
+     - 1.1 GHz (e3), setup
+     - 1.1 GHz (e3), hold
+     - 1.25 GHz (e4), setup
+     - 1.25 GHz (e4), hold
+   * - the four new flip-flops (unused before)
+     - +166.3
+     - +70.1
+     - +71.8
+     - +72.8
+   * - ``u_apb.prdata[3:0]``
+     - +673.2 to +467.1
+     - +48.6 to +48.6
+     - +571.0 to +349.1
+     - +49.4 to +49.4
+   * - ``u_apb.pslverr_q``
+     - +651.4 to +552.5
+     - +48.5 to +48.5
+     - +559.2 to +470.1
+     - +48.0 to +48.1
+   * - ingress decode register, mask and drop bits
+     - +30.7 to +23.4
+     - +28.1 to +27.8
+     - +28.7 to +32.2
+     - +27.0 to +27.2
+   * - ingress skid entries, mask and drop bits
+     - +51.8 to +44.2
+     - +20.5 to +20.3
+     - +39.2 to +44.2
+     - +39.9 to +39.7
+   * - ``u_ingress.packet_mask_q``
+     - +351.7 to +344.8
+     - +37.2 to +37.2
+     - +220.0 to +219.4
+     - +36.7 to +36.7
+   * - ``u_ingress.error_q``
+     - +33.8 to +27.2
+     - +70.3 to +70.8
+     - +44.6 to +42.8
+     - +68.9 to +68.7
+   * - ``u_ingress.ready_q``
+     - +30.2 to +29.0
+     - +83.2 to +83.0
+     - +28.8 to +22.5
+     - +90.1 to +89.8
 
-1. Synthesize the new RTL.
-2. Compare the new netlist with the base's synthesized netlist to find the
-   registers whose next state changed, and their fan-in cones.
-3. Map those cones onto the nearest spare cells in a patch that rewires the
-   spares' pins. The stage offers only ``buffer_pair`` today, so a functional
-   patch adds its own connect commands in the same file.
-4. Run the stage as above.
-5. Sign off with ``files.synth`` set to the new synthesized netlist, so that
-   ``equiv`` proves the ECO'd layout against the new RTL, and with ``logic``
-   removed from ``frozen.keep``, since a functional change alters the logic.
+The header check loses most, 6 to 7 ps, because the compare of the mask with
+zero now takes the cut mask through a spare gate, and new wires run past its
+CRC terms north of the macro row. The paths into the APB slave give up
+hundreds of picoseconds that their 10 ns clock does not need. Nothing else
+moved by more than the router's reroute of its neighbours.
 
-The new registers stay off the scan chains (section Spare cells).
+Spares left
+~~~~~~~~~~~
+
+Revision 1.3 takes 56 spares in the 1.1 GHz grade and 48 in the 1.25 GHz
+grade (the faster grade's compare of the mask with zero takes the mask
+inverted, so it needs no AND2 and inverter for it), so 646 and 654 are left.
+Both grades took the same clusters for the decode, the write and the
+flip-flops, the four nearest to the APB slave: ``spare_30`` and ``spare_42``
+keep an AOI21 and an XOR2, ``spare_31`` six cells and ``spare_43`` seven, and
+none of the four keeps a flip-flop, an AO22, a NAND2 or a NOR2. The readback
+took one or two cells of ``spare_00``, ``spare_12`` and ``spare_13`` west of
+the macro row, and the mask cuts one to three cells in each of a few clusters
+north of it. 38 clusters in the 1.1 GHz grade and 41 in the 1.25 GHz grade
+are untouched. The next change near the APB slave finds its flip-flops in
+``spare_00``, ``spare_12``, ``spare_13`` and ``spare_32``, each 12 to 25 µm
+further away, which a path in ``clk_apb`` or a crossing bounded by the core
+period can afford. ``changes.txt`` lists what is left in every cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cluster
+     - Left at 1.1 GHz (run e3)
+     - Left at 1.25 GHz (run e4)
+   * - ``spare_30``, ``spare_42``
+     - AOI21, XOR2
+     - AOI21, XOR2
+   * - ``spare_31``
+     - AOI21, 2 BUF, 2 INV, XOR2
+     - AOI21, 2 BUF, 2 INV, XOR2
+   * - ``spare_43``
+     - AOI21, 2 BUF, 2 INV, OR2, XOR2
+     - AOI21, 2 BUF, 2 INV, OR2, XOR2
+   * - ``spare_32``
+     - 10 (no AO22, no NAND2)
+     - 10 (no AO22, no NAND2)
+   * - ``spare_12``
+     - 11 (no AND2, no AO22)
+     - 11 (no AND2, no AO22)
+   * - ``spare_00``, ``spare_13``
+     - 12 each (no AO22)
+     - 12 each (no AO22)
+   * - ``spare_33``, ``34``, ``35``, ``37``, ``38``, ``39``, ``46`` and
+       ``50`` (1.1 GHz); ``spare_33`` to ``36`` and ``47`` (1.25 GHz)
+     - 10 to 12 each, the mask cuts and the enables' buffers
+     - 11 or 12 each, the mask cuts and the enables' buffers
+   * - all others
+     - 13 each (38 clusters)
+     - 13 each (41 clusters)
+
+Test
+~~~~
+
+The four ``DIE_ENABLE`` flip-flops are spares on the ``clk_core`` root and
+stay off the scan chains, whose lengths and file are those of release 1.2.
+The floorplan check on the patched layout names them as off-chain with the
+reason (``off_chain``). Scan reaches the rest of the revision's logic from
+scanned registers but for the flip-flops' next-state logic and the enable
+inputs of the mask cuts and readback gates, which functional patterns test
+(the verification plan, section Scan and revision 1.3).
+
+Release 1.2 trials
+~~~~~~~~~~~~~~~~~~
+
+Two trial patches proved the stage on the release 1.2 layouts with hold
+fixes: ``eco/hold_channel_inputs.tcl`` (run e1, 1.1 GHz) put spare buffer
+pairs in front of two channel 3 input registers, and
+``eco/hold_worst_1250.tcl`` (run e2, 1.25 GHz) in front of the three pins with
+the least hold. Both ended SIGNOFF PASS with ``frozen`` passing, and their
+records are ``runs/e1-eco-trial.rst`` and ``runs/e2-eco-trial-1250.rst``. They
+were signed off with the configurations of release 1.2, which took the base's
+synthesized netlist as the reference. The ECO configurations now sign off
+revision 1.3, so a trial patch run again today would need that reference
+back (``files.synth``). ``buffer_pair`` now picks the cluster nearest to the
+register pin, not to the cell's origin, which in run e2 sent a macro pin's
+pair the long way round.

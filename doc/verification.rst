@@ -349,6 +349,41 @@ by the transfer and checks that the stream switches once. That a header
 accepted at that very edge takes the new value rests on the register and the
 ingress edge register being loaded by the same ``clk_core`` edge.
 
+Scan and revision 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+In the patched layouts of revision 1.3 the four ``DIE_ENABLE`` flip-flops are
+spare flip-flops on the ``clk_core`` root, and they sit on no scan chain: a
+metal-only change can't stitch them into one, and the chains, their lengths
+and the scan chain file stay those of release 1.2. The floorplan check names
+them in its ``off_chain`` line (``spare_30_flop`` to ``spare_43_flop`` in both
+grades, with the net each drives).
+
+Everything else that the revision adds hangs between scanned registers: the
+address decode and the write strobe between ``u_apb.request_*`` and
+``u_regs.access`` on one side and the new flip-flops on the other, the
+readback between the response and the APB slave's ``prdata`` and
+``pslverr_q``, and the mask cut between ``u_ingress.edge_data[3:0]`` and the
+skid, decode and packet mask registers and the header check. A pattern of one
+capture cycle therefore reaches all of it but for two groups:
+
+* the flip-flops' next-state logic (the write multiplexers, the reset gates
+  and the write strobe behind ``u_regs.access``), whose faults only the
+  unscanned flip-flops capture, and
+* the enable inputs of the mask cuts and of the readback gates, which the
+  flip-flops drive. A pattern finds them at the value the flip-flops held,
+  0xF after a core reset, so a fault that needs an enable at 0 is not set up.
+
+Both groups are covered by functional patterns over APB and the front end,
+as the bench's revision 1.3 phases run them. The ``regs`` phase writes and
+reads back each enable bit alone, which exercises every write multiplexer,
+the write strobe, the reset gate (a core reset returns 0xF) and every readback
+gate. The ``header``, ``crc`` and ``broadcast`` phases send headers whose
+masks the enables cut, to zero too, which exercises every mask cut with its
+enable at 0 and at 1. A tester needs no new scan pattern for them, and a
+later all-layer revision that takes the register into its RTL puts it on a
+chain again.
+
 Running
 -------
 

@@ -37,29 +37,29 @@ cdist_1250_eco,bench_write_cycles_per_frame,16
 cdist_1250_eco,cell_area_um2,6163.9
 cdist_1250_eco,core_area_um2,12430.9
 cdist_1250_eco,die_area_um2,12947.6
-cdist_1250_eco,excepted_endpoints,304
+cdist_1250_eco,excepted_endpoints,320
 cdist_1250_eco,exceptions,14
-cdist_1250_eco,hold_slack_ns,0.014916
+cdist_1250_eco,hold_slack_ns,0.014371
 cdist_1250_eco,max_delays_ns,0.8
 cdist_1250_eco,period_ns,0.8
-cdist_1250_eco,power_mw,58.6095
-cdist_1250_eco,setup_slack_ns,0.026197
-cdist_1250_eco,synth_cells,27215
-cdist_1250_eco,timed_endpoints,40270
-cdist_1250_eco,wire_length_um,319375
+cdist_1250_eco,power_mw,58.6251
+cdist_1250_eco,setup_slack_ns,0.023166
+cdist_1250_eco,synth_cells,27410
+cdist_1250_eco,timed_endpoints,40278
+cdist_1250_eco,wire_length_um,321492
 cdist_eco,bench_ingress_to_flit_cycles,4
 cdist_eco,bench_readback_cycles_per_frame,16
 cdist_eco,bench_write_cycles_per_frame,16
 cdist_eco,cell_area_um2,6133.43
 cdist_eco,core_area_um2,12430.9
 cdist_eco,die_area_um2,12947.6
-cdist_eco,excepted_endpoints,304
+cdist_eco,excepted_endpoints,320
 cdist_eco,exceptions,14
-cdist_eco,hold_slack_ns,0.014773
+cdist_eco,hold_slack_ns,0.01367
 cdist_eco,max_delays_ns,0.909
 cdist_eco,period_ns,0.909
-cdist_eco,power_mw,56.0878
-cdist_eco,setup_slack_ns,0.026504
-cdist_eco,synth_cells,27134
-cdist_eco,timed_endpoints,40270
-cdist_eco,wire_length_um,306859
+cdist_eco,power_mw,56.1034
+cdist_eco,setup_slack_ns,0.0238
+cdist_eco,synth_cells,27128
+cdist_eco,timed_endpoints,40278
+cdist_eco,wire_length_um,309041

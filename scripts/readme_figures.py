@@ -81,8 +81,9 @@ class Run:
         if not isinstance(report, dict) or not isinstance(report.get("figures"), dict) \
                 or not isinstance(report.get("checks"), dict):
             raise FigureError(f"{path}: no figures or checks")
-        if report.get("name") != self.tag:
-            raise FigureError(f"{path}: judged {report.get('name')!r}, not {self.tag}")
+        # a grade's configuration, or that of its metal-only revision
+        if report.get("name") not in (self.tag, f"{self.tag}_eco"):
+            raise FigureError(f"{path}: judged {report.get('name')!r}, not {self.tag} or {self.tag}_eco")
         return report
 
     def figure(self, name):
