@@ -46,8 +46,7 @@ views are written and checked, the hand-off SDC now against the sign-off at
 every corner it times. The patched copy's bench, coverage and mutants pass in
 CI. Each grade's patched RTL was also taken through the whole flow as a later
 all-layer revision would build it (`runs/a1-all-layer-rev13.rst`); that
-reference is not released. The release run of revision 1.3 is recorded in
-`runs/v1.3-release.rst`.
+reference is not released.
 
 Release 1.2 stays signed off (`runs/v1.2-release.rst`): `make signoff` still
 builds and signs off each base first, byte for byte the layouts of runs k1 and
