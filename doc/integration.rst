@@ -742,6 +742,33 @@ are those of runs k1 (1.1 GHz) and k3 (1.25 GHz).
      - +14.39
      - 0.00
 
+The patched layouts of revision 1.3 read back the same way (runs e3 and e4,
+``make views REV=13``). At SS both modes equal the sign-off. At TT and FF the
+differences, in ps, stay within the gap between the two reference registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``func`` setup TT, FF
+     - ``func`` hold TT, FF
+     - ``shift`` setup TT, FF
+     - ``shift`` hold TT, FF
+   * - 1.1 GHz, run e3
+     - +0.14, +0.99
+     - +1.38, +1.05
+     - 0.00, 0.00
+     - +1.38, +1.05
+   * - 1.25 GHz, run e4
+     - -0.25, +0.39
+     - 0.00, 0.00
+     - 0.00, 0.00
+     - 0.00, 0.00
+
+At 1.1 GHz the hand-off SDC so reads hold at FF of +14.72 ps where the
+sign-off reads +13.67 ps. A top that times the block with the hand-off views
+should keep 1.1 ps of hold margin at FF for it.
+
 Each port delay counts from the register nearest the clock's mean arrival,
 and the hand-off SDC names that register as its ``-reference_pin``. The SDC is
 written in the timer that the sign-off runs, so it names the sign-off's

@@ -1,6 +1,95 @@
 Baku-CDIST releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 1.3, the ``DIE_ENABLE`` register at 0x018, made as a
+metal-only ECO on the release 1.2 layout of each grade. A secondary die left
+unconfigured no longer holds a broadcast: every header's die mask is cut to
+the enabled channels, a header cut to no channel is a header error, and
+``ID`` reads 0x43440002 (interface specification, section Die enable,
+revision 1.3). The base layers of both grades are those of release 1.2, byte
+for byte. Only metal and vias change, on 56 spare cells at 1.1 GHz and 48 at
+1.25 GHz. Runs e3 and e4 signed off the patched layouts, SIGNOFF PASS with
+29 checks passed each, with ``frozen`` passing and the goals met
+(``runs/e3-die-enable-eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz, run k1 to run e3
+     - 1.25 GHz, run k3 to run e4
+   * - setup slack at SS (guard band)
+     - +26.5 to +23.8 ps (20 ps)
+     - +24.6 to +23.2 ps (22 ps)
+   * - hold slack at FF (aim 10 ps)
+     - +14.1 to +13.7 ps
+     - +14.4 to +14.4 ps
+   * - spare cells in use, of 702
+     - 0 to 56
+     - 0 to 48
+   * - cells added, removed, moved or resized
+     - 0
+     - 0
+   * - power on the workload at TT
+     - 56.1 to 56.1 mW
+     - 58.6 to 58.6 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added or changed in 1.3
+     - Where
+   * - the revision's RTL, bench and model as one patch that make applies to
+       a copy, held to additions in the bench and model
+     - ``eco/die_enable.patch``, ``mk/rev13.mk``, ``eco/design.json``,
+       ``eco/design_1250.json``, ``scripts/check_patch.py``
+   * - the revision mapped onto the spares by register and pin names that
+       both grades share
+     - ``eco/die_enable.tcl``
+   * - ECO stage commands: a spare taken by function beside the pins it
+       joins, taps on a register's tree, loads split by what they reach, a
+       group kept in one cluster and its neighbours, cells left without loads
+       tied off, and the list of spares in use
+     - ``flow/eco.tcl``
+   * - ``make signoff`` signs off the base and then the patched layout, each
+       with its own checks and hand-off views
+     - ``Makefile`` (``signoff-rev13``, ``REV=13``)
+   * - sign-off configurations of the patched layouts (frozen base,
+       ``DIE_ENABLE`` crossing, goals) and of the all-layer references, with
+       what all configurations share in one file
+     - ``signoff/cdist_eco.toml``, ``signoff/cdist_1250_eco.toml``,
+       ``signoff/cdist_rev13.toml``, ``signoff/cdist_1250_rev13.toml``,
+       ``signoff/cdist_common.toml``
+   * - the floorplan check on routed layouts, naming the spare flip-flops in
+       use as off-chain with the reason
+     - ``scripts/check_floorplan.py``
+   * - the hand-off SDC read back at SS, TT and FF against the sign-off
+     - ``scripts/check_sdc.tcl``, ``make views``
+   * - the endpoints that a metal-only change reaches, timed before and after
+     - ``make eco-paths``, ``scripts/eco_paths.tcl``, ``scripts/eco_paths.py``
+   * - pictures with the spares in use ringed
+     - ``scripts/picture_units.py``, ``make picture REV=13``
+
+The integration notes give the register, the ECO as made and the spares left.
+Release 1.3 has these known limits of its own, besides those of release 1.2
+below:
+
+- The four ``DIE_ENABLE`` flip-flops are on no scan chain. Their next-state
+  logic and the enable inputs of the mask cuts and readback gates are tested
+  by functional patterns, not by scan (the verification plan, section Scan
+  and revision 1.3).
+- ``DIE_ENABLE`` reads back and the ``ID`` changes on the APB side, which the
+  revision's RTL chose so that the core's read multiplexer stays untouched.
+  A later all-layer revision may move both into the register file.
+- The clusters nearest to the APB slave are nearly used up. A further change
+  there takes its spares 12 to 25 µm further away.
+- The open timer of ``make eco-paths`` reads the worst setup 0.7 ps below the
+  sign-off's, so its table compares layouts and the sign-off's figures stand
+  for the margins.
+
 Release 1.2
 -----------
 
@@ -99,7 +188,7 @@ below:
   from the hand-off views can differ a little: timed at FF in the sign-off's
   timer, the 1.1 GHz hand-off SDC reads +13.71 ps of hold against the
   sign-off's +14.09 ps (run k1), and the 1.25 GHz one +14.39 ps, equal to it
-  (run k3). No own check compares the FF figures.
+  (run k3). Release 1.3 compares every corner in ``make views``.
 - Worst hold at FF at 1.25 GHz (+14.4 ps, run k3) is a read address into a
   store macro, whose timing view is typical only.
 - The ECO stage offers only the hold buffer pair as a patch command, so a
