@@ -21,6 +21,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a layout script run alone: $(1) script, then its words as environment
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS) $(1)
 
+# one simulator run as a command, with {files}, {top} and {plusargs} for a script to fill in
+simulate_template = $(SIMULATOR) sim -f {files} --top {top} --seed 1 {plusargs}
+
 # simulation: $(1) file list, $(2) top, $(3) plusargs, $(4) log
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); exit $$status
 
