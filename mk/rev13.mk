@@ -30,3 +30,15 @@ rev13-sim: rev13-src
 	printf '%s\n' $(SIM_MODELS) $$(python3 scripts/design_files.py rtl $(REV13_JSON)) \
 	  $$(python3 scripts/design_files.py bench $(REV13_JSON)) > $(GRADE_DIR)/rev13/sim/files.f
 	$(call simulate,$(GRADE_DIR)/rev13/sim/files.f,cdist_tb,+test=$(TEST),$(GRADE_DIR)/rev13/sim/$(TEST).log)
+
+# the patched bench on mutants of the revision's new logic, each of which must
+# fail a run (tests/cases/die_enable_mutants.txt); the runner first reports a
+# mutant that changes nothing as a survivor
+.PHONY: rev13-mutants
+REV13_MUTANTS = python3 scripts/rev13_mutants.py --src $(REV13_SRC) --design eco/design.json \
+                --models $(SIM_MODELS) --simulate "$(simulate_template)"
+rev13-mutants: rev13-src
+	mkdir -p $(BUILD)/rev13
+	! $(REV13_MUTANTS) tests/cases/die_enable_mutant_null.txt --out $(BUILD)/rev13/mutant_null > $(BUILD)/rev13/mutant_null.log 2>&1
+	grep "^SURVIVED m2 nothing but a space" $(BUILD)/rev13/mutant_null.log
+	$(REV13_MUTANTS) tests/cases/die_enable_mutants.txt --out $(BUILD)/rev13/mutants

@@ -39,6 +39,7 @@ step eco-config signoff validate signoff/cdist_eco.toml
 step rev13-patch python3 scripts/check_patch.py eco/die_enable.patch
 step rev13-src make rev13-src
 step rev13-function signoff run signoff/cdist_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-rev13
+step rev13-mutants make rev13-mutants
 step rev13-config signoff validate signoff/cdist_rev13.toml
 
 # the 1.25 GHz grade, from the same checkout into its own build folder
