@@ -322,3 +322,30 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `metal-only ECO trial at 1.25 GHz <e2-eco-trial-1250.rst>`_
+   * - t1 to t8, revision 1.3 trials on k1
+     - ECO, ``--only slack,electrical``
+     - -252 to +19.6 (SS)
+     -
+     - +13.4 to +14.3 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.3 as a metal-only ECO <e3-die-enable-eco.rst>`_
+   * - e3, revision 1.3 on k1
+     - sign-off
+     - +23.8 (SS)
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.3 as a metal-only ECO <e3-die-enable-eco.rst>`_
+   * - e4, revision 1.3 on k3
+     - sign-off
+     - +23.2 (SS)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.3 as a metal-only ECO <e3-die-enable-eco.rst>`_

@@ -101,6 +101,206 @@ compare of the mask with zero takes the cut mask through a spare gate and
 whose CRC terms got new wires beside them. ``doc/images/cdist_eco_layout.png``
 and ``cdist_1250_eco_layout.png`` ring the spares in use in red.
 
+Cells and nets changed
+----------------------
+
+Copied from each run's ``spares.txt`` and ``changes.txt``. Each spare drives
+the net ``eco_NAME`` of the patch's signal NAME.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Signal
+     - e3, 1.1 GHz
+     - e4, 1.25 GHz
+   * - ``access_west``
+     - ``spare_35_buf_1``
+     - ``spare_35_buf_1``
+   * - ``die_read``
+     - ``spare_31_and2``
+     - ``spare_31_and2``
+   * - ``die_read_n``
+     - ``spare_31_nand2_0``
+     - ``spare_31_nand2_1``
+   * - ``enable_0``
+     - ``spare_30_inv_0``
+     - ``spare_30_inv_0``
+   * - ``enable_1``
+     - ``spare_30_inv_1``
+     - ``spare_30_inv_1``
+   * - ``enable_2``
+     - ``spare_42_inv_0``
+     - ``spare_42_inv_1``
+   * - ``enable_3``
+     - ``spare_42_inv_1``
+     - ``spare_42_inv_0``
+   * - ``enable_east_0``
+     - ``spare_34_inv_0``
+     - not needed
+   * - ``enable_east_1``
+     - ``spare_34_inv_1``
+     - not needed
+   * - ``enable_east_2``
+     - ``spare_46_inv_0``
+     - not needed
+   * - ``enable_east_3``
+     - ``spare_46_inv_1``
+     - not needed
+   * - ``enable_far_0``
+     - ``spare_30_buf_0``
+     - ``spare_30_buf_0``
+   * - ``enable_far_1``
+     - ``spare_30_buf_1``
+     - ``spare_30_buf_1``
+   * - ``enable_far_2``
+     - ``spare_42_buf_0``
+     - ``spare_42_buf_1``
+   * - ``enable_far_3``
+     - ``spare_42_buf_1``
+     - ``spare_42_buf_0``
+   * - ``enable_n_0``
+     - ``spare_30_flop``
+     - ``spare_30_flop``
+   * - ``enable_n_1``
+     - ``spare_42_flop``
+     - ``spare_42_flop``
+   * - ``enable_n_2``
+     - ``spare_31_flop``
+     - ``spare_31_flop``
+   * - ``enable_n_3``
+     - ``spare_43_flop``
+     - ``spare_43_flop``
+   * - ``error_0``
+     - ``spare_12_and2``
+     - ``spare_12_and2``
+   * - ``high_21``
+     - ``spare_31_nor2``
+     - ``spare_31_nor2``
+   * - ``hold_n_0``
+     - ``spare_30_ao22``
+     - ``spare_30_ao22``
+   * - ``hold_n_1``
+     - ``spare_42_ao22``
+     - ``spare_42_ao22``
+   * - ``hold_n_2``
+     - ``spare_31_ao22``
+     - ``spare_31_ao22``
+   * - ``hold_n_3``
+     - ``spare_43_ao22``
+     - ``spare_43_ao22``
+   * - ``id``
+     - ``spare_43_and2``
+     - ``spare_43_and2``
+   * - ``id_n``
+     - ``spare_31_nand2_1``
+     - ``spare_31_nand2_0``
+   * - ``low``
+     - ``spare_30_and2``
+     - ``spare_30_and2``
+   * - ``low_0345``
+     - ``spare_30_nor2``
+     - ``spare_30_nor2``
+   * - ``low_03_n``
+     - ``spare_30_nand2_1``
+     - ``spare_30_nand2_0``
+   * - ``low_21``
+     - ``spare_42_and2``
+     - ``spare_42_and2``
+   * - ``low_45_n``
+     - ``spare_30_nand2_0``
+     - ``spare_30_nand2_1``
+   * - ``low_6789``
+     - ``spare_42_nor2``
+     - ``spare_42_nor2``
+   * - ``low_67_n``
+     - ``spare_42_nand2_0``
+     - ``spare_42_nand2_0``
+   * - ``low_89_n``
+     - ``spare_42_nand2_1``
+     - ``spare_42_nand2_1``
+   * - ``mask_0_0``
+     - ``spare_38_or2``
+     - ``spare_35_or2``
+   * - ``mask_0_1``
+     - ``spare_34_and2``
+     - not needed
+   * - ``mask_1_0``
+     - ``spare_39_or2``
+     - ``spare_47_or2``
+   * - ``mask_1_1``
+     - ``spare_46_and2``
+     - not needed
+   * - ``mask_2_0``
+     - ``spare_50_or2``
+     - ``spare_34_or2``
+   * - ``mask_2_1``
+     - ``spare_35_and2``
+     - not needed
+   * - ``mask_3_0``
+     - ``spare_37_or2``
+     - ``spare_36_or2``
+   * - ``mask_3_1``
+     - ``spare_33_and2``
+     - not needed
+   * - ``next_0``
+     - ``spare_43_nand2_0``
+     - ``spare_43_nand2_0``
+   * - ``next_1``
+     - ``spare_43_nand2_1``
+     - ``spare_43_nand2_1``
+   * - ``next_2``
+     - ``spare_32_nand2_0``
+     - ``spare_32_nand2_0``
+   * - ``next_3``
+     - ``spare_32_nand2_1``
+     - ``spare_32_nand2_1``
+   * - ``request_n``
+     - ``spare_30_or2``
+     - ``spare_30_or2``
+   * - ``reset_n``
+     - ``spare_35_inv_1``
+     - ``spare_33_inv_0``
+   * - ``response_0_0``
+     - ``spare_12_ao22``
+     - ``spare_12_ao22``
+   * - ``response_1_0``
+     - ``spare_31_or2``
+     - ``spare_31_or2``
+   * - ``response_1_0_extra``
+     - ``spare_32_ao22``
+     - ``spare_32_ao22``
+   * - ``response_2_0``
+     - ``spare_00_ao22``
+     - ``spare_00_ao22``
+   * - ``response_3_0``
+     - ``spare_13_ao22``
+     - ``spare_13_ao22``
+   * - ``write``
+     - ``spare_43_nor2``
+     - ``spare_43_nor2``
+   * - ``write_n``
+     - ``spare_42_or2``
+     - ``spare_42_or2``
+
+Pins of the base's own cells that moved onto a patch net (a load of a mask
+bit, of a response bit or of the response error):
+
+- e3: ``_31150_/A1`` (net8300 to eco_mask_0_0), ``_31155_/A1`` (net1593 to eco_mask_1_0), ``_31158_/B1`` (net8308 to eco_mask_2_0), ``_31161_/B1`` (net4966 to eco_mask_3_0), ``_31181_/A`` (net8307 to eco_mask_2_1), ``_31181_/B`` (net4962 to eco_mask_1_1), ``_31181_/C`` (net5168 to eco_mask_0_1), ``_31181_/D`` (net1598 to eco_mask_3_1), ``_31203_/B2`` (net8300 to eco_mask_0_0), ``_31204_/B2`` (net1593 to eco_mask_1_0), ``_31205_/B2`` (net8308 to eco_mask_2_0), ``_31206_/B2`` (net4966 to eco_mask_3_0), ``_31398_/C`` (_13156_ to eco_response_0_0), ``_31401_/C`` (_13159_ to eco_response_1_0), ``_31404_/C`` (_13162_ to eco_response_2_0), ``_31407_/C`` (_13165_ to eco_response_3_0), ``_45462_/A2`` (net5064 to eco_error_0).
+- e4: ``_29852_/A2`` (_11849_ to eco_error_0), ``_30490_/A`` (net4400 to eco_mask_1_0), ``_30490_/B`` (net1644 to eco_mask_0_0), ``_30490_/C`` (net1651 to eco_mask_3_0), ``_30490_/D`` (_11260_ to eco_mask_2_0), ``_30890_/A1`` (net1644 to eco_mask_0_0), ``_30893_/A2`` (net4400 to eco_mask_1_0), ``_30896_/A2`` (_11260_ to eco_mask_2_0), ``_30899_/A2`` (net1651 to eco_mask_3_0), ``_30950_/B2`` (net1644 to eco_mask_0_0), ``_30951_/B2`` (net4400 to eco_mask_1_0), ``_30952_/B2`` (_11260_ to eco_mask_2_0), ``_30953_/B2`` (net1651 to eco_mask_3_0), ``_31086_/C`` (_13232_ to eco_response_0_0), ``_31089_/C`` (_13235_ to eco_response_1_0), ``_31092_/C`` (_13238_ to eco_response_2_0), ``_31095_/A`` (_13241_ to eco_response_3_0).
+
+Spares left in each cluster that the patch touched, of 13 (``changes.txt``
+gives the functions left in every cluster):
+
+- e3: ``spare_00`` 12, ``spare_12`` 11, ``spare_13`` 12, ``spare_30`` 2, ``spare_31`` 6, ``spare_32`` 10, ``spare_33`` 12, ``spare_34`` 10, ``spare_35`` 10, ``spare_37`` 12, ``spare_38`` 12, ``spare_39`` 12, ``spare_42`` 2, ``spare_43`` 7, ``spare_46`` 10, ``spare_50`` 12; the other 38 clusters keep all 13.
+- e4: ``spare_00`` 12, ``spare_12`` 11, ``spare_13`` 12, ``spare_30`` 2, ``spare_31`` 6, ``spare_32`` 10, ``spare_33`` 12, ``spare_34`` 12, ``spare_35`` 11, ``spare_36`` 12, ``spare_42`` 2, ``spare_43`` 7, ``spare_47`` 12; the other 41 clusters keep all 13.
+
+Nets of the base routed again by the stage, beside the patch's own nets and
+the spare tie nets that the spares left:
+
+- e3: 56 patch nets, 16 tie nets and 30 nets of the base: ``_01160_``, ``_01161_``, ``_01162_``, ``_01163_``, ``_01164_``, ``_01165_``, ``_01166_``, ``_01167_``, ``_01168_``, ``_01169_``, ``_06094_``, ``_06095_``, ``_06096_``, ``_06097_``, ``_09305_``, ``_09350_``, ``_13156_``, ``_13159_``, ``_13162_``, ``_13165_``, ``net1593``, ``net1598``, ``net3291``, ``net4962``, ``net4966``, ``net5064``, ``net5168``, ``net8300``, ``net8307``, ``net8308``.
+- e4: 48 patch nets, 13 tie nets and 26 nets of the base: ``_01160_``, ``_01161_``, ``_01162_``, ``_01163_``, ``_01164_``, ``_01165_``, ``_01166_``, ``_01167_``, ``_01168_``, ``_01169_``, ``_06094_``, ``_06095_``, ``_06096_``, ``_06097_``, ``_09350_``, ``_11260_``, ``_11849_``, ``_12950_``, ``_13232_``, ``_13235_``, ``_13238_``, ``_13241_``, ``net1644``, ``net1651``, ``net4061``, ``net4400``.
+
 How the patch got there
 -----------------------
 
