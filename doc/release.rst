@@ -13,7 +13,11 @@ revision 1.3). The base layers of both grades are those of release 1.2, byte
 for byte. Only metal and vias change, on 56 spare cells at 1.1 GHz and 48 at
 1.25 GHz. Runs e3 and e4 signed off the patched layouts, SIGNOFF PASS with
 29 checks passed each, with ``frozen`` passing and the goals met
-(``runs/e3-die-enable-eco.rst``).
+(``runs/e3-die-enable-eco.rst``). The release run built commit dd0ee09 from a
+clean checkout and passed ``make signoff`` and ``make signoff-1250``, which
+sign off each base and then its patched layout, and the release bars of all
+four configurations, with each patched layout byte for byte that of e3 and e4
+(``runs/v1.3-release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -349,3 +349,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `revision 1.3 as a metal-only ECO <e3-die-enable-eco.rst>`_
+   * - v1.3, both grades
+     - release
+     - +26.5 and +24.6 (bases), +23.8 and +23.2 (patched) (SS)
+     - 0
+     - +14.1 and +14.4 (bases), +13.7 and +14.4 (patched) (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release run 1.3 <v1.3-release.rst>`_

@@ -29,8 +29,14 @@ Run e4, revision 1.3 on the 1.25 GHz grade, by unit: ingress orange, hub yellow,
 
 ## Status
 
-**Revision 1.3, both grades signed off on their patched layouts: SIGNOFF
-PASS.** Runs e3 (1.1 GHz) and e4 (1.25 GHz) put the revision on the release
+**Release 1.3, both grades signed off on their patched layouts: SIGNOFF
+PASS.** The release run (`runs/v1.3-release.rst`) built the tree of commit
+dd0ee09 from a clean checkout: `make signoff` and `make signoff-1250` signed
+off each release 1.2 base and then its patched layout, every own check
+passed, and `signoff run ... --release` passed for all four configurations
+(29 checks passed for each base, 30 for each patched layout, record included;
+53 min at 8 cores). The patched layouts are byte for byte those of runs e3
+and e4. Runs e3 (1.1 GHz) and e4 (1.25 GHz) put the revision on the release
 1.2 layouts of runs k1 and k3 with spare cells and metal alone
 (`runs/e3-die-enable-eco.rst`). `signoff run signoff/cdist_eco.toml` and
 `signoff/cdist_1250_eco.toml` ended SIGNOFF PASS with 29 checks passed each,
