@@ -358,3 +358,21 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `release run 1.3 <v1.3-release.rst>`_
+   * - a1, revision 1.3 on every layer, 1.1 GHz
+     - sign-off
+     - +24.2 (SS)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.3 built on every layer <a1-all-layer-rev13.rst>`_
+   * - a2, revision 1.3 on every layer, 1.25 GHz
+     - sign-off
+     - +23.7 (SS)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.3 built on every layer <a1-all-layer-rev13.rst>`_

@@ -47,6 +47,22 @@ cdist_1250_eco,setup_slack_ns,0.023166
 cdist_1250_eco,synth_cells,27410
 cdist_1250_eco,timed_endpoints,40278
 cdist_1250_eco,wire_length_um,321492
+cdist_1250_rev13,bench_ingress_to_flit_cycles,4
+cdist_1250_rev13,bench_readback_cycles_per_frame,16
+cdist_1250_rev13,bench_write_cycles_per_frame,16
+cdist_1250_rev13,cell_area_um2,6143.34
+cdist_1250_rev13,core_area_um2,12430.9
+cdist_1250_rev13,die_area_um2,12947.6
+cdist_1250_rev13,excepted_endpoints,320
+cdist_1250_rev13,exceptions,14
+cdist_1250_rev13,hold_slack_ns,0.014268
+cdist_1250_rev13,max_delays_ns,0.8
+cdist_1250_rev13,period_ns,0.8
+cdist_1250_rev13,power_mw,58.6081
+cdist_1250_rev13,setup_slack_ns,0.023709
+cdist_1250_rev13,synth_cells,27410
+cdist_1250_rev13,timed_endpoints,40286
+cdist_1250_rev13,wire_length_um,324462
 cdist_eco,bench_ingress_to_flit_cycles,4
 cdist_eco,bench_readback_cycles_per_frame,16
 cdist_eco,bench_write_cycles_per_frame,16
@@ -63,3 +79,19 @@ cdist_eco,setup_slack_ns,0.0238
 cdist_eco,synth_cells,27128
 cdist_eco,timed_endpoints,40278
 cdist_eco,wire_length_um,309041
+cdist_rev13,bench_ingress_to_flit_cycles,4
+cdist_rev13,bench_readback_cycles_per_frame,16
+cdist_rev13,bench_write_cycles_per_frame,16
+cdist_rev13,cell_area_um2,6187.58
+cdist_rev13,core_area_um2,12430.9
+cdist_rev13,die_area_um2,12947.6
+cdist_rev13,excepted_endpoints,320
+cdist_rev13,exceptions,14
+cdist_rev13,hold_slack_ns,0.010258
+cdist_rev13,max_delays_ns,0.909
+cdist_rev13,period_ns,0.909
+cdist_rev13,power_mw,56.2622
+cdist_rev13,setup_slack_ns,0.0242
+cdist_rev13,synth_cells,27128
+cdist_rev13,timed_endpoints,40286
+cdist_rev13,wire_length_um,317482
