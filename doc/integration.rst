@@ -1087,7 +1087,7 @@ the least hold. Both ended SIGNOFF PASS with ``frozen`` passing, and their
 records are ``runs/e1-eco-trial.rst`` and ``runs/e2-eco-trial-1250.rst``. They
 were signed off with the configurations of release 1.2, which took the base's
 synthesized netlist as the reference. The ECO configurations now sign off
-revision 1.3, so a trial patch run again today would need that reference
-back (``files.synth``). ``buffer_pair`` now picks the cluster nearest to the
-register pin, not to the cell's origin, which in run e2 sent a macro pin's
-pair the long way round.
+revisions 1.3 and 1.4, so the two patches left ``eco/`` with release 1.4,
+and commit c532e98 is the last that holds them. ``buffer_pair`` now picks the
+cluster nearest to the register pin, not to the cell's origin, which in run
+e2 sent a macro pin's pair the long way round.

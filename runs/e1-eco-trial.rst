@@ -1,6 +1,12 @@
 Metal-only ECO trial on the 1.1 GHz grade
 =========================================
 
+The trial patch is no longer in ``eco/``, which holds only what make builds:
+``eco/hold_channel_inputs.tcl`` is in commit c532e98 and earlier
+(``git show c532e98:eco/hold_channel_inputs.tcl``).
+It was signed off with the configurations of release 1.2, which took the
+base's synthesized netlist as the reference.
+
 Run e1 proves the ECO stage on the layout of run k1. The patch
 ``eco/hold_channel_inputs.tcl`` puts a spare buffer pair in front of two of
 the three registers with the least hold at FF in k1, all three behind channel

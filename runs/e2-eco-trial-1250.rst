@@ -1,6 +1,12 @@
 Metal-only ECO trial on the 1.25 GHz grade
 ==========================================
 
+The trial patch is no longer in ``eco/``, which holds only what make builds:
+``eco/hold_worst_1250.tcl`` is in commit c532e98 and earlier
+(``git show c532e98:eco/hold_worst_1250.tcl``).
+It was signed off with the configurations of release 1.2, which took the
+base's synthesized netlist as the reference.
+
 Run e2 proves the ECO stage and the faster grade's ECO sign-off configuration
 (``signoff/cdist_1250_eco.toml``) on the layout of run k3, the released
 1.25 GHz layout. The patch ``eco/hold_worst_1250.tcl`` puts a spare buffer
