@@ -72,6 +72,7 @@ FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG) flow/outline.mk $(filter-out
 FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
 include mk/rev13.mk
+include mk/rev14.mk
 
 .PHONY: lib synth floorplan place cts groute route final paths-place views report-final check-cells check-cells-place check-floorplan check-place timing-place picture-place \
         equivalence early sim bench model signoff ci clean own-checks-fail
@@ -345,6 +346,42 @@ scan-sim:
 	grep -q "^SCAN FAIL" $(BUILD)/scan_cut/scan.log
 	$(call scan_shift,$(CHECK_NETLIST),cdist,$(SCAN_DIR))
 
+# Scan shift with the DIE_ENABLE write decode lined up before the last shift edge,
+# then every spare flip-flop in use read at its reset value before the capture
+# edge. Revision 1.3, whose shift can write the register, must fail first.
+SCAN_DECODE_NETLIST ?= $(ECO_DIR)/die_enable_fixes/cdist.v
+SCAN_DECODE_SPARES  ?= $(dir $(SCAN_DECODE_NETLIST))spares.txt
+SCAN_DECODE_BAD     := $(ECO_DIR)/die_enable
+SCAN_DECODE_DIR     := $(GRADE_DIR)/scan_decode
+SCAN_DECODE_SET     := --set u_regs.access=1 --set u_apb.request_write=1 --set 'u_apb.request_address[9:0]=0x006' \
+                       --set 'u_apb.request_data[3:0]=0x0' --probe eco_write=1
+SCAN_DECODE_REV13   := --register DIE_ENABLE=eco_enable_n_:4:0xF
+SCAN_DECODE_RESET   := $(SCAN_DECODE_REV13) \
+                       --register ALLOW=eco_hub_allow_q_n_:4:0 --register USABLE=eco_hub_usable_q_n_:4:0 \
+                       --register CUT=eco_hub_cut_q_n_:4:0 --register DROPPED=eco_hub_dropped_q_n_:4:0 \
+                       --register MERGE_USABLE=eco_merge_usable_q_n_:4:0xF --register AFTER_END=eco_hub_after_end_q_n:1:1 \
+                       --register HEADER=eco_hub_header_q_n:1:0 --register END=eco_hub_end_q_n:1:0 \
+                       --register GOING_ON=eco_hub_going_on_q_n:1:0 --register WAIT=eco_merge_disabled_wait_q_n:1:0
+
+# scan decode: $(1) netlist, $(2) spares list, $(3) folder, $(4) the spare registers and their reset values
+scan_decode = $(call need_netlist,$(1)) && $(call need_netlist,$(2)) && rm -rf $(3) && mkdir -p $(3) && \
+	python3 scripts/scan_chains.py $(1) --top cdist --out $(3) $(SCAN_CLOCKS) && \
+	python3 scripts/scan_decode.py $(1) --top cdist --chains $(3)/scan_chains.json --spares $(2) \
+	  --models $(CELL_MODELS)/cells.f --models sim/fakeregfile_128x64.sv $(SCAN_DECODE_SET) $(4) --out $(3) && \
+	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(3)/physical_cells.v $(1) tb/scan/cdist_scan_decode_tb.sv; } > $(3)/files.f && \
+	$(call scan_sim,$(3)/files.f,cdist_scan_decode_tb,$(3),$(3)/scan_decode.log)
+
+.PHONY: scan-decode
+scan-decode:
+	$(cell_models)
+	@echo "scan-decode: revision 1.3 in $(SCAN_DECODE_BAD) must fail, its DIE_ENABLE written during shift"
+	$(call need_netlist,$(SCAN_DECODE_BAD)/cdist.v)
+	rm -rf $(SCAN_DECODE_DIR)/rev13
+	! { $(call scan_decode,$(SCAN_DECODE_BAD)/cdist.v,$(SCAN_DECODE_BAD)/spares.txt,$(SCAN_DECODE_DIR)/rev13,$(SCAN_DECODE_REV13)); }
+	grep -q "^load 0  decode: 16 register bits and 1 nets lined up before the last shift edge" $(SCAN_DECODE_DIR)/rev13/scan_decode.log
+	grep "^load 0  DIE_ENABLE reads 0x0 before the capture edge, reset value 0xf  FAIL" $(SCAN_DECODE_DIR)/rev13/scan_decode.log
+	$(call scan_decode,$(SCAN_DECODE_NETLIST),$(SCAN_DECODE_SPARES),$(SCAN_DECODE_DIR)/rev14,$(SCAN_DECODE_RESET))
+
 xcheck:
 	$(cell_models)
 	mkdir -p $(XCHECK_DIR)/unreset $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist
@@ -444,6 +481,8 @@ own-checks-fail: lib place
 	grep -q "^FAIL spare_cells: .*spare_00_buf_0 is listed as driving other_net" $(GRADE_DIR)/spares_wrong_net.log
 	! python3 scripts/check_patch.py tests/cases/patch_drops_check.patch > $(GRADE_DIR)/patch_drops_check.log
 	grep -q "^FAIL tb/cdist_tb.sv: .*flit sent while link_up is low" $(GRADE_DIR)/patch_drops_check.log
+	! python3 scripts/check_patch.py --revision 1.4 tests/cases/patch_unnamed_change.patch > $(GRADE_DIR)/patch_unnamed_change.log
+	grep -q "^FAIL " $(GRADE_DIR)/patch_unnamed_change.log
 	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=tests/cases/place_bad.sdc CDIST_LIBS="$(SS_LIBS)" \
 	    $(call layout_script,scripts/check_place.tcl) > $(GRADE_DIR)/check_place_bad.log 2>&1
 	grep -q "no_such_port" $(GRADE_DIR)/check_place_bad.log
@@ -476,13 +515,15 @@ readme-figures:
 
 # the whole sign-off of a grade: the base from the committed files with the project's
 # own checks, the sign-off command and the hand-off views, whose SDC is compared with
-# the sign-off's timing; then revision 1.3 on that base as a metal-only change, the
-# same way
+# the sign-off's timing; then revision 1.3 on that base as a metal-only change, and
+# revision 1.4 on revision 1.3, the same way
 ECO_TOML := signoff/$(TAG)_eco.toml
+ECO14_TOML := signoff/$(TAG)_eco14.toml
 signoff: final report-final check-cells check-floorplan scan-sim xcheck
 	signoff run $(SIGNOFF_TOML) -j 8
 	$(MAKE) --no-print-directory GRADE=$(GRADE) views
 	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev13
+	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev14
 
 .PHONY: signoff-rev13
 signoff-rev13: rev13-synth
@@ -490,6 +531,13 @@ signoff-rev13: rev13-synth
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 report-final check-cells check-floorplan scan-sim xcheck
 	signoff run $(ECO_TOML) -j 8
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 views
+
+.PHONY: signoff-rev14
+signoff-rev14: rev14-synth
+	$(MAKE) --no-print-directory GRADE=$(GRADE) eco PATCH=eco/die_enable_fixes.tcl ECO_BASE=$(ECO_DIR)/orfs/results/asap7/cdist/eco_die_enable
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 report-final check-cells check-floorplan scan-sim xcheck scan-decode
+	signoff run $(ECO14_TOML) -j 8
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 views
 
 clean:
 	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/stamps
@@ -517,12 +565,45 @@ VT_MIX_SIGNOFF := $(BUILD)/signoff/$(TAG)_eco
 VT_MIX_OUT     := $(FINAL_DIR)/vt_mix.txt
 endif
 
+# Revision 1.4 (REV=14): the same for the second metal-only change, whose layout
+# stands beside revision 1.3's; the picture rings in cyan the spares that it
+# kept from revision 1.3
+ifeq ($(REV),14)
+FINAL_DIR      := $(ECO_DIR)/die_enable_fixes
+RESULTS        := $(ECO_DIR)/orfs/results/asap7/cdist/eco_die_enable_fixes
+VIEWS_DIR      := $(FINAL_DIR)/views
+VIEWS_SIGNOFF  := $(BUILD)/signoff/$(TAG)_eco14
+PATHS_DIR      := $(FINAL_DIR)/paths
+PATHS_SIGNOFF  := $(BUILD)/signoff/$(TAG)_eco14
+PICTURE_DIR    := $(FINAL_DIR)/picture
+XCHECK_DIR     := $(FINAL_DIR)/xcheck
+SCAN_DIR       := $(FINAL_DIR)/scan
+CHECK_NETLIST  := $(FINAL_DIR)/cdist.v
+XCHECK_RTL     := $(shell python3 scripts/design_files.py rtl $(REV14_JSON))
+FLOORPLAN_DEF  := $(FINAL_DIR)/cdist.def
+FLOORPLAN_ECO  := --eco $(FINAL_DIR)/spares.txt
+PICTURE_TAG    := $(TAG)_eco14
+PICTURE_MARK   := --mark $(FINAL_DIR)/spares.txt --earlier $(ECO_DIR)/die_enable/spares.txt
+VT_MIX_SIGNOFF := $(BUILD)/signoff/$(TAG)_eco14
+VT_MIX_OUT     := $(FINAL_DIR)/vt_mix.txt
+endif
+
 # slack at every endpoint that revision 1.3's spares reach, before and after, each
 # layout timed with its own sign-off's parasitics and constraints, and with the clock
 # gates' enabled arcs freed of their condition as in the views: setup at SS and hold
 # at FF; the table first fails on tests/cases/eco_paths_bad.tsv
 .PHONY: eco-paths
-ECO_PATHS_DIR  = $(ECO_DIR)/die_enable/paths
+ECO_PATHS_NEW      ?= die_enable
+ECO_PATHS_SIGNOFF  ?= $(TAG)_eco
+ECO_PATHS_OLD_DEF  ?= $(GRADE_DIR)/final/cdist.def
+ECO_PATHS_OLD_SIGN ?= $(TAG)
+ifeq ($(REV),14)
+ECO_PATHS_NEW      := die_enable_fixes
+ECO_PATHS_SIGNOFF  := $(TAG)_eco14
+ECO_PATHS_OLD_DEF  := $(ECO_DIR)/die_enable/cdist.def
+ECO_PATHS_OLD_SIGN := $(TAG)_eco
+endif
+ECO_PATHS_DIR  = $(ECO_DIR)/$(ECO_PATHS_NEW)/paths
 eco_paths_libs = $$(ls $(LIB_DIR)/*_$${corner}_*.lib | grep -v _SEQ_) $$(ls $(ECO_PATHS_DIR)/lib/*_SEQ_*_$${corner}_*.lib) \
                  $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 eco_paths_side = CDIST_LEFS="$(ALL_LEFS)" CDIST_LIBS="$(eco_paths_libs)" CDIST_DEF=$(1) \
@@ -537,9 +618,9 @@ eco-paths:
 	    --hold tests/cases/eco_paths_bad.tsv tests/cases/eco_paths_bad.tsv > $(ECO_PATHS_DIR)/bad.log 2>&1
 	grep -q "eco_paths_bad.tsv:2: 'slack' is no slack" $(ECO_PATHS_DIR)/bad.log
 	for session in SS:max FF:min; do IFS=: read corner delay <<< "$$session"; \
-	  CDIST_SPARES=$(ECO_DIR)/die_enable/spares.txt $(call eco_paths_side,$(ECO_DIR)/die_enable/cdist.def,$(BUILD)/signoff/$(TAG)_eco,eco) \
+	  CDIST_SPARES=$(ECO_DIR)/$(ECO_PATHS_NEW)/spares.txt $(call eco_paths_side,$(ECO_DIR)/$(ECO_PATHS_NEW)/cdist.def,$(BUILD)/signoff/$(ECO_PATHS_SIGNOFF),eco) \
 	    $(call layout_script,scripts/eco_paths.tcl) > $(ECO_PATHS_DIR)/eco_$${corner}.log 2>&1 || { tail -5 $(ECO_PATHS_DIR)/eco_$${corner}.log; exit 1; }; \
-	  $(call eco_paths_side,$(GRADE_DIR)/final/cdist.def,$(BUILD)/signoff/$(TAG),base) \
+	  $(call eco_paths_side,$(ECO_PATHS_OLD_DEF),$(BUILD)/signoff/$(ECO_PATHS_OLD_SIGN),base) \
 	    $(call layout_script,scripts/eco_paths.tcl) > $(ECO_PATHS_DIR)/base_$${corner}.log 2>&1 || { tail -5 $(ECO_PATHS_DIR)/base_$${corner}.log; exit 1; }; \
 	done
 	python3 scripts/eco_paths.py --setup $(ECO_PATHS_DIR)/base_SS.tsv $(ECO_PATHS_DIR)/eco_SS.tsv \
@@ -548,7 +629,8 @@ eco-paths:
 # the same targets with the grade named: make signoff-1250, make place-1100
 GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
                  check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix hold-buffers \
-                 sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13 eco-paths
+                 sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13 eco-paths \
+                 rev14-synth rev14-sim signoff-rev14 scan-decode
 $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 .PHONY: $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS))

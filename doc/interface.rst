@@ -10,10 +10,13 @@ Channel 0 is the master die's own configuration network. Channels 1, 2 and 3
 are the interposer links to dies 1, 2 and 3. Bit N of a die mask addresses
 channel N.
 
-The page describes release 1.2 and revision 1.3. Revision 1.3 adds the
-``DIE_ENABLE`` register, so that a stack can be built or run with a secondary
-die left unconfigured (section Die enable, revision 1.3). Everything else is
-the same in both.
+The page describes release 1.2 and revisions 1.3 and 1.4. Revision 1.3 adds
+the ``DIE_ENABLE`` register, so that a stack can be built or run with a
+secondary die left unconfigured (section Die enable, revision 1.3). Revision
+1.4 moves the cut from the ingress to the hub, so that a disabled die can
+neither stop the ingress nor hold the hub, and adds the cut-short flags
+(section Die enable, revision 1.4). Everything else is the same in all
+three.
 
 Ports
 -----
@@ -450,7 +453,7 @@ the registers live in the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43440001 (1.2), 0x43440002 (1.3)
+     - 0x43440001 (1.2), 0x43440002 (1.3), 0x43440003 (1.4)
      - block identifier and version
    * - 0x004
      - ``STATUS``
@@ -483,7 +486,9 @@ the registers live in the core domain.
      - ``DIE_ENABLE``
      - RW
      - 0x0000000F
-     - [3:0] bit N enables channel N (revision 1.3, unlisted in 1.2)
+     - [3:0] bit N enables channel N (revision 1.3, unlisted in 1.2);
+       [29:26] ``cut_short``, bit 26 + N for channel N, read-only, 0 after a
+       core reset (revision 1.4)
    * - 0x020 + 4N
      - ``CHN_FRAME``
      - RO
@@ -546,6 +551,89 @@ does not wait for the disabled channel, even when that die gives no credits.
 Once the packets decoded before the write have left, the frame-address counter
 and the CRC domain of a disabled channel keep their values, because no later
 packet reaches them.
+
+Die enable, revision 1.4
+------------------------
+
+Revision 1.4 keeps the register of revision 1.3 and changes where it acts.
+The header check judges the die mask as it came in, as release 1.2 did, so a
+header whose mask is zero is still a header error, and a header that names
+only disabled dies is a good header. The hub cuts each beat as it issues it.
+Where this section differs from the one of revision 1.3, this section holds.
+
+A channel is usable while its ``DIE_ENABLE`` bit is set and its
+``cut_short`` flag is clear. When a header issues at the hub, it goes to the
+usable channels of its mask, and so do the packet's tag, queue slot and
+framing. Each later beat of the packet goes to those of the header's
+channels that are still usable. The broadcast waits only for the channels
+that it sends the beat to, every per-channel effect follows the same set
+(CRC domains, frame-address counters, ``CRC_RESULT``), and flits already in
+a channel's FIFO are still sent as its credits allow.
+
+A packet whose header is cut to no channel is a packet to no die. It keeps
+its framing by its opcode and frame count, issues nothing and changes no CRC
+domain, and its beats leave the hub at one a cycle. Its trailer is checked
+as usual. A readback cut to no die still takes a readback tag and a queue
+slot when its header issues, enters the queue on a good trailer and frees the
+slot on a bad one. Its output packet is a header beat with die mask zero and
+its tag, count and address, and then the trailer, with the aborted bit clear
+and the CRC of the header beat alone.
+
+A readback command enters the merge queue with the channels that took its
+good end flit. While the merge waits for frames from a die whose ring is
+empty and which is not usable, it ends the command at once, as a time-out
+would: the trailer's aborted bit and ``STATUS.rx_timeout`` are set, and every
+die of the command that has not answered yet gets a flush, whatever
+``RB_TIMEOUT`` holds, 0 included.
+
+A channel that took a packet's header and is not usable before the packet's
+end flit issues has been cut short. It gets no further beat of that packet,
+even if its bit is set again before the packet ends. Its ``cut_short`` flag
+is set, and so is the flag of a die whose readback the merge ended as above.
+While the flag is set the channel is not usable, whatever its enable bit
+holds, because the die may hold a partial packet and its flush count may be
+wrong. Only a core reset clears the flag. It also takes the links down and
+up, so the die drops the partial packet, and it clears the flush counts.
+A die cut short keeps its committed CRC in ``CHN_CRC``. Its running value is
+not used again, since the die takes no flit before that core reset, which
+sets both values to 0xFFFFFFFF.
+
+The hub acts on a ``DIE_ENABLE`` write two ``clk_core`` cycles after the
+register takes it, and the merge a cycle later still. All of this lies
+between the rising edges of ``apb_psel`` and ``apb_pready``. A beat that
+issues before then is sent, with its CRC update, as usual. A ``cut_short``
+flag is set two cycles after the beat that its die missed is at the hub.
+
+After a core reset ``DIE_ENABLE`` is 0xF, so a packet naming a die that gives
+no credits can wait at the hub. The write that disables the die releases it.
+Software writes ``DIE_ENABLE`` after every core reset, before it starts the
+front end.
+
+While ``scan_en`` is high, every flip-flop that revisions 1.3 and 1.4 take
+from the spare cells loads its reset value at each ``clk_core`` edge, so every
+capture starts from ``DIE_ENABLE`` = 0xF, no channel cut short and an empty
+push set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome (revision 1.4)
+   * - bit cleared while a header waits at the hub
+     - the header goes to the other channels, and the cleared one is not
+       cut short
+   * - bit cleared and set again before the header issues
+     - the header goes to that channel
+   * - bit set again while a packet is under way whose header the channel
+       did not get
+     - the channel gets nothing of that packet, and is used from the next
+       header on
+   * - bit cleared, and perhaps set again, after the channel took the header
+     - the channel is cut short and stays out until a core reset
+   * - bit cleared between packets
+     - the channel is not cut short and comes back when the bit is set
+   * - end flit issued in the cycle before the write reaches the hub
+     - the end flit is sent and the CRC domain commits
 
 Per-die CRC domains
 -------------------

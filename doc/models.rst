@@ -332,3 +332,187 @@ case adds.
        flit must reach each die once and in order, die 2 must never receive
        a flit without a credit, and from the first flit after the release
        to the end of the write die 2 must see a flit in every cycle.
+
+Revision 1.4
+------------
+
+Revision 1.4 gates the hub with ``DIE_ENABLE`` and lets software take a
+faulty die out of use. Its models are the two models above, extended into
+``model/readback_rev14.m`` and ``model/issue_pipe_rev14.m`` of the revision's
+patched copy, so that the released models stay as they are. ``make
+model-rev14`` checks them from the revision's sources, which ``make
+rev14-src`` makes (``MODEL_REV14_SRC`` may point at another copy).
+The target then checks that every broken variant listed below fails.
+
+What the models add
+~~~~~~~~~~~~~~~~~~~
+
+Both models now hold the four enable bits, the ``cut_short`` flags and the
+hub's ``sent`` bits, the per-channel record of which channels took the
+header of the packet under way. Software may set or clear any enable bit
+between any two steps, so a bit can be cleared and set again inside a
+packet, before its header or between packets. A header goes to the usable
+channels of its mask, every later beat to the channels that took the header
+and are still usable, and a beat waits only for the channels it is pushed
+to. A channel that took the header and is found not usable is cut short and
+stays out until a core reset.
+
+The issue pipeline model now carries packets of a header, any number of data
+beats and an end beat, and its dies check that every data or end flit
+follows a header. A ghost record per channel checks that no beat goes to a
+channel that lacks the header or was out of use during the packet, and that
+a good end commits the CRC domain of a channel only when the channel took
+every beat of the packet. Die 1 may give no credits at all.
+
+The readback model now reserves a queue slot for every readback header,
+also one pushed to no die, queues the command with the channels that took
+its good end flit, and frees the slot on a bad end. A command with no die
+gives its header and then its trailer. The merge unit aborts as a time-out
+does when the die it waits on has an empty ring and is not usable, whether
+the time-out is on or off, and cuts that die short. One die may give no
+credits (it takes no outbound flit) or never answer (it takes its flits and
+drops every readback).
+
+The models check, in addition to the checks above:
+
+* no die takes a data or end flit of a packet whose header it did not get,
+  and no beat goes to a channel after it was out of use during the packet,
+* a CRC domain commits only packets that its die received whole,
+* a queued command names only dies that took its good end flit,
+* every readback under way holds exactly one queue slot, and the queue is
+  entered only with a slot,
+* once every faulty die is out of use and software stops writing, the hub
+  and the merge unit drain.
+
+Rumur's liveness proof did not finish on the extended issue pipeline model
+within five minutes, so the last check is made in two other ways. In the issue pipeline model a rule fires in
+every state in which the die without credits is out of use. It runs the
+cycles in which the ingress ends its packet and offers nothing more and the
+other die drains at once, and asserts that the hub and that die's channel are
+then empty. In the readback model software may settle once the faulty die
+is out of use. It then writes no more, resets nothing and starts no readback,
+and may resume only after the hub, the queue and the merge unit are empty,
+so that any state in which nothing moves before that is reported as a
+deadlock.
+
+Sizes
+~~~~~
+
+The models are cut further than the release models to keep each check well
+under the five minutes of the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release model
+     - Revision 1.4 model
+   * - readback: frames a command
+     - 1 or 2
+     - 1
+   * - readback: frame length faults
+     - one a run
+     - none
+   * - readback: faulty dies
+     - none
+     - at most one, of either kind
+   * - issue pipeline: sequence numbers
+     - 4 values
+     - 2 values, with the flit kind carried as well
+   * - issue pipeline: readback queue slot
+     - free or not in every cycle
+     - left out, the readback model checks it
+
+A one-off run of the readback model with two queue slots passed as well,
+with 39,558,792 states in 267 s, too close to the limit for the target.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+     - Result
+   * - ``readback.m``
+     - 10,920,728
+     - 58 s
+     - no error, no deadlock
+   * - ``issue_pipe.m``
+     - 3,600,340
+     - 89 s
+     - no error, hub drains
+
+These are the model-rev14 run of 26 December 2026, on four threads. Each
+broken variant below fails within a second.
+
+Broken variants
+~~~~~~~~~~~~~~~
+
+Each variant follows a reading of the revision's rules that the models
+showed to be wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Must fail with
+   * - ``issue_pipe_rev14_enable_gate.m``
+     - every beat goes to the channels of the packet's mask enabled in its
+       cycle, with no ``sent`` bits and no cut
+     - beat pushed to a channel that lacks the header
+   * - ``issue_pipe_rev14_cut_not_kept.m``
+     - a channel is usable whenever its bit is set
+     - beat pushed to a channel that lacks the header or was out of use
+   * - ``issue_pipe_rev14_late_cut.m``
+     - ``cut_short`` is set in the cycle after the packet's next beat
+     - beat pushed to a channel that lacks the header or was out of use
+   * - ``issue_pipe_rev14_commit_header.m``
+     - a good end commits the CRC domain of every channel that took the header
+     - CRC domain commits a packet the die did not receive completely
+   * - ``issue_pipe_rev14_wait_mask.m``
+     - a beat waits for every channel of its mask
+     - hub stuck with every die without credits disabled
+   * - ``readback_rev14_decode_mask.m``
+     - the queued command keeps the channels its header went to
+     - invariant "a queued command names only dies that took its end flit"
+   * - ``readback_rev14_abort_needs_timeout.m``
+     - the abort on a die out of use needs the time-out on
+     - deadlock
+   * - ``readback_rev14_empty_no_slot.m``
+     - a readback pushed to no die takes no queue slot
+     - invariant "every readback under way holds one queue slot"
+
+Findings
+~~~~~~~~
+
+The rules as built passed. Two points in them need care.
+
+The rules let ``cut_short[N]`` be set as late as the cycle after the
+packet's next beat is at the hub. That is too late. If channel N's bit is
+cleared while a data beat issues and set again in the next cycle, the next
+beat is pushed to N before the flag is set, so die N misses a beat, and
+if that beat is the end, N's CRC domain commits the packet without it
+(``issue_pipe_rev14_late_cut.m``). The flag has to take effect for the
+first beat after a cycle in which N was not usable, which is what the
+models do.
+
+The merge unit's abort on a die out of use cuts that die short even when it
+was disabled between packets, where the hub does not cut it. Clearing a bit
+for a moment while a queued readback waits on that die's empty ring aborts
+the readback and keeps a healthy die out until a core reset.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models leave out ``scan_en``, the register read path of ``cut_short``,
+the readback tag count at the broadcast register, bad end beats in the issue
+pipeline, and channels 2 and 3. The abort on a die out of use happens in the
+step in which the condition holds, where the design aborts one cycle later.
+The flush count of a faulty die stays at one, because that die never
+returns anything to flush. A die that gives only some credits, or answers
+only some readbacks, is not modelled, and neither are two faulty dies at
+once.

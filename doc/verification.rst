@@ -384,6 +384,133 @@ enable at 0 and at 1. A tester needs no new scan pattern for them, and a
 later all-layer revision that takes the register into its RTL puts it on a
 chain again.
 
+Revision 1.4
+------------
+
+Revision 1.4 moves the cut to the hub (interface specification, section Die
+enable, revision 1.4). Its bench and model are those of revision 1.3 with
+additions, the ID value and the checks whose outcome the revision changes.
+Each such check carries a comment ``// revision 1.4 rule N`` on the changed
+line, and ``scripts/check_patch.py --revision 1.4`` holds the patch to that.
+The model cuts each beat as the hub issues it: a header goes to ``mask &
+usable``, a later beat to the header's channels that are still usable, a
+channel that drops out of a packet under way is cut short, and a readback
+command keeps the channels that took its good end flit. It takes a
+``DIE_ENABLE`` write when the transfer ends, so every new phase either pauses
+the front end around the write, holds the hub with a full channel, or checks
+only that what each die received is consistent.
+
+A channel whose cut can't be placed on a cycle is checked for consistency: its
+flits must be a prefix of the model's, and ``cut_short``, ``CHN_CRC`` and
+``CHN_FRAME`` must match the last flit that the die took. The phases of
+revision 1.3 that changed are named with their rule: in ``header`` a mask
+that names only disabled dies is now a good header; in ``stall`` the write of
+0x5 during a broadcast cuts dies 1 and 3 short, the sweep may cut a check's
+end flit from its header, and the fifth readback waiting for a slot goes to
+die 0 alone; in ``rx_faults`` disabling die 1 during its readback is an abort
+under rule 3. Each of these ends with a core reset, so the phases after it
+start from a usable stack.
+
+The table gives the run that tests each finding of the design review that
+revision 1.4 fixes (R14 to R22). The sign-off runs the same twelve runs on
+each grade's routed netlist as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Phase for revision 1.4
+   * - ``header``
+     - R14: with ``DIE_ENABLE`` = 0xB a CRC check to die 2 alone is
+       framed and checked with nothing issued and ``CRC_RESULT`` unchanged,
+       and the write to dies 0 and 1 behind it arrives. A write and a
+       readback cut to no die, followed by traffic to enabled dies.
+   * - ``core_reset +seed=3``
+     - R15, in two rounds: die 3 gives no credits, a broadcast header
+       comes in the first cycles after a core reset and waits at the hub, and
+       the write of 0x7 releases it to dies 0 to 2.
+   * - ``stall +seed=2``
+     - R16: die 2 stops giving credits, a readback to mask 0x6 and a
+       broadcast write are held by it and released by clearing bit 2, and the
+       packets to die 2 alone pass its full channel afterwards.
+   * - ``broadcast +seed=1``
+     - R18: the 64-frame write to dies 1 and 2, bits cleared and set
+       again before its header, after it, after the first frame and before the
+       end, every flit each die takes and its CRC domain checked. A channel
+       enabled again after a cut stays out until a core reset, and works
+       after one.
+   * - ``rb_long``
+     - R19 and R22: a readback to dies 1 and 2 with die 1 disabled
+       before the header issues and between header and end, die 2's frames
+       whole, then a core reset and a correct readback to die 1. A readback
+       cut to no die with a good and a bad trailer, with the queue full and
+       empty: one output packet of a header with mask 0 and a trailer for the
+       good one, none for the bad one, and the slot freed in both. Bit 1
+       cleared and set again while the readback's header waits for a slot,
+       with the readback expected whole from both dies.
+   * - ``rx_faults``
+     - R20: with ``RB_TIMEOUT`` = 0 and die 1 giving no credits, a
+       readback to dies 0 and 1 is aborted within a few cycles of the write
+       that disables die 1, and later traffic to the other dies goes through.
+       A die disabled with all its frames in its ring still gives a whole
+       readback, and a die cut short while its readback is queued is aborted
+       when the merge reaches it.
+   * - ``crc``
+     - R21: 22 trials of the disabling write, one cycle apart, across
+       the last beats of a packet, four with bad trailers. Every end flit
+       that a die takes matches its CRC domain's commit.
+   * - ``regs``
+     - ``cut_short`` is read-only, survives an APB reset, stays set when the
+       enable bit is set again, and is cleared by a core reset. ``ID`` reads
+       0x43440003.
+
+``make rev14-mutants`` runs 35 mutants of the revision's new logic, each of
+which a run of the bench must fail, after a null mutant that must survive.
+All 35 are caught. Some mutants survive every run and are left out of that
+list on purpose. The reset values of the header, end, going-on, dropped and
+usable bits and of the merge's wait flag are written again in the first
+cycle after a reset, before any beat or readback uses them. The scan terms
+of the resets show only in the scan test below. Dropping the load term of
+the end-beat issue is redundant with the other terms.
+
+A first draft of the list let one real mutant through: a channel cleared and
+set again while a readback header waits for a queue slot was left out of the
+packet, and no run had the header wait through both writes. ``rb_long`` now
+does, and expects the readback whole from both dies.
+
+R17 is a scan case. ``make scan-decode`` shifts a pattern through every
+chain of the patched netlist that lines up the ``DIE_ENABLE`` write decode
+(``u_regs.access``, ``u_apb.request_write``, the address 0x006 and data 0) in
+the last shift cycles, drops ``scan_en`` and checks that ``DIE_ENABLE`` reads
+0xF and every other spare flip-flop of the revisions its reset value before
+the capture edge. It first runs on the layout of revision 1.3, where it must
+fail with ``DIE_ENABLE reads 0x0 before the capture edge``.
+
+Scan and revision 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.4 takes more spare flip-flops, and none of them is on a chain
+either: per channel the hub's allow bit, its copy of the enable, the dropped
+bit and the cut-short flag, the merge's copy of the usable dies, and for the
+hub as a whole the bits that say whether the broadcast register holds a valid
+header, a valid end flit or one after an end flit, whether the packet goes on,
+and the merge's wait flag. The floorplan check names every one of them in its
+``off_chain`` line. While ``scan_en`` is high each of them, and the four
+``DIE_ENABLE`` bits of revision 1.3, loads its reset value at every edge
+(interface specification, section Die enable, revision 1.4), so the random
+fill of a shift can no longer write ``DIE_ENABLE`` through the scanned decode
+(R17), and every capture starts from the same state.
+
+The cost is coverage. At capture every allow bit is 0, so the push set is
+empty: the space side of the issue decision sees every channel as one with
+space, and the loads of the mask outside the issue decision (the flit pushes,
+the CRC domains, the checks and the readback command mask) see no channel
+pushed. Faults that need a channel in the push set, and the next-state logic
+of the spare flip-flops, are left to functional patterns over APB and the
+front end, as the bench's revision 1.4 phases run them. ``make scan-decode``
+shows that the scan reset works; it is no test of the logic behind it.
+
 Running
 -------
 

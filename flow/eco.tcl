@@ -306,6 +306,19 @@ proc loads_fed_only_by {register pin registers} {
 # on to their centre. A patch so adds only a short wire to a strong driver,
 # never a load to the weak root of a large tree such as a reset.
 proc register_tap {register pin parity function {near {}}} {
+  return [tree_tap [register_pin $register $pin] $parity $function $near "$register/$pin"]
+}
+
+# The same for an input port, such as scan_en
+proc port_tap {port parity function {near {}}} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: port $port has no net"
+  }
+  return [tree_tap $bterm $parity $function $near $port]
+}
+
+proc tree_tap {root parity function near label} {
   set spares {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp "^(spare_\\d+)_${function}(_\\d+)?\$" [$inst getName] -> prefix] && [spare_is_free $inst $prefix]} {
@@ -322,15 +335,14 @@ proc register_tap {register pin parity function {near {}}} {
                      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]]
   }
   set candidates {}
-  set pending [list [list [register_pin $register $pin] 0]]
+  set pending [list [list $root 0 1]]
   while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] driver flip
+    lassign [lindex $pending 0] driver flip root_pin
     set pending [lrange $pending 1 end]
     set net [$driver getNet]
     if {$net eq "NULL"} {
       continue
     }
-    set root [expr {[$driver getInst] eq [find_register $register]}]
     if {$flip == $parity} {
       lassign [pin_position $driver] driver_x driver_y
       set distance [tcl::mathfunc::min {*}[lmap spare $spares {
@@ -338,26 +350,32 @@ proc register_tap {register pin parity function {near {}}} {
         expr {abs($spare_x - $driver_x) + abs($spare_y - $driver_y)
               + ([llength $target] ? abs([lindex $target 0] - $spare_x) + abs([lindex $target 1] - $spare_y) : 0)}
       }]]
-      lappend candidates [list $root $distance [$net getName]]
+      lappend candidates [list $root_pin $distance [$net getName]]
     }
     foreach iterm [$net getITerms] {
       if {[is_signal $iterm] && ![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
         set inverting [regexp {^INV} [[[$iterm getInst] getMaster] getName]]
-        lappend pending [list [[$iterm getInst] findITerm Y] [expr {$flip ^ $inverting}]]
+        lappend pending [list [[$iterm getInst] findITerm Y] [expr {$flip ^ $inverting}] 0]
       }
     }
   }
   if {[llength $candidates] == 0} {
-    error "eco: no net carries $register/$pin with parity $parity"
+    error "eco: no net carries $label with parity $parity"
   }
   set best [lindex [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $candidates]]] 0]
   return [[ord::get_db_block] findNet [lindex $best 2]]
 }
 
-# Spare cells by function: the pins of each, output last
+# Spare cells by function: the pins of each, output last. xbuf is an XOR2
+# whose B stays on its tie cell, a buffer for signals in no hurry.
 set ::spare_pins {
   flop {D QN} nand2 {A B Y} nor2 {A B Y} and2 {A B Y} or2 {A B Y}
-  ao22 {A1 A2 B1 B2 Y} xor2 {A B Y} aoi21 {A1 A2 B Y} inv {A Y} buf {A Y}
+  ao22 {A1 A2 B1 B2 Y} xor2 {A B Y} aoi21 {A1 A2 B Y} inv {A Y} buf {A Y} xbuf {A Y}
+}
+set ::spare_kind {xbuf xor2}
+
+proc spare_kind {function} {
+  return [expr {[dict exists $::spare_kind $function] ? [dict get $::spare_kind $function] : $function}]
 }
 
 proc spare_is_free {inst prefix} {
@@ -384,6 +402,9 @@ proc box_centre {box} {
 
 # The position of a pin: the centre of its shapes, else of its cell
 proc pin_position {iterm} {
+  if {[$iterm getTypeName] eq "dbBTerm"} {
+    return [box_centre [$iterm getBBox]]
+  }
   lassign [$iterm getAvgXY] found x y
   if {$found} {
     return [list $x $y]
@@ -394,6 +415,7 @@ proc pin_position {iterm} {
 # The free spare of a function nearest to a point, by the centre of the spare
 # and then by name, so that a rebuilt base gives the same choice
 proc free_spare {function x y} {
+  set function [spare_kind $function]
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp "^(spare_\\d+)_${function}(_\\d+)?\$" [$inst getName] -> prefix]} {
@@ -452,17 +474,19 @@ proc net_pins {net} {
 # wires it. inputs is a list of pin and net; options: -loads, the pins that
 # its output will drive; -output, a net of the patch that it drives (else
 # eco_NAME is made); -near, the pins whose centre chooses the spare (else the
-# drivers of its inputs and the pins that its output reaches). Returns the
-# output net.
+# drivers of its inputs and the pins that its output reaches); -at, a point
+# in database units that chooses it instead. Returns the output net.
 proc spare_gate {name function inputs args} {
-  set options [dict merge {-loads {} -output "" -near {}} $args]
+  set options [dict merge {-loads {} -output "" -near {} -at {}} $args]
   set pins [dict get $::spare_pins $function]
   if {[llength $inputs] != 2 * ([llength $pins] - 1)} {
     error "eco: $name: $function takes inputs [lrange $pins 0 end-1]"
   }
   set output [dict get $options -output]
   set near [dict get $options -near]
-  if {[llength $near] == 0} {
+  if {[llength [dict get $options -at]] == 2} {
+    set near {}
+  } elseif {[llength $near] == 0} {
     foreach {pin net} $inputs {
       foreach iterm [net_pins $net] {
         if {[$iterm isOutputSignal]} {
@@ -475,12 +499,15 @@ proc spare_gate {name function inputs args} {
       lappend near {*}[net_pins $output]
     }
   }
-  if {[llength $near] == 0} {
+  if {[llength [dict get $options -at]] == 2} {
+    lassign [dict get $options -at] x y
+  } elseif {[llength $near] == 0} {
     error "eco: $name has no placed pin to go by"
+  } else {
+    set points [lmap iterm $near {pin_position $iterm}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
   }
-  set points [lmap iterm $near {pin_position $iterm}]
-  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
   set spare [free_spare $function $x $y]
 
   if {$output eq ""} {
@@ -499,6 +526,51 @@ proc spare_gate {name function inputs args} {
   return $output
 }
 
+# The driver pin of a net
+proc net_driver {net} {
+  foreach iterm [net_pins $net] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  error "eco: [$net getName] has no driver"
+}
+
+# A chain of spare buffers that carries a net to a far point: the first
+# beside its driver, so that a weak spare never drives a long wire, then one
+# every step (in um) of the way, the last driving the net given.
+proc relay {name source target point {step 40} {function buf}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [pin_position [net_driver $source]] x0 y0
+  lassign $point x1 y1
+  set stages [expr {1 + int((abs($x1 - $x0) + abs($y1 - $y0)) / ($step * double($dbu)))}]
+  set net $source
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {round($x0 + ($x1 - $x0) * $stage / double($stages))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $stage / double($stages))}]
+    set options [list -at [list $x $y]]
+    if {$stage == $stages - 1} {
+      lappend options -output $target
+    }
+    # an XOR2 where one is left, else a buffer
+    if {$function ne "xbuf" || [catch {spare_gate ${name}_$stage xbuf [list A $net] {*}$options} next]} {
+      set next [spare_gate ${name}_$stage buf [list A $net] {*}$options]
+    }
+    set net $next
+  }
+  return $net
+}
+
+# The centre of some pins, in database units
+proc centre {pins} {
+  set points [lmap iterm $pins {pin_position $iterm}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}] \
+               [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]]
+}
+
 # Moves an input pin to another net
 proc move_pin {iterm net} {
   set inst [$iterm getInst]
@@ -507,6 +579,108 @@ proc move_pin {iterm net} {
   $iterm disconnect
   $iterm connect $net
   $inst setDoNotTouch $held
+}
+
+# Gives a spare that an earlier revision took back to the kit: its inputs go
+# to its cluster's tie net and its output is cut off. Its output net must have
+# no load left.
+proc release_spare {inst} {
+  set block [ord::get_db_block]
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> prefix]} {
+    error "eco: [$inst getName] is no spare"
+  }
+  set tie_net [$block findNet ${prefix}_tie_net]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[llength [net_pins $net]] > 1 || [llength [$net getBTerms]] > 0} {
+        error "eco: [$inst getName] still drives [$net getName]"
+      }
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    } else {
+      $tie_net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $tie_net
+      $tie_net setDoNotTouch 1
+    }
+  }
+  $inst setDoNotTouch 1
+  puts "eco: [$inst getName] is free again"
+}
+
+# The spare that drives a net, or an error
+proc spare_driver {net} {
+  foreach iterm [net_pins $net] {
+    if {[$iterm isOutputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: no spare drives [$net getName]"
+}
+
+# Scan inputs in a register output's tree of buffers and inverters, as
+# {pin parity repeaters} lists, the repeaters being those on the way
+proc scan_paths {net {parity 0} {way {}}} {
+  set paths {}
+  foreach iterm [$net getITerms] {
+    if {![is_signal $iterm] || [$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        set flip [regexp {^INV} [[$inst getMaster] getName]]
+        lappend paths {*}[scan_paths [$output getNet] [expr {$parity ^ $flip}] [concat $way [list $inst]]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend paths [list $iterm $parity $way]
+    }
+  }
+  return $paths
+}
+
+# Hands a register output's functional loads to a new net of the same
+# polarity, and leaves the scan chain on the register. A scan input behind
+# hold buffers keeps them, which must then serve it alone; any other scan
+# input moves to the register's own pin first, so that the buffers and
+# inverters that it shared with the logic go with the logic.
+proc take_over {register pin net} {
+  set root [register_net $register $pin]
+  set kept {}
+  foreach path [scan_paths $root] {
+    lassign $path iterm parity way
+    if {[llength [lsearch -all -inline -regexp [lmap inst $way {$inst getName}] {^hold}]] > 0} {
+      foreach inst $way {
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [net_pins $output]] != 2} {
+          error "eco: hold buffer [$inst getName] on the scan path of $register/$pin drives other loads"
+        }
+      }
+      lappend kept [lindex $way 0]
+      continue
+    }
+    if {$parity} {
+      error "eco: [pin_name $iterm] sees the complement of $register/$pin"
+    }
+    if {[$iterm getNet] ne $root} {
+      move_pin $iterm $root
+    }
+  }
+  set moved 0
+  foreach iterm [net_pins $root] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI" || [$iterm getInst] in $kept} {
+      continue
+    }
+    move_pin $iterm $net
+    incr moved
+  }
+  return $moved
 }
 
 # Cells whose outputs drive nothing, a port aside

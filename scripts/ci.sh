@@ -42,6 +42,14 @@ step rev13-function signoff run signoff/cdist_eco.toml --only design,bench,cover
 step rev13-mutants make rev13-mutants
 step rev13-config signoff validate signoff/cdist_rev13.toml
 
+# revision 1.4: its patch keeps every check of revision 1.3's bench but those
+# that name a rule of 1.4, and its bench, coverage and mutants pass
+step rev14-patch python3 scripts/check_patch.py --revision 1.4 eco/die_enable_fixes.patch
+step rev14-src make rev14-src
+step rev14-function signoff run signoff/cdist_eco14.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-rev14
+step rev14-mutants make rev14-mutants
+step eco14-config signoff validate signoff/cdist_eco14.toml
+
 # the 1.25 GHz grade, from the same checkout into its own build folder
 step function-1250 signoff run signoff/cdist_1250.toml --only design,bench --out build/signoff/ci-function-1250
 step place-1250 make place-1250
@@ -53,6 +61,7 @@ step equivalence-1250 make equivalence-1250
 step early-1250 make early-1250
 step eco-config-1250 signoff validate signoff/cdist_1250_eco.toml
 step rev13-config-1250 signoff validate signoff/cdist_1250_rev13.toml
+step eco14-config-1250 signoff validate signoff/cdist_1250_eco14.toml
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -45,6 +45,7 @@ BACKGROUND = 0x141414
 DIE_FILL = 0x242424
 MACRO_FRAME = 0xF0F0F0
 MARKED = 0xFF2020
+MARKED_EARLIER = 0x20E0FF
 
 # clock tree, port and repair buffers and the reset synchronizers, drawn grey
 GREY_CELLS = re.compile(r"^(clkbuf_|hold\d|rebuffer\d|input\d|output\d|load_slew\d|scan_(in|out)_buffer|u_(core|apb)_reset_sync\.)")
@@ -297,7 +298,7 @@ def routed_picture(die, nets, label, macros, wire_widths, width, path):
     render(layout, view_layers, die.enlarged(2000, 2000), width, path, oversampling=1)
 
 
-def unit_picture(die, components, pins, label, sizes, width, window, path, marked=()):
+def unit_picture(die, components, pins, label, sizes, width, window, path, marked=(), earlier=()):
     # cell and macro boxes
     layout = db.Layout()
     layout.dbu = 0.001
@@ -341,12 +342,13 @@ def unit_picture(die, components, pins, label, sizes, width, window, path, marke
 
     # spares that a metal-only change took, ringed so that a single cell shows
     places = {name: (x, y) for name, master, x, y, orient in components}
-    for name in marked:
-        if name not in places:
-            sys.exit("picture: no cell " + name + " to mark")
-        x, y = places[name]
-        ring = db.Box(x - 1200, y - 1200, x + 1400, y + 1500)
-        shapes("marked").insert(db.Region(ring) - db.Region(ring.enlarged(-350, -350)))
+    for layer, names in (("marked", marked), ("marked_earlier", earlier)):
+        for name in names:
+            if name not in places:
+                sys.exit("picture: no cell " + name + " to mark")
+            x, y = places[name]
+            ring = db.Box(x - 1200, y - 1200, x + 1400, y + 1500)
+            shapes(layer).insert(db.Region(ring) - db.Region(ring.enlarged(-350, -350)))
 
     # macros with their pin edge and name
     for name, orient, box in sorted(macros):
@@ -434,6 +436,8 @@ def unit_picture(die, components, pins, label, sizes, width, window, path, marke
     for group in PIN_GROUPS:
         view_layers.append((layers["pin_" + group[0]], group[3], group[3], 0))
     view_layers.append((layers["pin_text"], 0xD0D0D0, 0xD0D0D0, 0))
+    if earlier:
+        view_layers.append((layers["marked_earlier"], MARKED_EARLIER, MARKED_EARLIER, 0))
     if marked:
         view_layers.append((layers["marked"], MARKED, MARKED, 0))
     frame = die.enlarged(margin, margin)
@@ -481,19 +485,29 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--window", help="close-up of x1,y1,x2,y2 in um instead of the whole die")
     parser.add_argument("--mark", help="ring the spares that a metal-only change took (the ECO stage's spares.txt)")
+    parser.add_argument("--earlier", help="the spares list of the revision that the change was made on: spares that "
+                        "it already used for the same net are ringed in cyan, the rest of --mark in red")
     arguments = parser.parse_args()
     marked = []
+    earlier = []
     if arguments.mark:
-        marked = [line.split()[1] for line in open(arguments.mark) if line.startswith("used ")]
-        if not marked:
+        in_use = [tuple(line.split()[1:4:2]) for line in open(arguments.mark) if line.startswith("used ")]
+        if not in_use:
             sys.exit("picture: %s names no spare in use" % arguments.mark)
+        before = set()
+        if arguments.earlier:
+            before = {tuple(line.split()[1:4:2]) for line in open(arguments.earlier) if line.startswith("used ")}
+            if not before:
+                sys.exit("picture: %s names no spare in use" % arguments.earlier)
+        marked = [name for name, net in in_use if (name, net) not in before]
+        earlier = [name for name, net in in_use if (name, net) in before]
     start = time.time()
 
     sizes, wire_widths = read_lef(arguments.lef)
     die, components, pins, nets = read_def(arguments.def_path, arguments.routed is not None)
     label, rounds = attribute(components, nets)
     macros, unit_counts, grey_count = unit_picture(die, components, pins, label, sizes,
-                                                   arguments.width, arguments.window, arguments.out, marked)
+                                                   arguments.width, arguments.window, arguments.out, marked, earlier)
     made_by = "Drawn by scripts/picture_units.py (make picture) from %s." % arguments.def_path
     tag(arguments.out, made_by)
     if arguments.routed:
@@ -512,7 +526,14 @@ def main():
     print("  %-10s %6d cells" % ("grey", grey_count))
     if marked:
         print("  %-10s %6d cells, ringed red" % ("ECO spares", len(marked)))
-    print("legend: " + legend() + (" Spares that the metal-only change took are ringed red." if marked else ""))
+    if earlier:
+        print("  %-10s %6d cells, ringed cyan" % ("kept", len(earlier)))
+    note = ""
+    if earlier:
+        note = " Spares that this change took are ringed red, those that the earlier revision took and it kept cyan."
+    elif marked:
+        note = " Spares that the metal-only change took are ringed red."
+    print("legend: " + legend() + note)
 
 
 if __name__ == "__main__":

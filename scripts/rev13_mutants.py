@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-"""Runs the patched bench on mutants of revision 1.3's new logic.
+"""Runs the patched bench on mutants of a revision's new logic.
 
 rev13_mutants.py MUTANTS --src build/rev13/src --design eco/design.json --out DIR --simulate TEMPLATE [--models F ...]
+
+Revision 1.3 runs it on build/rev13/src with eco/design.json, revision 1.4 on
+build/rev14/src with eco/design14.json; the design file must name every RTL
+and bench file inside --src.
 
 MUTANTS holds a mutant a line (file, text, replacement and what it breaks,
 tab-separated). Each is made in a copy of the patched sources, where its text
