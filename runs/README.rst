@@ -376,3 +376,21 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `revision 1.3 built on every layer <a1-all-layer-rev13.rst>`_
+   * - e5, revision 1.4 on e3
+     - sign-off
+     - -141.8 (SS)
+     - -2,290
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 as a metal-only ECO <e5-die-enable-fixes.rst>`_
+   * - e6, revision 1.4 on e4
+     - sign-off
+     - -229.0 (SS)
+     - -10,660
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 as a metal-only ECO <e5-die-enable-fixes.rst>`_

@@ -47,6 +47,22 @@ cdist_1250_eco,setup_slack_ns,0.023166
 cdist_1250_eco,synth_cells,27410
 cdist_1250_eco,timed_endpoints,40278
 cdist_1250_eco,wire_length_um,321492
+cdist_1250_eco14,bench_ingress_to_flit_cycles,4
+cdist_1250_eco14,bench_readback_cycles_per_frame,16
+cdist_1250_eco14,bench_write_cycles_per_frame,16
+cdist_1250_eco14,cell_area_um2,6163.9
+cdist_1250_eco14,core_area_um2,12430.9
+cdist_1250_eco14,die_area_um2,12947.6
+cdist_1250_eco14,excepted_endpoints,328
+cdist_1250_eco14,exceptions,14
+cdist_1250_eco14,hold_slack_ns,0.014546
+cdist_1250_eco14,max_delays_ns,0.8
+cdist_1250_eco14,period_ns,0.8
+cdist_1250_eco14,power_mw,58.5301
+cdist_1250_eco14,setup_slack_ns,-0.229011
+cdist_1250_eco14,synth_cells,27185
+cdist_1250_eco14,timed_endpoints,40300
+cdist_1250_eco14,wire_length_um,331584
 cdist_1250_rev13,bench_ingress_to_flit_cycles,4
 cdist_1250_rev13,bench_readback_cycles_per_frame,16
 cdist_1250_rev13,bench_write_cycles_per_frame,16
@@ -79,6 +95,22 @@ cdist_eco,setup_slack_ns,0.0238
 cdist_eco,synth_cells,27128
 cdist_eco,timed_endpoints,40278
 cdist_eco,wire_length_um,309041
+cdist_eco14,bench_ingress_to_flit_cycles,4
+cdist_eco14,bench_readback_cycles_per_frame,16
+cdist_eco14,bench_write_cycles_per_frame,16
+cdist_eco14,cell_area_um2,6133.43
+cdist_eco14,core_area_um2,12430.9
+cdist_eco14,die_area_um2,12947.6
+cdist_eco14,excepted_endpoints,328
+cdist_eco14,exceptions,14
+cdist_eco14,hold_slack_ns,0.014278
+cdist_eco14,max_delays_ns,0.909
+cdist_eco14,period_ns,0.909
+cdist_eco14,power_mw,56.0262
+cdist_eco14,setup_slack_ns,-0.1418
+cdist_eco14,synth_cells,27228
+cdist_eco14,timed_endpoints,40300
+cdist_eco14,wire_length_um,318680
 cdist_rev13,bench_ingress_to_flit_cycles,4
 cdist_rev13,bench_readback_cycles_per_frame,16
 cdist_rev13,bench_write_cycles_per_frame,16
