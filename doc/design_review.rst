@@ -6,7 +6,12 @@ pin counts against the floorplan, budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Each fault that could be
 shown with a failing case is listed below with its fix, or the reason for none,
 and the run that covers it. R11 to R13 came later, from the readback and
-framing rules, and were handled the same way. High severity means wrong data
+framing rules, and were handled the same way. R14 to R22 came from a review
+of revision 1.3's die-enable rules and of the first draft of their fixes,
+and are fixed by revision 1.4 as a metal-only change (interface
+specification, section Die enable, revision 1.4). Their runs are those of
+revision 1.4's bench, on its RTL and on the routed netlist of each grade.
+High severity means wrong data
 under a good CRC, lost data or stopped traffic. Medium means a wrong result
 that software can see, or a limit that is missed or not enforced.
 
@@ -206,3 +211,87 @@ result.
        and a bad header inside back-to-back traffic, then the clear and good
        packets, expecting them issued and no second header error).
      - passes (``header``)
+   * - R14
+     - ``DIE_ENABLE`` = 0xB, a CRC check to die 2 alone, then a write to dies
+       0 and 1. The cut mask of the check is zero, so its header is taken as
+       bad, the framing is dropped and the write behind it is lost.
+     - high
+     - The header check judges the mask as it came in. A good header cut to
+       no die is framed as usual, issues no flit and changes no CRC domain.
+     - ``header`` (the check to die 2 alone, then the write arriving; a
+       write and a readback cut to no die)
+     - passes (``header``)
+   * - R15
+     - Die 3 gives no credits and ``DIE_ENABLE`` = 0x7. After a core reset
+       the register is 0xF, a broadcast accepted at once fills channel 3 and
+       holds the hub, and a later write can't release it.
+     - high
+     - The cut acts at the hub's issue decision, so the write that disables
+       die 3 releases the waiting packet to the other dies.
+     - ``core_reset +seed=3`` (two rounds of the case)
+     - passes (``core_reset``)
+   * - R16
+     - Die 2 stops giving credits. A readback to 0x6 decoded before the
+       disabling write waits in channel 2 for ever, the time-out never runs,
+       and the readbacks behind it stop all traffic.
+     - high
+     - The hub stops waiting for a channel from the cycle its bit is
+       cleared, and the merge aborts a command that waits on a disabled
+       die's empty ring.
+     - ``stall +seed=2`` (a readback and a broadcast write held and
+       released by the write)
+     - passes (``stall``)
+   * - R17
+     - The four ``DIE_ENABLE`` flip-flops clock on every shift edge and their
+       write decode reads scanned flops, so random fill writes the register
+       in about one pattern load in four.
+     - medium
+     - While ``scan_en`` is high every spare flip-flop of revisions 1.3 and
+       1.4 loads its reset value at each edge.
+     - ``make scan-decode`` (the decode lined up in the last shift cycles of
+       every load; revision 1.3's layout fails it)
+     - passes (``make scan-decode``, both grades)
+   * - R18
+     - A bit cleared and set again while a packet streams gives the die data
+       and a good end flit without a header, and its CRC domain commits.
+     - high
+     - A channel cut from a packet stays cut to the packet's end, and is cut
+       short, whatever its bit does meanwhile.
+     - ``broadcast +seed=1`` (bits cleared and set again at four points of a
+       64-frame write)
+     - passes (``broadcast``)
+   * - R19
+     - A readback to dies 1 and 2 enters the queue with 0x6 after die 1 was
+       disabled, so the merge waits on die 1 until the time-out and loses
+       die 2's frame.
+     - high
+     - A command enters the queue with the channels that took its good end
+       flit.
+     - ``rb_long`` (die 1 disabled before the header issues and between
+       header and end, and cleared and set again while the header waits)
+     - passes (``rb_long``)
+   * - R20
+     - With ``RB_TIMEOUT`` = 0 a readback queued for a disabled die that
+       gives no credits waits for ever.
+     - high
+     - The abort of R16 does not depend on the time-out.
+     - ``rx_faults`` (the abort within a few cycles of the write)
+     - passes (``rx_faults``)
+   * - R21
+     - The clear lands between the issue of a good end beat and its FIFO
+       write, and the die's CRC domain commits a packet that the die never
+       ends.
+     - high
+     - A beat issued before the write is pushed with its CRC update; one
+       not issued is cut, and its die's domain returns to the committed
+       value.
+     - ``crc`` (22 trials of the write, a cycle apart, across the last beats)
+     - passes (``crc``)
+   * - R22
+     - A readback cut to no die issues no flit, so it gets no slot and
+       returns nothing.
+     - medium
+     - It reserves a slot at its header and returns a header with mask 0 and
+       a trailer with no frames.
+     - ``rb_long`` (good and bad trailers, queue full and empty)
+     - passes (``rb_long``)

@@ -1076,6 +1076,100 @@ scanned registers but for the flip-flops' next-state logic and the enable
 inputs of the mask cuts and readback gates, which functional patterns test
 (the verification plan, section Scan and revision 1.3).
 
+Revision 1.4 as made
+~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.4 moves the die-enable cut from the ingress to the hub's issue
+decision (interface specification, section Die enable, revision 1.4). Its
+RTL (``eco/die_enable_fixes.patch``, applied after revision 1.3's patch) keeps
+the header check on the mask as it came in, and gives the hub a push set a
+cycle ahead: per channel an allow bit, which a header takes from the usable
+channels and each later beat from the channels that took the header and are
+still usable, a registered usable bit (enabled and not cut short), a dropped
+bit and the cut-short flag, and for the hub as a whole four bits that say
+whether the broadcast register holds a valid header, a valid end flit or a
+beat after an end flit, and whether the packet goes on. The flits, the CRC
+domains, the check results and the readback command take the push set; the
+space test of the issue decision takes it too. The merge keeps its own copy
+of the usable channels and a wait flag that aborts a command waiting on the
+empty ring of a die that is not usable, and steps a command with no die from
+its data state to its trailer. The cut-short flags are read in
+``DIE_ENABLE[29:26]`` from the core's response register, and the APB slave
+answers ``ID`` 0x43440003. Every spare flip-flop of revisions 1.3 and 1.4
+takes its reset value while ``scan_en`` is high.
+
+``eco/die_enable_fixes.tcl`` maps this onto the spares that revision 1.3 left,
+on each grade's revision 1.3 database. It first returns revision 1.3's mask
+cuts in the ingress to the kit and puts their loads back on the mask. It
+then places each allow flip-flop beside its channel's space flag, with the
+last gates of its next value, and gates the space flag there; every load of
+the mask outside the issue decision is gated where it stands, with the allow
+bit brought from the flip-flop through spare buffers. The hub's four
+flip-flops stand beside the drivers of the broadcast register's load enable
+and next valid bit, the merge's flip-flops beside the loads of its time-out flag,
+and the flag read beside the APB slave's decode. Each spare flip-flop's output
+net is named for the complement of the RTL register it holds
+(``eco_hub_allow_q_n_2`` holds the complement of ``u_hub.allow_q[2]``).
+
+Software must write ``DIE_ENABLE`` after every core reset, before it starts
+the front end. A core reset sets the register to 0xF, so a packet that names
+a die that gives no credits waits at the hub until the write that disables
+the die releases it. A die whose packet was cut short, or whose readback the
+merge aborted, stays out of every packet until the next core reset, whatever
+its enable bit says; its bit in ``DIE_ENABLE[29:26]`` tells software so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off of the revision 1.4 layout)
+     - 1.1 GHz, run e5
+     - 1.25 GHz, run e6
+   * - verdict
+     - SIGNOFF FAIL, 26 checks passed; slack, electrical, goals failed
+     - SIGNOFF OPEN, 26 checks passed; slack, electrical, goals open
+   * - spares taken, given back by revision 1.3, in use, left
+     - 292, 6, 342, 360
+     - 287, 4, 331, 371
+   * - ``frozen``: cells added, removed, resized, moved
+     - 0, 0, 0, 0, with 508 nets rerouted
+     - 0, 0, 0, 0, with 491 nets rerouted
+   * - worst setup at SS, revision 1.3 to 1.4
+     - +23.8 to -141.8 ps (``g_channel[1]``'s FIFO write enable)
+     - +23.2 to -229.0 ps (channel 3's allow flip-flop)
+   * - worst hold at FF
+     - +13.7 to +14.3 ps
+     - +14.4 to +14.5 ps
+   * - power on the workload
+     - 56.1 to 56.0 mW
+     - 58.6 to 58.5 mW
+
+The revision's hand-off views are written from these layouts and checked as
+release 1.3's are, but they carry negative setup slack inside the block, so
+a top should not take them for a signed-off block. The run record gives the
+changed paths and the cause.
+
+Spares left after revision 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.4 leaves 360 spares at 1.1 GHz and 371 at 1.25 GHz, but few of
+them beside the channels' space flags, the hub and the merge. At 1.1 GHz 16
+clusters keep three cells or fewer, two of them none; at 1.25 GHz 15 do,
+four of them none. What is left there is mostly a single AOI21, XOR2 or OR2,
+and no flip-flop. The record of runs e5 and e6 lists every cluster
+with what each revision took and what is left (``scripts/spare_clusters.py``).
+
+Test under revision 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 new flip-flops stand off the scan chains with revision 1.3's four,
+and the floorplan check names all 29 (``off_chain``). While ``scan_en`` is
+high each loads its reset value, so a capture starts from the same state
+whatever the shift put into the register decode (``make scan-decode``). The
+push set is then empty at capture, so scan sees every channel as one with
+space and none pushed; the revision's logic is tested by functional
+patterns (the verification plan, section Scan and revision 1.4).
+
 Release 1.2 trials
 ~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,52 @@
 Baku-CDIST releases
 ===================
 
+Revision 1.4, not released
+--------------------------
+
+Revision 1.4 fixes R14 to R22 of the design review, the four faults of
+release 1.3 below and five more that a review of the fixes' first draft found
+(interface specification, section Die enable, revision 1.4; ``ID`` reads
+0x43440003). It is made as a second metal-only ECO on the revision 1.3 layout
+of each grade, on 292 spares at 1.1 GHz and 287 at 1.25 GHz. Runs e5 and e6
+pass every check of the sign-off but timing: setup at SS is -141.8 ps at
+1.1 GHz (SIGNOFF FAIL) and -229.0 ps at 1.25 GHz (SIGNOFF OPEN on the rows of
+``tb/pending``), and a few spare inputs exceed the slew limit
+(``runs/e5-die-enable-fixes.rst``). The cut at the hub's issue decision needs
+a gate in a cone that had +29.0 ps, and the allow bit's late next value needs
+to reach the channels' corners, which spare cells can't do within the guard
+band. Revision 1.4 is therefore not released; release 1.3 stays the signed-off
+release, with the known limits listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added or changed in revision 1.4
+     - Where
+   * - the revision's RTL, bench and model as a second patch, held to
+       additions and to checks that name one of its rules
+     - ``eco/die_enable_fixes.patch``, ``mk/rev14.mk``, ``eco/design14.json``,
+       ``eco/design14_1250.json``, ``scripts/check_patch.py``
+   * - the revision mapped onto the spares that revision 1.3 left, with new
+       ECO stage commands (spares given back, chains of buffers, taps on
+       ports and trees, loads taken over)
+     - ``eco/die_enable_fixes.tcl``, ``flow/eco.tcl``
+   * - sign-off configurations frozen on revision 1.3's layout, with the
+       goals of revision 1.3 and pending rows for the faster grade
+     - ``signoff/cdist_eco14.toml``, ``signoff/cdist_1250_eco14.toml``,
+       ``tb/pending``
+   * - the scan shift with the ``DIE_ENABLE`` write decode lined up
+     - ``make scan-decode``, ``scripts/scan_decode.py``,
+       ``tb/scan/cdist_scan_decode_tb.sv``
+   * - mutants of the new logic, protocol models of the new rules
+     - ``make rev14-mutants``, ``make model-rev14``
+   * - spares by cluster across two revisions, pictures with both
+       revisions' spares marked
+     - ``scripts/spare_clusters.py``, ``make picture REV=14``
+   * - the release 1.2 hold trials left ``eco/``; their records name commit
+       c532e98
+     - ``runs/e1-eco-trial.rst``, ``runs/e2-eco-trial-1250.rst``
+
 Release 1.3
 -----------
 
@@ -93,6 +139,24 @@ below:
 - The open timer of ``make eco-paths`` reads the worst setup 0.7 ps below the
   sign-off's, so its table compares layouts and the sign-off's figures stand
   for the margins.
+
+A review of revision 1.3's rules, after the release, found four faults that
+a stack meets in use (design review, R14 to R17). They are known limits of
+release 1.3, and revision 1.4 fixes them:
+
+- R14: a packet for disabled dies alone, a CRC check say, has its mask cut
+  to zero, so its header is taken as bad. The framing is dropped, the packet
+  behind it is lost, and the ingress waits for software.
+- R15: after a core reset ``DIE_ENABLE`` is 0xF. A broadcast accepted at once
+  that names a die giving no credits fills that die's channel and holds the
+  hub, and no later write releases it, since the packet keeps its mask.
+- R16: a die that stops giving credits holds a readback or broadcast decoded
+  before the disabling write, the readback time-out never runs, and the
+  commands behind it stop all traffic.
+- R17: the four flip-flops clock on every shift edge and their write decode
+  reads scanned flops, so random fill writes the register in about one
+  pattern load in four, and a pattern that expects a cut with 0xF fails on a
+  good part.
 
 Release 1.2
 -----------

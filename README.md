@@ -23,11 +23,42 @@ revision's RTL, bench and model changes are `eco/die_enable.patch`, which make
 applies to a copy, and `eco/die_enable.tcl` maps the changed logic onto the
 base's spare cells.
 
-<img src="doc/images/cdist_1250_eco_layout.png" width="480" alt="Layout of run e4">
+Revision 1.4 fixes nine faults of revision 1.3's rules (design review, R14
+to R22): the cut moves to the hub's issue decision, a channel cut from a
+packet stays out until a core reset and is flagged in `DIE_ENABLE[29:26]`,
+a readback keeps the channels that took its end flit, the merge aborts a
+wait on a disabled die, and the spare flip-flops reset during scan
+(interface specification, section Die enable, revision 1.4). It is a second
+metal-only ECO on each grade's revision 1.3 layout: `eco/die_enable_fixes.patch`
+changes the RTL, bench and model after revision 1.3's patch, and
+`eco/die_enable_fixes.tcl` maps the change onto the spares that revision 1.3
+left.
 
-Run e4, revision 1.3 on the 1.25 GHz grade, by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey, spare cells white, the 48 spares that the revision took ringed red; macro pairs outlined, pins by group on the edge. The 1.1 GHz layout of run e3 is `doc/images/cdist_eco_layout.png`, and the release 1.2 bases of runs k1 and k3 are `doc/images/cdist_layout.png` and `cdist_1250_layout.png`.
+<img src="doc/images/cdist_eco14_layout.png" width="480" alt="Layout of run e5">
+
+Run e5, revision 1.4 on the 1.1 GHz grade, by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey, spare cells white, the 292 spares that revision 1.4 took ringed red and the 50 of revision 1.3 that it kept cyan; macro pairs outlined, pins by group on the edge. Run e6 (1.25 GHz) is `doc/images/cdist_1250_eco14_layout.png`, the revision 1.3 layouts of runs e3 and e4 are `cdist_eco_layout.png` and `cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3 `cdist_layout.png` and `cdist_1250_layout.png`.
 
 ## Status
+
+**Revision 1.4 is made in both grades but not signed off: it misses setup
+in metal.** Runs e5 (1.1 GHz) and e6 (1.25 GHz) put it on the revision 1.3
+layouts with the ECO inputs of commit b02b2c4 (`runs/e5-die-enable-fixes.rst`).
+In both grades `frozen` passes (no cell added, removed, moved or resized),
+`equiv` proves each layout against the resynthesized revision 1.4 RTL, `rtl`
+passes against that RTL, the bench passes on the synthesized and routed
+netlists, DRC, LVS, IR drop, coverage and mutants pass, and so does every own
+check, `make scan-decode` included. Setup at SS is -141.8 ps at 1.1 GHz and
+-229.0 ps at 1.25 GHz, against goals of +20 and +22 ps, and three or six
+spare inputs exceed the slew limit. `signoff run signoff/cdist_eco14.toml`
+ends SIGNOFF FAIL (26 checks passed; slack, electrical and goals failed), and
+`signoff/cdist_1250_eco14.toml` ends SIGNOFF OPEN on the rows of `tb/pending`
+(26 passed; slack, electrical and goals open). Hold at FF is +14.3 and
++14.5 ps. The cause is the same in both grades: rule 2 puts a gate into the
+issue decision, whose paths had +29.0 ps at 1.1 GHz, and the allow bit's next
+value needs the hub's late load decision at flip-flops beside the channels'
+space flags across the macro row. Three attempts missed it by at least 68 ps
+at 1.1 GHz, and the record gives the cones. Revision 1.4's hand-off views are
+written from both layouts and checked, but there is no release 1.4.
 
 **Release 1.3, both grades signed off on their patched layouts: SIGNOFF
 PASS.** The release run (`runs/v1.3-release.rst`) built the tree of commit
@@ -56,11 +87,12 @@ reference is not released.
 
 Release 1.2 stays signed off (`runs/v1.2-release.rst`): `make signoff` still
 builds and signs off each base first, byte for byte the layouts of runs k1 and
-k3. Nothing is open, so there is no `tb/pending` or `signoff/pending`, and no
-check is waived.
+k3, and then revision 1.3, byte for byte the layouts of runs e3 and e4, before
+revision 1.4. Releases 1.2 and 1.3 keep nothing open. `tb/pending` holds only
+the rows of `cdist_1250_eco14`, and no check is waived.
 
-The figures below are those of the patched layouts, each naming its run and
-the commit whose ECO inputs it built: run e3 and run e4, both from commit
+The figures below are those of release 1.3's patched layouts, each naming
+its run and the commit whose ECO inputs it built: run e3 and run e4, both from commit
 c4677d7, on the bases of runs k1 (commit 0c93bb6) and k3 (commit 0daae08).
 Paths and power that touch the macros rest on their typical-only Liberty view
 and are estimates. The table is written from each run's reports by
@@ -93,7 +125,22 @@ column names the check or script behind each row.
 | Power on the workload, leakage at TT | reported | 56.1 mW (macros 39.4 mW), 1.04 mW | 58.6 mW (macros 39.9 mW), 1.04 mW | sign-off `power` |
 <!-- figures end -->
 
-In both patched layouts the worst setup path is the ingress header check,
+Revision 1.4, runs e5 and e6 on the layouts of e3 and e4 (ECO inputs of
+commit b02b2c4), against the same targets:
+
+| Target | 1.1 GHz, run e5 | 1.25 GHz, run e6 | Check |
+|---|---|---|---|
+| Setup at SS (goal +20 or +22 ps) | -141.8 ps, 69 endpoints (TT +182.3, FF +244.7) | -229.0 ps, 254 endpoints (TT +100.1, FF +150.7) | sign-off `slack`, `goals` |
+| Hold at FF (goal +10 ps) | +14.3 ps | +14.5 ps | sign-off `slack`, `goals` |
+| Slew at SS (320 ps) | 3 spare inputs over, worst 363 ps | 6 spare inputs over, worst 391 ps | sign-off `electrical` |
+| Cells added, removed, moved, resized | 0 | 0 | sign-off `frozen` |
+| Spares taken, kept from 1.3, left of 702 | 292, 50, 360 | 287, 44, 371 | `scripts/spare_clusters.py` |
+| Equivalence, RTL check, bench on netlists | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
+| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 93.3 % and 100 % | sign-off `coverage`, `mutants` |
+| Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.5 mW, 0.97 % | sign-off `power`, `ir` |
+| Scan reset of the spare flip-flops | pass | pass | `make scan-decode` |
+
+In both of release 1.3's patched layouts the worst setup path is the ingress header check,
 whose compare of the die mask with zero now takes the cut mask through a
 spare gate: +23.8 ps at 1.1 GHz (base +26.5 ps elsewhere) and +23.2 ps at
 1.25 GHz (base +24.6 ps). The run record lists every endpoint that the
@@ -102,16 +149,20 @@ spares reach, before and after (`make eco-paths`). The release 1.2 records in
 die CRC loops and the broadcast ready, the hold buffers by class, the spare
 cells and what limits the clock. The design is flat, so flat timing across a
 hierarchy has nothing to judge. The protocol models (`make model`) run
-outside CI, and passed on the RTL's rules; they do not model revision 1.3.
+outside CI, and passed on the RTL's rules; `make model-rev14` runs their
+revision 1.4 copies on the patched sources. No model covers revision 1.3.
 
 ## Hand-off views
 
-`make signoff` writes every view of the patched 1.1 GHz layout from its
-routed database into `build/cdist/eco/die_enable/views`, and `make
-signoff-1250` those of the 1.25 GHz layout into
+`make signoff` writes every view of the revision 1.3 layout of the 1.1 GHz
+grade from its routed database into `build/cdist/eco/die_enable/views`, and
+`make signoff-1250` those of the 1.25 GHz grade into
 `build/cdist_1250/eco/die_enable/views`, after the sign-off of each patched
 layout (`make views REV=13`); those of each release 1.2 base go to
-`build/cdist/views` and `build/cdist_1250/views`. Each run checks every view,
+`build/cdist/views` and `build/cdist_1250/views`. Revision 1.4's views go to
+`build/cdist/eco/die_enable_fixes/views` and its 1.25 GHz twin (`make views
+REV=14`); `make signoff` stops at the failed 1.1 GHz sign-off, so those are
+written by hand there. Each run checks every view,
 after showing that the check fails on a bad input in `tests/cases`. The
 integration notes (`doc/integration.rst`) say which view serves each step of
 integration and what the timing model leaves out.
@@ -144,11 +195,17 @@ names the 1.1 GHz grade.
     make views        # hand-off views and their checks
     make report-final # clock insertion delay and skew a corner
     make signoff      # everything from the committed files: the base with its own checks, sign-off and
-                      # views, then revision 1.3 as a metal-only ECO with its own checks, sign-off and views
+                      # views, then revisions 1.3 and 1.4 as metal-only ECOs with their own checks,
+                      # sign-off and views
     make signoff-rev13 # revision 1.3 alone, on a base built before
+    make signoff-rev14 # revision 1.4 alone, on revision 1.3's layout
+    make rev14-src rev14-synth rev14-sim rev14-mutants   # revision 1.4's patched copy, its synthesis,
+                      # one run of its bench (TEST=) and the mutants of its new logic
+    make scan-decode  # scan shift with the DIE_ENABLE write decode lined up, spare flip-flops at reset at capture
     make rev13-src    # the revision's patched copy of the RTL, bench and model in build/rev13/src
     make rev13-synth  # synthesis of the patched RTL, the patched layout's equivalence reference
     make eco-paths    # every endpoint that the revision's spares reach, before and after, after both sign-offs
+                      # (REV=14: revision 1.3 against 1.4)
     make final REV=13-all   # the patched RTL through the whole flow, the all-layer reference
     make paths        # worst paths and port budgets, after a sign-off run
     make vt-mix       # logic cells by threshold voltage, leakage and power, after a sign-off run
@@ -156,9 +213,9 @@ names the 1.1 GHz grade.
     make picture      # the layout pictures in doc/images
     make eco PATCH=eco/NAME.tcl   # a metal-only change on the finished layout, in build/cdist/eco/NAME
     make views REV=13 # (and report-final, check-cells, check-floorplan, scan-sim, xcheck, picture, vt-mix)
-                      # on the patched layout in build/cdist/eco/die_enable
+                      # on the patched layout in build/cdist/eco/die_enable; REV=14 on die_enable_fixes
     make readme-figures REV=13 RUN_1100=RUN:COMMIT RUN_1250=RUN:COMMIT   # the figure table above, from the patched layouts' reports
-    make model        # the protocol models (outside CI)
+    make model        # the protocol models (outside CI); make model-rev14 their revision 1.4 copies
 
 The test command that CI runs is **`make ci`**. It runs the sign-off command's
 function checks (lock, design, bench, mutants), the flow through placement,
@@ -169,7 +226,9 @@ sign-off command's early checks on the placed DEF, and shows that each of the
 project's own checks fails on its bad input, and reads the ECO sign-off
 configuration. For revision 1.3 it holds the patch's changes of the bench and
 model to additions (`scripts/check_patch.py`), applies the patch to a copy and
-runs the sign-off command's design, bench, coverage and mutants checks on it.
+runs the sign-off command's design, bench, coverage and mutants checks on it,
+and the same for revision 1.4, whose patch may also change the checks that
+name one of its rules (`--revision 1.4`), with `make rev14-mutants`.
 Then it runs the same for the 1.25 GHz grade, with its design and bench
 checks, its placement path summary and its ECO and all-layer sign-off
 configurations.
@@ -191,14 +250,14 @@ the content of their inputs changes.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | our model of the macro (Liberty pins, plain writes) and of the clock-gate cell for our own runs |
-| `tb/`, `model/` | the self-checking bench and the reference model; the protocol models for `make model` |
+| `tb/`, `model/` | the self-checking bench and the reference model; the protocol models for `make model`; the scan benches; `tb/pending`, the open sign-off items |
 | `constraints/` | SDC by mode: `cdist_func.sdc`, `cdist_shift.sdc`, and the 1.25 GHz grade's `cdist_1250_*.sdc`, which source them |
 | `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
-| `eco/` | revision 1.3: the patch of the RTL, bench and model (`die_enable.patch`), the patched copy's design descriptions and the ECO stage's patch (`die_enable.tcl`); the hold trials of runs e1 and e2 |
+| `eco/` | revisions 1.3 and 1.4: the patches of the RTL, bench and model (`die_enable.patch`, `die_enable_fixes.patch`), the patched copies' design descriptions and the ECO stage's patches (`die_enable.tcl`, `die_enable_fixes.tcl`) |
 | `scripts/` | library restriction, own checks, outline, timing and picture scripts |
 | `design.json`, `design_1250.json` | each grade's design description: sources, clocks, bench runs, flow settings |
-| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 ECO (`*_eco.toml`) and of its all-layer reference (`*_rev13.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
+| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 and 1.4 ECOs (`*_eco.toml`, `*_eco14.toml`) and of its revision 1.3 all-layer reference (`*_rev13.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
 | `doc/` | the plan (specification), interface, integration notes, design review, verification plan, releases |
-| `mk/` | make includes: the protocol models and revision 1.3's patched copy |
+| `mk/` | make includes: the protocol models and the revisions' patched copies |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the machine's tools |
