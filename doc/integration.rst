@@ -1145,9 +1145,14 @@ its enable bit says; its bit in ``DIE_ENABLE[29:26]`` tells software so.
      - 58.6 to 58.5 mW
 
 The revision's hand-off views are written from these layouts and checked as
-release 1.3's are, but they carry negative setup slack inside the block, so
-a top should not take them for a signed-off block. The run record gives the
-changed paths and the cause.
+release 1.3's are. Those of the 1.1 GHz grade pass every check. Those of the
+1.25 GHz grade fail the read-back at FF: the reference register that the
+hand-off SDC keeps from SS arrives 2.45 ps from the one the sign-off picks at
+FF, over the 2 ps that the check allows, so a top timing that grade at FF
+with the hand-off SDC sees its port paths move by up to that much. Both
+carry negative setup slack inside the block, so a top should not take them
+for a signed-off block. The run record gives the changed paths and the
+cause.
 
 Spares left after revision 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,10 @@ pass every check of the sign-off but timing: setup at SS is -141.8 ps at
 a gate in a cone that had +29.0 ps, and the allow bit's late next value needs
 to reach the channels' corners, which spare cells can't do within the guard
 band. Revision 1.4 is therefore not released; release 1.3 stays the signed-off
-release, with the known limits listed below.
+release, with the known limits listed below. The release run of commit
+0438ea3 (``runs/v1.4-release.rst``) rebuilt all six layouts byte for byte,
+passed the release bars of releases 1.2 and 1.3 again, and ended on revision
+1.4 as runs e5 and e6 did.
 
 .. list-table::
    :header-rows: 1

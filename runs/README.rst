@@ -394,3 +394,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `revision 1.4 as a metal-only ECO <e5-die-enable-fixes.rst>`_
+   * - v1.4 run, both grades
+     - release run
+     - +26.5 and +24.6 (bases), +23.8 and +23.2 (1.3), -141.8 and -229.0 (1.4) (SS)
+     - 0, 0, -2,290 and -10,660
+     - +14.1 and +14.4 (bases), +13.7 and +14.4 (1.3), +14.3 and +14.5 (1.4) (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release run 1.4 <v1.4-release.rst>`_

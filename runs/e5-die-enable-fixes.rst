@@ -850,12 +850,28 @@ Own checks and hand-off views
 On both patched layouts check_cells finds 0 off-list instances, the floorplan
 check passes 30 of 30, the scan shift and the X check pass on RTL and
 netlist, and ``make scan-decode`` passes. Each first failed on its bad
-input. ``make REV=14 views`` wrote and checked the hand-off views of both
-layouts: the SPEF equals the sign-off's extraction but for its date, and the
-hand-off SDC reads back within its bound at SS, TT and FF in both modes (at
-1.1 GHz the largest difference is 1.08 ps, TT setup). The views of e5 were
-made by hand after its failed sign-off, since ``make signoff-rev14`` stops
-there.
+input. ``make REV=14 views`` wrote the hand-off views of both layouts, and
+the SPEF equals the sign-off's extraction but for its date. At 1.1 GHz the
+hand-off SDC reads back within its bound at SS, TT and FF in both modes (the
+largest difference is 1.08 ps, TT setup), and every view check passes. The
+views of e5 were made by hand after its failed sign-off, since ``make
+signoff-rev14`` stops there.
+
+At 1.25 GHz the views check fails at FF::
+
+   check_sdc: mode func at FF on build/signoff/cdist_1250_eco14/parasitics/FF.spef, setup hand-off
+     153.182 ps, sign-off 150.731 ps, difference +2.451 ps, bound 2.461 ps
+   FAULT reference: g_channel[1].u_channel.g_entry[1].data_q[38]$_DFF_P_/CLK and
+     g_channel[1].u_channel.link_timer_q[2]$_SDFFE_PP0P_/CLK are 2.450 ps apart for setup at FF, over 2 ps
+
+The hand-off SDC keeps the reference register that the sign-off picks at SS,
+the one nearest the mean clock arrival there, while at FF the sign-off picks
+another, and the two now arrive 2.45 ps apart at FF against the 2 ps that the
+check allows. The port timing of the
+hand-off SDC agrees with the sign-off within that gap. In revision 1.3's
+layout the sign-off picked registers only 0.58 ps apart, so the revision's
+change of the layout moved the pick. The check and its limit were left as
+they are, so the 1.25 GHz revision 1.4 views stand as failed.
 
 Not met or not run
 ------------------
@@ -863,6 +879,8 @@ Not met or not run
 - Setup at SS and the slew limit at a few spare inputs, in both grades, as
   above. At 1.1 GHz this is a miss with no pending row; at 1.25 GHz it is
   in ``tb/pending``.
+- The hand-off SDC of e6 fails the views check at FF (reference registers
+  2.45 ps apart, over 2 ps), so ``make signoff-1250`` stops there.
 - ``record``: the first run of each configuration wrote its rows to
   ``runs/signoff.csv``, so nothing was compared.
 - The trials' figures come from the sign-off's ``slack`` and ``electrical``

@@ -58,7 +58,13 @@ issue decision, whose paths had +29.0 ps at 1.1 GHz, and the allow bit's next
 value needs the hub's late load decision at flip-flops beside the channels'
 space flags across the macro row. Three attempts missed it by at least 68 ps
 at 1.1 GHz, and the record gives the cones. Revision 1.4's hand-off views are
-written from both layouts and checked, but there is no release 1.4.
+written from both layouts; those of the 1.1 GHz grade pass every check, while
+the 1.25 GHz hand-off SDC fails the read-back at FF (its reference register
+arrives 2.45 ps from the sign-off's, over the 2 ps allowed). There is no
+release 1.4. The release run of commit 0438ea3 from a clean checkout
+(`runs/v1.4-release.rst`) rebuilt every layout byte for byte, signed off
+releases 1.2 and 1.3 again, with `--release` passing for their four
+configurations, and ended on revision 1.4 as runs e5 and e6 did.
 
 **Release 1.3, both grades signed off on their patched layouts: SIGNOFF
 PASS.** The release run (`runs/v1.3-release.rst`) built the tree of commit
