@@ -223,6 +223,12 @@ views_script   = $(call layout_script,$(1)) > $(VIEWS_LOGS)/$(2).log 2>&1 || { t
 TIMER_LIB_DIR  = $(VIEWS_LOGS)/lib
 timer_libs     = $$(ls $(LIB_DIR)/*_$(or $(1),SS)_*.lib | grep -v _SEQ_) $$(ls $(TIMER_LIB_DIR)/*_SEQ_*_$(or $(1),SS)_*.lib) \
                  $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+# the hand-off SDC of mode $(1) written at corner $(2): cdist_func.sdc at SS, cdist_func_FF.sdc at FF
+handoff_sdc    = cdist_$(1)$$(test $(2) = SS || echo _$(2)).sdc
+# read-back of hand-off SDC $(1) alone on the hand-off SPEF with corner $(2)'s Liberty
+read_alone     = CDIST_LEFS="$(VIEWS_LEFS)" CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SDC=$(1) CDIST_CORNER=$(2) \
+                 CDIST_LIBS="$(call timer_libs,$(2))" CDIST_SPEF=$(VIEWS_DIR)/cdist.spef \
+                 openroad -threads 4 -no_splash -no_init -exit scripts/check_sdc.tcl
 # read-back of hand-off SDC $(1): alone at SS on the hand-off SPEF, or with corner $(2) against
 # the sign-off's timing there on its own parasitics, $(3) naming every corner compared
 read_back      = CDIST_LEFS="$(VIEWS_LEFS)" CDIST_NETLIST=$(VIEWS_DIR)/cdist.v CDIST_SDC=$(1) CDIST_CORNER=$(or $(2),SS) \
@@ -256,12 +262,12 @@ views: final
 	for library in $(LIB_DIR)/*_SEQ_*.lib; do \
 	  python3 scripts/icg_clock_arcs.py $$library $(TIMER_LIB_DIR)/$$(basename $$library) || exit 1; \
 	done
-	for mode in func shift; do \
+	for mode in func shift; do for corner in SS TT FF; do \
 	  CDIST_LEFS="$(VIEWS_LEFS)" CDIST_DEF=$(FINAL_DIR)/cdist.def CDIST_SPEF=$(VIEWS_DIR)/cdist.spef CDIST_SDC=constraints/$(TAG)_$$mode.sdc \
-	  CDIST_MODE=$$mode CDIST_CORNER=SS CDIST_LIBS="$(timer_libs)" CDIST_OUT=$(VIEWS_DIR)/cdist_$$mode.sdc \
-	  openroad -no_splash -no_init -exit scripts/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS_LOGS)/sdc_$$mode.log; exit 1; }; \
-	done
+	  CDIST_MODE=$$mode CDIST_CORNER=$$corner CDIST_LIBS="$(call timer_libs,$${corner})" CDIST_OUT=$(VIEWS_DIR)/$(call handoff_sdc,$$mode,$$corner) \
+	  openroad -no_splash -no_init -exit scripts/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	CDIST_ODB=$(RESULTS)/6_final.odb CDIST_OUT=$(VIEWS_DIR)/cdist_scan_chains.txt \
 	  $(call views_script,scripts/scan_chain_file.tcl,scan_chains)
 	@echo "views: tests/cases/views_bad.sdc must fail the read-back"
@@ -274,11 +280,12 @@ views: final
 	! $(call read_back,$(VIEWS_LOGS)/no_reference.sdc,FF,SS TT FF) > $(VIEWS_LOGS)/check_sdc_bad_FF.log 2>&1
 	grep -E "FAULT bound" $(VIEWS_LOGS)/check_sdc_bad_FF.log
 	corners="SS TT FF"; for mode in func shift; do \
-	  $(call read_back,$(VIEWS_DIR)/cdist_$$mode.sdc) > $(VIEWS_LOGS)/check_sdc_$$mode.log 2>&1 \
-	    || { grep -E "FAULT|check_sdc|Error" $(VIEWS_LOGS)/check_sdc_$$mode.log; exit 1; }; \
-	  grep "check_sdc:" $(VIEWS_LOGS)/check_sdc_$$mode.log; \
 	  for corner in $$corners; do \
-	    $(call read_back,$(VIEWS_DIR)/cdist_$$mode.sdc,$${corner},$$corners) > $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log 2>&1 \
+	    sdc=$(VIEWS_DIR)/$(call handoff_sdc,$$mode,$$corner); \
+	    $(call read_alone,$$sdc,$${corner}) > $(VIEWS_LOGS)/check_sdc_$${mode}_$${corner}_alone.log 2>&1 \
+	      || { grep -E "FAULT|check_sdc|Error" $(VIEWS_LOGS)/check_sdc_$${mode}_$${corner}_alone.log; exit 1; }; \
+	    grep "check_sdc:" $(VIEWS_LOGS)/check_sdc_$${mode}_$${corner}_alone.log; \
+	    $(call read_back,$$sdc,$${corner},$$corners) > $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log 2>&1 \
 	      || { grep -E "FAULT|check_sdc|Error" $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log; exit 1; }; \
 	    grep "check_sdc:" $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log; \
 	  done; \
