@@ -364,7 +364,8 @@ SCAN_DECODE_SET     := --set u_regs.access=1 --set u_apb.request_write=1 --set '
                        --set 'u_apb.request_data[3:0]=0x0' --probe eco_write=1
 SCAN_DECODE_REV13   := --register DIE_ENABLE=eco_enable_n_:4:0xF
 SCAN_DECODE_RESET   := $(SCAN_DECODE_REV13) \
-                       --register ALLOW=eco_hub_allow_q_n_:4:0 --register USABLE=eco_hub_usable_q_n_:4:0 \
+                       --register PUSH=eco_hub_push_q_n_:4:0 --register SKIP=eco_hub_skip_q_n_:4:0xF \
+                       --register USABLE=eco_hub_usable_q_n_:4:0 \
                        --register CUT=eco_hub_cut_q_n_:4:0 --register DROPPED=eco_hub_dropped_q_n_:4:0 \
                        --register MERGE_USABLE=eco_merge_usable_q_n_:4:0xF --register AFTER_END=eco_hub_after_end_q_n:1:1 \
                        --register HEADER=eco_hub_header_q_n:1:0 --register END=eco_hub_end_q_n:1:0 \
