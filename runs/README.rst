@@ -403,3 +403,21 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `release run 1.4 <v1.4-release.rst>`_
+   * - e7, revision 1.4 with push and skip registers on e3
+     - sign-off
+     - +20.4 (SS)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 with push and skip registers <e7-push-and-skip.rst>`_
+   * - e8, revision 1.4 with push and skip registers on e4
+     - sign-off
+     - -84.8 (SS)
+     - -420
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 with push and skip registers <e7-push-and-skip.rst>`_

@@ -1,6 +1,12 @@
 Revision 1.4 as a metal-only ECO
 ================================
 
+Runs e7 and e8 replaced this map of the revision with push and skip
+registers and signed off the 1.1 GHz grade (the record of runs e7 and e8,
+revision 1.4 with push and skip registers). This record stays as it was
+written: its figures are those of runs e5 and e6, and the scripts it names
+have changed since.
+
 Runs e5 (1.1 GHz) and e6 (1.25 GHz) put revision 1.4, the die-enable fixes
 (interface specification, section Die enable, revision 1.4), on the revision
 1.3 layouts of runs e3 and e4 with spare cells and metal alone. Both took the

@@ -55,14 +55,14 @@ cdist_1250_eco14,core_area_um2,12430.9
 cdist_1250_eco14,die_area_um2,12947.6
 cdist_1250_eco14,excepted_endpoints,328
 cdist_1250_eco14,exceptions,14
-cdist_1250_eco14,hold_slack_ns,0.014546
+cdist_1250_eco14,hold_slack_ns,0.014395
 cdist_1250_eco14,max_delays_ns,0.8
 cdist_1250_eco14,period_ns,0.8
-cdist_1250_eco14,power_mw,58.5301
-cdist_1250_eco14,setup_slack_ns,-0.229011
-cdist_1250_eco14,synth_cells,27185
-cdist_1250_eco14,timed_endpoints,40300
-cdist_1250_eco14,wire_length_um,331584
+cdist_1250_eco14,power_mw,58.5185
+cdist_1250_eco14,setup_slack_ns,-0.084775
+cdist_1250_eco14,synth_cells,27403
+cdist_1250_eco14,timed_endpoints,40303
+cdist_1250_eco14,wire_length_um,330458
 cdist_1250_rev13,bench_ingress_to_flit_cycles,4
 cdist_1250_rev13,bench_readback_cycles_per_frame,16
 cdist_1250_rev13,bench_write_cycles_per_frame,16
@@ -103,14 +103,14 @@ cdist_eco14,core_area_um2,12430.9
 cdist_eco14,die_area_um2,12947.6
 cdist_eco14,excepted_endpoints,328
 cdist_eco14,exceptions,14
-cdist_eco14,hold_slack_ns,0.014278
+cdist_eco14,hold_slack_ns,0.014314
 cdist_eco14,max_delays_ns,0.909
 cdist_eco14,period_ns,0.909
-cdist_eco14,power_mw,56.0262
-cdist_eco14,setup_slack_ns,-0.1418
-cdist_eco14,synth_cells,27228
-cdist_eco14,timed_endpoints,40300
-cdist_eco14,wire_length_um,318680
+cdist_eco14,power_mw,56.0178
+cdist_eco14,setup_slack_ns,0.020355
+cdist_eco14,synth_cells,27297
+cdist_eco14,timed_endpoints,40303
+cdist_eco14,wire_length_um,317489
 cdist_rev13,bench_ingress_to_flit_cycles,4
 cdist_rev13,bench_readback_cycles_per_frame,16
 cdist_rev13,bench_write_cycles_per_frame,16
