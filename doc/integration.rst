@@ -581,11 +581,15 @@ Hand-off views
        extraction for all corners, since ASAP7 has one set of RC rules;
        compared with the sign-off's own file when a sign-off of the layout
        exists (``scripts/compare_signoff.py``)
-   * - ``cdist_func.sdc``, ``cdist_shift.sdc``
+   * - ``cdist_func.sdc``, ``cdist_shift.sdc`` (SS), and
+       ``cdist_func_TT.sdc``, ``cdist_func_FF.sdc``, ``cdist_shift_TT.sdc``,
+       ``cdist_shift_FF.sdc``
      - ``scripts/handoff_sdc.tcl``
-     - standalone constraints of each mode, with every port delay resolved to
-       a register clock pin of the netlist, written and read back in the
-       sign-off's timer with the netlist, Liberty and SPEF only
+     - standalone constraints of each mode at each corner, with every port
+       delay resolved to the register clock pin that the sign-off picks at
+       that corner, written in a session of its own and read back in the
+       sign-off's timer with the netlist, that corner's Liberty and the SPEF
+       only, and against the sign-off at that corner
        (``scripts/check_sdc.tcl``)
    * - ``cdist_scan_chains.txt``
      - ``scripts/scan_chain_file.tcl``
@@ -616,6 +620,7 @@ have no arcs.
      - ``cdist_SS.lib``, ``cdist_TT.lib``, ``cdist_FF.lib``
    * - flat timing, or timing the block alone
      - ``cdist.v``, ``cdist.spef``, ``cdist_func.sdc``, ``cdist_shift.sdc``
+       and their twins at TT and FF
    * - GDS merge, DRC and LVS
      - ``cdist.gds``, ``cdist.v``, and the store macro's own layout
    * - scan insertion at the top and pattern generation
@@ -1083,33 +1088,42 @@ Revision 1.4 moves the die-enable cut from the ingress to the hub's issue
 decision (interface specification, section Die enable, revision 1.4). Its
 RTL (``eco/die_enable_fixes.patch``, applied after revision 1.3's patch) keeps
 the header check on the mask as it came in, and gives the hub a push set a
-cycle ahead: per channel an allow bit, which a header takes from the usable
-channels and each later beat from the channels that took the header and are
-still usable, a registered usable bit (enabled and not cut short), a dropped
-bit and the cut-short flag, and for the hub as a whole four bits that say
-whether the broadcast register holds a valid header, a valid end flit or a
-beat after an end flit, and whether the packet goes on. The flits, the CRC
-domains, the check results and the readback command take the push set; the
-space test of the issue decision takes it too. The merge keeps its own copy
-of the usable channels and a wait flag that aborts a command waiting on the
-empty ring of a die that is not usable, and steps a command with no die from
-its data state to its trailer. The cut-short flags are read in
+cycle ahead: per channel a push bit, which a header takes from the usable
+channels of its mask and each later beat from the channels that took the
+header and are still usable, a skip bit that holds its complement for the
+space test of the issue decision, a registered usable bit (enabled and not
+cut short), a dropped bit and the cut-short flag, and for the hub as a whole
+four bits that say whether the broadcast register holds a valid header, a
+valid end flit or a beat after an end flit, and whether the packet goes on.
+The flits, the CRC domains, the check results and the readback command take
+the push set, and the space test takes the skip set. The merge keeps its own
+copy of the usable channels and a wait flag that aborts a command waiting on
+the empty ring of a die that is not usable, and steps a command with no die
+from its data state to its trailer. The cut-short flags are read in
 ``DIE_ENABLE[29:26]`` from the core's response register, and the APB slave
 answers ``ID`` 0x43440003. Every spare flip-flop of revisions 1.3 and 1.4
 takes its reset value while ``scan_en`` is high.
 
 ``eco/die_enable_fixes.tcl`` maps this onto the spares that revision 1.3 left,
 on each grade's revision 1.3 database. It first returns revision 1.3's mask
-cuts in the ingress to the kit and puts their loads back on the mask. It
-then places each allow flip-flop beside its channel's space flag, with the
-last gates of its next value, and gates the space flag there; every load of
-the mask outside the issue decision is gated where it stands, with the allow
-bit brought from the flip-flop through spare buffers. The hub's four
-flip-flops stand beside the drivers of the broadcast register's load enable
-and next valid bit, the merge's flip-flops beside the loads of its time-out flag,
-and the flag read beside the APB slave's decode. Each spare flip-flop's output
-net is named for the complement of the RTL register it holds
-(``eco_hub_allow_q_n_2`` holds the complement of ``u_hub.allow_q[2]``).
+cuts in the ingress to the kit and puts their loads back on the mask. Each
+push flip-flop stands beside its bit of the broadcast mask register and takes
+over every load of that register's output, so that the flits, the CRC
+domains and the readback command gain no gate. Each skip flip-flop stands
+beside the gate where its mask bit meets the channel's space flag and drives
+that gate's input alone, without the inverter that the mask went through, so
+that the issue decision gains no gate either. Both take their next value
+from gates beside the drivers of the broadcast register's load enable and
+next valid bit, which reach them over spare buffers; the hub's four
+flip-flops stand there too. The stage first estimates the base's timing
+(slow corner, wires extracted from the routed database) and taps each
+register that the revision reads, and the reset, on the net of its tree
+whose paths have the most room, through a spare beside that net's driver.
+The merge's flip-flops stand beside the loads of its time-out flag, and the
+flag read joins the response register's input beside that register. Each
+spare flip-flop's output net is named for the complement of the RTL register
+it holds (``eco_hub_push_q_n_2`` holds the complement of
+``u_hub.push_q[2]``).
 
 Software must write ``DIE_ENABLE`` after every core reset, before it starts
 the front end. A core reset sets the register to 0xF, so a packet that names
@@ -1123,36 +1137,35 @@ its enable bit says; its bit in ``DIE_ENABLE[29:26]`` tells software so.
    :widths: 40 30 30
 
    * - Figure (sign-off of the revision 1.4 layout)
-     - 1.1 GHz, run e5
-     - 1.25 GHz, run e6
+     - 1.1 GHz, run e7
+     - 1.25 GHz, run e8
    * - verdict
-     - SIGNOFF FAIL, 26 checks passed; slack, electrical, goals failed
-     - SIGNOFF OPEN, 26 checks passed; slack, electrical, goals open
+     - SIGNOFF PASS, 29 checks passed, every goal met
+     - SIGNOFF OPEN, 27 checks passed; slack and goals open
    * - spares taken, given back by revision 1.3, in use, left
-     - 292, 6, 342, 360
-     - 287, 4, 331, 371
+     - 281, 8, 329, 373
+     - 282, 4, 326, 376
    * - ``frozen``: cells added, removed, resized, moved
-     - 0, 0, 0, 0, with 508 nets rerouted
-     - 0, 0, 0, 0, with 491 nets rerouted
+     - 0, 0, 0, 0, with 478 nets rerouted
+     - 0, 0, 0, 0, with 465 nets rerouted
    * - worst setup at SS, revision 1.3 to 1.4
-     - +23.8 to -141.8 ps (``g_channel[1]``'s FIFO write enable)
-     - +23.2 to -229.0 ps (channel 3's allow flip-flop)
+     - +23.8 to +20.4 ps
+     - +23.2 to -84.8 ps (the skip flip-flops' next value)
    * - worst hold at FF
      - +13.7 to +14.3 ps
-     - +14.4 to +14.5 ps
+     - +14.4 to +14.4 ps
    * - power on the workload
      - 56.1 to 56.0 mW
      - 58.6 to 58.5 mW
 
 The revision's hand-off views are written from these layouts and checked as
-release 1.3's are. Those of the 1.1 GHz grade pass every check. Those of the
-1.25 GHz grade fail the read-back at FF: the reference register that the
-hand-off SDC keeps from SS arrives 2.45 ps from the one the sign-off picks at
-FF, over the 2 ps that the check allows, so a top timing that grade at FF
-with the hand-off SDC sees its port paths move by up to that much. Both
-carry negative setup slack inside the block, so a top should not take them
-for a signed-off block. The run record gives the changed paths and the
-cause.
+release 1.3's are, and pass every check in both grades. Their hand-off SDC
+comes a file a mode and corner (``cdist_func.sdc`` at SS, ``cdist_func_TT.sdc``
+and ``cdist_func_FF.sdc``, and the same for shift), each with its port delays
+counted from the register that the sign-off picks at that corner, so a top
+timing the block at a corner takes that corner's file. The 1.25 GHz layout
+carries negative setup slack inside the block, so a top should not take it
+for a signed-off block. The run record gives the changed paths and the cause.
 
 Spares left after revision 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,25 +1,26 @@
 Baku-CDIST releases
 ===================
 
-Revision 1.4, not released
---------------------------
+Revision 1.4
+------------
 
 Revision 1.4 fixes R14 to R22 of the design review, the four faults of
 release 1.3 below and five more that a review of the fixes' first draft found
 (interface specification, section Die enable, revision 1.4; ``ID`` reads
 0x43440003). It is made as a second metal-only ECO on the revision 1.3 layout
-of each grade, on 292 spares at 1.1 GHz and 287 at 1.25 GHz. Runs e5 and e6
-pass every check of the sign-off but timing: setup at SS is -141.8 ps at
-1.1 GHz (SIGNOFF FAIL) and -229.0 ps at 1.25 GHz (SIGNOFF OPEN on the rows of
-``tb/pending``), and a few spare inputs exceed the slew limit
-(``runs/e5-die-enable-fixes.rst``). The cut at the hub's issue decision needs
-a gate in a cone that had +29.0 ps, and the allow bit's late next value needs
-to reach the channels' corners, which spare cells can't do within the guard
-band. Revision 1.4 is therefore not released; release 1.3 stays the signed-off
-release, with the known limits listed below. The release run of commit
-0438ea3 (``runs/v1.4-release.rst``) rebuilt all six layouts byte for byte,
-passed the release bars of releases 1.2 and 1.3 again, and ended on revision
-1.4 as runs e5 and e6 did.
+of each grade, on 281 spares at 1.1 GHz and 282 at 1.25 GHz. The hub holds
+the push set in a register a cycle ahead, and its complement in a second one
+beside the space test, so the issue decision gains no gate. Run e7 signs off
+the 1.1 GHz grade, SIGNOFF PASS with 29 checks passed and every goal met
+(setup at SS +20.4 ps, hold at FF +14.3 ps); run e8 ends SIGNOFF OPEN at
+1.25 GHz on setup at SS, -84.8 ps, and its goal, the two rows of
+``tb/pending`` (``runs/e7-push-and-skip.rst``). The first map of the
+revision, runs e5 and e6, missed setup by 141.8 and 229.0 ps
+(``runs/e5-die-enable-fixes.rst``); the release run of commit 0438ea3
+(``runs/v1.4-release.rst``) ended on them and released nothing. A release
+run of runs e7 and e8 from a clean checkout has not been made yet, so
+revision 1.4 is not yet released; release 1.3 stays the signed-off release,
+with the known limits listed below.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,13 @@ passed the release bars of releases 1.2 and 1.3 again, and ended on revision
    * - the release 1.2 hold trials left ``eco/``; their records name commit
        c532e98
      - ``runs/e1-eco-trial.rst``, ``runs/e2-eco-trial-1250.rst``
+   * - the ECO stage's estimate of the base's timing, which picks the net
+       of each tap; NAND, NOR and OR gates on whichever spare kind is nearest
+     - ``eco/die_enable_fixes.tcl``
+   * - a hand-off SDC for each mode and corner, each written and read back at
+       its corner
+     - ``Makefile`` (``views``), ``scripts/handoff_sdc.tcl``,
+       ``scripts/check_sdc.tcl``
 
 Release 1.3
 -----------

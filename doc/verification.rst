@@ -491,8 +491,8 @@ Scan and revision 1.4
 ~~~~~~~~~~~~~~~~~~~~~
 
 Revision 1.4 takes more spare flip-flops, and none of them is on a chain
-either: per channel the hub's allow bit, its copy of the enable, the dropped
-bit and the cut-short flag, the merge's copy of the usable dies, and for the
+either: per channel the hub's push and skip bits, its copy of the enable, the
+dropped bit and the cut-short flag, the merge's copy of the usable dies, and for the
 hub as a whole the bits that say whether the broadcast register holds a valid
 header, a valid end flit or one after an end flit, whether the packet goes on,
 and the merge's wait flag. The floorplan check names every one of them in its
@@ -502,11 +502,10 @@ and the merge's wait flag. The floorplan check names every one of them in its
 fill of a shift can no longer write ``DIE_ENABLE`` through the scanned decode
 (R17), and every capture starts from the same state.
 
-The cost is coverage. At capture every allow bit is 0, so the push set is
-empty: the space side of the issue decision sees every channel as one with
-space, and the loads of the mask outside the issue decision (the flit pushes,
-the CRC domains, the checks and the readback command mask) see no channel
-pushed. Faults that need a channel in the push set, and the next-state logic
+The cost is coverage. At capture every push bit is 0 and every skip bit 1,
+so the push set is empty: the space test of the issue decision skips every
+channel, and the loads of the push set (the flit pushes, the CRC domains, the
+checks and the readback command mask) see no channel pushed. Faults that need a channel in the push set, and the next-state logic
 of the spare flip-flops, are left to functional patterns over APB and the
 front end, as the bench's revision 1.4 phases run them. ``make scan-decode``
 shows that the scan reset works; it is no test of the logic behind it.

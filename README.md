@@ -34,37 +34,36 @@ changes the RTL, bench and model after revision 1.3's patch, and
 `eco/die_enable_fixes.tcl` maps the change onto the spares that revision 1.3
 left.
 
-<img src="doc/images/cdist_eco14_layout.png" width="480" alt="Layout of run e5">
+<img src="doc/images/cdist_eco14_layout.png" width="480" alt="Layout of run e7">
 
-Run e5, revision 1.4 on the 1.1 GHz grade, by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey, spare cells white, the 292 spares that revision 1.4 took ringed red and the 50 of revision 1.3 that it kept cyan; macro pairs outlined, pins by group on the edge. Run e6 (1.25 GHz) is `doc/images/cdist_1250_eco14_layout.png`, the revision 1.3 layouts of runs e3 and e4 are `cdist_eco_layout.png` and `cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3 `cdist_layout.png` and `cdist_1250_layout.png`.
+Run e7, revision 1.4 on the 1.1 GHz grade, by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey, spare cells white, the 281 spares that revision 1.4 took ringed red and the 48 of revision 1.3 that it kept cyan; macro pairs outlined, pins by group on the edge. Run e8 (1.25 GHz) is `doc/images/cdist_1250_eco14_layout.png`, the revision 1.3 layouts of runs e3 and e4 are `cdist_eco_layout.png` and `cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3 `cdist_layout.png` and `cdist_1250_layout.png`.
 
 ## Status
 
-**Revision 1.4 is made in both grades but not signed off: it misses setup
-in metal.** Runs e5 (1.1 GHz) and e6 (1.25 GHz) put it on the revision 1.3
-layouts with the ECO inputs of commit b02b2c4 (`runs/e5-die-enable-fixes.rst`).
-In both grades `frozen` passes (no cell added, removed, moved or resized),
-`equiv` proves each layout against the resynthesized revision 1.4 RTL, `rtl`
-passes against that RTL, the bench passes on the synthesized and routed
-netlists, DRC, LVS, IR drop, coverage and mutants pass, and so does every own
-check, `make scan-decode` included. Setup at SS is -141.8 ps at 1.1 GHz and
--229.0 ps at 1.25 GHz, against goals of +20 and +22 ps, and three or six
-spare inputs exceed the slew limit. `signoff run signoff/cdist_eco14.toml`
-ends SIGNOFF FAIL (26 checks passed; slack, electrical and goals failed), and
-`signoff/cdist_1250_eco14.toml` ends SIGNOFF OPEN on the rows of `tb/pending`
-(26 passed; slack, electrical and goals open). Hold at FF is +14.3 and
-+14.5 ps. The cause is the same in both grades: rule 2 puts a gate into the
-issue decision, whose paths had +29.0 ps at 1.1 GHz, and the allow bit's next
-value needs the hub's late load decision at flip-flops beside the channels'
-space flags across the macro row. Three attempts missed it by at least 68 ps
-at 1.1 GHz, and the record gives the cones. Revision 1.4's hand-off views are
-written from both layouts; those of the 1.1 GHz grade pass every check, while
-the 1.25 GHz hand-off SDC fails the read-back at FF (its reference register
-arrives 2.45 ps from the sign-off's, over the 2 ps allowed). There is no
-release 1.4. The release run of commit 0438ea3 from a clean checkout
-(`runs/v1.4-release.rst`) rebuilt every layout byte for byte, signed off
-releases 1.2 and 1.3 again, with `--release` passing for their four
-configurations, and ended on revision 1.4 as runs e5 and e6 did.
+**Revision 1.4 is signed off at 1.1 GHz: SIGNOFF PASS. At 1.25 GHz it is
+open on setup at SS.** Runs e7 (1.1 GHz) and e8 (1.25 GHz) put it on the
+revision 1.3 layouts with the ECO inputs of the commit that recorded them
+(`runs/e7-push-and-skip.rst`). The hub holds the push set in a register a
+cycle ahead, and its complement in a second one beside the space test, so
+neither the issue decision nor the loads of the mask gain a gate; the bench,
+models and rules are those of runs e5 and e6. `signoff run
+signoff/cdist_eco14.toml` ends SIGNOFF PASS (29 checks passed, every goal
+met): `frozen` passes (no cell added, removed, moved or resized), `equiv`
+proves the layout against the resynthesized revision 1.4 RTL, `rtl` passes
+against that RTL, the bench passes on the routed netlist (24 of 24), and
+setup at SS is +20.4 ps against the goal of 20 ps, hold at FF +14.3 ps.
+`signoff/cdist_1250_eco14.toml` ends SIGNOFF OPEN (27 passed) on the two
+rows of `tb/pending`: setup at SS is -84.8 ps (from -229.0 ps in run e6),
+limited by the push set's next value, which needs the hub's late load
+enable and valid flag and reaches the skip flip-flops across the macro row.
+Every own check passes on both layouts, `make scan-decode` included, and
+the hand-off views of both are written and pass every check, now with a
+hand-off SDC for each mode and corner. Runs e5 and e6
+(`runs/e5-die-enable-fixes.rst`) are the first map of the revision, which
+missed setup by 141.8 and 229.0 ps. The release run of revision 1.4 from a
+clean checkout has not been made yet; the last one, of commit 0438ea3
+(`runs/v1.4-release.rst`), rebuilt every layout byte for byte and signed off
+releases 1.2 and 1.3 again.
 
 **Release 1.3, both grades signed off on their patched layouts: SIGNOFF
 PASS.** The release run (`runs/v1.3-release.rst`) built the tree of commit
@@ -131,16 +130,16 @@ column names the check or script behind each row.
 | Power on the workload, leakage at TT | reported | 56.1 mW (macros 39.4 mW), 1.04 mW | 58.6 mW (macros 39.9 mW), 1.04 mW | sign-off `power` |
 <!-- figures end -->
 
-Revision 1.4, runs e5 and e6 on the layouts of e3 and e4 (ECO inputs of
-commit b02b2c4), against the same targets:
+Revision 1.4, runs e7 and e8 on the layouts of e3 and e4, against the same
+targets:
 
-| Target | 1.1 GHz, run e5 | 1.25 GHz, run e6 | Check |
+| Target | 1.1 GHz, run e7 | 1.25 GHz, run e8 | Check |
 |---|---|---|---|
-| Setup at SS (goal +20 or +22 ps) | -141.8 ps, 69 endpoints (TT +182.3, FF +244.7) | -229.0 ps, 254 endpoints (TT +100.1, FF +150.7) | sign-off `slack`, `goals` |
-| Hold at FF (goal +10 ps) | +14.3 ps | +14.5 ps | sign-off `slack`, `goals` |
-| Slew at SS (320 ps) | 3 spare inputs over, worst 363 ps | 6 spare inputs over, worst 391 ps | sign-off `electrical` |
+| Setup at SS (goal +20 or +22 ps) | +20.4 ps (TT +182.6, FF +244.8) | -84.8 ps, 10 endpoints (TT +107.5, FF +150.1) | sign-off `slack`, `goals` |
+| Hold at FF (goal +10 ps) | +14.3 ps | +14.4 ps | sign-off `slack`, `goals` |
+| Slew at SS (320 ps) | pass | pass | sign-off `electrical` |
 | Cells added, removed, moved, resized | 0 | 0 | sign-off `frozen` |
-| Spares taken, kept from 1.3, left of 702 | 292, 50, 360 | 287, 44, 371 | `scripts/spare_clusters.py` |
+| Spares taken, kept from 1.3, left of 702 | 281, 48, 373 | 282, 44, 376 | `scripts/spare_clusters.py` |
 | Equivalence, RTL check, bench on netlists | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
 | Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 93.3 % and 100 % | sign-off `coverage`, `mutants` |
 | Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.5 mW, 0.97 % | sign-off `power`, `ir` |
@@ -167,8 +166,8 @@ grade from its routed database into `build/cdist/eco/die_enable/views`, and
 layout (`make views REV=13`); those of each release 1.2 base go to
 `build/cdist/views` and `build/cdist_1250/views`. Revision 1.4's views go to
 `build/cdist/eco/die_enable_fixes/views` and its 1.25 GHz twin (`make views
-REV=14`); `make signoff` stops at the failed 1.1 GHz sign-off, so those are
-written by hand there. Each run checks every view,
+REV=14`), in both grades after their sign-off, which at 1.25 GHz ends open.
+Each run checks every view,
 after showing that the check fails on a bad input in `tests/cases`. The
 integration notes (`doc/integration.rst`) say which view serves each step of
 integration and what the timing model leaves out.
@@ -180,7 +179,7 @@ integration and what the timing model leaves out.
 | LEF abstract | `.../views/cdist.lef` | `scripts/views.tcl`, checked by `scripts/check_abstract.py` |
 | Liberty at SS, TT, FF | `.../views/cdist_SS.lib`, `cdist_TT.lib`, `cdist_FF.lib` | `scripts/views.tcl`, one session a corner, checked by `scripts/check_liberty.py` |
 | SPEF | `.../views/cdist.spef` | `scripts/extract_spef.tcl`, extracted as the sign-off extracts and found equal to the sign-off's own |
-| SDC, functional and shift | `.../views/cdist_func.sdc`, `cdist_shift.sdc` | `scripts/handoff_sdc.tcl`, read back by `scripts/check_sdc.tcl` alone and at SS, TT and FF against the sign-off, both in the sign-off's timer |
+| SDC, functional and shift, a file a corner | `.../views/cdist_func.sdc` (SS), `cdist_func_TT.sdc`, `cdist_func_FF.sdc`, and the same for `cdist_shift` | `scripts/handoff_sdc.tcl`, one session a corner, each read back by `scripts/check_sdc.tcl` at its corner alone and against the sign-off, both in the sign-off's timer |
 | scan chain file | `.../views/cdist_scan_chains.txt` | `scripts/scan_chain_file.tcl`, checked by `scripts/check_scan_file.py` |
 | library restriction | `build/lib` | `scripts/restrict_lib.py` |
 | cell-list check | | `scripts/check_cells.py` (`make check-cells`) |
