@@ -11,7 +11,7 @@ complement in a second one for the space test, so the issue decision keeps
 the gates it had. The behaviour is that of e5: the bench, the models and
 every rule are unchanged.
 
-Both runs took the ECO inputs of this commit. Each ran ``make eco
+Both runs took the ECO inputs of commit ff2e1ff. Each ran ``make eco
 PATCH=eco/die_enable_fixes.tcl ECO_BASE=...`` on its grade's revision 1.3
 database with the make's thread count, the own checks on the patched layout
 (``make REV=14 report-final check-cells check-floorplan scan-sim xcheck

@@ -42,7 +42,7 @@ Run e7, revision 1.4 on the 1.1 GHz grade, by unit: ingress orange, hub yellow, 
 
 **Revision 1.4 is signed off at 1.1 GHz: SIGNOFF PASS. At 1.25 GHz it is
 open on setup at SS.** Runs e7 (1.1 GHz) and e8 (1.25 GHz) put it on the
-revision 1.3 layouts with the ECO inputs of the commit that recorded them
+revision 1.3 layouts with the ECO inputs of commit ff2e1ff
 (`runs/e7-push-and-skip.rst`). The hub holds the push set in a register a
 cycle ahead, and its complement in a second one beside the space test, so
 neither the issue decision nor the loads of the mask gain a gate; the bench,
