@@ -421,3 +421,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `revision 1.4 with push and skip registers <e7-push-and-skip.rst>`_
+   * - v1.4 run of e7 and e8, both grades
+     - release run
+     - +26.5 and +24.6 (bases), +23.8 and +23.2 (1.3), +20.4 and -84.8 (1.4) (SS)
+     - 0, 0, 0 and -420
+     - +14.1 and +14.4 (bases), +13.7 and +14.4 (1.3), +14.3 and +14.4 (1.4) (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release run 1.4 of runs e7 and e8 <v1.4-release-2.rst>`_
