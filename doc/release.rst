@@ -1,8 +1,8 @@
 Baku-CDIST releases
 ===================
 
-Revision 1.4
-------------
+Release 1.4
+-----------
 
 Revision 1.4 fixes R14 to R22 of the design review, the four faults of
 release 1.3 below and five more that a review of the fixes' first draft found
@@ -17,10 +17,13 @@ the 1.1 GHz grade, SIGNOFF PASS with 29 checks passed and every goal met
 ``tb/pending`` (``runs/e7-push-and-skip.rst``). The first map of the
 revision, runs e5 and e6, missed setup by 141.8 and 229.0 ps
 (``runs/e5-die-enable-fixes.rst``); the release run of commit 0438ea3
-(``runs/v1.4-release.rst``) ended on them and released nothing. A release
-run of runs e7 and e8 from a clean checkout has not been made yet, so
-revision 1.4 is not yet released; release 1.3 stays the signed-off release,
-with the known limits listed below.
+(``runs/v1.4-release.rst``) ended on them and released nothing. The
+release run of commit 2f5d93c (``runs/v1.4-release-2.rst``) rebuilt all six
+layouts byte for byte from a clean checkout and passed the release bar for
+both bases, both revision 1.3 layouts and revision 1.4 at 1.1 GHz. Release
+1.4 is therefore revision 1.4 at 1.1 GHz. At 1.25 GHz ``cdist_1250_eco14``
+fails the release bar, which admits no pending row, so that grade's release
+stays 1.3, with the known limits listed below.
 
 .. list-table::
    :header-rows: 1

@@ -40,8 +40,9 @@ Run e7, revision 1.4 on the 1.1 GHz grade, by unit: ingress orange, hub yellow, 
 
 ## Status
 
-**Revision 1.4 is signed off at 1.1 GHz: SIGNOFF PASS. At 1.25 GHz it is
-open on setup at SS.** Runs e7 (1.1 GHz) and e8 (1.25 GHz) put it on the
+**Release 1.4, revision 1.4 at 1.1 GHz: SIGNOFF PASS, release bar passed.
+At 1.25 GHz revision 1.4 is open on setup at SS, and that grade's release
+stays 1.3.** Runs e7 (1.1 GHz) and e8 (1.25 GHz) put it on the
 revision 1.3 layouts with the ECO inputs of commit ff2e1ff
 (`runs/e7-push-and-skip.rst`). The hub holds the push set in a register a
 cycle ahead, and its complement in a second one beside the space test, so
@@ -60,10 +61,13 @@ Every own check passes on both layouts, `make scan-decode` included, and
 the hand-off views of both are written and pass every check, now with a
 hand-off SDC for each mode and corner. Runs e5 and e6
 (`runs/e5-die-enable-fixes.rst`) are the first map of the revision, which
-missed setup by 141.8 and 229.0 ps. The release run of revision 1.4 from a
-clean checkout has not been made yet; the last one, of commit 0438ea3
-(`runs/v1.4-release.rst`), rebuilt every layout byte for byte and signed off
-releases 1.2 and 1.3 again.
+missed setup by 141.8 and 229.0 ps. The release run of commit 2f5d93c from a
+clean checkout (`runs/v1.4-release-2.rst`) rebuilt all six layouts byte for
+byte, passed every own check and every hand-off view check on them, and
+passed `signoff run ... --release` for five configurations: both bases, both
+revision 1.3 layouts and revision 1.4 at 1.1 GHz. `cdist_1250_eco14` fails
+the release bar, which admits no pending row. The earlier release run of
+commit 0438ea3 (`runs/v1.4-release.rst`) ended on runs e5 and e6.
 
 **Release 1.3, both grades signed off on their patched layouts: SIGNOFF
 PASS.** The release run (`runs/v1.3-release.rst`) built the tree of commit
@@ -93,8 +97,9 @@ reference is not released.
 Release 1.2 stays signed off (`runs/v1.2-release.rst`): `make signoff` still
 builds and signs off each base first, byte for byte the layouts of runs k1 and
 k3, and then revision 1.3, byte for byte the layouts of runs e3 and e4, before
-revision 1.4. Releases 1.2 and 1.3 keep nothing open. `tb/pending` holds only
-the rows of `cdist_1250_eco14`, and no check is waived.
+revision 1.4. Releases 1.2 and 1.3, and release 1.4 at 1.1 GHz, keep nothing
+open. `tb/pending` holds only the two rows of `cdist_1250_eco14`, and no check
+is waived.
 
 The figures below are those of release 1.3's patched layouts, each naming
 its run and the commit whose ECO inputs it built: run e3 and run e4, both from commit
