@@ -9,7 +9,8 @@ and the run that covers it. R11 to R13 came later, from the readback and
 framing rules, and were handled the same way. R14 to R22 came from a review
 of revision 1.3's die-enable rules and of the first draft of their fixes,
 and are fixed by revision 1.4 as a metal-only change (interface
-specification, section Die enable, revision 1.4). Their runs are those of
+specification, section Die enable, revision 1.4). R23 came from the review
+of revision 1.4 as made, and the specification decides it. Their runs are those of
 revision 1.4's bench, on its RTL and on the routed netlist of each grade.
 High severity means wrong data
 under a good CRC, lost data or stopped traffic. Medium means a wrong result
@@ -239,7 +240,9 @@ result.
        cleared, and the merge aborts a command that waits on a disabled
        die's empty ring.
      - ``stall +seed=2`` (a readback and a broadcast write held and
-       released by the write)
+       released by the write, and the cycle in which the hub stops waiting
+       for a cleared die, against the cycle in which it cuts that die from
+       a stream)
      - passes (``stall``)
    * - R17
      - The four ``DIE_ENABLE`` flip-flops clock on every shift edge and their
@@ -282,16 +285,37 @@ result.
        write, and the die's CRC domain commits a packet that the die never
        ends.
      - high
-     - A beat issued before the write is pushed with its CRC update; one
-       not issued is cut, and its die's domain returns to the committed
-       value.
-     - ``crc`` (22 trials of the write, a cycle apart, across the last beats)
-     - passes (``crc``)
+     - A beat issued before the write is pushed with its CRC update, and one
+       not issued is cut. The die's committed value, which ``CHN_CRC``
+       shows, stays that of its last good end flit. The running value keeps
+       the beats the die took, which nothing reads before the core reset
+       that the die needs.
+     - ``crc`` (22 trials of the write, a cycle apart, across the last
+       beats), ``broadcast +seed=1`` (``CH1_CRC`` after writes cut short
+       after the header, the first frame and before the end flit)
+     - passes (``crc``, ``broadcast``)
    * - R22
      - A readback cut to no die issues no flit, so it gets no slot and
        returns nothing.
      - medium
      - It reserves a slot at its header and returns a header with mask 0 and
        a trailer with no frames.
-     - ``rb_long`` (good and bad trailers, queue full and empty)
+     - ``rb_long`` (good and bad trailers, queue full and empty, a write
+       held behind a readback to no die that waits for a slot, and a
+       readback to die 3 held by the slot that a readback to no die takes)
      - passes (``rb_long``)
+   * - R23
+     - Die 1 is disabled while a readback to dies 0 and 1 streams die 0's
+       frame, and enabled again as the merge unit reaches die 1's empty
+       ring. The merge unit sees the write a cycle after the hub, so it
+       still ends the readback and cuts die 1 short, but the hub has
+       already sent die 1 the header of a readback that waited for the slot
+       the end frees.
+     - low
+     - The specification decides the case. The command is aborted, the die
+       is cut short and usable again only after a core reset, and it may
+       have taken up to three beats from a header on.
+     - ``rx_faults`` (the output released one cycle later in each of 16
+       trials, across the cycle before the abort, with the flag, the status
+       bit, the flits die 1 took and the other dies' traffic checked)
+     - passes (``rx_faults``)

@@ -594,15 +594,31 @@ While the flag is set the channel is not usable, whatever its enable bit
 holds, because the die may hold a partial packet and its flush count may be
 wrong. Only a core reset clears the flag. It also takes the links down and
 up, so the die drops the partial packet, and it clears the flush counts.
-A die cut short keeps its committed CRC in ``CHN_CRC``. Its running value is
-not used again, since the die takes no flit before that core reset, which
-sets both values to 0xFFFFFFFF.
+A packet cut short does not end in the die's CRC domain the way a bad end
+flit does. The committed value, which ``CHN_CRC`` shows, stays that of the
+die's last good end flit, and the running value keeps the data beats of the
+cut packet that the die took. Nothing reads the running value before the
+core reset that the die needs, and that reset sets both values to
+0xFFFFFFFF.
 
 The hub acts on a ``DIE_ENABLE`` write two ``clk_core`` cycles after the
 register takes it, and the merge a cycle later still. All of this lies
 between the rising edges of ``apb_psel`` and ``apb_pready``. A beat that
 issues before then is sent, with its CRC update, as usual. A ``cut_short``
 flag is set two cycles after the beat that its die missed is at the hub.
+
+Since the merge unit sees a write a cycle after the hub, a bit set again
+just as the merge unit comes to wait on that die's empty ring can reach the
+hub first. When the register takes the write in the cycle before the merge
+unit reaches the ring, in that cycle or in the one after, the merge unit
+still ends the command as above and the die is cut short. The hub has then
+taken the die back already and keeps it until the flag reaches it, for
+three, two or one cycles. In those cycles the die gets every beat that
+issues to it from the next header on, so at most three beats. A readback or
+CRC check whose two beats both issue in them reaches the die whole and
+counts as sent to it, and anything else stays a partial packet in the die.
+Either way the die is usable again only after a core reset, which drops
+what it holds.
 
 After a core reset ``DIE_ENABLE`` is 0xF, so a packet naming a die that gives
 no credits can wait at the hub. The write that disables the die releases it.
@@ -634,6 +650,10 @@ push set.
      - the channel is not cut short and comes back when the bit is set
    * - end flit issued in the cycle before the write reaches the hub
      - the end flit is sent and the CRC domain commits
+   * - bit set again within a cycle of the merge unit reaching that die's
+       empty ring
+     - the command is aborted and the channel is cut short and stays out
+       until a core reset, after taking up to three beats from a header on
 
 Per-die CRC domains
 -------------------
@@ -641,7 +661,9 @@ Per-die CRC domains
 Each channel keeps a running and a committed CRC, both 0xFFFFFFFF after a
 core reset. The running value takes in every data beat sent to the die. A good
 end flit copies running to committed, and a bad one copies committed back to
-running. Header and trailer beats are not taken in.
+running. A packet cut short on the die copies neither way, so the running
+value keeps its data beats until the next core reset (section Die enable,
+revision 1.4). Header and trailer beats are not taken in.
 
 A CRC-check packet with a good trailer compares, for each addressed die, the
 committed value with ``expected_crc``, sets ``CRC_RESULT.checked[N]``, writes
