@@ -1115,10 +1115,11 @@ that gate's input alone, without the inverter that the mask went through, so
 that the issue decision gains no gate either. Both take their next value
 from gates beside the drivers of the broadcast register's load enable and
 next valid bit, which reach them over spare buffers; the hub's four
-flip-flops stand there too. The stage first estimates the base's timing
-(slow corner, wires extracted from the routed database) and taps each
-register that the revision reads, and the reset, on the net of its tree
-whose paths have the most room, through a spare beside that net's driver.
+flip-flops stand there too. The stage first times the base at the slow
+corner and taps each register that the revision reads, and the reset, on the
+net of its tree whose paths have the most room by that timing, through a
+spare beside that net's driver. That timing saw no wires (section Tap
+estimate against the sign-off).
 The merge's flip-flops stand beside the loads of its time-out flag, and the
 flag read joins the response register's input beside that register. Each
 spare flip-flop's output net is named for the complement of the RTL register
@@ -1167,26 +1168,184 @@ timing the block at a corner takes that corner's file. The 1.25 GHz layout
 carries negative setup slack inside the block, so a top should not take it
 for a signed-off block. The run record gives the changed paths and the cause.
 
+Tap estimate against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage logs the room it found at each tap, the worst setup slack through
+the tapped pin as it timed the base, for example::
+
+   eco: active_n_0         taps u_merge.active_mask\[0\]$_DFF_P_/QN, 185 ps by the estimate
+
+We took the 17 such lines of run e7's stage log and compared each with the
+worst setup slack at SS of all paths through the same pin (the timer's
+``slack_max`` of the pin), in the layout of run e7 with the sign-off's SS
+parasitics, constraints as read and Liberty (``cdist_eco14``).
+``scripts/path_stages.tcl`` timed it from the layout's DEF with
+``CDIST_PINS`` naming the 17 pins. Run e7 carries the taps, so its figure
+holds the spares' loads and the new paths through them. We give run e3's figure as well, the revision 1.3 layout that
+the stage timed, with its own sign-off's parasitics (``cdist_eco``). The error
+is the estimate less the e7 figure. Setup at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 12 12 14
+
+   * - Tap
+     - Tapped pin
+     - Estimate
+     - e3 sign-off
+     - e7 sign-off
+     - Error
+   * - ``reset_apb``
+     - ``rebuffer3270/Y``
+     - 320
+     - +76.7
+     - +74.7
+     - +245.3
+   * - ``reset_hub``
+     - ``rebuffer5431/Y``
+     - 501
+     - +369.2
+     - +116.4
+     - +384.6
+   * - ``state_1``
+     - ``_28465_/Y``
+     - 111
+     - +31.2
+     - +22.0
+     - +89.0
+   * - ``state_n_0``
+     - ``_28484_/Y``
+     - 123
+     - +42.1
+     - +33.4
+     - +89.6
+   * - ``current_die_0``
+     - ``_28682_/Y``
+     - 493
+     - +385.8
+     - +200.0
+     - +293.0
+   * - ``ring_empty_0``
+     - ``_28685_/Y``
+     - 216
+     - +76.3
+     - +64.6
+     - +151.4
+   * - ``active_n_0``
+     - ``u_merge.active_mask[0]/QN``
+     - 185
+     - +37.3
+     - +21.2
+     - +163.8
+   * - ``current_die_1``
+     - ``_28441_/Y``
+     - 322
+     - +85.4
+     - +78.3
+     - +243.7
+   * - ``ring_empty_1``
+     - ``_28532_/Y``
+     - 210
+     - +98.4
+     - +83.1
+     - +126.9
+   * - ``active_n_1``
+     - ``u_merge.active_mask[1]/QN``
+     - 154
+     - +60.2
+     - +39.9
+     - +114.1
+   * - ``current_die_2``
+     - ``_28834_/Y``
+     - 395
+     - +308.9
+     - +258.2
+     - +136.8
+   * - ``ring_empty_2``
+     - ``_28496_/Y``
+     - 558
+     - +422.7
+     - +155.5
+     - +402.5
+   * - ``active_n_2``
+     - ``u_merge.active_mask[2]/QN``
+     - 205
+     - +67.5
+     - +36.1
+     - +168.9
+   * - ``current_die_3``
+     - ``rebuffer5034/Y``
+     - 607
+     - +578.9
+     - +154.6
+     - +452.4
+   * - ``ring_empty_3``
+     - ``_28984_/Y``
+     - 256
+     - +131.4
+     - +110.3
+     - +145.7
+   * - ``active_n_3``
+     - ``u_merge.active_mask[3]/QN``
+     - 203
+     - +73.7
+     - +42.1
+     - +160.9
+   * - ``reset_merge``
+     - ``rebuffer5406/Y``
+     - 280
+     - +60.5
+     - +58.7
+     - +221.3
+   * - all 17 taps
+     -
+     -
+     -
+     -
+     - mean +211.2, least +89.0, most +452.4
+
+The estimate gave every tap more room than the e7 sign-off, 89 to 452 ps
+more and 211 ps on average with a standard deviation of 112 ps, so it is no
+margin. Against the sign-off of the e3 layout that it timed it is still 28 to
+243 ps high (131 ps on average), because it saw no wires. The stage runs
+``extract_parasitics`` but never writes the result with ``write_spef`` and
+reads it back with ``read_spef``, and the e3 layout timed with no parasitics
+at all (``CDIST_SPEF=none``) matches ten estimates within the log's rounding
+and the other seven within 1.3 to 23 ps. The stage took those seven after the
+patch had changed parts of the netlist, and we did not trace them further. The
+rest of the error, from e3 to e7, is the revision's own cost at the taps
+(``reset_hub`` falls from +369.2 to +116.4 ps). Until the stage times with
+its extraction, a tap is judged by the sign-off's parasitics, as the trials
+judged the command mask.
+
 Spares left after revision 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 1.4 leaves 360 spares at 1.1 GHz and 371 at 1.25 GHz, but few of
-them beside the channels' space flags, the hub and the merge. At 1.1 GHz 16
-clusters keep three cells or fewer, two of them none; at 1.25 GHz 15 do,
-four of them none. What is left there is mostly a single AOI21, XOR2 or OR2,
-and no flip-flop. The record of runs e5 and e6 lists every cluster
+Revision 1.4 leaves 373 of the 702 spares at 1.1 GHz (run e7) and 376 at
+1.25 GHz (run e8), but few of them beside the channels' space flags, the hub
+and the merge. At 1.1 GHz 16 clusters keep three cells or fewer, eight of
+them none, and at 1.25 GHz 17 do, again eight with none. What is left in those
+clusters is mostly a NAND2, NOR2, OR2 or XOR2, and no flip-flop. Of the 54
+spare flip-flops 21 are left in each grade, and seven clusters are untouched.
+The record of runs e7 and e8 (section Spares by cluster) lists every cluster
 with what each revision took and what is left (``scripts/spare_clusters.py``).
 
 Test under revision 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The 25 new flip-flops stand off the scan chains with revision 1.3's four,
-and the floorplan check names all 29 (``off_chain``). While ``scan_en`` is
-high each loads its reset value, so a capture starts from the same state
-whatever the shift put into the register decode (``make scan-decode``). The
-push set is then empty at capture, so scan sees every channel as one with
-space and none pushed; the revision's logic is tested by functional
-patterns (the verification plan, section Scan and revision 1.4).
+The 29 new flip-flops stand off the scan chains with revision 1.3's four,
+and the floorplan check names all 33 (``off_chain``) in runs e7 and e8. While
+``scan_en`` is high each loads its reset value, so a capture starts from the
+same state whatever the shift put into the register decode. ``make
+scan-decode`` reads all 33 at their reset values before the capture edge.
+The push set is then empty at capture, so scan sees every channel as one with
+space and none pushed. On the metal-only layouts of revision 1.4 scan so
+leaves the flit pushes, the CRC-domain enables and the space test
+unexercised, and it captures nothing of the spare flip-flops' next-state
+logic. This is a known limit of the metal-only revision. No run makes or
+grades a tester pattern for that logic (the verification plan, section Scan
+and revision 1.4).
 
 Release 1.2 trials
 ~~~~~~~~~~~~~~~~~~

@@ -412,7 +412,7 @@ under rule 3. Each of these ends with a core reset, so the phases after it
 start from a usable stack.
 
 The table gives the run that tests each finding of the design review that
-revision 1.4 fixes (R14 to R22). The sign-off runs the same twelve runs on
+revision 1.4 fixes or decides (R14 to R23). The sign-off runs the same twelve runs on
 each grade's routed netlist as well.
 
 .. list-table::
@@ -433,20 +433,26 @@ each grade's routed netlist as well.
    * - ``stall +seed=2``
      - R16: die 2 stops giving credits, a readback to mask 0x6 and a
        broadcast write are held by it and released by clearing bit 2, and the
-       packets to die 2 alone pass its full channel afterwards.
+       packets to die 2 alone pass its full channel afterwards. The cycle in
+       which the hub stops waiting for a cleared die 3 must be the one in
+       which it cuts die 3 from a stream, both timed from the aborted trailer
+       of a readback that waits on die 3.
    * - ``broadcast +seed=1``
      - R18: the 64-frame write to dies 1 and 2, bits cleared and set
        again before its header, after it, after the first frame and before the
        end, every flit each die takes and its CRC domain checked. A channel
        enabled again after a cut stays out until a core reset, and works
-       after one.
+       after one. After each cut ``CH1_CRC`` still holds the committed value
+       from before the packet (R21).
    * - ``rb_long``
      - R19 and R22: a readback to dies 1 and 2 with die 1 disabled
        before the header issues and between header and end, die 2's frames
        whole, then a core reset and a correct readback to die 1. A readback
        cut to no die with a good and a bad trailer, with the queue full and
        empty: one output packet of a header with mask 0 and a trailer for the
-       good one, none for the bad one, and the slot freed in both. Bit 1
+       good one, none for the bad one, and the slot freed in both. With the
+       queue full a write behind it must wait, and with three slots taken a
+       readback to die 3 behind it must wait for the slot it holds. Bit 1
        cleared and set again while the readback's header waits for a slot,
        with the readback expected whole from both dies.
    * - ``rx_faults``
@@ -455,7 +461,10 @@ each grade's routed netlist as well.
        that disables die 1, and later traffic to the other dies goes through.
        A die disabled with all its frames in its ring still gives a whole
        readback, and a die cut short while its readback is queued is aborted
-       when the merge reaches it.
+       when the merge reaches it. R23: die 1 set again as the merge reaches
+       its empty ring, in 16 trials a cycle apart, each ending with no abort,
+       with an abort and nothing sent to die 1, or with an abort and the
+       header of the readback that the abort lets out sent to die 1 alone.
    * - ``crc``
      - R21: 22 trials of the disabling write, one cycle apart, across
        the last beats of a packet, four with bad trailers. Every end flit
@@ -465,9 +474,9 @@ each grade's routed netlist as well.
        enable bit is set again, and is cleared by a core reset. ``ID`` reads
        0x43440003.
 
-``make rev14-mutants`` runs 35 mutants of the revision's new logic, each of
+``make rev14-mutants`` runs 41 mutants of the revision's new logic, each of
 which a run of the bench must fail, after a null mutant that must survive.
-All 35 are caught. Some mutants survive every run and are left out of that
+All 41 are caught. Some mutants survive every run and are left out of that
 list on purpose. The reset values of the header, end, going-on, dropped and
 usable bits and of the merge's wait flag are written again in the first
 cycle after a reset, before any beat or readback uses them. The scan terms
@@ -478,6 +487,20 @@ A first draft of the list let one real mutant through: a channel cleared and
 set again while a readback header waits for a queue slot was left out of the
 packet, and no run had the header wait through both writes. ``rb_long`` now
 does, and expects the readback whole from both dies.
+
+The review of revision 1.4 as made added six. A skip register that keeps
+waiting a cycle for a channel leaving the push set passed every run, since
+the sweep bounds when beats enter the ingress and not when they issue at
+the hub. The write's own cycle can't be seen at the ports, so ``stall`` now
+times the end of the wait against the cut of a stream, each from the
+trailer of a readback that the merge ends a fixed cycle after the hub acts.
+A push register that drops a cleared channel a cycle late was already
+caught by the sweep's ``cut_short`` check. A readback cut to no die that
+takes no queue slot is now caught by the readback to die 3 that must wait
+for its slot, where before that readback waited for a slot of its own. An
+abort that cuts short only a die the hub already holds disabled passed
+every run, and ``rx_faults`` now catches it. The sixth shows the running
+value in ``CHN_CRC``.
 
 R17 is a scan case. ``make scan-decode`` shifts a pattern through every
 chain of the patched netlist that lines up the ``DIE_ENABLE`` write decode
@@ -502,13 +525,18 @@ and the merge's wait flag. The floorplan check names every one of them in its
 fill of a shift can no longer write ``DIE_ENABLE`` through the scanned decode
 (R17), and every capture starts from the same state.
 
-The cost is coverage. At capture every push bit is 0 and every skip bit 1,
-so the push set is empty: the space test of the issue decision skips every
-channel, and the loads of the push set (the flit pushes, the CRC domains, the
-checks and the readback command mask) see no channel pushed. Faults that need a channel in the push set, and the next-state logic
-of the spare flip-flops, are left to functional patterns over APB and the
-front end, as the bench's revision 1.4 phases run them. ``make scan-decode``
-shows that the scan reset works; it is no test of the logic behind it.
+The cost is coverage, and it is a known limit of the metal-only revision
+1.4. At capture every push bit is 0 and every skip bit 1, so the push set is
+empty: the space test of the issue decision skips every channel, and the
+loads of the push set (the flit pushes, the CRC domains' enables, the checks
+and the readback command mask) see no channel pushed. On the metal-only
+layouts of runs e7 and e8 scan therefore does not exercise the flit pushes,
+the CRC-domain enables or the space test, and the faults of the spare
+flip-flops' next-state logic reach only those unscanned flip-flops. No run
+makes a tester pattern for this logic or grades one. The bench's revision 1.4
+phases drive it in simulation, which verifies the function and says nothing
+of its manufacturing faults. ``make scan-decode`` shows that the scan reset works;
+it is no test of the logic behind it.
 
 Running
 -------

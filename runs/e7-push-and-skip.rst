@@ -289,10 +289,11 @@ the groups that lost most are:
      - +38.4 to +182.2
 
 The worst setup of e7, +20.4 ps, is a base path that the revision does not
-reach (``u_regs.command_address[9]`` to ``u_regs.response_data[22]``, +27.3
-ps in revision 1.3). None of its cells or pins changed; its loss of 6.9 ps
-came with the rerouting around it (478 nets rerouted), which this record
-did not trace further. Of the paths
+reach (``u_regs.command_address[9]`` to ``u_regs.response_data[22]``, +27.5
+ps in revision 1.3 by the sign-off of e3). None of its cells or pins changed.
+Its loss of 7.1 ps comes from three of its nets that the router moved beside
+the new wires and from coupling on its launch clock (section Why the worst
+base path lost 7.1 ps). Of the paths
 that the spares reach, the store's credit pulses lost most, through the tap
 on the merge's command mask. At 1.25 GHz the spare flip-flops are the worst
 endpoints (down to -85.2 ps by this timing, -84.8 ps by the sign-off).
@@ -876,8 +877,9 @@ Own checks and hand-off views
 
 On both patched layouts check_cells finds 0 off-list instances, the floorplan
 check passes, the scan shift and the X check pass on RTL and netlist, and
-``make scan-decode`` passes with the push and skip registers among the 29
-checked at reset before capture. Each first failed on its bad input.
+``make scan-decode`` passes with the push and skip registers among the 33
+spare flip-flops checked at reset before capture. Each first failed on its
+bad input.
 
 ``make REV=14 views`` first failed on both layouts: the hand-off SDC of each
 mode kept the reference register that the sign-off picks at SS, and at FF
@@ -899,3 +901,211 @@ Not met or not run
 - The trials' figures come from the sign-off's ``slack`` and ``electrical``
   checks alone; the equivalence, the check against the RTL and the bench on
   the netlist ran in e7 and e8 only.
+
+Why the worst base path lost 7.1 ps
+-----------------------------------
+
+The worst setup path of e7 at SS runs from ``u_regs.command_address[9]`` to
+``u_regs.response_data[22]`` through the same twelve cells as in revision 1.3.
+The sign-off gives it +27.5 ps in e3 and +20.4 ps in e7 (0.027486 and 0.020355
+ns in each sign-off's ``sta.tsv``). We timed the path again in both layouts,
+each from its own DEF with its own sign-off's SS parasitics, constraints as
+read (``timing/func/SS/effective.sdc``) and Liberty copies, and got both
+figures to the last digit. We then compared the two reports stage by stage,
+with each net's parasitics from the two SPEFs and its routed wires from the
+two DEFs::
+
+   # CDIST_LEFS and CDIST_LIBS as the sign-off's layout/export.tcl and
+   # timing/func/SS/sta.tcl list them
+   CDIST_DEF=build/cdist/eco/die_enable/cdist.def \
+     CDIST_SPEF=build/signoff/cdist_eco/parasitics/SS.spef \
+     CDIST_SDC=build/signoff/cdist_eco/timing/func/SS/effective.sdc \
+     CDIST_FROM='u_regs.command_address[9]$_DFF_P_/CLK' \
+     CDIST_TO='u_regs.response_data[22]$_DFF_P_/D' CDIST_OUT=e3 \
+     openroad -no_splash -no_init -threads 4 -exit scripts/path_stages.tcl
+   # the same for e7 with die_enable_fixes/cdist.def and signoff/cdist_eco14
+   python3 scripts/path_parasitics.py \
+     --before e3/path.rpt build/signoff/cdist_eco/parasitics/SS.spef \
+       build/cdist/eco/die_enable/cdist.def \
+     --after e7/path.rpt build/signoff/cdist_eco14/parasitics/SS.spef \
+       build/cdist/eco/die_enable_fixes/cdist.def \
+     --changes build/cdist/eco/die_enable_fixes/changes.txt
+
+Three nets of the data path were rerouted, although the ECO stage changed
+none of their pins and none is among the 414 nets that ``changes.txt`` lists
+as routed again. By our count from the two DEFs and ``changes.txt``, the 478
+nets that ``frozen`` counts as rerouted are 287 new nets, 109 base nets whose
+pins the stage moved, 18 nets it removed, and 64 base nets that the router
+moved out of the way of the new wires. All three of this path's lie north of
+the macro row around x = 88 µm, y = 65 to 67 µm, where the hub's new nets
+run:
+
+- ``net2923``, the output of ``rebuffer2923``, came down from M7 at x = 88.21
+  µm to y = 65.6 µm. ``eco_neither``, the hub's NOR of the after-end and end
+  bits on ``spare_50_nor2``, now runs on that M7 track from y = 65.6 µm
+  north, so ``net2923`` leaves M7 at 65.1 µm, steps 0.4 µm east on M6 and
+  comes back west on M4. It gained 2.0 µm of wire, three vias, 100 Ω and
+  0.50 fF, of which 0.24 fF is coupling to the new nets
+  ``eco_ring_empty_3_n`` and ``eco_cut_true_2``.
+- ``_13265_``, from the NAND2 ``_31506_`` to ``rebuffer2923``, lost pieces of
+  its M2 and M3 wires next to the buffer to ``_13279_`` and ``net1941``, base
+  nets that the router moved in the same place. It gained 0.2 µm, three vias,
+  59 Ω and 0.06 fF.
+- ``_13605_``, from the AND4 ``_31844_`` to ``_31851_``, ran straight along
+  M6 at y = 67.02 µm from x = 81.6 to 96.3 µm. ``eco_keep_0``, channel 0's
+  keep gate on ``spare_36_nor2``, now crosses that track at x = 87.8 µm, and
+  the net hops over it on M5 and M7. It gained 1.0 µm, four vias, 58 Ω and
+  0.25 fF.
+
+The launch clock arrives 1.1 ps later as well. ``clknet_0__09914_``, the
+clock of the command registers behind their gate, kept its route, but
+``_13660_`` now runs beside it with 0.90 fF of coupling. That net fed the
+retired inverter ``_31900_`` and now goes to the AOI21 of ``spare_30``, so
+the stage routed it again. ``_13664_``, which went the same way from
+``_31904_`` to ``spare_42``, took 0.38 fF away. The capture clock goes
+through the response registers' own gate, so pessimism removal does not take
+this back (14.8 ps in both).
+
+Setup at SS, e3 to e7, each with its own sign-off's parasitics. Load is the
+driver's total load with pins, slew is at the driver, the wire delay runs to
+the next pin on the path, and the change is that of the arrival at the driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, driver and net
+     - load (fF)
+     - slew (ps)
+     - cell delay (ps)
+     - wire delay (ps)
+     - arrival change (ps)
+   * - launch clock, ``clkbuf_0__09914_``, ``clknet_0__09914_``
+     - 25.11 to 25.66
+     - 41.8 to 42.6
+     - 37.2 to 37.4
+     - 8.6 to 9.1
+     - +0.3
+   * - launch clock, ``clkbuf_leaf_0__09914_``
+     - 4.24
+     - 28.1
+     - 44.4 to 44.7
+     - 1.1
+     - +1.2
+   * - ``command_address[9]/QN``, ``_29177_`` (AND4), ``_31500_`` (AND4)
+     - 1.30, 13.69 to 13.71, 2.77
+     - 38.2, 61.0, 27.0
+     - 91.1 to 91.2, 43.9, 34.0
+     - 0.1, 9.5, 0.2
+     - +1.2
+   * - ``_31506_`` (NAND2), ``_13265_``
+     - 2.72 to 2.78
+     - 55.5 to 56.2
+     - 37.7 to 38.1
+     - 0.6 to 0.7
+     - +1.6
+   * - ``rebuffer2923``, ``net2923``
+     - 13.62 to 14.12
+     - 75.8 to 79.5
+     - 66.2 to 66.4
+     - 6.5 to 8.5
+     - +1.9
+   * - ``_31507_`` (OR3)
+     - 5.59
+     - 47.7 to 47.8
+     - 58.7 to 59.7
+     - 1.7
+     - +4.9
+   * - ``rebuffer3098``, ``_31841_`` (OA22)
+     - 11.11, 8.18 to 8.21
+     - 60.9, 71.0 to 71.2
+     - 60.4, 74.4 to 74.5
+     - 0.8, 5.1
+     - +5.0
+   * - ``_31844_`` (AND4), ``_13605_``
+     - 6.16 to 6.40
+     - 101.4 to 105.1
+     - 99.9 to 101.5
+     - 2.4 to 2.7
+     - +6.7
+   * - ``_31851_`` (OAI21)
+     - 0.61
+     - 31.5 to 32.1
+     - 30.8 to 31.3
+     - 0.0
+     - +7.4
+   * - ``_31852_`` (OR4), ``_31856_`` (OR2)
+     - 1.83, 13.87 to 13.80
+     - 36.1, 87.4 to 87.0
+     - 74.0 to 74.1, 77.1 to 77.0
+     - 0.4, 10.3
+     - +7.3
+   * - arrival at ``response_data[22]/D``; required time
+     -
+     -
+     -
+     -
+     - 1107.0 to 1114.3; 1134.5 to 1134.7
+   * - slack
+     -
+     -
+     -
+     -
+     - +27.5 to +20.4 (-7.1)
+
+The nets whose parasitics changed, from the SPEFs (capacitance without the
+pins) and the DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - route
+     - wire (µm), vias
+     - R (Ω)
+     - ground, coupling (fF)
+     - what moved
+   * - ``net2923``
+     - rerouted
+     - 61.96 to 63.95, 37 to 40
+     - 1450 to 1550
+     - 6.84 to 6.97, 2.23 to 2.60
+     - ``eco_neither`` on its M7 track
+   * - ``_13605_``
+     - rerouted
+     - 28.50 to 29.52, 12 to 16
+     - 640 to 698
+     - 2.96 to 3.12, 2.03 to 2.11
+     - ``eco_keep_0`` across its M6 track
+   * - ``_13265_``
+     - rerouted
+     - 7.38 to 7.56, 11 to 14
+     - 419 to 478
+     - 0.77 to 0.80, 0.27 to 0.30
+     - base nets moved beside it
+   * - ``clknet_0__09914_``
+     - same
+     - 147.08, 44
+     - 2441
+     - 10.71 to 10.97, 10.39 to 10.68
+     - ``_13660_`` routed beside it
+
+Of the 7.3 ps that the arrival lost, ``net2923`` and the OR3 behind it take
+3.0 ps, ``_13605_`` with the slower edge into the OAI21 2.4 ps, the launch
+clock 1.2 ps up to the register's output, and ``_13265_`` with the buffer
+behind it 0.7 ps. The other stages add up to nothing, and the required time
+gained 0.1 ps, mostly from a shorter setup time. So the ECO costs slack on
+base paths that it does not touch wherever the router moves base nets to
+make room for the new wires, and ``frozen`` counts those nets among the
+rerouted ones without telling them apart. A later metal change around the hub
+should expect the same.
+
+``scripts/path_stages.tcl`` fails on a pin that the layout lacks (``pin
+u_regs.command_address[9]$_DFF_Q_/CLK: 0 found``), on an empty pin list and
+without a path or pin list. ``scripts/path_parasitics.py`` fails on two
+reports of different paths (``the paths differ at stage 5``), on a report cut
+short before its slack (``no complete path``) and on a ``--changes`` file
+without the list of nets routed again. We saw each of these fail once.
+
+We did not trace the 1.25 GHz grade, where base endpoints such as
+``u_merge.owed_starts[*]`` lost up to 19.7 ps (+33.9 to +14.2 ps). The same
+two scripts apply there.
