@@ -45,6 +45,22 @@ SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
 FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
 SYNTH_NEEDS  := rev13-src
 endif
+# REV=14-all (GRADE=1250 only): revision 1.4's RTL through the whole flow at
+# 1.25 GHz, the faster grade's all-layer respin. It has a settings file of its
+# own that includes the grade's, so that no input of a released layout changes.
+ifeq ($(REV),14-all)
+ifneq ($(GRADE),1250)
+$(error REV=14-all is built at GRADE=1250 only)
+endif
+BUILD_TAG    := $(TAG)_rev14
+DESIGN_JSON  := eco/design_1250_rev14.json
+FLOW_CONFIG  := flow/config_1250_rev14.mk
+STAMP_TAG    := $(BUILD_TAG)-
+SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
+FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
+SYNTH_NEEDS  := rev14-src
+FLOW_MORE    := flow/config_1250.mk $(sort $(wildcard flow/rev14/*.tcl))
+endif
 # a grade's SDC with the 1.1 GHz file that it sources written in place, for a
 # copy that stands in another folder: $(1) the grade's SDC, $(2) func or shift
 flat_sdc = sed -e '/^source \[file join/r constraints/cdist_$(2).sdc' -e '/^source \[file join/d' $(1)
@@ -65,7 +81,7 @@ KIT        := $(FLOW_HOME)/platforms/asap7
 RTL_FILES   := $(shell python3 scripts/design_files.py rtl $(DESIGN_JSON))
 BENCH_FILES := $(shell python3 scripts/design_files.py bench $(DESIGN_JSON))
 SIM_MODELS  := sim/fakeregfile_128x64.sv sim/asap7_icg.sv
-FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG) flow/outline.mk $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl))) scripts/stage_paths.tcl
+FLOW_FILES  := $(sort flow/config.mk $(FLOW_CONFIG) flow/outline.mk $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl))) scripts/stage_paths.tcl $(FLOW_MORE)
 
 # cells the flow may not add: no scan twin, scan cells (swapped in by script),
 # clock gates (instantiated), fractional drives and the SRAM threshold
@@ -314,11 +330,16 @@ check-place: place
 	  $(call layout_script,scripts/check_place.tcl) > $(PLACE_DIR)/check_place.log 2>&1 || { grep -E "FAULT|check_place|Error" $(PLACE_DIR)/check_place.log | head -40; exit 1; }
 	grep "check_place:" $(PLACE_DIR)/check_place.log
 
-FLOORPLAN_DEF  := $(PLACE_DIR)/cdist.def
-FLOORPLAN_ECO  :=
+FLOORPLAN_DEF     := $(PLACE_DIR)/cdist.def
+FLOORPLAN_ECO     :=
+FLOORPLAN_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
+FLOORPLAN_BAD     :=
+floorplan_check    = python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) $(foreach config,$(FLOORPLAN_CONFIGS),--config $(config)) \
+                     $(foreach lef,$(ALL_LEFS),--lef $(lef))
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) $(foreach config,$(sort flow/config.mk $(FLOW_CONFIG)),--config $(config)) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
-	  $(FLOORPLAN_ECO) | tee $(dir $(FLOORPLAN_DEF))check_floorplan.txt
+	$(if $(FLOORPLAN_BAD),! $(floorplan_check) $(FLOORPLAN_BAD) > $(dir $(FLOORPLAN_DEF))check_floorplan_bad.txt)
+	$(if $(FLOORPLAN_BAD),grep "^FAIL revision_registers: .* is on no chain" $(dir $(FLOORPLAN_DEF))check_floorplan_bad.txt)
+	$(floorplan_check) $(FLOORPLAN_ECO) | tee $(dir $(FLOORPLAN_DEF))check_floorplan.txt
 
 check-cells-place: place
 	python3 scripts/check_cells.py --approved $(LIB_DIR)/approved_cells.txt --macro fakeregfile_128x64 $(PLACE_DIR)/cdist.def
@@ -459,7 +480,7 @@ hold-buffers:
 
 # equivalence of the placed netlist with the RTL
 equivalence: place
-	$(call prove_equal,$(realpath $(BUILD))/$(TAG)/equivalence,$(realpath $(BUILD))/$(TAG)/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
+	$(call prove_equal,$(realpath $(GRADE_DIR))/equivalence,$(realpath $(GRADE_DIR))/place/cdist.v,$(SYNTH_DIR)/files.f,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(KIT)/lib/NLDM/fakeregfile_128x64.lib,$(realpath $(SYNTH_DIR))/stages)
 
 # sign-off's early checks on the placed layout
 early: place
@@ -531,7 +552,7 @@ signoff: final report-final check-cells check-floorplan scan-sim xcheck
 	signoff run $(SIGNOFF_TOML) -j 8
 	$(MAKE) --no-print-directory GRADE=$(GRADE) views
 	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev13
-	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev14
+	$(MAKE) --no-print-directory GRADE=$(GRADE) $(if $(filter 1250,$(GRADE)),signoff-rev14-all,signoff-rev14)
 
 .PHONY: signoff-rev13
 signoff-rev13: rev13-synth
@@ -540,15 +561,24 @@ signoff-rev13: rev13-synth
 	signoff run $(ECO_TOML) -j 8
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 views
 
-.PHONY: signoff-rev14
+# Revision 1.4 at 1.25 GHz is built on every layer (REV=14-all). Its metal-only
+# change missed setup at that grade and left make; the record of runs e7 and e8
+# names the commit that holds it.
+.PHONY: signoff-rev14 signoff-rev14-all
 signoff-rev14: rev14-synth
+	@test "$(GRADE)" = 1100 || { echo "signoff-rev14: revision 1.4 is a metal-only change at 1.1 GHz only"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=$(GRADE) eco PATCH=eco/die_enable_fixes.tcl ECO_BASE=$(ECO_DIR)/orfs/results/asap7/cdist/eco_die_enable
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 report-final check-cells check-floorplan scan-sim xcheck scan-decode
 	signoff run $(ECO14_TOML) -j 8
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 views
 
+signoff-rev14-all:
+	$(MAKE) --no-print-directory GRADE=1250 REV=14-all final report-final check-cells check-floorplan scan-sim xcheck
+	signoff run signoff/cdist_1250_rev14.toml -j 8
+	$(MAKE) --no-print-directory GRADE=1250 REV=14-all views
+
 clean:
-	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/stamps
+	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/cdist_1250_rev14 $(BUILD)/stamps
 
 # Revision 1.3 (REV=13): the views, reports and own checks of the patched layout
 # that make eco wrote, in its own folders. Nothing here is an input of a base
@@ -596,6 +626,22 @@ VT_MIX_SIGNOFF := $(BUILD)/signoff/$(TAG)_eco14
 VT_MIX_OUT     := $(FINAL_DIR)/vt_mix.txt
 endif
 
+# Revision 1.4 on every layer (REV=14-all): the level's reports, views and own
+# checks read its own sign-off, and the floorplan check runs on the routed
+# layout, names the revisions' registers on the chains and measures the
+# starting utilization from this level's synthesis on the fixed die
+ifeq ($(REV),14-all)
+VIEWS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
+PATHS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
+VT_MIX_SIGNOFF    := $(BUILD)/signoff/$(BUILD_TAG)
+PICTURE_TAG       := $(BUILD_TAG)
+VIEWS_CHAINS      := --expect 0-7=clk_core:1163-1164 --expect 8=clk_apb:76
+FLOORPLAN_DEF     := $(FINAL_DIR)/cdist.def
+FLOORPLAN_CONFIGS := flow/config.mk flow/config_1250.mk $(FLOW_CONFIG)
+FLOORPLAN_ECO     := --on-chain eco/rev14_registers.txt --synth-area $(SYNTH_DIR)/area.rpt --cell-usage $(SYNTH_DIR)/cell_usage.rpt
+FLOORPLAN_BAD     := --on-chain tests/cases/on_chain_bad.txt
+endif
+
 # slack at every endpoint that revision 1.3's spares reach, before and after, each
 # layout timed with its own sign-off's parasitics and constraints, and with the clock
 # gates' enabled arcs freed of their condition as in the views: setup at SS and hold
@@ -638,7 +684,7 @@ eco-paths:
 GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
                  check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix hold-buffers \
                  sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13 eco-paths \
-                 rev14-synth rev14-sim signoff-rev14 scan-decode
+                 rev14-synth rev14-sim signoff-rev14 signoff-rev14-all scan-decode
 $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 .PHONY: $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS))

@@ -4,7 +4,7 @@
 
 REV14_PATCH := eco/die_enable_fixes.patch
 REV14_SRC   := $(BUILD)/rev14/src
-REV14_JSON  ?= eco/design14$(if $(filter 1250,$(GRADE)),_1250).json
+REV14_JSON  := eco/design14.json
 REV14_SYNTH := $(GRADE_DIR)/rev14/synth
 
 .PHONY: rev14-src rev14-synth rev14-sim rev14-mutants

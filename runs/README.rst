@@ -430,3 +430,48 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `release run 1.4 of runs e7 and e8 <v1.4-release-2.rst>`_
+   * - b1, 1.25 GHz, revision 1.4 on every layer
+     - sign-off slack
+     - +30.6 (SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 on every layer at 1.25 GHz, setup margins 30 ps <b1-rev14-all-layer-1250.rst>`_
+   * - b2, 1.25 GHz
+     - sign-off slack
+     - +33.1 (SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `b1 with a port hold ask of 8 ps <b1-rev14-all-layer-1250.rst>`_
+   * - b3, 1.25 GHz
+     - sign-off
+     - +33.3 (SS)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release 1.5 layout, hold repair keeps 24 ps of setup <b1-rev14-all-layer-1250.rst>`_
+   * - b4, 1.25 GHz
+     - sign-off slack
+     - +31.2 (SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `b3 with a port hold ask of 8 ps <b1-rev14-all-layer-1250.rst>`_
+   * - b5, 1.25 GHz
+     - sign-off slack
+     - +29.7 (SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `hold repair keeps 26 ps, port ask 6 ps <b1-rev14-all-layer-1250.rst>`_

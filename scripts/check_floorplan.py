@@ -12,8 +12,11 @@ routed chain), the spare cells (every input on a spare tie cell, every output
 open, each spare flop on the clk_core tree and off every chain) and the routing
 layers. After a metal-only change, --eco names the spares that the patch took
 and the cells that it retired: those may leave their tie cells, and each spare
-flop taken is listed as a register off the chains, with the reason. Prints one
-line a check and exits 1 when any fails or cannot be read.
+flop taken is listed as a register off the chains, with the reason. A revision
+built on every layer names its new registers with --on-chain, each of which
+must be a scan flop on a chain, and its synthesis with --synth-area and
+--cell-usage, from which the starting utilization on the fixed die is measured.
+Prints one line a check and exits 1 when any fails or cannot be read.
 """
 import argparse
 import re
@@ -22,6 +25,7 @@ import sys
 TARGET_UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 0.5
 HALO_UM = 1.0
+MACRO_SIZE = (8.360, 33.600)
 CHAINS = 9
 CORE_CHAINS = 8
 SYNCHRONIZER = re.compile(r"(^|\.)u_[a-z_]+_(sync|monitor)\.")
@@ -137,6 +141,29 @@ def read_outline(path):
     return (x0, y0, x1, y1), float(cells.group(1)) + float(cells.group(3))
 
 
+def read_synth_area(area_path, usage_path):
+    try:
+        area_text, usage = open(area_path).read(), open(usage_path).read()
+    except OSError as error:
+        fail(str(error))
+    total = re.search(r"^area\s+([0-9.]+)", area_text, re.M)
+    macro = re.search(r"^\s*(\d+)\s+([0-9.]+)\s+fakeregfile_128x64\s*$", usage, re.M)
+    if not total or not macro:
+        fail(f"{area_path} or {usage_path} lacks the total area or the macros")
+    return float(total.group(1)) - float(macro.group(2)) + int(macro.group(1)) * MACRO_SIZE[0] * MACRO_SIZE[1]
+
+
+def read_names(path):
+    try:
+        names = [line.split("#")[0].strip() for line in open(path)]
+    except OSError as error:
+        fail(str(error))
+    names = [name for name in names if name]
+    if not names:
+        fail(f"{path} names no register")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -145,7 +172,12 @@ def main():
     parser.add_argument("--outline", default="flow/outline.mk")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--eco", help="spares in use and retired cells, as the ECO stage lists them")
+    parser.add_argument("--on-chain", help="registers that must stand on a scan chain, one name a line")
+    parser.add_argument("--synth-area", help="this netlist's synthesis area report, for a fixed die")
+    parser.add_argument("--cell-usage", help="this netlist's synthesis cell usage, with --synth-area")
     args = parser.parse_args()
+    if bool(args.synth_area) != bool(args.cell_usage):
+        fail("--synth-area and --cell-usage go together")
     used, retired = read_eco(args.eco) if args.eco else ({}, {})
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -162,8 +194,16 @@ def main():
     starting = 100 * synthesized / core_area
     width, height = die[2] - die[0], die[3] - die[1]
     check("die_aspect", abs(width - 2 * height) < 0.06, f"die {width:.3f} x {height:.3f} um")
-    check("starting_utilization", abs(starting - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{starting:.2f} % of the core from the synthesized area (target {TARGET_UTILIZATION} %)")
+    if args.synth_area:
+        # the die stands as sized from the first synthesis, so this netlist's
+        # figure is measured on it and reported
+        measured = 100 * read_synth_area(args.synth_area, args.cell_usage) / core_area
+        check("starting_utilization", True,
+              f"{measured:.2f} % of the fixed core from this netlist's synthesized area (measured; the die was "
+              f"sized at {starting:.2f} % from the first synthesis)")
+    else:
+        check("starting_utilization", abs(starting - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"{starting:.2f} % of the core from the synthesized area (target {TARGET_UTILIZATION} %)")
     placed_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values()
                       if m in sizes and classes.get(m) != "CORE WELLTAP" and not m.startswith(("TAPCELL", "FILLER", "DECAP")))
     check("placed_utilization", True, f"{100 * placed_area / core_area:.2f} % of the core after placement (reported)")
@@ -260,6 +300,7 @@ def main():
 
     scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
     visited = set()
+    lengths = {}
     for chain in range(CHAINS):
         net = by_pin.get(("PIN", f"scan_in[{chain}]"))
         length, clocks, broken = 0, set(), ""
@@ -297,11 +338,28 @@ def main():
             frontier = [by_pin.get((a, "Y")) for n in frontier for a, b in net_ends.get(n, [])
                         if b == "A" and components.get(a, ("",))[0].startswith(REPEATERS)]
             frontier = [n for n in frontier if n is not None]
+        lengths[chain] = length
         want_clock = "clk_core" if chain < CORE_CHAINS else "clk_apb"
         ok = length > 0 and ends_right and clocks == {want_clock} and not broken
         check(f"scan_chain {chain}", ok, f"{length} flops on {sorted(map(str, clocks))}, "
               f"{'ends at' if ends_right else 'does not end at'} scan_out[{chain}] {broken}")
     check("scan_coverage", visited == scan_flops, f"{len(visited)} of {len(scan_flops)} scan flops on a chain")
+    core_lengths = [lengths.get(chain, 0) for chain in range(CORE_CHAINS)]
+    check("scan_balance", max(core_lengths) - min(core_lengths) <= 1,
+          f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops")
+    if args.on_chain:
+        faults, found = [], []
+        for name in read_names(args.on_chain):
+            matches = [n for n in components if n == name or n.startswith(name + "$")]
+            if len(matches) != 1:
+                faults.append(f"{name} matches {len(matches)} cells")
+            elif matches[0] not in visited:
+                faults.append(f"{name} ({components[matches[0]][0]}) is on no chain")
+            else:
+                found.append(name)
+        check("revision_registers", not faults,
+              f"{len(found)} registers of the revisions on the chains: {', '.join(found)}; "
+              f"{len(faults)} faults {faults[:3]}")
     plain = sorted(n for n, c in components.items()
                    if c[0].startswith("DFF") and not SYNCHRONIZER.search(n) and not SPARE.search(n))
     check("scan_replaced", not plain, f"{len(plain)} flops outside the synchronizers and spares are not scan flops {plain[:4]}")

@@ -61,7 +61,15 @@ step equivalence-1250 make equivalence-1250
 step early-1250 make early-1250
 step eco-config-1250 signoff validate signoff/cdist_1250_eco.toml
 step rev13-config-1250 signoff validate signoff/cdist_1250_rev13.toml
-step eco14-config-1250 signoff validate signoff/cdist_1250_eco14.toml
+
+# revision 1.4 built on every layer at 1.25 GHz, into a folder of its own
+step place-rev14-1250 make place GRADE=1250 REV=14-all
+step check-place-rev14-1250 make check-place GRADE=1250 REV=14-all
+step check-floorplan-rev14-1250 make check-floorplan GRADE=1250 REV=14-all FLOORPLAN_DEF=build/cdist_1250_rev14/place/cdist.def
+step check-cells-rev14-1250 make check-cells-place GRADE=1250 REV=14-all
+step equivalence-rev14-1250 make equivalence GRADE=1250 REV=14-all
+step early-rev14-1250 make early GRADE=1250 REV=14-all
+step rev14-config-1250 signoff validate signoff/cdist_1250_rev14.toml
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -73,7 +73,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config_1250.mk",
+    "config": "flow/config_1250_rev14.mk",
     "sdc": [
       "constraints/cdist_1250_func.sdc"
     ]

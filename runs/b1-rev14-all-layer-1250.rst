@@ -1,0 +1,276 @@
+Revision 1.4 on every layer at 1.25 GHz
+=======================================
+
+In metal, revision 1.4 met its goals at 1.1 GHz (run e7) but missed setup at
+1.25 GHz by 84.8 ps (run e8), because the push set's next value needs the
+hub's late load enable and valid flag and has to cross the macro row on spare
+buffers. Runs b1 to b5 build the faster grade again on every layer from
+revision 1.4's RTL, as a block team respins a product whose metal fix missed.
+The level is ``cdist_1250_rev14``: the RTL released at 1.1 GHz (both
+revisions' patches applied to a copy), synthesized with the grade's
+constraints and taken through the grade's whole flow into
+``build/cdist_1250_rev14`` (``make final GRADE=1250 REV=14-all``). Its
+settings file, ``flow/config_1250_rev14.mk``, includes the grade's and sets
+only what differs, so no input of a released layout changed: both bases and
+both revision 1.3 layouts still come out of make up to date.
+
+Run b3 is the layout that is signed off and released as 1.5::
+
+   signoff run signoff/cdist_1250_rev14.toml -j 8 --record
+   PASS  frozen       7 of 7 items passed, 134 s
+   PASS  slack        42 of 42 items passed, 427 s
+   PASS  goals        9 of 9 items passed, 0 s
+   figures: ... synth_cells=27403 ... setup_slack_ns=0.033281 hold_slack_ns=0.010848 ...
+   SIGNOFF PASS cdist_1250_rev14: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` only wrote the level's rows into ``runs/signoff.csv`` on this
+first run; the release run compares them.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis gave 27,403 cells (the sign-off's count), 188 more than the grade's
+base (27,215) and the same as the metal-only layouts' reference netlist of
+revision 1.4. Its area, with the macros at their LEF size, fills 56.17 % of
+the fixed core; the die was sized at 55.95 % from the first synthesis at
+1.1 GHz (``make check-floorplan GRADE=1250 REV=14-all``, which measures it
+from this level's own synthesis). The die, the pins and their order, the
+macro rows and the power grid are the grade's own, so the ``[frozen]`` table
+holds the outline, the pins, their order, the ports and the M8, M9 and V8
+layers against release 1.2's layout (run k3), and passes.
+
+The 33 registers that revisions 1.3 and 1.4 add (``eco/rev14_registers.txt``:
+``DIE_ENABLE``, the hub's push, skip, usable, dropped, cut and framing
+registers and the merge's copy of the usable bits and its wait flag) are
+ordinary scan flip-flops here. The eight core chains hold 1,163 or 1,164
+flops each, and the floorplan check names all 33 on them
+(``revision_registers``); it first fails on ``tests/cases/on_chain_bad.txt``,
+which names a synchronizer stage. Only the 10 synchronizer flops and the 54
+spare flops stay off the chains. The spare grid is the grade's: 702 spares and
+54 tie cells in 54 clusters, 1.9 % of the 37,017 logic instances (2.0 % with
+the ties), none in use.
+
+Closure
+-------
+
+The goal is 22 ps of setup at SS, the grade's guard band, and the closure aims
+at about 29 ps so that a later metal change of this layout has room. Run e7
+lost 7.1 ps on a path that it did not touch, and run e8 took untouched base
+paths from +33.9 to +14.2 ps. Setup repair therefore aims 30 ps over the
+check (``SETUP_SLACK_MARGIN``, 20 in the grade) and the threshold swap keeps
+low thresholds on every path under 30 ps (``CDIST_VT_SETUP_MARGIN``, 22 in the
+grade).
+
+Run b1 took the grade's settings with those two margins. Setup came out at
++30.6 ps, but hold at FF fell to +6.9 ps on the channel data inputs
+(``ch0_rx_data[16]`` and four more under 10 ps). The tree clocks those
+registers late, and the flow's hold repair, which keeps the setup margin, left
+them short::
+
+   repair_timing -setup_margin 30 -hold_margin 16 -repair_tns 100 -hold -verbose
+       final |      94 |    3028 |            0 |    +3.1% |   7.898 |   0.000 | g_channel\[3\].u_channel.rx_data_q\[76\]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Run b2 asked the input ports for 8 ps more hold instead of 3
+(``CDIST_PORT_HOLD_PS``). The repair stopped at the same setup limit, 2.9 ps
+short of its target, and the sign-off read +8.7 ps. Run b3 let hold repair
+after the tree keep 24 ps of setup instead of 30, in a post-tree script of the
+level's own (``flow/rev14/post_cts.tcl``, the grade's steps with
+``CDIST_HOLD_SETUP_MARGIN``). The repair then reached its target everywhere
+(16.0 ps by its estimate), and the sign-off gave +33.3 ps of setup and
++10.8 ps of hold. Runs b4 and b5 tried to buy more hold on top of that with a
+larger port ask, and both came out worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings beyond the grade's
+     - Setup at SS
+     - Hold at FF
+   * - b1
+     - setup and threshold margins 30 ps
+     - +30.6 ps
+     - +6.9 ps
+   * - b2
+     - b1, port hold ask 8 ps
+     - +33.1 ps
+     - +8.7 ps
+   * - b3
+     - b1, hold repair keeps 24 ps of setup
+     - +33.3 ps
+     - +10.8 ps
+   * - b4
+     - b3, port hold ask 8 ps
+     - +31.2 ps
+     - +9.6 ps
+   * - b5
+     - b1, hold repair keeps 26 ps, port ask 6 ps
+     - +29.7 ps
+     - +4.2 ps
+
+All figures are the sign-off's, from ``--only slack,electrical`` for b1, b2,
+b4 and b5 and from the whole run for b3. The port paths' hold moves with the
+register that the sign-off takes as each port group's reference (a different
+one in each of b3, b4 and b5), by up to 10 ps against the flow's estimate, so
+a larger port ask bought nothing that the sign-off could see. Run b3 was
+built again from the committed settings and gave the same DEF byte for byte
+(SHA-256 ``2e82a65e...``).
+
+Against the grade's release layouts
+-----------------------------------
+
+Run k3 is release 1.2 of the grade (and, with metal only, 1.3); run e8 is
+the metal-only revision 1.4 that missed. Sign-off figures of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - k3 (release 1.2)
+     - e8 (metal only, 1.4)
+     - b3 (every layer, 1.4)
+   * - verdict
+     - PASS
+     - OPEN
+     - PASS
+   * - setup at SS, TT, FF
+     - +24.6, +109.6, +151.0 ps
+     - -84.8, +107.5, +150.1 ps
+     - +33.3, +113.0, +151.5 ps
+   * - hold at FF, at SS
+     - +14.4, +39.8 ps
+     - +14.4, +40.2 ps
+     - +10.8, +36.9 ps
+   * - scan shift setup at SS, hold at FF
+     - +415.0, +14.4 ps
+     - +170.2, +14.4 ps
+     - +50.7, +10.8 ps
+   * - synthesized cells, registers
+     - 27,215, 9,363
+     - 27,403, 9,396
+     - 27,403, 9,396
+   * - placed cells, standard cell area
+     - 36,340, 6,163.9 um2
+     - 36,340, 6,163.9 um2
+     - 37,017, 6,235.5 um2
+   * - utilization (core)
+     - 68.2 %
+     - 68.2 %
+     - 68.8 %
+   * - wire length, vias
+     - 319,308 um, 365,493
+     - 330,458 um, 372,175
+     - 320,813 um, 367,457
+   * - power on the workload, leakage
+     - 58.6 mW, 1.04 mW
+     - 58.5 mW, 1.04 mW
+     - 58.8 mW, 1.04 mW
+   * - static IR drop, worst rail
+     - 0.97 %
+     - 0.97 %
+     - 0.98 %
+   * - spares in use, left of 702
+     - 0, 702
+     - 326, 376
+     - 0, 702
+   * - ``clk_core`` skew, port skew, clock slew
+     - 23.7, 11.3, 31.3 ps
+     - 25.4, 11.6, 31.4 ps
+     - 26.0, 12.1, 35.1 ps
+   * - hold buffers (``make hold-buffers``)
+     - 3,398 (289 um2)
+     - as k3
+     - 3,755 (314 um2)
+   * - LVT and SLVT share (``make vt-mix``)
+     - 2.0 %, 1.0 %
+     - as k3
+     - 2.1 %, 1.3 %
+
+The project's clock report (``make report-final``) gives the mean
+``clk_core`` insertion delay at the register clock pins. It stays within 2 ps
+of run k3's at every corner, inside the 5 ps that the top may take without
+timing the block again. ``clk_apb`` comes out 4.7 to 10.4 ps later, which the
+integration notes give for the top to time again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - k3 mean (skew)
+     - b3 mean (skew)
+     - change
+   * - ``clk_core`` SS
+     - 328.9 ps (21.0)
+     - 327.6 ps (23.4)
+     - -1.3 ps
+   * - ``clk_core`` TT
+     - 229.2 ps (21.2)
+     - 230.0 ps (18.9)
+     - +0.8 ps
+   * - ``clk_core`` FF
+     - 173.3 ps (21.4)
+     - 175.0 ps (18.6)
+     - +1.7 ps
+   * - ``clk_apb`` SS, TT, FF
+     - 122.8, 81.9, 59.3 ps
+     - 133.2, 88.7, 64.0 ps
+     - +10.4, +6.8, +4.7 ps
+
+Worst paths and room for a metal change
+---------------------------------------
+
+Setup at SS, functional mode, from the sign-off's report::
+
+   0.0333 u_regs.command_address[5]$_DFF_P_ u_regs.response_data[22]$_DFF_P_
+   0.0343 ch2_rx_data[101] g_channel[2].u_channel.rx_data_q[101]$_DFF_P_
+   0.0346 u_ingress.edge_data[79]$_DFF_P_ u_ingress.ready_q$_SDFF_PP0_
+   0.0348 ch2_rx_data[104] g_channel[2].u_channel.rx_data_q[104]$_DFF_P_
+
+The register read decode, the channel data inputs and the ingress ready are
+within 1.5 ps of each other. The push set, which limited run e8, is no
+longer near the top: the push and skip registers' inputs keep +85.4 ps, and
+the paths that the skip register starts (the space test into the channels'
+credit counters) +44.1 ps. The
+layout keeps 11.3 ps over the 22 ps goal for a later metal change, 4.3 ps more
+than the 29 ps that the closure aimed at. Hold is the tighter side. The five
+channel data inputs that the tree clocks latest keep 10.8 to 12.3 ps at FF,
+so a later change that adds wire on their input nets has under 1 ps before
+it breaks the 10 ps that the block owes its top. In shift mode the worst setup
+at SS is the APB request address into the register read data, a crossing
+bounded by one core period, at +50.7 ps (+170.2 ps in e8; in k3 the worst
+shift path was another, at +415.0 ps). It meets the goal, and we did not
+trace it further.
+
+Checks on the layout
+--------------------
+
+- ``make check-cells``: 0 off-list instances, SLVT 464 of 37,017 (1.3 %).
+- ``make check-floorplan`` on the routed layout: 31 passed, 0 failed, with
+  ``revision_registers`` and ``scan_balance`` (1,163 to 1,164 flops); it first
+  failed on ``tests/cases/on_chain_bad.txt``.
+- ``make scan-sim``: all nine chains shift, 1,163 or 1,164 core flops and 76
+  APB flops; it first failed on ``tests/cases/scan_cut.v``.
+- ``make xcheck``: no control output unknown after reset, RTL and routed
+  netlist; it first failed on ``tests/cases/xcheck_unreset.sv``.
+- ``make views``: GDS, netlist, LEF, Liberty at SS, TT and FF, the SPEF equal
+  to the sign-off's extraction, a hand-off SDC for each mode and corner, each
+  read back alone and against the sign-off at its corner, and the scan chain
+  file; every check first failed on its bad input.
+- ``make scan-decode`` and rule 5 of revision 1.4 belong to layouts whose
+  revision registers sit on spares. This layout has none in use, so its scan
+  is judged by the chain check and the scan shift simulation.
+
+Layout picture: ``doc/images/cdist_1250_rev14_layout.png`` (by unit) and
+``cdist_1250_rev14_routed.png`` (``make picture GRADE=1250 REV=14-all``).
+
+Not met or not run
+------------------
+
+- Hold at FF keeps 0.8 ps over its goal. Three further attempts at more hold
+  (b2, b4, b5) did not get past the setup limit of the late-clocked channel
+  inputs or lost it to the sign-off's choice of reference register.
+- The flow's hold estimate on the channel inputs read up to 10 ps above the
+  sign-off in these runs; it was not brought closer.
+- ``make paths`` and ``make eco-paths`` were not run on this layout.
+- No ECO was made on it. Its room for one is the figure above, not a trial.
