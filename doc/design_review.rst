@@ -9,9 +9,11 @@ and the run that covers it. R11 to R13 came later, from the readback and
 framing rules, and were handled the same way. R14 to R22 came from a review
 of revision 1.3's die-enable rules and of the first draft of their fixes,
 and are fixed by revision 1.4 as a metal-only change (interface
-specification, section Die enable, revision 1.4). R23 came from the review
-of revision 1.4 as made, and the specification decides it. Their runs are those of
-revision 1.4's bench, on its RTL and on the routed netlist of each grade.
+specification, section Die enable, revision 1.4). R23 to R27 came from a
+review of revision 1.4 as made, and R28 to R32 from a review of the plan to
+build the faster grade again on every layer from revision 1.4. Their runs are
+those of revision 1.4's bench, on its RTL and on the routed netlist of each
+grade, or the layout runs named.
 High severity means wrong data
 under a good CRC, lost data or stopped traffic. Medium means a wrong result
 that software can see, or a limit that is missed or not enforced.
@@ -305,6 +307,39 @@ result.
        readback to die 3 held by the slot that a readback to no die takes)
      - passes (``rb_long``)
    * - R23
+     - The check that a readback cut to no die waits for a queue slot
+       passes with that readback's slot reservation removed, because the
+       readback to die 3 behind it waits for a slot anyway.
+     - medium
+     - The queue is arranged so that the no-die readback's own slot decides
+       the check: three slots taken, a write to die 3 held behind it, and a
+       readback to die 3 that must wait for the slot it holds.
+     - ``rb_long``, and the mutant that drops the reservation in
+       ``make rev14-mutants``
+     - passes (``rb_long``, mutant caught)
+   * - R24
+     - No mutant changes the push or skip register's next value, so a push
+       set one cycle late, or a skip register out of step with it, is
+       judged by argument alone.
+     - medium
+     - Mutants of both next values (a cycle late, the complement skewed),
+       and a bench check of the cycle in which the hub stops waiting for a
+       cleared die against the cycle in which it cuts that die from a
+       stream.
+     - ``stall +seed=2``, and the new mutants in ``make rev14-mutants``
+     - passes (``stall``, mutants caught)
+   * - R25
+     - The specification said that a die cut short has its CRC domain
+       returned to its committed value, which the RTL does not do.
+     - low
+     - The specification says what the RTL does. The committed value,
+       which ``CHN_CRC`` shows, stays that of the last good end flit, and
+       the running value keeps the cut packet's beats until the core reset
+       that the die needs (see R21).
+     - ``broadcast +seed=1`` (``CH1_CRC`` read after packets cut short at
+       three points)
+     - passes (``broadcast``)
+   * - R26
      - Die 1 is disabled while a readback to dies 0 and 1 streams die 0's
        frame, and enabled again as the merge unit reaches die 1's empty
        ring. The merge unit sees the write a cycle after the hub, so it
@@ -319,3 +354,69 @@ result.
        trials, across the cycle before the abort, with the flag, the status
        bit, the flits die 1 took and the other dies' traffic checked)
      - passes (``rx_faults``)
+   * - R27
+     - The integration notes gave the first map's spare figures, and the
+       verification plan said that functional patterns test what scan
+       can't, though no run makes or grades a tester pattern.
+     - medium
+     - The notes give run e7's and e8's figures, and the plan states as a
+       known limit of the metal-only revision 1.4 that scan does not
+       exercise the flit pushes, the CRC-domain enables and the space test.
+     - a reading of the integration notes and the verification plan
+       against the record of runs e7 and e8
+     - done (no run)
+   * - R28
+     - ``make signoff-1250`` still built and signed off the metal-only
+       revision 1.4 at 1.25 GHz, which ends open and fails its release bar,
+       so no release run could pass at every level.
+     - high
+     - Once the layout built on every layer signs off, the metal-only
+       revision 1.4 at 1.25 GHz leaves make and the sign-off
+       configurations. Its record names commit 47b19da, which holds it.
+     - the release run of release 1.5, with every configuration at SIGNOFF
+       PASS and its release bar passed
+     - see the release 1.5 record
+   * - R29
+     - Closing the new layout by changing the grade's settings or scripts
+       would re-place the released 1.25 GHz layouts, which would then no
+       longer match byte for byte.
+     - high
+     - The level has a settings file of its own that includes the grade's
+       (``flow/config_1250_rev14.mk``) and hooks of its own
+       (``flow/rev14/``). No input of a released layout changes.
+     - the release run, which compares every released DEF's hash
+     - see the release 1.5 record
+   * - R30
+     - A new clock tree and power grid move ``clk_core``'s insertion delay
+       and the top-level straps that the top was built against.
+     - medium
+     - ``[frozen]`` holds the outline, the pins, their order, the ports and
+       the M8, M9 and V8 layers against release 1.2's layout. The mean
+       ``clk_core`` insertion delay stays within 5 ps of that layout's at
+       each corner, and the integration notes give what changed
+       (``clk_apb``).
+     - sign-off ``frozen``, ``make report-final`` at SS, TT and FF against
+       run k3
+     - passes (run b3: -1.3, +0.8 and +1.7 ps)
+   * - R31
+     - A base closed at 22 to 25 ps of setup leaves a later metal change no
+       room, since such a change costs slack on paths it does not touch.
+     - medium
+     - The sign-off goal stays 22 ps and the closure aims at about 29 ps.
+       The run record gives the room left and what limits it.
+     - setup at SS of the new layout against 29 ps (record of runs b1 to
+       b5)
+     - passes (run b3: +33.3 ps)
+   * - R32
+     - Rule 5 of revision 1.4 and ``make scan-decode`` describe layouts
+       whose revision registers sit on spares, and the floorplan check
+       reported the die's utilization from the first synthesis at 1.1 GHz.
+     - medium
+     - Rule 5 and ``make scan-decode`` hold for the metal-only layouts.
+       This layout's scan is judged by the chain check, which names the 33
+       revision registers on the chains, and the scan shift simulation. Its
+       starting utilization is measured from its own synthesis on the fixed
+       die.
+     - ``make check-floorplan``, ``make scan-sim`` (``GRADE=1250
+       REV=14-all``)
+     - passes (run b3: 33 registers on the chains, 56.17 %)

@@ -460,7 +460,8 @@ Scan
 
 Both clocks shift at 100 MHz, with ``scan_en`` high. Chains 0 to 7 hold 1,159
 or 1,160 flops each on ``clk_core``, and chain 8 holds the 76 ``clk_apb``
-flops, 9,353 scan flops in all. Each scan flop's output is
+flops, 9,353 scan flops in all (release 1.5 at 1.25 GHz: 1,163 or 1,164,
+9,386 in all). Each scan flop's output is
 inverted, and repair buffers and inverters sit on some chains, so a chain's
 output is its input delayed by its length and inverted or not. The chain file
 of the hand-off views gives each chain's ports, clock, length and output
@@ -1165,8 +1166,9 @@ comes a file a mode and corner (``cdist_func.sdc`` at SS, ``cdist_func_TT.sdc``
 and ``cdist_func_FF.sdc``, and the same for shift), each with its port delays
 counted from the register that the sign-off picks at that corner, so a top
 timing the block at a corner takes that corner's file. The 1.25 GHz layout
-carries negative setup slack inside the block, so a top should not take it
-for a signed-off block. The run record gives the changed paths and the cause.
+of run e8 carries negative setup slack inside the block and is not shipped:
+revision 1.4 at 1.25 GHz is built on every layer instead (section Release
+1.5 at 1.25 GHz). The run record gives the changed paths and the cause.
 
 Tap estimate against the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1346,6 +1348,54 @@ unexercised, and it captures nothing of the spare flip-flops' next-state
 logic. This is a known limit of the metal-only revision. No run makes or
 grades a tester pattern for that logic (the verification plan, section Scan
 and revision 1.4).
+
+Release 1.5 at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is the 1.25 GHz grade built again on every layer from revision
+1.4's RTL, the RTL released at 1.1 GHz (run b3, level ``cdist_1250_rev14``).
+Its function is revision 1.4's (``ID`` reads 0x43440003), so software writes
+``DIE_ENABLE`` after every core reset, as above. The die, the pins and their
+order, the ports and the power straps on M8 and M9 are those of release 1.2 at
+1.25 GHz, and the sign-off holds them to that layout. Every cell is placed and
+routed again, so a top replaces all the block's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.5 against release 1.3 at 1.25 GHz
+   * - GDS, netlist, SPEF
+     - new, from run b3
+   * - LEF abstract
+     - new; the same outline, pins and power straps
+   * - Liberty at SS, TT and FF, hand-off SDC by mode and corner
+     - new, from run b3
+   * - scan chain file
+     - new; chains 0 to 7 hold 1,163 or 1,164 flops, 9,386 scan flops in all
+       with chain 8's 76, the 33 revision registers on the core chains
+   * - mean ``clk_core`` insertion at SS, TT and FF
+     - 327.6, 230.0 and 175.0 ps, within 2 ps of release 1.3's
+   * - mean ``clk_apb`` insertion at SS, TT and FF
+     - 133.2, 88.7 and 64.0 ps, 10.4, 6.8 and 4.7 ps later than release 1.3's
+   * - setup at SS, hold at FF, inside the block
+     - +33.3 ps and +10.8 ps (goals 22 and 10 ps)
+   * - spare cells
+     - 702 in 54 clusters, all free
+
+The top balances ``clk_core`` to the published figures and needs no change
+for it. ``clk_apb`` arrives up to 10.4 ps later than before, so a top that
+balanced its APB clock to release 1.3's figures must time the APB
+interface again. Hold at FF inside the block keeps 10.8 ps, of which the top
+may take the 4 to 6 ps that flat timing costs. The channel inputs keep the
+least hold, so a top that adds delay on their clock side should time them
+flat. The record of runs b1 to b5 gives the closure and the worst paths.
+
+In this layout the revision registers are ordinary scan flip-flops, so
+``make scan-decode`` and the reset of the spare flip-flops during shift
+belong to the metal-only layouts alone. Scan tests the push set, the
+CRC-domain enables and the space test here, as it tests the rest of the core
+logic.
 
 Release 1.2 trials
 ~~~~~~~~~~~~~~~~~~

@@ -628,7 +628,12 @@ front end.
 While ``scan_en`` is high, every flip-flop that revisions 1.3 and 1.4 take
 from the spare cells loads its reset value at each ``clk_core`` edge, so every
 capture starts from ``DIE_ENABLE`` = 0xF, no channel cut short and an empty
-push set.
+push set. This holds for the metal-only layouts, whose revision registers sit
+on spares off the scan chains. In the 1.25 GHz layout built on every layer
+from revision 1.4 (release 1.5) the same 33 registers are ordinary scan
+flip-flops on the core chains. The shift loads them like any other register,
+so a capture starts from what the pattern put there, and the term that
+resets them while ``scan_en`` is high has no effect a tester can see.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,107 @@
 Baku-CDIST releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.25 GHz grade at revision 1.4, built again on every layer
+from the RTL released at 1.1 GHz (level ``cdist_1250_rev14``, run b3,
+``runs/b1-rev14-all-layer-1250.rst``). The metal-only revision 1.4 missed
+setup at this grade by 84.8 ps (run e8), so the grade's release stayed 1.3
+until now. The die, the pins and their order, the ports and the power straps
+on M8 and M9 are those of release 1.2 at 1.25 GHz, and the sign-off holds
+them to that layout. Cells, the clock tree and the signal routing are new.
+The 1.1 GHz grade stays at release 1.4. Run b3 signs off with SIGNOFF PASS,
+29 checks passed and every goal met. The release run from a clean checkout
+has not been run yet for this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.3 (k3, e4)
+     - missed metal-only 1.4 (e8)
+     - release 1.5 (b3)
+   * - setup at SS (goal 22 ps)
+     - +24.6, +23.2 ps
+     - -84.8 ps
+     - +33.3 ps
+   * - hold at FF (goal 10 ps)
+     - +14.4, +14.4 ps
+     - +14.4 ps
+     - +10.8 ps
+   * - mean ``clk_core`` insertion at SS, TT, FF
+     - 328.9, 229.2, 173.3 ps (k3)
+     - as e4
+     - 327.6, 230.0, 175.0 ps
+   * - mean ``clk_apb`` insertion at SS, TT, FF
+     - 122.8, 81.9, 59.3 ps (k3)
+     - as e4
+     - 133.2, 88.7, 64.0 ps
+   * - power on the workload
+     - 58.6 mW
+     - 58.5 mW
+     - 58.8 mW
+   * - spares in use, of 702
+     - 0, 48
+     - 326
+     - 0
+
+For a user of the faster grade, every view changes (GDS, netlist, LEF,
+Liberty, SPEF, hand-off SDC and scan chain file) while the pins, the die and
+the straps stay. The scan chains are longer by the 33 revision registers
+(1,163 or 1,164 flops on each core chain). The integration notes (section
+Release 1.5 at 1.25 GHz) give what the top must time again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added or changed in 1.5
+     - Where
+   * - the level's settings over the grade's, with its own repair after the
+       clock tree, so that no input of a released layout changes
+     - ``flow/config_1250_rev14.mk``, ``flow/rev14/post_cts.tcl``,
+       ``eco/design_1250_rev14.json``, ``Makefile`` (``REV=14-all``,
+       ``signoff-rev14-all``)
+   * - the sign-off configuration, frozen on release 1.2's outline, pins,
+       ports and top straps, with the grade's revision goals
+     - ``signoff/cdist_1250_rev14.toml``
+   * - the floorplan check names the revision registers on the chains, checks
+       the chains' balance and measures the starting utilization from the
+       level's own synthesis
+     - ``scripts/check_floorplan.py``, ``eco/rev14_registers.txt``,
+       ``tests/cases/on_chain_bad.txt``
+   * - the metal-only revision 1.4 at 1.25 GHz left make and the sign-off
+       configurations; commit 47b19da holds it
+     - ``signoff/cdist_1250_eco14.toml``, ``eco/design14_1250.json`` and its
+       ``tb/pending`` rows removed
+   * - revision 1.4's bench: the no-die readback's own slot, the cycle in
+       which a cleared die stops being waited for, ``CHN_CRC`` after a cut,
+       a bit set again just before an abort; seven new mutants
+     - ``eco/die_enable_fixes.patch``,
+       ``tests/cases/die_enable_fixes_mutants.txt``
+   * - run e7's worst path traced, and the ECO stage's tap estimate against
+       the sign-off
+     - ``runs/e7-push-and-skip.rst``, ``doc/integration.rst``,
+       ``scripts/path_stages.tcl``, ``scripts/path_parasitics.py``
+
+Release 1.5 has these known limits:
+
+- Hold at FF keeps 10.8 ps on the channel data inputs that the tree clocks
+  latest, 0.8 ps over the goal. A later metal change that adds delay on
+  their clock side, or wire on their inputs, has little room there. Setup
+  keeps 11.3 ps over its goal.
+- ``clk_apb`` arrives up to 10.4 ps later than in release 1.3, so a top that
+  balanced its APB clock to release 1.3's figures must time the APB interface
+  again.
+- Rule 5 of revision 1.4 (the spare flip-flops reset while ``scan_en`` is
+  high) and ``make scan-decode`` belong to the metal-only layouts. Here the
+  33 revision registers are on the chains, and scan is judged by the chain
+  check and the scan shift simulation.
+
+The 1.25 GHz grade's release 1.3 keeps the known limits R14 to R17 listed
+under release 1.3 below. Release 1.5 fixes them at that grade.
+
 Release 1.4
 -----------
 
@@ -22,8 +123,8 @@ release run of commit 2f5d93c (``runs/v1.4-release-2.rst``) rebuilt all six
 layouts byte for byte from a clean checkout and passed the release bar for
 both bases, both revision 1.3 layouts and revision 1.4 at 1.1 GHz. Release
 1.4 is therefore revision 1.4 at 1.1 GHz. At 1.25 GHz ``cdist_1250_eco14``
-fails the release bar, which admits no pending row, so that grade's release
-stays 1.3, with the known limits listed below.
+failed the release bar, which admits no pending row, so that grade's release
+stayed 1.3, with the known limits listed below, until release 1.5.
 
 .. list-table::
    :header-rows: 1

@@ -412,7 +412,7 @@ under rule 3. Each of these ends with a core reset, so the phases after it
 start from a usable stack.
 
 The table gives the run that tests each finding of the design review that
-revision 1.4 fixes or decides (R14 to R23). The sign-off runs the same twelve runs on
+revision 1.4 fixes or decides (R14 to R26). The sign-off runs the same twelve runs on
 each grade's routed netlist as well.
 
 .. list-table::
@@ -436,7 +436,12 @@ each grade's routed netlist as well.
        packets to die 2 alone pass its full channel afterwards. The cycle in
        which the hub stops waiting for a cleared die 3 must be the one in
        which it cuts die 3 from a stream, both timed from the aborted trailer
-       of a readback that waits on die 3.
+       of a readback that waits on die 3. A data beat that waited for
+       channel 2 issues into a pause of the front end, and the rest of the
+       write must still reach every die. In 12 trials a cycle apart, die 2's
+       credits return while bit 1 is cleared, and in the trial where die 1
+       takes the waiting beat and nothing after it, die 1 must still be cut
+       short.
    * - ``broadcast +seed=1``
      - R18: the 64-frame write to dies 1 and 2, bits cleared and set
        again before its header, after it, after the first frame and before the
@@ -461,7 +466,7 @@ each grade's routed netlist as well.
        that disables die 1, and later traffic to the other dies goes through.
        A die disabled with all its frames in its ring still gives a whole
        readback, and a die cut short while its readback is queued is aborted
-       when the merge reaches it. R23: die 1 set again as the merge reaches
+       when the merge reaches it. R26: die 1 set again as the merge reaches
        its empty ring, in 16 trials a cycle apart, each ending with no abort,
        with an abort and nothing sent to die 1, or with an abort and the
        header of the readback that the abort lets out sent to die 1 alone.
@@ -474,9 +479,9 @@ each grade's routed netlist as well.
        enable bit is set again, and is cleared by a core reset. ``ID`` reads
        0x43440003.
 
-``make rev14-mutants`` runs 41 mutants of the revision's new logic, each of
+``make rev14-mutants`` runs 42 mutants of the revision's new logic, each of
 which a run of the bench must fail, after a null mutant that must survive.
-All 41 are caught. Some mutants survive every run and are left out of that
+All 42 are caught. Some mutants survive every run and are left out of that
 list on purpose. The reset values of the header, end, going-on, dropped and
 usable bits and of the merge's wait flag are written again in the first
 cycle after a reset, before any beat or readback uses them. The scan terms
@@ -501,6 +506,16 @@ for its slot, where before that readback waited for a slot of its own. An
 abort that cuts short only a die the hub already holds disabled passed
 every run, and ``rx_faults`` now catches it. The sixth shows the running
 value in ``CHN_CRC``.
+
+The sign-off's mutant check listed one more survivor, an end bit that is set
+for any beat that has waited a cycle at the hub. When that beat issues with
+the ingress empty, the hub clears the push set and the rest of the packet
+goes to no die. When the next beat is already behind it, the false end drops
+the going-on bit for a cycle and hides the cut of a die whose enable falls in
+that very cycle. In our RTL runs the random phase of ``stall`` already fails
+on the first case, but only because its gaps happen to meet a wait there.
+``stall`` now makes both cases on purpose, and its 12 trials fail unless one
+of them lands on the cycle of the issue.
 
 R17 is a scan case. ``make scan-decode`` shifts a pattern through every
 chain of the patched netlist that lines up the ``DIE_ENABLE`` write decode
@@ -537,6 +552,25 @@ makes a tester pattern for this logic or grades one. The bench's revision 1.4
 phases drive it in simulation, which verifies the function and says nothing
 of its manufacturing faults. ``make scan-decode`` shows that the scan reset works;
 it is no test of the logic behind it.
+
+Revision 1.4 on every layer at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 builds the faster grade again from revision 1.4's RTL, so the
+same bench, models and mutants judge its function. The sign-off runs the
+twelve bench runs on the RTL and on the routed netlist of run b3, proves the
+layout equal to the RTL synthesized with the grade's constraints, and checks
+coverage and mutants as for every level.
+
+Here the 33 revision registers are ordinary scan flip-flops on the eight core
+chains, so their reset while ``scan_en`` is high has no effect in shift and
+``make scan-decode`` does not apply. This layout's scan is judged by the
+floorplan check, which names the 33 registers on the chains and holds the
+core chains to within one flop of each other, and by ``make scan-sim``, which
+shifts through all nine chains of the routed netlist. The loss of the
+metal-only layouts above does not arise: scan reaches the push set, the
+CRC-domain enables and the space test like the rest of the core logic. As for
+every layout, no run makes or grades a tester pattern.
 
 Running
 -------

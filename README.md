@@ -32,17 +32,48 @@ wait on a disabled die, and the spare flip-flops reset during scan
 metal-only ECO on each grade's revision 1.3 layout: `eco/die_enable_fixes.patch`
 changes the RTL, bench and model after revision 1.3's patch, and
 `eco/die_enable_fixes.tcl` maps the change onto the spares that revision 1.3
-left.
+left. At 1.25 GHz that map missed setup, so the faster grade is built again
+on every layer from revision 1.4's RTL (level `cdist_1250_rev14`, `make final
+GRADE=1250 REV=14-all`), with a settings file of its own over the grade's,
+on the same die, pins and power straps.
+
+<img src="doc/images/cdist_1250_rev14_layout.png" width="480" alt="Layout of run b3">
+
+Run b3, revision 1.4 built on every layer at 1.25 GHz (release 1.5), by unit:
+ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red,
+merge magenta, APB lime, registers pink, buffers grey, spare cells white (all
+702 free); macro pairs outlined, pins by group on the edge.
 
 <img src="doc/images/cdist_eco14_layout.png" width="480" alt="Layout of run e7">
 
-Run e7, revision 1.4 on the 1.1 GHz grade, by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey, spare cells white, the 281 spares that revision 1.4 took ringed red and the 48 of revision 1.3 that it kept cyan; macro pairs outlined, pins by group on the edge. Run e8 (1.25 GHz) is `doc/images/cdist_1250_eco14_layout.png`, the revision 1.3 layouts of runs e3 and e4 are `cdist_eco_layout.png` and `cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3 `cdist_layout.png` and `cdist_1250_layout.png`.
+Run e7, revision 1.4 on the 1.1 GHz grade (release 1.4), by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey, spare cells white, the 281 spares that revision 1.4 took ringed red and the 48 of revision 1.3 that it kept cyan; macro pairs outlined, pins by group on the edge. Run e8 (1.25 GHz, the missed metal-only approach) is `doc/images/cdist_1250_eco14_layout.png`, the revision 1.3 layouts of runs e3 and e4 are `cdist_eco_layout.png` and `cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3 `cdist_layout.png` and `cdist_1250_layout.png`.
 
 ## Status
 
+**Release 1.5, revision 1.4 built on every layer at 1.25 GHz: SIGNOFF PASS
+(run b3, commit 3044793).** `signoff run signoff/cdist_1250_rev14.toml` ends
+SIGNOFF PASS with 29 checks passed and every goal met: setup at SS +33.3 ps
+(goal 22 ps, aim about 29 ps), hold at FF +10.8 ps (goal 10 ps), scan shift
+setup +50.7 ps; `frozen` holds the outline, pins, pin order, ports and the M8,
+M9 and V8 straps to release 1.2's layout of the grade (run k3); `equiv`
+proves the layout against revision 1.4's RTL synthesized with the grade's
+constraints, and the bench passes on the routed netlist (24 of 24). The mean
+`clk_core` insertion delay stays within 2 ps of run k3's at SS, TT and FF;
+`clk_apb` arrives 4.7 to 10.4 ps later, which the integration notes give. The
+33 revision registers are ordinary scan flip-flops on the eight core chains
+(1,163 or 1,164 flops each), which the floorplan check names; its starting
+utilization, from its own synthesis on the fixed die, is 56.17 %. Every own
+check and every hand-off view check passes. Runs b1, b2, b4 and b5 are the
+closure's other attempts (`runs/b1-rev14-all-layer-1250.rst`). The release
+run from a clean checkout, which signs off every level and compares every
+released DEF's hash, has not been run yet for this commit. The metal-only
+revision 1.4 at 1.25 GHz (run e8, SIGNOFF OPEN at -84.8 ps of setup) left
+make and the sign-off configurations with this level; commit 47b19da holds
+it, and it stays a missed approach (`runs/e7-push-and-skip.rst`).
+
 **Release 1.4, revision 1.4 at 1.1 GHz: SIGNOFF PASS, release bar passed.
-At 1.25 GHz revision 1.4 is open on setup at SS, and that grade's release
-stays 1.3.** Runs e7 (1.1 GHz) and e8 (1.25 GHz) put it on the
+At 1.25 GHz the metal-only revision 1.4 missed setup at SS, and that grade's
+release stayed 1.3 until release 1.5.** Runs e7 (1.1 GHz) and e8 (1.25 GHz) put it on the
 revision 1.3 layouts with the ECO inputs of commit ff2e1ff
 (`runs/e7-push-and-skip.rst`). The hub holds the push set in a register a
 cycle ahead, and its complement in a second one beside the space test, so
@@ -53,8 +84,9 @@ met): `frozen` passes (no cell added, removed, moved or resized), `equiv`
 proves the layout against the resynthesized revision 1.4 RTL, `rtl` passes
 against that RTL, the bench passes on the routed netlist (24 of 24), and
 setup at SS is +20.4 ps against the goal of 20 ps, hold at FF +14.3 ps.
-`signoff/cdist_1250_eco14.toml` ends SIGNOFF OPEN (27 passed) on the two
-rows of `tb/pending`: setup at SS is -84.8 ps (from -229.0 ps in run e6),
+`signoff/cdist_1250_eco14.toml` (commit 47b19da) ended SIGNOFF OPEN
+(27 passed) on two pending rows: setup at SS was -84.8 ps (from -229.0 ps in
+run e6),
 limited by the push set's next value, which needs the hub's late load
 enable and valid flag and reaches the skip flip-flops across the macro row.
 Every own check passes on both layouts, `make scan-decode` included, and
@@ -65,7 +97,7 @@ missed setup by 141.8 and 229.0 ps. The release run of commit 2f5d93c from a
 clean checkout (`runs/v1.4-release-2.rst`) rebuilt all six layouts byte for
 byte, passed every own check and every hand-off view check on them, and
 passed `signoff run ... --release` for five configurations: both bases, both
-revision 1.3 layouts and revision 1.4 at 1.1 GHz. `cdist_1250_eco14` fails
+revision 1.3 layouts and revision 1.4 at 1.1 GHz. `cdist_1250_eco14` failed
 the release bar, which admits no pending row. The earlier release run of
 commit 0438ea3 (`runs/v1.4-release.rst`) ended on runs e5 and e6.
 
@@ -97,9 +129,8 @@ reference is not released.
 Release 1.2 stays signed off (`runs/v1.2-release.rst`): `make signoff` still
 builds and signs off each base first, byte for byte the layouts of runs k1 and
 k3, and then revision 1.3, byte for byte the layouts of runs e3 and e4, before
-revision 1.4. Releases 1.2 and 1.3, and release 1.4 at 1.1 GHz, keep nothing
-open. `tb/pending` holds only the two rows of `cdist_1250_eco14`, and no check
-is waived.
+revision 1.4 (metal only at 1.1 GHz, every layer at 1.25 GHz). Every release
+keeps nothing open, `tb/pending` is empty, and no check is waived.
 
 The figures below are those of release 1.3's patched layouts, each naming
 its run and the commit whose ECO inputs it built: run e3 and run e4, both from commit
@@ -135,20 +166,25 @@ column names the check or script behind each row.
 | Power on the workload, leakage at TT | reported | 56.1 mW (macros 39.4 mW), 1.04 mW | 58.6 mW (macros 39.9 mW), 1.04 mW | sign-off `power` |
 <!-- figures end -->
 
-Revision 1.4, runs e7 and e8 on the layouts of e3 and e4, against the same
-targets:
+Revision 1.4 against the same targets: run e7 (release 1.4) on the layout of
+e3 with the ECO inputs of commit ff2e1ff, run b3 (release 1.5) built on every
+layer from commit 3044793, and run e8, the missed metal-only approach at
+1.25 GHz (commit ff2e1ff, held by 47b19da):
 
-| Target | 1.1 GHz, run e7 | 1.25 GHz, run e8 | Check |
-|---|---|---|---|
-| Setup at SS (goal +20 or +22 ps) | +20.4 ps (TT +182.6, FF +244.8) | -84.8 ps, 10 endpoints (TT +107.5, FF +150.1) | sign-off `slack`, `goals` |
-| Hold at FF (goal +10 ps) | +14.3 ps | +14.4 ps | sign-off `slack`, `goals` |
-| Slew at SS (320 ps) | pass | pass | sign-off `electrical` |
-| Cells added, removed, moved, resized | 0 | 0 | sign-off `frozen` |
-| Spares taken, kept from 1.3, left of 702 | 281, 48, 373 | 282, 44, 376 | `scripts/spare_clusters.py` |
-| Equivalence, RTL check, bench on netlists | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
-| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 93.3 % and 100 % | sign-off `coverage`, `mutants` |
-| Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.5 mW, 0.97 % | sign-off `power`, `ir` |
-| Scan reset of the spare flip-flops | pass | pass | `make scan-decode` |
+| Target | 1.1 GHz, run e7 | 1.25 GHz, run b3 | 1.25 GHz, run e8 (missed) | Check |
+|---|---|---|---|---|
+| Setup at SS (goal +20 or +22 ps) | +20.4 ps (TT +182.6, FF +244.8) | +33.3 ps (TT +113.0, FF +151.5) | -84.8 ps, 10 endpoints (TT +107.5, FF +150.1) | sign-off `slack`, `goals` |
+| Hold at FF (goal +10 ps) | +14.3 ps | +10.8 ps | +14.4 ps | sign-off `slack`, `goals` |
+| Scan shift setup at SS | +229.3 ps | +50.7 ps | +170.2 ps | sign-off `slack` |
+| Slew at SS (320 ps) | pass | pass | pass | sign-off `electrical` |
+| Frozen against | revision 1.3 layout e3: 0 cells added, removed, moved, resized | release 1.2 layout k3: outline, pins, pin order, ports, M8, M9, V8 | e4: 0 cells changed | sign-off `frozen` |
+| Spares in use, left of 702 | 329, 373 | 0, 702 | 326, 376 | `scripts/spare_clusters.py`, `scripts/check_floorplan.py` |
+| Equivalence, RTL check, bench on netlists | pass | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
+| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 93.3 % and 100 % | 98.9 % and 99.0 %; 93.3 % and 100 % | sign-off `coverage`, `mutants` |
+| Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.8 mW, 0.98 % | 58.5 mW, 0.97 % | sign-off `power`, `ir` |
+| clk_core mean insertion at SS, TT, FF | as e3 | 327.6, 230.0, 175.0 ps (k3 328.9, 229.2, 173.3) | as e4 | `scripts/report_final.tcl` |
+| Off-list instances, SLVT share | 0, as e3 | 0, 1.3 % (464 of 37,017) | 0, as e4 | `scripts/check_cells.py` |
+| Scan | spare flip-flops at reset at capture: pass | 33 revision registers on the core chains, every chain shifts | spare flip-flops at reset at capture: pass | `make scan-decode`; `scripts/check_floorplan.py`, `make scan-sim` |
 
 In both of release 1.3's patched layouts the worst setup path is the ingress header check,
 whose compare of the die mask with zero now takes the cut mask through a
@@ -164,14 +200,17 @@ revision 1.4 copies on the patched sources. No model covers revision 1.3.
 
 ## Hand-off views
 
+`make signoff-1250` writes the views of release 1.5, revision 1.4 built on
+every layer at 1.25 GHz, into `build/cdist_1250_rev14/views` after its
+sign-off (`make views GRADE=1250 REV=14-all`).
 `make signoff` writes every view of the revision 1.3 layout of the 1.1 GHz
 grade from its routed database into `build/cdist/eco/die_enable/views`, and
 `make signoff-1250` those of the 1.25 GHz grade into
 `build/cdist_1250/eco/die_enable/views`, after the sign-off of each patched
 layout (`make views REV=13`); those of each release 1.2 base go to
-`build/cdist/views` and `build/cdist_1250/views`. Revision 1.4's views go to
-`build/cdist/eco/die_enable_fixes/views` and its 1.25 GHz twin (`make views
-REV=14`), in both grades after their sign-off, which at 1.25 GHz ends open.
+`build/cdist/views` and `build/cdist_1250/views`. Revision 1.4's metal-only views go to
+`build/cdist/eco/die_enable_fixes/views` (`make views REV=14`), at 1.1 GHz
+only.
 Each run checks every view,
 after showing that the check fails on a bad input in `tests/cases`. The
 integration notes (`doc/integration.rst`) say which view serves each step of
@@ -206,9 +245,13 @@ names the 1.1 GHz grade.
     make report-final # clock insertion delay and skew a corner
     make signoff      # everything from the committed files: the base with its own checks, sign-off and
                       # views, then revisions 1.3 and 1.4 as metal-only ECOs with their own checks,
-                      # sign-off and views
+                      # sign-off and views; at 1.25 GHz (make signoff-1250) revision 1.4 is built on
+                      # every layer instead (signoff-rev14-all)
     make signoff-rev13 # revision 1.3 alone, on a base built before
-    make signoff-rev14 # revision 1.4 alone, on revision 1.3's layout
+    make signoff-rev14 # revision 1.4 alone, on revision 1.3's layout (1.1 GHz)
+    make signoff-rev14-all   # revision 1.4 on every layer at 1.25 GHz: layout, own checks, sign-off, views
+    make final GRADE=1250 REV=14-all   # that layout alone, in build/cdist_1250_rev14 (also report-final,
+                      # check-cells, check-floorplan, scan-sim, xcheck, views, picture, vt-mix, hold-buffers)
     make rev14-src rev14-synth rev14-sim rev14-mutants   # revision 1.4's patched copy, its synthesis,
                       # one run of its bench (TEST=) and the mutants of its new logic
     make scan-decode  # scan shift with the DIE_ENABLE write decode lined up, spare flip-flops at reset at capture
@@ -241,7 +284,8 @@ and the same for revision 1.4, whose patch may also change the checks that
 name one of its rules (`--revision 1.4`), with `make rev14-mutants`.
 Then it runs the same for the 1.25 GHz grade, with its design and bench
 checks, its placement path summary and its ECO and all-layer sign-off
-configurations.
+configurations, and places revision 1.4 built on every layer at 1.25 GHz
+with its placement, floorplan, cell-list, equivalence and early checks.
 
 `build/` is best a link to a folder under `/var/cache`; stages are redone when
 the content of their inputs changes.
@@ -262,11 +306,11 @@ the content of their inputs changes.
 | `sim/` | our model of the macro (Liberty pins, plain writes) and of the clock-gate cell for our own runs |
 | `tb/`, `model/` | the self-checking bench and the reference model; the protocol models for `make model`; the scan benches; `tb/pending`, the open sign-off items |
 | `constraints/` | SDC by mode: `cdist_func.sdc`, `cdist_shift.sdc`, and the 1.25 GHz grade's `cdist_1250_*.sdc`, which source them |
-| `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
+| `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`, and `config_1250_rev14.mk` with `flow/rev14/` for revision 1.4 on every layer at 1.25 GHz) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
 | `eco/` | revisions 1.3 and 1.4: the patches of the RTL, bench and model (`die_enable.patch`, `die_enable_fixes.patch`), the patched copies' design descriptions and the ECO stage's patches (`die_enable.tcl`, `die_enable_fixes.tcl`) |
 | `scripts/` | library restriction, own checks, outline, timing and picture scripts |
 | `design.json`, `design_1250.json` | each grade's design description: sources, clocks, bench runs, flow settings |
-| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 and 1.4 ECOs (`*_eco.toml`, `*_eco14.toml`) and of its revision 1.3 all-layer reference (`*_rev13.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
+| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 ECO (`*_eco.toml`), of revision 1.4 (`cdist_eco14.toml` in metal at 1.1 GHz, `cdist_1250_rev14.toml` on every layer at 1.25 GHz) and of each grade's revision 1.3 all-layer reference (`*_rev13.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
 | `doc/` | the plan (specification), interface, integration notes, design review, verification plan, releases |
 | `mk/` | make includes: the protocol models and the revisions' patched copies |
 | `runs/` | the run table and the records of runs that decided something |
