@@ -515,7 +515,10 @@ the going-on bit for a cycle and hides the cut of a die whose enable falls in
 that very cycle. In our RTL runs the random phase of ``stall`` already fails
 on the first case, but only because its gaps happen to meet a wait there.
 ``stall`` now makes both cases on purpose, and its 12 trials fail unless one
-of them lands on the cycle of the issue.
+of them lands on the cycle of the issue. With that bench the sign-off's
+mutant check on revision 1.4 at 1.25 GHz (``--only mutants``) lists only the
+merge's command-open survivor, one of the two that no port can show (section
+Not covered).
 
 R17 is a scan case. ``make scan-decode`` shifts a pattern through every
 chain of the patched netlist that lines up the ``DIE_ENABLE`` write decode

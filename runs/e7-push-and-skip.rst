@@ -11,6 +11,14 @@ complement in a second one for the space test, so the issue decision keeps
 the gates it had. The behaviour is that of e5: the bench, the models and
 every rule are unchanged.
 
+Run e8 is a missed approach. With release 1.5 the 1.25 GHz grade is built
+on every layer from revision 1.4 instead (record of runs b1 to b5), and the
+metal-only revision 1.4 at 1.25 GHz left make and the sign-off
+configurations with its two pending rows. Commit 47b19da holds it:
+``signoff/cdist_1250_eco14.toml``, ``eco/design14_1250.json``, its rows of
+``tb/pending`` and a ``make signoff-1250`` that builds it. Its best figure
+stays -84.8 ps of setup at SS.
+
 Both runs took the ECO inputs of commit ff2e1ff. Each ran ``make eco
 PATCH=eco/die_enable_fixes.tcl ECO_BASE=...`` on its grade's revision 1.3
 database with the make's thread count, the own checks on the patched layout
