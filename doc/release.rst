@@ -12,8 +12,11 @@ until now. The die, the pins and their order, the ports and the power straps
 on M8 and M9 are those of release 1.2 at 1.25 GHz, and the sign-off holds
 them to that layout. Cells, the clock tree and the signal routing are new.
 The 1.1 GHz grade stays at release 1.4. Run b3 signs off with SIGNOFF PASS,
-29 checks passed and every goal met. The release run from a clean checkout
-has not been run yet for this release.
+29 checks passed and every goal met. The release run built commit 7b58654
+from a clean checkout (``runs/v1.5-release.rst``). It rebuilt every released
+layout byte for byte, with the two all-layer references of revision 1.3, and
+passed the release bar of all eight sign-off configurations, so it passes at
+every level.
 
 .. list-table::
    :header-rows: 1

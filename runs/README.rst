@@ -475,3 +475,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `hold repair keeps 26 ps, port ask 6 ps <b1-rev14-all-layer-1250.rst>`_
+   * - v1.5 run of every released layout, both grades
+     - release run
+     - +26.5 and +24.6 (bases), +23.8 and +23.2 (1.3), +20.4 (1.4, 1.1 GHz), +33.3 (1.4, 1.25 GHz) (SS)
+     - 0
+     - +14.1 and +14.4 (bases), +13.7 and +14.4 (1.3), +14.3 and +10.8 (1.4) (FF)
+     - 0
+     - 0
+     - 12,947.6 die
+     - `release run 1.5 of every released layout <v1.5-release.rst>`_

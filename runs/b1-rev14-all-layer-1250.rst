@@ -24,7 +24,12 @@ Run b3 is the layout that is signed off and released as 1.5::
    SIGNOFF PASS cdist_1250_rev14: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 ``record`` only wrote the level's rows into ``runs/signoff.csv`` on this
-first run; the release run compares them.
+first run; the release run compares them. This sign-off ran the bench of
+commit 3044793. Its mutant check listed a survivor in the hub's end bit (a
+beat that waited at the hub taken for an end flit), which the revision's
+bench now makes fail on purpose (commit 7b0f09e); the release run's sign-off
+of the same layout lists only the merge's command-open survivor (96.7 % of
+mutants caught, against 93.3 % here).
 
 Synthesis and floorplan
 -----------------------

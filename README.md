@@ -50,8 +50,8 @@ Run e7, revision 1.4 on the 1.1 GHz grade (release 1.4), by unit: ingress orange
 
 ## Status
 
-**Release 1.5, revision 1.4 built on every layer at 1.25 GHz: SIGNOFF PASS
-(run b3, commit 3044793).** `signoff run signoff/cdist_1250_rev14.toml` ends
+**Release 1.5, revision 1.4 built on every layer at 1.25 GHz: SIGNOFF PASS,
+release bar passed at every level (run b3, commit 3044793).** `signoff run signoff/cdist_1250_rev14.toml` ends
 SIGNOFF PASS with 29 checks passed and every goal met: setup at SS +33.3 ps
 (goal 22 ps, aim about 29 ps), hold at FF +10.8 ps (goal 10 ps), scan shift
 setup +50.7 ps; `frozen` holds the outline, pins, pin order, ports and the M8,
@@ -65,8 +65,12 @@ constraints, and the bench passes on the routed netlist (24 of 24). The mean
 utilization, from its own synthesis on the fixed die, is 56.17 %. Every own
 check and every hand-off view check passes. Runs b1, b2, b4 and b5 are the
 closure's other attempts (`runs/b1-rev14-all-layer-1250.rst`). The release
-run from a clean checkout, which signs off every level and compares every
-released DEF's hash, has not been run yet for this commit. The metal-only
+run of commit 7b58654 from a clean checkout (`runs/v1.5-release.rst`, 169
+min) signed off every level with `make signoff` and `make signoff-1250`,
+rebuilt all eight layouts byte for byte (the six released ones and the two
+all-layer references of revision 1.3), passed every own check and every
+hand-off view check, and passed `signoff run ... --release` for all eight
+sign-off configurations. Later commits change documents only. The metal-only
 revision 1.4 at 1.25 GHz (run e8, SIGNOFF OPEN at -84.8 ps of setup) left
 make and the sign-off configurations with this level; commit 47b19da holds
 it, and it stays a missed approach (`runs/e7-push-and-skip.rst`).
@@ -180,7 +184,7 @@ layer from commit 3044793, and run e8, the missed metal-only approach at
 | Frozen against | revision 1.3 layout e3: 0 cells added, removed, moved, resized | release 1.2 layout k3: outline, pins, pin order, ports, M8, M9, V8 | e4: 0 cells changed | sign-off `frozen` |
 | Spares in use, left of 702 | 329, 373 | 0, 702 | 326, 376 | `scripts/spare_clusters.py`, `scripts/check_floorplan.py` |
 | Equivalence, RTL check, bench on netlists | pass | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
-| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 93.3 % and 100 % | 98.9 % and 99.0 %; 93.3 % and 100 % | sign-off `coverage`, `mutants` |
+| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 96.7 % and 100 % (release run of 7b58654) | 98.9 % and 99.0 %; 93.3 % and 100 % | sign-off `coverage`, `mutants` |
 | Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.8 mW, 0.98 % | 58.5 mW, 0.97 % | sign-off `power`, `ir` |
 | clk_core mean insertion at SS, TT, FF | as e3 | 327.6, 230.0, 175.0 ps (k3 328.9, 229.2, 173.3) | as e4 | `scripts/report_final.tcl` |
 | Off-list instances, SLVT share | 0, as e3 | 0, 1.3 % (464 of 37,017) | 0, as e4 | `scripts/check_cells.py` |
