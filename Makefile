@@ -61,6 +61,21 @@ FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
 SYNTH_NEEDS  := rev14-src
 FLOW_MORE    := flow/config_1250.mk $(sort $(wildcard flow/rev14/*.tcl))
 endif
+# REV=compact (GRADE=1100 only): the compact derivative, revision 1.4's RTL at
+# SKID_DEPTH 4 on a die of its own, with its own settings and outline files
+ifeq ($(REV),compact)
+ifneq ($(GRADE),1100)
+$(error REV=compact is built at GRADE=1100 only)
+endif
+BUILD_TAG    := cdist_compact
+DESIGN_JSON  := eco/design_compact.json
+FLOW_CONFIG  := flow/config_compact.mk
+STAMP_TAG    := $(BUILD_TAG)-
+SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
+FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
+SYNTH_NEEDS  := compact-src
+FLOW_MORE    := flow/outline_compact.mk $(sort $(wildcard flow/compact/*.tcl))
+endif
 # a grade's SDC with the 1.1 GHz file that it sources written in place, for a
 # copy that stands in another folder: $(1) the grade's SDC, $(2) func or shift
 flat_sdc = sed -e '/^source \[file join/r constraints/cdist_$(2).sdc' -e '/^source \[file join/d' $(1)
@@ -89,6 +104,7 @@ FLOW_DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7* *_SRAM
 
 include mk/rev13.mk
 include mk/rev14.mk
+include mk/compact.mk
 
 .PHONY: lib synth floorplan place cts groute route final paths-place views report-final check-cells check-cells-place check-floorplan check-place timing-place picture-place \
         equivalence early sim bench model signoff ci clean own-checks-fail
