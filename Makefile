@@ -350,11 +350,14 @@ FLOORPLAN_DEF     := $(PLACE_DIR)/cdist.def
 FLOORPLAN_ECO     :=
 FLOORPLAN_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 FLOORPLAN_BAD     :=
+FLOORPLAN_BAD_DIE :=
 floorplan_check    = python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) $(foreach config,$(FLOORPLAN_CONFIGS),--config $(config)) \
                      $(foreach lef,$(ALL_LEFS),--lef $(lef))
 check-floorplan: place
 	$(if $(FLOORPLAN_BAD),! $(floorplan_check) $(FLOORPLAN_BAD) > $(dir $(FLOORPLAN_DEF))check_floorplan_bad.txt)
 	$(if $(FLOORPLAN_BAD),grep "^FAIL revision_registers: .* is on no chain" $(dir $(FLOORPLAN_DEF))check_floorplan_bad.txt)
+	$(if $(FLOORPLAN_BAD_DIE),! $(floorplan_check) $(FLOORPLAN_BAD_DIE) > $(dir $(FLOORPLAN_DEF))check_floorplan_bad_die.txt)
+	$(if $(FLOORPLAN_BAD_DIE),grep "^FAIL die_outline: " $(dir $(FLOORPLAN_DEF))check_floorplan_bad_die.txt)
 	$(floorplan_check) $(FLOORPLAN_ECO) | tee $(dir $(FLOORPLAN_DEF))check_floorplan.txt
 
 check-cells-place: place
@@ -657,6 +660,28 @@ FLOORPLAN_CONFIGS := flow/config.mk flow/config_1250.mk $(FLOW_CONFIG)
 FLOORPLAN_ECO     := --on-chain eco/rev14_registers.txt --synth-area $(SYNTH_DIR)/area.rpt --cell-usage $(SYNTH_DIR)/cell_usage.rpt
 FLOORPLAN_BAD     := --on-chain tests/cases/on_chain_bad.txt
 endif
+
+# The compact derivative (REV=compact): its reports, views and own checks read
+# its own sign-off; the floorplan check runs on the routed layout with the
+# derivative's outline file, names the revisions' registers on the chains and
+# measures the starting utilization from its own synthesis
+ifeq ($(REV),compact)
+VIEWS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
+PATHS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
+VT_MIX_SIGNOFF    := $(BUILD)/signoff/$(BUILD_TAG)
+PICTURE_TAG       := $(BUILD_TAG)
+VIEWS_CHAINS      := --expect 0-7=clk_core:902-903 --expect 8=clk_apb:76
+FLOORPLAN_DEF     := $(FINAL_DIR)/cdist.def
+FLOORPLAN_CONFIGS := flow/config.mk $(FLOW_CONFIG)
+FLOORPLAN_ECO     := --outline flow/outline_compact.mk --on-chain eco/rev14_registers.txt \
+                     --synth-area $(SYNTH_DIR)/area.rpt --cell-usage $(SYNTH_DIR)/cell_usage.rpt --first-synthesis
+FLOORPLAN_BAD     := --outline flow/outline_compact.mk --on-chain tests/cases/on_chain_bad.txt
+FLOORPLAN_BAD_DIE := --outline flow/outline.mk
+endif
+
+# the derivative's targets: make compact-place is make place REV=compact
+compact-%:
+	$(MAKE) --no-print-directory GRADE=1100 REV=compact $*
 
 # slack at every endpoint that revision 1.3's spares reach, before and after, each
 # layout timed with its own sign-off's parasitics and constraints, and with the clock

@@ -137,8 +137,11 @@ def read_outline(path):
     cells = re.search(r"standard cells ([\d.]+) um2, (\d+) macros ([\d.]+) um2", text)
     if not core or not cells:
         fail(f"{path} lacks CORE_AREA or the synthesized areas")
+    die = re.search(r"DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", text)
+    if not die:
+        fail(f"{path} lacks DIE_AREA")
     x0, y0, x1, y1 = map(float, core.groups())
-    return (x0, y0, x1, y1), float(cells.group(1)) + float(cells.group(3))
+    return (x0, y0, x1, y1), float(cells.group(1)) + float(cells.group(3)), tuple(map(float, die.groups()))
 
 
 def read_synth_area(area_path, usage_path):
@@ -175,6 +178,8 @@ def main():
     parser.add_argument("--on-chain", help="registers that must stand on a scan chain, one name a line")
     parser.add_argument("--synth-area", help="this netlist's synthesis area report, for a fixed die")
     parser.add_argument("--cell-usage", help="this netlist's synthesis cell usage, with --synth-area")
+    parser.add_argument("--first-synthesis", action="store_true",
+                        help="with --synth-area: the outline was sized from this synthesis, at the target utilization")
     args = parser.parse_args()
     if bool(args.synth_area) != bool(args.cell_usage):
         fail("--synth-area and --cell-usage go together")
@@ -189,12 +194,24 @@ def main():
         results.append((name, ok, detail))
 
     # outline and starting utilization
-    core, synthesized = read_outline(args.outline)
+    core, synthesized, outline_die = read_outline(args.outline)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     starting = 100 * synthesized / core_area
     width, height = die[2] - die[0], die[3] - die[1]
     check("die_aspect", abs(width - 2 * height) < 0.06, f"die {width:.3f} x {height:.3f} um")
-    if args.synth_area:
+    check("die_outline", all(abs(a - b) < 0.0005 for a, b in zip(die, outline_die)),
+          f"die ({die[0]:.3f} {die[1]:.3f}) to ({die[2]:.3f} {die[3]:.3f}) um, {args.outline} gives "
+          f"({outline_die[0]:.3f} {outline_die[1]:.3f}) to ({outline_die[2]:.3f} {outline_die[3]:.3f})")
+    if args.synth_area and args.first_synthesis:
+        # the die was sized from this very synthesis, so the outline's figure
+        # must be this netlist's and stand at the target
+        measured_area = read_synth_area(args.synth_area, args.cell_usage)
+        measured = 100 * measured_area / core_area
+        check("starting_utilization", abs(measured - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
+              and abs(measured_area - synthesized) < 0.1,
+              f"{measured:.2f} % of the core from this netlist's synthesized area {measured_area:.1f} um2 "
+              f"(target {TARGET_UTILIZATION} %; {args.outline} was sized from {synthesized:.1f} um2)")
+    elif args.synth_area:
         # the die stands as sized from the first synthesis, so this netlist's
         # figure is measured on it and reported
         measured = 100 * read_synth_area(args.synth_area, args.cell_usage) / core_area

@@ -26,12 +26,12 @@ set kit {
 }
 set flavour _ASAP7_75t_R
 
-# Cluster pitch: 15 um across and 12 um up. The released 13 by 11 um grid
+# Cluster pitch: 15 um across and 11 um up. The released 13 by 11 um grid
 # would put about 50 clusters on the derivative's smaller core, over 2 % of
-# its logic; at this pitch no cell stands more than about 10 um from a
-# cluster outside the macro row, and the spares come to 1 to 2 % of the logic.
+# its logic, and 15 by 12 um only 26 (1.1 %, run c1). At this pitch no cell
+# stands more than about 10 um from a cluster outside the macro row.
 set pitch_x 15.0
-set pitch_y 12.0
+set pitch_y 11.0
 
 # Grid points whose cluster would land on a macro, its halo or a macro
 # channel are left out; the logic in the channels has clusters just north
