@@ -721,10 +721,42 @@ eco-paths:
 	python3 scripts/eco_paths.py --setup $(ECO_PATHS_DIR)/base_SS.tsv $(ECO_PATHS_DIR)/eco_SS.tsv \
 	  --hold $(ECO_PATHS_DIR)/base_FF.tsv $(ECO_PATHS_DIR)/eco_FF.tsv -o $(ECO_PATHS_DIR)/table.txt
 
+# channel-input hold at FF, each path split into the reference register's clock
+# arrival, the capture clock's arrival and the data delay. Every layout of HOLD_SPLIT
+# (NAME=DEF,SIGNOFF_FOLDER) is timed alone with its own sign-off's parasitics and
+# constraints, and its worst must match that sign-off's within 0.5 ps; the table
+# first fails on tests/cases/hold_split_bad.tsv
+.PHONY: hold-split
+HOLD_SPLIT_DIR := $(GRADE_DIR)/hold_split
+HOLD_SPLIT     ?= $(sort $(TAG)=$(BUILD)/$(TAG)/final/cdist.def,$(BUILD)/signoff/$(TAG) \
+                  $(BUILD_TAG)=$(FINAL_DIR)/cdist.def,$(BUILD)/signoff/$(BUILD_TAG))
+hold_split_libs = $$(ls $(LIB_DIR)/*_FF_*.lib | grep -v _SEQ_) $$(ls $(HOLD_SPLIT_DIR)/lib/*_SEQ_*_FF_*.lib) \
+                  $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+hold-split:
+	rm -rf $(HOLD_SPLIT_DIR) && mkdir -p $(HOLD_SPLIT_DIR)/lib
+	for library in $(LIB_DIR)/*_SEQ_*_FF_*.lib; do \
+	  python3 scripts/icg_clock_arcs.py $$library $(HOLD_SPLIT_DIR)/lib/$$(basename $$library) || exit 1; \
+	done
+	@echo "hold-split: tests/cases/hold_split_bad.tsv must fail"
+	! python3 scripts/hold_split.py --layout bad tests/cases/hold_split_bad.tsv $(BUILD)/signoff/$(BUILD_TAG) > $(HOLD_SPLIT_DIR)/bad.log 2>&1
+	grep "parts add up to" $(HOLD_SPLIT_DIR)/bad.log
+	layouts=""; for layout in $(HOLD_SPLIT); do \
+	  name=$${layout%%=*}; files=$${layout#*=}; def=$${files%%,*}; signoff=$${files#*,}; \
+	  for file in $$def $$signoff/parasitics/FF.spef $$signoff/timing/func/FF/effective.sdc $$signoff/timing/func/FF/sta.tsv \
+	      $$signoff/timing/func/FF/hold.rpt; do \
+	    test -s $$file || { echo "hold-split: $$file is missing"; exit 1; }; \
+	  done; \
+	  CDIST_LEFS="$(ALL_LEFS)" CDIST_LIBS="$(hold_split_libs)" CDIST_DEF=$$def CDIST_SPEF=$$signoff/parasitics/FF.spef \
+	  CDIST_SDC=$$signoff/timing/func/FF/effective.sdc CDIST_OUT=$(HOLD_SPLIT_DIR)/$$name.tsv \
+	    $(call layout_script,scripts/hold_split.tcl) > $(HOLD_SPLIT_DIR)/$$name.log 2>&1 || { tail -5 $(HOLD_SPLIT_DIR)/$$name.log; exit 1; }; \
+	  layouts="$$layouts --layout $$name $(HOLD_SPLIT_DIR)/$$name.tsv $$signoff"; \
+	done; \
+	python3 scripts/hold_split.py $$layouts -o $(HOLD_SPLIT_DIR)/table.txt
+
 # the same targets with the grade named: make signoff-1250, make place-1100
 GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
                  check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix hold-buffers \
-                 sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13 eco-paths \
+                 sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13 eco-paths hold-split \
                  rev14-synth rev14-sim signoff-rev14 signoff-rev14-all scan-decode
 $(addsuffix -1100,$(GRADE_TARGETS)) $(addsuffix -1250,$(GRADE_TARGETS)):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)

@@ -1388,8 +1388,14 @@ for it. ``clk_apb`` arrives up to 10.4 ps later than before, so a top that
 balanced its APB clock to release 1.3's figures must time the APB
 interface again. Hold at FF inside the block keeps 10.8 ps, of which the top
 may take the 4 to 6 ps that flat timing costs. The channel inputs keep the
-least hold, so a top that adds delay on their clock side should time them
-flat. The record of runs b1 to b5 gives the closure and the worst paths.
+least. Their hold-side input delay (0 ps) counts from the clock of one
+register, ``u_regs.u_request_sync.q`` in the hand-off SDC at FF, whose early
+arrival is 158.2 ps, and their registers capture 25 to 33 ps after it, so
+the five worst rest on 51 to 60 ps of data delay from the port. A top whose
+launch clock for the channel data reaches its flops earlier than that uses
+the room, less its own clock-to-output and link delay, while wire on those
+nets adds hold. Such a top should time the channel inputs flat. The
+record of runs b1 to b5 gives the closure, the worst paths and this split.
 
 In this layout the revision registers are ordinary scan flip-flops, so
 ``make scan-decode`` and the reset of the spare flip-flops during shift

@@ -90,10 +90,15 @@ Release 1.5 at 1.25 GHz) give what the top must time again.
 
 Release 1.5 has these known limits:
 
-- Hold at FF keeps 10.8 ps on the channel data inputs that the tree clocks
-  latest, 0.8 ps over the goal. A later metal change that adds delay on
-  their clock side, or wire on their inputs, has little room there. Setup
-  keeps 11.3 ps over its goal.
+- Hold at FF keeps 10.8 ps on the channel data inputs, 0.8 ps over the goal.
+  Their registers capture 25 to 33 ps after the reference register that
+  their input delay counts from, and an input buffer with at most two hold
+  buffers covers that. A later change that delays their capture clock or
+  speeds their input path (a larger or lower-threshold input buffer, a hold
+  buffer taken out) uses the room. Wire added on their inputs adds hold and
+  costs setup, of which they keep 34.3 ps. The record of runs b1 to b5
+  (section Hold of the channel inputs) splits the five worst paths of runs
+  k3, b3, b4 and b5. Setup keeps 11.3 ps over its goal.
 - ``clk_apb`` arrives up to 10.4 ps later than in release 1.3, so a top that
   balanced its APB clock to release 1.3's figures must time the APB interface
   again.

@@ -115,12 +115,15 @@ larger port ask, and both came out worse.
      - +4.2 ps
 
 All figures are the sign-off's, from ``--only slack,electrical`` for b1, b2,
-b4 and b5 and from the whole run for b3. The port paths' hold moves with the
-register that the sign-off takes as each port group's reference (a different
-one in each of b3, b4 and b5), by up to 10 ps against the flow's estimate, so
-a larger port ask bought nothing that the sign-off could see. Run b3 was
-built again from the committed settings and gave the same DEF byte for byte
-(SHA-256 ``2e82a65e...``).
+b4 and b5 and from the whole run for b3. The sign-off read the channel inputs
+up to 10 ps below the flow's estimate, so a larger port ask bought nothing
+that the sign-off could see. Every ``clk_core`` input counts from one
+reference register in each layout, and those of b4 and b5 arrive 1.8 and
+1.3 ps later than b3's, which gives hold rather than takes it. Both lost
+their hold on the capture side, on channel 0 registers that the tree clocks
+late and that kept less data delay than in b3 (section Hold of the channel
+inputs). Run b3 was built again from the committed settings and gave the
+same DEF byte for byte (SHA-256 ``2e82a65e...``).
 
 Against the grade's release layouts
 -----------------------------------
@@ -238,14 +241,107 @@ longer near the top: the push and skip registers' inputs keep +85.4 ps, and
 the paths that the skip register starts (the space test into the channels'
 credit counters) +44.1 ps. The
 layout keeps 11.3 ps over the 22 ps goal for a later metal change, 4.3 ps more
-than the 29 ps that the closure aimed at. Hold is the tighter side. The five
-channel data inputs that the tree clocks latest keep 10.8 to 12.3 ps at FF,
-so a later change that adds wire on their input nets has under 1 ps before
-it breaks the 10 ps that the block owes its top. In shift mode the worst setup
+than the 29 ps that the closure aimed at. Hold is the tighter side: five
+channel data inputs keep 10.8 to 12.3 ps at FF, 0.8 to 2.3 ps over the 10 ps
+that the block owes its top (next section). In shift mode the worst setup
 at SS is the APB request address into the register read data, a crossing
 bounded by one core period, at +50.7 ps (+170.2 ps in e8; in k3 the worst
 shift path was another, at +415.0 ps). It meets the goal, and we did not
 trace it further.
+
+Hold of the channel inputs
+--------------------------
+
+The hold-side input delay of every ``clk_core`` input is 0 ps, counted from
+the clock of one register that the sign-off picks for the layout and corner,
+so all port groups share it. ``make hold-split GRADE=1250 REV=14-all`` times
+each layout in a timing run of its own with its own sign-off's FF parasitics
+and effective SDC, and splits every path from a channel input into the
+reference register's early clock arrival, the capturing register's clock
+arrival and the data delay from the port to D. The slack is the reference
+plus the data delay, less the capture arrival and the check (8 ps of
+uncertainty and the library hold time). Runs b4 and b5 were added on the
+command line (``HOLD_SPLIT``) from their trial folders. For every layout the
+worst path equals the sign-off's within 0.03 ps, and the channel-input paths
+of the sign-off's hold report agree in reference, capture and slack (k3's
+report lists none, so there it is compared with the sign-off's slack table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reference register at FF
+     - Its early clock arrival
+     - Worst channel-input hold
+   * - k3
+     - ``u_merge.g_queue[1].entry[34]``
+     - 156.2 ps
+     - +15.9 ps
+   * - b3
+     - ``u_regs.u_request_sync.q``
+     - 158.2 ps
+     - +10.8 ps
+   * - b4
+     - ``u_store.g_ring[3].stage_data[109]``
+     - 160.0 ps
+     - +9.6 ps
+   * - b5
+     - ``g_channel[1].u_channel.g_entry[1].data_q[65]``
+     - 159.5 ps
+     - +4.2 ps
+
+The five worst channel-input paths of each layout at FF in functional mode,
+in ps, as ``make hold-split`` writes them (the last column counts LVT and
+SLVT cells among the data path's cells)::
+
+   layout  port                ref capture   data  check  slack  low-Vt cells
+   k3      ch0_rx_data[19]   156.2   180.1   55.7   15.9  +15.9  0 of 3
+   k3      ch3_rx_data[67]   156.2   178.4   53.6   15.3  +16.1  0 of 2
+   k3      ch3_rx_data[64]   156.2   178.0   54.6   15.5  +17.3  0 of 2
+   k3      ch1_rx_kind[0]    156.2   181.9   58.5   14.9  +17.8  0 of 3
+   k3      ch0_rx_data[64]   156.2   179.6   57.5   15.7  +18.5  0 of 3
+   b3      ch3_rx_data[64]   158.2   183.7   51.3   15.0  +10.8  0 of 1
+   b3      ch0_rx_data[4]    158.2   191.1   59.9   16.1  +11.0  0 of 3
+   b3      ch0_rx_data[71]   158.2   184.9   53.9   15.7  +11.5  0 of 2
+   b3      ch0_rx_data[60]   158.2   184.9   54.6   16.0  +11.9  0 of 3
+   b3      ch0_rx_data[21]   158.2   189.2   58.8   15.5  +12.3  0 of 3
+   b4      ch0_rx_data[14]   160.0   192.2   57.6   15.8   +9.6  0 of 3
+   b4      ch0_rx_data[5]    160.0   192.9   58.5   16.0   +9.7  0 of 3
+   b4      ch0_rx_data[1]    160.0   192.9   58.7   16.0   +9.8  0 of 3
+   b4      ch0_rx_data[56]   160.0   185.9   51.6   14.8  +10.9  0 of 2
+   b4      ch0_rx_data[22]   160.0   192.7   59.6   16.0  +10.9  0 of 3
+   b5      ch0_rx_data[13]   159.5   191.8   51.6   15.0   +4.2  0 of 2
+   b5      ch0_rx_data[11]   159.5   191.7   52.1   15.1   +4.8  0 of 2
+   b5      ch0_rx_data[27]   159.5   192.0   58.1   15.8   +9.7  0 of 3
+   b5      ch0_rx_data[0]    159.5   198.1   64.3   15.5  +10.2  0 of 3
+   b5      ch3_rx_data[49]   159.5   188.9   55.4   15.0  +11.0  0 of 3
+
+The reference explains none of the loss. It moved by 2.0 ps from k3 to b3,
+and by 1.8 and 1.3 ps more in b4 and b5, each time later, which launches the
+port data later and adds hold. The 6.6 ps between b3 and b5 lie on the
+capture side. b5's worst path, ``ch0_rx_data[13]``, has the same data delay
+as b3's worst (51.6 against 51.3 ps) and a reference 1.2 ps later, but its
+capture clock comes 8.2 ps later. The same port in b3 keeps +22.2 ps, with
+its register clocked at 189.2 ps behind an SLVT input buffer and three hold
+buffers (68.6 ps), where b5 has an RVT input buffer and one hold buffer. In b4
+the worst port, ``ch0_rx_data[14]``, is captured 2.5 ps later than in b3 with
+5.0 ps less data delay.
+
+Against k3, the new tree clocks the input registers of channels 0 and 3
+later (a mean of 185.3 and 185.1 ps in b3, up to 195.6 ps, against 182.7 and
+178.0 ps, over all 132 paths of each channel in the make's per-layout
+tables), while the reference arrives only 2.0 ps later. The data delay
+must cover the capture clock's lead over the reference, 25 to 33 ps on b3's
+five worst paths against 22 to 26 ps on k3's, and the paths that kept a
+short data path set the hold: b3's worst, ``ch3_rx_data[64]``, has its input
+buffer alone (51.3 ps), where k3 adds a hold buffer (54.6 ps). None of the 20
+paths holds an LVT or SLVT cell.
+
+So the 0.8 ps that b3 keeps over the goal is used by a later capture clock
+at these registers, an earlier clock at the reference register, or a faster
+input path (a larger or lower-threshold input buffer, a hold buffer taken
+out). Wire added on their input nets adds data delay and so adds hold, at
+the cost of setup, of which the channel inputs keep 34.3 ps or more at SS.
 
 Checks on the layout
 --------------------
@@ -274,8 +370,12 @@ Not met or not run
 
 - Hold at FF keeps 0.8 ps over its goal. Three further attempts at more hold
   (b2, b4, b5) did not get past the setup limit of the late-clocked channel
-  inputs or lost it to the sign-off's choice of reference register.
+  inputs, and b4 and b5 left late-clocked channel 0 registers with less data
+  delay than b3. Their reference registers, 1.8 and 1.3 ps later than b3's,
+  gave hold rather than took it.
 - The flow's hold estimate on the channel inputs read up to 10 ps above the
   sign-off in these runs; it was not brought closer.
-- ``make paths`` and ``make eco-paths`` were not run on this layout.
+- ``make paths`` and ``make eco-paths`` were not run on this layout. ``make
+  hold-split`` was, on this layout, k3, b4 and b5, at FF in functional mode
+  only.
 - No ECO was made on it. Its room for one is the figure above, not a trial.

@@ -264,6 +264,8 @@ names the 1.1 GHz grade.
     make eco-paths    # every endpoint that the revision's spares reach, before and after, after both sign-offs
                       # (REV=14: revision 1.3 against 1.4)
     make final REV=13-all   # the patched RTL through the whole flow, the all-layer reference
+    make hold-split GRADE=1250 REV=14-all   # channel-input hold at FF split into reference clock, capture
+                      # clock and data delay, base and level against their sign-offs (more: HOLD_SPLIT=NAME=DEF,SIGNOFF ...)
     make paths        # worst paths and port budgets, after a sign-off run
     make vt-mix       # logic cells by threshold voltage, leakage and power, after a sign-off run
     make hold-buffers # hold buffers of the routed netlist by the path they sit on
