@@ -18,6 +18,9 @@ export CDIST_VT_SETUP_MARGIN = 30
 # it left the channel data registers that the tree clocks late 3 to 9 ps
 # under their hold target, and the sign-off read +6.9 ps at FF (run b1).
 # Asking the input ports for more hold instead (8 ps, run b2) did not get
-# past the same setup limit.
+# past the same setup limit. Hold repair after global route still keeps the
+# 30 ps of SETUP_SLACK_MARGIN, since the lower margin holds inside the
+# post-tree script alone. In run b3 it stopped at +6.7 ps on the channel data
+# inputs, under its 16 ps target.
 export POST_CTS_TCL            = $(CDIST_ROOT)/flow/rev14/post_cts.tcl
 export CDIST_HOLD_SETUP_MARGIN = 24

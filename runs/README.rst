@@ -456,7 +456,7 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 0
      - 12,947.6 die
-     - `release 1.5 layout, hold repair keeps 24 ps of setup <b1-rev14-all-layer-1250.rst>`_
+     - `release 1.5 layout, hold repair after the tree keeps 24 ps of setup <b1-rev14-all-layer-1250.rst>`_
    * - b4, 1.25 GHz
      - sign-off slack
      - +31.2 (SS)
@@ -474,7 +474,7 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 0
      - 12,947.6 die
-     - `hold repair keeps 26 ps, port ask 6 ps <b1-rev14-all-layer-1250.rst>`_
+     - `hold repair after the tree keeps 26 ps, port ask 6 ps <b1-rev14-all-layer-1250.rst>`_
    * - v1.5 run of every released layout, both grades
      - release run
      - +26.5 and +24.6 (bases), +23.8 and +23.2 (1.3), +20.4 (1.4, 1.1 GHz), +33.3 (1.4, 1.25 GHz) (SS)

@@ -81,8 +81,11 @@ Run b2 asked the input ports for 8 ps more hold instead of 3
 short of its target, and the sign-off read +8.7 ps. Run b3 let hold repair
 after the tree keep 24 ps of setup instead of 30, in a post-tree script of the
 level's own (``flow/rev14/post_cts.tcl``, the grade's steps with
-``CDIST_HOLD_SETUP_MARGIN``). The repair then reached its target everywhere
-(16.0 ps by its estimate), and the sign-off gave +33.3 ps of setup and
+``CDIST_HOLD_SETUP_MARGIN``). That repair reached its target everywhere
+(16.0 ps by its estimate). The flow's hold repair after global route is not
+part of that script and still keeps the 30 ps of ``SETUP_SLACK_MARGIN``, so
+in run b3 it left the channel data inputs under its target again (section
+Hold repair at global route). The sign-off gave +33.3 ps of setup and
 +10.8 ps of hold. Runs b4 and b5 tried to buy more hold on top of that with a
 larger port ask, and both came out worse.
 
@@ -102,7 +105,7 @@ larger port ask, and both came out worse.
      - +33.1 ps
      - +8.7 ps
    * - b3
-     - b1, hold repair keeps 24 ps of setup
+     - b1, hold repair after the tree keeps 24 ps of setup
      - +33.3 ps
      - +10.8 ps
    * - b4
@@ -110,7 +113,7 @@ larger port ask, and both came out worse.
      - +31.2 ps
      - +9.6 ps
    * - b5
-     - b1, hold repair keeps 26 ps, port ask 6 ps
+     - b1, hold repair after the tree keeps 26 ps, port ask 6 ps
      - +29.7 ps
      - +4.2 ps
 
@@ -124,6 +127,91 @@ their hold on the capture side, on channel 0 registers that the tree clocks
 late and that kept less data delay than in b3 (section Hold of the channel
 inputs). Run b3 was built again from the committed settings and gave the
 same DEF byte for byte (SHA-256 ``2e82a65e...``).
+
+Hold repair at global route
+---------------------------
+
+Each repair keeps a margin of setup that its hold buffers may not cut into.
+In run b3 the setup repairs aim 30 ps over the check, hold repair after the
+tree keeps 24 ps, and hold repair after global route keeps 30 ps, because
+the flow runs it with the settings file's ``SETUP_SLACK_MARGIN`` and the
+post-tree script's lower margin ends with that script. Both hold repairs aim
+16 ps over the check. Their figures, by the flow's own estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair of run b3
+     - after the tree (``4_1_cts.log``)
+     - after global route (``5_1_grt.log``)
+   * - setup that it keeps
+     - 24 ps
+     - 30 ps
+   * - endpoints under 16 ps at the start, worst
+     - 1,801, -32.4 ps (``g_channel[3]``, ``rx_data_q[127]``)
+     - 511, -3.7 ps (a store macro's read address)
+   * - hold buffers inserted, cells resized
+     - 3,030, 103
+     - 690, 772
+   * - worst at the end
+     - +16.0 ps, target reached
+     - +6.7 ps (``g_channel[1]``, ``rx_data_q[81]``), target missed
+   * - endpoints under 16 ps at the last pass
+     - 0
+     - 4
+
+The wire estimate at global route and the setup repair before it took 511
+endpoints back under the target. The repair brought most of them to it, but
+it stalled on the channel data inputs: the worst stayed at +4.0 ps
+(``g_channel[0]``, ``rx_data_q[13]``) from its 9th pass to its 34th and
+ended at +6.7 ps::
+
+   repair_timing -setup_margin 30 -hold_margin 16 -repair_tns 100 -verbose
+   [INFO RSZ-0046] Found 511 endpoints with hold violations.
+           9 |     197 |     283 |            0 |    +0.3% |   4.042 |   0.000 | g_channel\[0\].u_channel.rx_data_q\[13\]$_DFF_P_/D
+       final |     772 |     690 |            0 |    +0.7% |   6.703 |   0.000 | g_channel\[1\].u_channel.rx_data_q\[81\]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+           0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   29.004 |       -1.0 |      2 | g_channel\[0\].u_channel.rx_data_q\[17\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 4 endpoints with hold violations.
+
+The log gives no reason for each endpoint, but the setup pass that follows
+shows the limit. Two endpoints stood under the 30 ps that this repair keeps,
+the worst a channel data register at 29.0 ps (``g_channel[0]``,
+``rx_data_q[17]``), and the three hold passes after it found 24, 4 and 4
+endpoints under the target and only resized cells, inserting no buffer. A
+hold buffer on those paths would have cut their setup further under the
+margin, which the repair does not allow, so it refused them. The sign-off
+gave the channel inputs +10.8 ps of hold at FF and 34.3 ps or more of setup
+at SS.
+
+Setup repair sped some of these paths with low-threshold cells. On the 528
+paths from the channel inputs of the routed layout, ``make hold-split``
+finds 78 LVT and SLVT cells on 77 paths, 38 input buffers and 40 buffers
+that repair put on the port nets, against a single LVT cell in run k3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells on the channel-input paths
+     - LVT
+     - SLVT
+     - Paths with either
+   * - k3
+     - 1,843
+     - 1
+     - 0
+     - 1
+   * - b3
+     - 1,833
+     - 46
+     - 32
+     - 77
+
+None of them sits on the five worst hold paths, which are RVT throughout
+(section Hold of the channel inputs). Each of the 77 paths also carries two
+to four hold buffers and keeps +17.2 ps or more, as ``ch0_rx_data[13]``,
+whose SLVT input buffer comes with three hold buffers and +22.2 ps.
 
 Against the grade's release layouts
 -----------------------------------
