@@ -375,7 +375,9 @@ result.
        configurations. Its record names commit 47b19da, which holds it.
      - the release run of release 1.5, with every configuration at SIGNOFF
        PASS and its release bar passed
-     - see the release 1.5 record
+     - passes (release run of commit 7b58654, ``runs/v1.5-release.rst``:
+       ``make signoff-1250`` signs off the all-layer layout, and all eight
+       configurations pass their release bars)
    * - R29
      - Closing the new layout by changing the grade's settings or scripts
        would re-place the released 1.25 GHz layouts, which would then no
@@ -385,7 +387,8 @@ result.
        (``flow/config_1250_rev14.mk``) and hooks of its own
        (``flow/rev14/``). No input of a released layout changes.
      - the release run, which compares every released DEF's hash
-     - see the release 1.5 record
+     - passes (release run of commit 7b58654, ``runs/v1.5-release.rst``:
+       every released DEF byte for byte, k3 and e4 included)
    * - R30
      - A new clock tree and power grid move ``clk_core``'s insertion delay
        and the top-level straps that the top was built against.

@@ -1399,9 +1399,11 @@ record of runs b1 to b5 gives the closure, the worst paths and this split.
 
 In this layout the revision registers are ordinary scan flip-flops, so
 ``make scan-decode`` and the reset of the spare flip-flops during shift
-belong to the metal-only layouts alone. Scan tests the push set, the
-CRC-domain enables and the space test here, as it tests the rest of the core
-logic.
+belong to the metal-only layouts alone. The shift reaches the 33 revision
+registers, the push and skip registers among them, like any other core flop,
+but no run makes or grades a tester pattern for the push set, the
+CRC-domain enables or the space test, nor for any other logic of the block
+(verification plan, section Revision 1.4 on every layer at 1.25 GHz).
 
 Release 1.2 trials
 ~~~~~~~~~~~~~~~~~~
