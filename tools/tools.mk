@@ -39,6 +39,21 @@ checked_sim = { rm -f $(3); timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim -f $(1) -
 	elif [ -z "$$verdict" ]; then echo "$(2): no $(4) verdict in $(3)"; fi; \
 	[ $$status -eq 0 ] && [ "$$verdict" = "$(4) PASS" ]; }
 
+# a self-checking run that must fail: the simulator ends normally and the verdict line reads "$(4) FAIL",
+# with the arguments of checked_sim. A time-out, a crash or a missing verdict line is not that failure.
+checked_sim_fails = { rm -f $(3); timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(5) > $(3) 2>&1; status=$$?; \
+	tail -n 5 $(3); verdict=$$(grep -E '^$(4) (PASS|FAIL)$$' $(3) | tail -n 1); \
+	if [ $$status -eq 124 ]; then echo "$(2): stopped after $(SIM_TIME_LIMIT) s"; \
+	elif [ $$status -ne 0 ]; then echo "$(2): the simulator ended with status $$status"; \
+	elif [ -z "$$verdict" ]; then echo "$(2): no $(4) verdict in $(3)"; \
+	elif [ "$$verdict" != "$(4) FAIL" ]; then echo "$(2): $(3) ends $$verdict where a failure was expected"; fi; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "$(4) FAIL" ]; }
+
+# simulate_template with the thread cap and time limit of checked_sim
+checked_simulate_template = timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim -f {files} --top {top} --seed 1 \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps {plusargs}
+
 # scan shift through a netlist, cell models without timing: $(1) file list, $(2) top,
 # $(3) folder of the generated includes, $(4) log
 scan_sim = $(call checked_sim,$(1),$(2),$(4),SCAN,-nospecify +incdir+$(3))
