@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Prints a file list of a design description: rtl or bench.
+"""Prints a file list of a design description (rtl or bench), or its bench runs a line each.
 
-design_files.py [rtl|bench] [DESIGN.json]   (default: rtl of design.json)
+design_files.py [rtl|bench|runs] [DESIGN.json]   (default: rtl of design.json)
 """
 import json
 import sys
@@ -12,6 +12,8 @@ if kind == "rtl":
     files = design["files"]
 elif kind == "bench":
     files = design["bench"]["files"]
+elif kind == "runs":
+    files = design["bench"]["plusargs"]
 else:
     sys.exit(f"unknown list {kind}")
 print("\n".join(files))
