@@ -40,3 +40,27 @@ compact-bench: compact-src
 	printf '%s\n' $(SIM_MODELS) $(COMPACT_RTL) $(COMPACT_BENCH) > $(COMPACT_SIM)/files.f
 	$(call compact_bench_runs,$(COMPACT_SIM),$(COMPACT_SIM)/files.f)
 	grep "^FIGURE" $(COMPACT_SIM)/test-workload.log
+
+# The stall run at depth 4 counts on the bench's FIFO depth line. A copy with
+# only the RTL half of the compact patch, whose bench still expects eight
+# entries, must fail it on the four flits that it still expects at die 2; the
+# derivative's own copy must pass it.
+.PHONY: compact-depth-check
+COMPACT_DEPTH     := $(BUILD)/compact/depth_check
+COMPACT_DEPTH_RUN := +test=stall +seed=2
+compact-depth-check: compact-src
+	rm -rf $(COMPACT_DEPTH) && mkdir -p $(COMPACT_DEPTH)/src
+	cp -r rtl tb model $(COMPACT_DEPTH)/src/
+	for patch in $(REV13_PATCH) $(REV14_PATCH); do \
+	  patch -d $(COMPACT_DEPTH)/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	awk '/^diff / { keep = ($$NF ~ /^b\/rtl\//) } keep' $(COMPACT_PATCH) > $(COMPACT_DEPTH)/rtl_only.patch
+	patch -d $(COMPACT_DEPTH)/src -p1 --no-backup-if-mismatch --quiet < $(COMPACT_DEPTH)/rtl_only.patch
+	grep -q "^  parameter int SKID_DEPTH = 4$$" $(COMPACT_DEPTH)/src/rtl/cdist.sv
+	grep -q "^  localparam int CHANNEL_FIFO_DEPTH = 8;$$" $(COMPACT_DEPTH)/src/tb/cdist_tb.sv
+	printf '%s\n' $(SIM_MODELS) $(subst $(COMPACT_SRC)/,$(COMPACT_DEPTH)/src/,$(COMPACT_RTL) $(COMPACT_BENCH)) > $(COMPACT_DEPTH)/files.f
+	@echo "compact-depth-check: $(COMPACT_DEPTH_RUN) must fail with the bench expecting eight entries"
+	$(call checked_sim_fails,$(COMPACT_DEPTH)/files.f,cdist_tb,$(COMPACT_DEPTH)/bench8.log,BENCH,$(COMPACT_DEPTH_RUN))
+	grep -m 1 "^ERROR" $(COMPACT_DEPTH)/bench8.log | grep "traffic did not drain: .* flits 0 0 4 0,"
+	@echo "compact-depth-check: $(COMPACT_DEPTH_RUN) must pass with the compact patch whole"
+	printf '%s\n' $(SIM_MODELS) $(COMPACT_RTL) $(COMPACT_BENCH) > $(COMPACT_DEPTH)/files4.f
+	$(call checked_sim,$(COMPACT_DEPTH)/files4.f,cdist_tb,$(COMPACT_DEPTH)/bench4.log,BENCH,$(COMPACT_DEPTH_RUN))
