@@ -64,3 +64,26 @@ compact-depth-check: compact-src
 	@echo "compact-depth-check: $(COMPACT_DEPTH_RUN) must pass with the compact patch whole"
 	printf '%s\n' $(SIM_MODELS) $(COMPACT_RTL) $(COMPACT_BENCH) > $(COMPACT_DEPTH)/files4.f
 	$(call checked_sim,$(COMPACT_DEPTH)/files4.f,cdist_tb,$(COMPACT_DEPTH)/bench4.log,BENCH,$(COMPACT_DEPTH_RUN))
+
+# The twelve runs on the derivative's synthesized netlist, with the kit's cell
+# models and no delays. The netlist with ch0_tx_valid cut from its driver
+# (tests/cases/gatesim_cut_output.sed) must fail the workload run first.
+.PHONY: compact-gatesim-synth
+COMPACT_GATESIM := $(BUILD)/compact/gatesim_synth
+COMPACT_NETLIST := $(BUILD)/cdist_compact/synth/cdist.v
+compact-gatesim-synth: compact-src
+	$(MAKE) --no-print-directory REV=compact synth
+	$(call need_netlist,$(COMPACT_NETLIST))
+	$(cell_models)
+	rm -rf $(COMPACT_GATESIM) && mkdir -p $(COMPACT_GATESIM)/cut
+	sed -f tests/cases/gatesim_cut_output.sed $(COMPACT_NETLIST) > $(COMPACT_GATESIM)/cut/cdist.v
+	! cmp -s $(COMPACT_NETLIST) $(COMPACT_GATESIM)/cut/cdist.v
+	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(COMPACT_GATESIM)/cut/cdist.v $(COMPACT_BENCH); } \
+	  > $(COMPACT_GATESIM)/cut/files.f
+	@echo "compact-gatesim-synth: the netlist with ch0_tx_valid cut must fail the workload run"
+	$(call checked_sim_fails,$(COMPACT_GATESIM)/cut/files.f,cdist_tb,$(COMPACT_GATESIM)/cut/workload.log,BENCH,-nospecify +test=workload)
+	grep -m 1 "^ERROR" $(COMPACT_GATESIM)/cut/workload.log | grep "tx_valid 000z"
+	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(COMPACT_NETLIST) $(COMPACT_BENCH); } \
+	  > $(COMPACT_GATESIM)/files.f
+	$(call compact_bench_runs,$(COMPACT_GATESIM),$(COMPACT_GATESIM)/files.f,-nospecify)
+	grep "^FIGURE" $(COMPACT_GATESIM)/test-workload.log
