@@ -87,3 +87,29 @@ compact-gatesim-synth: compact-src
 	  > $(COMPACT_GATESIM)/files.f
 	$(call compact_bench_runs,$(COMPACT_GATESIM),$(COMPACT_GATESIM)/files.f,-nospecify)
 	grep "^FIGURE" $(COMPACT_GATESIM)/test-workload.log
+
+# Revision 1.4's mutants and the FIFO mutants at depth 4 on the derivative's
+# copy (tests/cases/compact_fifo_mutants.txt), each of which must fail a run.
+# The runner first reports a mutant that changes nothing as a survivor. A
+# mutant counts as caught only where a run of the bench ended BENCH FAIL, so
+# that one that does not build (tests/cases/compact_mutant_unbuilt.txt) is
+# never taken for a catch.
+.PHONY: compact-mutants
+COMPACT_MUTANTS = python3 scripts/rev13_mutants.py --src $(COMPACT_SRC) --design $(COMPACT_JSON) \
+                  --models $(SIM_MODELS) --simulate "$(checked_simulate_template)"
+# the catches of a runner's log $(1) whose --out folder is $(2)
+compact_catches = awk '$$1 == "CAUGHT" { print $$2 }' $(1) | while read -r mutant; do \
+	grep -qx "BENCH FAIL" $(2)/$$mutant/*.log || { echo "$$mutant: caught without a run that ended BENCH FAIL"; exit 1; }; done
+COMPACT_MUTANT_LISTS := fixes:tests/cases/die_enable_fixes_mutants.txt fifo:tests/cases/compact_fifo_mutants.txt
+compact-mutants: compact-src
+	mkdir -p $(BUILD)/compact
+	! $(COMPACT_MUTANTS) tests/cases/die_enable_mutant_null.txt --out $(BUILD)/compact/mutant_null > $(BUILD)/compact/mutant_null.log 2>&1
+	grep "^SURVIVED m2 nothing but a space" $(BUILD)/compact/mutant_null.log
+	! { $(COMPACT_MUTANTS) tests/cases/compact_mutant_unbuilt.txt --out $(BUILD)/compact/mutant_unbuilt > $(BUILD)/compact/mutant_unbuilt.log 2>&1 && \
+	    $(call compact_catches,$(BUILD)/compact/mutant_unbuilt.log,$(BUILD)/compact/mutant_unbuilt) >> $(BUILD)/compact/mutant_unbuilt.log 2>&1; }
+	grep -E "^m2: caught without a run that ended BENCH FAIL|[1-9][0-9]* not made" $(BUILD)/compact/mutant_unbuilt.log
+	failed=0; for entry in $(COMPACT_MUTANT_LISTS); do \
+	  name=$${entry%%:*}; list=$${entry#*:}; \
+	  $(COMPACT_MUTANTS) $$list --out $(BUILD)/compact/mutants_$$name | tee $(BUILD)/compact/mutants_$$name.log || failed=1; \
+	  $(call compact_catches,$(BUILD)/compact/mutants_$$name.log,$(BUILD)/compact/mutants_$$name) || failed=1; \
+	done; [ $$failed -eq 0 ]
