@@ -50,6 +50,13 @@ step rev14-function signoff run signoff/cdist_eco14.toml --only design,bench,cov
 step rev14-mutants make rev14-mutants
 step eco14-config signoff validate signoff/cdist_eco14.toml
 
+# the compact derivative at SKID_DEPTH 4: every bench run on its RTL, the
+# stall run failing without the bench's depth line, and its mutants
+step compact-src make compact-src
+step compact-bench make compact-bench
+step compact-depth-check make compact-depth-check
+step compact-mutants make compact-mutants
+
 # the 1.25 GHz grade, from the same checkout into its own build folder
 step function-1250 signoff run signoff/cdist_1250.toml --only design,bench --out build/signoff/ci-function-1250
 step place-1250 make place-1250
