@@ -575,6 +575,226 @@ metal-only layouts above does not arise: scan reaches the push set, the
 CRC-domain enables and the space test like the rest of the core logic. As for
 every layout, no run makes or grades a tester pattern.
 
+Compact derivative at SKID_DEPTH 4
+----------------------------------
+
+The compact derivative (level ``cdist_compact``) is revision 1.4 with the
+default ``SKID_DEPTH`` of ``cdist`` set to 4, so each channel's skid FIFO
+holds four flits where the released levels hold eight. Its RTL, bench and
+model are the copy that ``make compact-src`` makes, in which
+``eco/compact.patch`` changes only that default and the bench's
+``CHANNEL_FIFO_DEPTH``. The bench still instantiates ``cdist`` with its
+default, so it runs the block at depth 4 without overriding a parameter. The
+phases of ``stall`` that fill a channel whose die holds its credits count the
+flits that the channel can take from ``CHANNEL_FIFO_DEPTH``. Every other
+check is revision 1.4's.
+
+Every run passes at depth 4, on the RTL and on the netlist that ``make
+synth REV=compact`` writes. ``make compact-bench`` runs the bench on the RTL
+in the four-state simulator, and ``make compact-gatesim-synth`` runs it on the
+netlist with the kit's cell models, without delays and from an unknown start.
+The sign-off's ``bench`` and ``gatesim`` checks run the same twelve runs in
+Verilator (``signoff run signoff/cdist_compact.toml --only design,bench`` and
+``--only gatesim``), the netlist from three random starts and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Netlist
+     - Sign-off, RTL
+     - Sign-off, netlist
+   * - ``workload``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``broadcast +seed=1``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``stall +seed=2``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``header``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``crc``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``rx_faults``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``rb_long``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``core_reset +seed=3``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``apb_reset``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``reset_random +seed=4``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``regs``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - ``random +seed=5``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+
+The sign-off's ``gatesim`` check itself fails until the derivative is
+routed, because it also runs the bench on the final netlist and there is no
+``build/cdist_compact/final/cdist.def`` yet. Its twelve items on the
+synthesized netlist pass, and that is all the last column claims.
+
+The workload run prints the same figures on the RTL and on the netlist, and
+the sign-off's ``bench`` check reads the same three. The depth-8 column is
+the workload run of revision 1.4's own copy (``build/rev14/src``) in the
+four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Depth 4
+     - Depth 8 (revision 1.4)
+     - Limit
+   * - ``write_cycles_per_frame``
+     - 16.00
+     - 16.00
+     - 16
+   * - ``readback_cycles_per_frame``
+     - 16.00
+     - 16.00
+     - 16
+   * - ``ingress_to_flit_cycles``
+     - 4
+     - 4
+     - 6
+
+Note that these figures say little about the depth. The workload's dies
+return credits fast enough that the run counts one credit or queue stall
+cycle at either depth, so the skid FIFO is hardly used, and the write figure
+sits exactly on its limit at both depths.
+
+Depth check
+~~~~~~~~~~~
+
+``make compact-depth-check`` shows that the bench's depth line is needed. It
+builds a copy with only the RTL half of ``eco/compact.patch``, so that the
+block runs at depth 4 while the bench still expects eight entries, and runs
+``stall +seed=2`` on it. That run must end with ``BENCH FAIL``, and its first
+error must be ``traffic did not drain`` with four flits still due at die 2,
+the four entries that the bench expected the full channel to hold::
+
+   ERROR cycle 85333: traffic did not drain: front end 0, framing FRAMING_HEADER, flits 0 0 4 0, ...
+
+A time-out or a crash of the simulator fails the target, and is never taken
+for the expected failure. The same run on the derivative's copy must then
+pass.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's coverage and mutant checks pass on the derivative's copy
+(``signoff run signoff/cdist_compact.toml --only coverage`` and ``--only
+mutants``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Depth 4
+     - Bar
+   * - lines
+     - 98.94 % (655 of 662)
+     - 90 %
+   * - branches
+     - 99.03 % (306 of 309)
+     - 90 %
+   * - mutants over all modules
+     - 29 of 30 (96.7 %)
+     - 26 of 30
+   * - mutants in control logic
+     - 20 of 20 (100 %)
+     - 14 of 20
+
+The lines and branches left are three arms of the APB slave's state machine:
+a core reset while a transfer is pending, the acknowledge still high there,
+and the default state. The one surviving mutant is the merge's command-open
+term, the same one that the check lists on revision 1.4 at 1.25 GHz and that
+no port can show (section Not covered). One more mutant was proved
+equivalent and replaced.
+
+``make compact-mutants`` runs revision 1.4's 42 mutants on the derivative's
+copy and nine mutants of the channel's skid FIFO at depth 4
+(``tests/cases/compact_fifo_mutants.txt``), after the null mutant, and all 51
+are caught. A mutant counts as caught only when a run ended ``BENCH FAIL``,
+so that one that does not build is never taken for a catch. Each FIFO mutant
+is first caught by ``stall +seed=2``. A one-off run of every FIFO mutant
+through all twelve runs found these runs failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO mutant
+     - Runs that fail
+   * - write or read pointer wraps one entry early
+     - ``stall``, ``core_reset``, ``reset_random``, ``random``
+   * - write or read pointer wraps to entry 1
+     - ``stall``, ``core_reset``, ``reset_random``, ``random``
+   * - full count one high
+     - ``stall``, ``core_reset``, ``reset_random``
+   * - space test one entry late, or from the count a cycle late
+     - ``stall``, ``core_reset``, ``reset_random``
+   * - full count one low, or space test one entry early
+     - ``stall``
+
+The last row holds the mutants that make the FIFO three entries deep. They
+lose no flit and break no order, and only the ``stall`` phases that count on
+``CHANNEL_FIFO_DEPTH`` see them. A pointer that skips its wrap test has no
+mutant, because at depth 4 the two-bit pointer wraps by itself.
+
+Models at depth 4
+~~~~~~~~~~~~~~~~~
+
+The protocol models hold the skid FIFO at ``SKID_DEPTH`` = 2 (protocol
+models, section Issue pipeline model). Their space rule is written for any
+depth, and two entries are the smallest depth that keeps one beat a cycle,
+so the models cover the derivative's rules but not its depth.
+
+A one-off run of revision 1.4's issue-pipeline model with ``SKID_DEPTH`` =
+4, in a copy of the model that is not kept, on four threads and with a limit
+of 20 minutes, did not finish. The limit stopped it after 35.5 million
+states, against 3.6 million for the whole state space at depth 2, and no
+error had been found up to then. That run proves nothing, so the depth-4 model
+is not part of ``make model-rev14``, and the derivative's depth is judged by
+the bench and its mutants alone.
+
 Running
 -------
 
@@ -598,7 +818,8 @@ Not covered
   bench can't place an APB write on a chosen core cycle.
 * A readback header taking a slot in the cycle after a command ends, and the
   ``PACKETS`` count wrapping.
-* ``SKID_DEPTH`` other than its default, which the bench never overrides.
+* ``SKID_DEPTH`` other than the default of each level (8, and 4 in the
+  compact derivative), which the bench never overrides.
 * Scan shift, which has its own simulation, and the findings that the bench
   can't see: R9 (clock slew at the macro clock pins) and R10 (instance
   count).
