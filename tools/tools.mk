@@ -54,6 +54,10 @@ checked_sim_fails = { rm -f $(3); timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim -f 
 checked_simulate_template = timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim -f {files} --top {top} --seed 1 \
 	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps {plusargs}
 
+# the same two on a netlist, cell models without timing
+checked_netlist_sim       = $(call checked_sim,$(1),$(2),$(3),$(4),-nospecify $(5))
+checked_netlist_sim_fails = $(call checked_sim_fails,$(1),$(2),$(3),$(4),-nospecify $(5))
+
 # scan shift through a netlist, cell models without timing: $(1) file list, $(2) top,
 # $(3) folder of the generated includes, $(4) log
 scan_sim = $(call checked_sim,$(1),$(2),$(4),SCAN,-nospecify +incdir+$(3))
