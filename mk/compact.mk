@@ -18,14 +18,14 @@ compact-src:
 COMPACT_RTL   = $(shell python3 scripts/design_files.py rtl $(COMPACT_JSON))
 COMPACT_BENCH = $(shell python3 scripts/design_files.py bench $(COMPACT_JSON))
 
-# every run of the derivative's bench: $(1) folder, $(2) file list, $(3) more
-# simulator options. Each run's verdict and time go to $(1)/verdicts.txt, and
+# every run of the derivative's bench: $(1) folder, $(2) file list, $(3) the
+# checked run's recipe (checked_sim, or checked_netlist_sim on a netlist). Each run's verdict and time go to $(1)/verdicts.txt, and
 # one failed run fails the whole. The simulator gets no standard input, so that
 # it can't eat the list of runs.
 compact_bench_runs = rm -f $(1)/verdicts.txt; failed=0; \
 	while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); start=$$(date +%s.%N); \
-	  if { $(call checked_sim,$(2),cdist_tb,$(1)/$$name.log,BENCH,$(3) $$run); } < /dev/null > $(1)/$$name.verdict 2>&1; \
+	  if { $(call $(3),$(2),cdist_tb,$(1)/$$name.log,BENCH,$$run); } < /dev/null > $(1)/$$name.verdict 2>&1; \
 	  then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); tail -3 $(1)/$$name.verdict; fi; \
 	  awk -v run="$$run" -v verdict=$$verdict -v start=$$start -v end=$$(date +%s.%N) \
 	    'BEGIN { printf "%-26s %s %5.1f s\n", run, verdict, end - start }' | tee -a $(1)/verdicts.txt; \
@@ -38,7 +38,7 @@ COMPACT_SIM := $(BUILD)/compact/sim
 compact-bench: compact-src
 	mkdir -p $(COMPACT_SIM)
 	printf '%s\n' $(SIM_MODELS) $(COMPACT_RTL) $(COMPACT_BENCH) > $(COMPACT_SIM)/files.f
-	$(call compact_bench_runs,$(COMPACT_SIM),$(COMPACT_SIM)/files.f)
+	$(call compact_bench_runs,$(COMPACT_SIM),$(COMPACT_SIM)/files.f,checked_sim)
 	grep "^FIGURE" $(COMPACT_SIM)/test-workload.log
 
 # The stall run at depth 4 counts on the bench's FIFO depth line. A copy with
@@ -81,11 +81,11 @@ compact-gatesim-synth: compact-src
 	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(COMPACT_GATESIM)/cut/cdist.v $(COMPACT_BENCH); } \
 	  > $(COMPACT_GATESIM)/cut/files.f
 	@echo "compact-gatesim-synth: the netlist with ch0_tx_valid cut must fail the workload run"
-	$(call checked_sim_fails,$(COMPACT_GATESIM)/cut/files.f,cdist_tb,$(COMPACT_GATESIM)/cut/workload.log,BENCH,-nospecify +test=workload)
+	$(call checked_netlist_sim_fails,$(COMPACT_GATESIM)/cut/files.f,cdist_tb,$(COMPACT_GATESIM)/cut/workload.log,BENCH,+test=workload)
 	grep -m 1 "^ERROR" $(COMPACT_GATESIM)/cut/workload.log | grep "tx_valid 000z"
 	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(COMPACT_NETLIST) $(COMPACT_BENCH); } \
 	  > $(COMPACT_GATESIM)/files.f
-	$(call compact_bench_runs,$(COMPACT_GATESIM),$(COMPACT_GATESIM)/files.f,-nospecify)
+	$(call compact_bench_runs,$(COMPACT_GATESIM),$(COMPACT_GATESIM)/files.f,checked_netlist_sim)
 	grep "^FIGURE" $(COMPACT_GATESIM)/test-workload.log
 
 # Revision 1.4's mutants and the FIFO mutants at depth 4 on the derivative's
