@@ -78,6 +78,18 @@ step equivalence-rev14-1250 make equivalence GRADE=1250 REV=14-all
 step early-rev14-1250 make early GRADE=1250 REV=14-all
 step rev14-config-1250 signoff validate signoff/cdist_1250_rev14.toml
 
+# the compact derivative on its own outline, into its own folder: the
+# sign-off's function checks, the bench on its synthesized netlist, placement
+step compact-function signoff run signoff/cdist_compact.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-compact
+step compact-gatesim-synth make compact-gatesim-synth
+step place-compact make compact-place
+step check-place-compact make compact-check-place
+step check-floorplan-compact make compact-check-floorplan FLOORPLAN_DEF=build/cdist_compact/place/cdist.def
+step check-cells-compact make compact-check-cells-place
+step equivalence-compact make compact-equivalence
+step early-compact make compact-early
+step compact-config signoff validate signoff/cdist_compact.toml
+
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
