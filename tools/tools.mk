@@ -6,6 +6,7 @@ LAYOUT_TOOL      ?= $(shell command -v laypnr)
 SIMULATOR        ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 TOOL_THREADS     ?= 8
+SIM_THREADS      ?= 4
 
 # synthesis: $(1) output folder, $(2) restricted library folder, $(3) SDC, $(4) file list
 synthesize = mkdir -p $(1) && { $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; }; } && { grep -E "FLOW-040|FLOW-044|FLOW-046" $(1)/synth.log || true; }
@@ -22,14 +23,15 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS) $(1)
 
 # one simulator run as a command, with {files}, {top} and {plusargs} for a script to fill in
-simulate_template = $(SIMULATOR) sim -f {files} --top {top} --seed 1 {plusargs}
+simulate_template = $(SIMULATOR) sim -f {files} --top {top} --seed 1 \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) {plusargs}
 
 # simulation: $(1) file list, $(2) top, $(3) plusargs, $(4) log
-simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); exit $$status
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); exit $$status
 
 # a self-checking run whose verdict line must read "$(4) PASS": $(1) file list, $(2) top, $(3) log,
 # $(4) verdict word, $(5) more options. A time-out, a crash or a missing verdict line fails the run.
-SIM_THREADS    ?= 4
 SIM_TIME_LIMIT ?= 600
 checked_sim = { rm -f $(3); timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 \
 	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(5) > $(3) 2>&1; status=$$?; \
