@@ -36,7 +36,8 @@ rev13-sim: rev13-src
 # mutant that changes nothing as a survivor
 .PHONY: rev13-mutants
 REV13_MUTANTS = python3 scripts/rev13_mutants.py --src $(REV13_SRC) --design eco/design.json \
-                --models $(SIM_MODELS) --simulate "$(simulate_template)"
+                --models $(SIM_MODELS) --simulate "$(simulate_template)" \
+                --time-limit $(SIM_TIME_LIMIT)
 rev13-mutants: rev13-src
 	mkdir -p $(BUILD)/rev13
 	! $(REV13_MUTANTS) tests/cases/die_enable_mutant_null.txt --out $(BUILD)/rev13/mutant_null > $(BUILD)/rev13/mutant_null.log 2>&1

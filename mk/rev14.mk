@@ -36,7 +36,8 @@ rev14-sim:
 # run (tests/cases/die_enable_fixes_mutants.txt); the runner first reports a
 # mutant that changes nothing as a survivor
 REV14_MUTANTS = python3 scripts/rev13_mutants.py --src $(REV14_SRC) --design eco/design14.json \
-                --models $(SIM_MODELS) --simulate "$(simulate_template)"
+                --models $(SIM_MODELS) --simulate "$(simulate_template)" \
+                --time-limit $(SIM_TIME_LIMIT)
 rev14-mutants: rev14-src
 	mkdir -p $(BUILD)/rev14
 	! $(REV14_MUTANTS) tests/cases/die_enable_mutant_null.txt --out $(BUILD)/rev14/mutant_null > $(BUILD)/rev14/mutant_null.log 2>&1
