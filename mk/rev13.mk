@@ -33,7 +33,8 @@ rev13-sim: rev13-src
 
 # the patched bench on mutants of the revision's new logic, each of which must
 # fail a run (tests/cases/die_enable_mutants.txt); the runner first reports a
-# mutant that changes nothing as a survivor
+# mutant that changes nothing as a survivor and one that does not compile as
+# not made
 .PHONY: rev13-mutants
 REV13_MUTANTS = python3 scripts/rev13_mutants.py --src $(REV13_SRC) --design eco/design.json \
                 --models $(SIM_MODELS) --simulate "$(simulate_template)" \
@@ -42,4 +43,6 @@ rev13-mutants: rev13-src
 	mkdir -p $(BUILD)/rev13
 	! $(REV13_MUTANTS) tests/cases/die_enable_mutant_null.txt --out $(BUILD)/rev13/mutant_null > $(BUILD)/rev13/mutant_null.log 2>&1
 	grep "^SURVIVED m2 nothing but a space" $(BUILD)/rev13/mutant_null.log
+	! $(REV13_MUTANTS) tests/cases/die_enable_mutant_no_build.txt --out $(BUILD)/rev13/mutant_no_build > $(BUILD)/rev13/mutant_no_build.log 2>&1
+	grep "^NOT MADE m2 a register file that does not compile" $(BUILD)/rev13/mutant_no_build.log
 	$(REV13_MUTANTS) tests/cases/die_enable_mutants.txt --out $(BUILD)/rev13/mutants

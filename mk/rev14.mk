@@ -34,7 +34,8 @@ rev14-sim:
 
 # the revision's bench on mutants of its new logic, each of which must fail a
 # run (tests/cases/die_enable_fixes_mutants.txt); the runner first reports a
-# mutant that changes nothing as a survivor
+# mutant that changes nothing as a survivor and one that does not compile as
+# not made
 REV14_MUTANTS = python3 scripts/rev13_mutants.py --src $(REV14_SRC) --design eco/design14.json \
                 --models $(SIM_MODELS) --simulate "$(simulate_template)" \
                 --time-limit $(SIM_TIME_LIMIT)
@@ -42,4 +43,6 @@ rev14-mutants: rev14-src
 	mkdir -p $(BUILD)/rev14
 	! $(REV14_MUTANTS) tests/cases/die_enable_mutant_null.txt --out $(BUILD)/rev14/mutant_null > $(BUILD)/rev14/mutant_null.log 2>&1
 	grep "^SURVIVED m2 nothing but a space" $(BUILD)/rev14/mutant_null.log
+	! $(REV14_MUTANTS) tests/cases/die_enable_mutant_no_build.txt --out $(BUILD)/rev14/mutant_no_build > $(BUILD)/rev14/mutant_no_build.log 2>&1
+	grep "^NOT MADE m2 a register file that does not compile" $(BUILD)/rev14/mutant_no_build.log
 	$(REV14_MUTANTS) tests/cases/die_enable_fixes_mutants.txt --out $(BUILD)/rev14/mutants
