@@ -467,9 +467,14 @@ each grade's routed netlist as well.
        A die disabled with all its frames in its ring still gives a whole
        readback, and a die cut short while its readback is queued is aborted
        when the merge reaches it. R26: die 1 set again as the merge reaches
-       its empty ring, in 16 trials a cycle apart, each ending with no abort,
-       with an abort and nothing sent to die 1, or with an abort and the
-       header of the readback that the abort lets out sent to die 1 alone.
+       its empty ring, in 16 trials that each release the output one cycle
+       later against the write. The trials must end first with an abort and
+       nothing sent to die 1, then with an abort and the header of the
+       readback that the abort lets out sent to die 1 alone, then with no
+       abort, each at least once. At most three may send the header,
+       because a bit set again still brings the abort only when the write
+       lands in one of three cycles (interface specification, section Die
+       enable, revision 1.4).
    * - ``crc``
      - R21: 22 trials of the disabling write, one cycle apart, across
        the last beats of a packet, four with bad trailers. Every end flit
@@ -479,12 +484,23 @@ each grade's routed netlist as well.
        enable bit is set again, and is cleared by a core reset. ``ID`` reads
        0x43440003.
 
-``make rev14-mutants`` runs 42 mutants of the revision's new logic, each of
-which a run of the bench must fail, after a null mutant that must survive.
-All 42 are caught. Some mutants survive every run and are left out of that
-list on purpose. The reset values of the header, end, going-on, dropped and
-usable bits and of the merge's wait flag are written again in the first
-cycle after a reset, before any beat or readback uses them. The scan terms
+``make rev14-mutants`` runs 43 mutants of the revision's new logic, each of
+which a run of the bench must fail. A mutant is caught only by a run that
+reaches the bench and fails it, so the log must end with the bench's FAIL
+verdict after one of its ``ERROR`` lines. A build or elaboration error, a
+crash, a run stopped at the time limit or a log with no verdict leaves the
+mutant not made, and the runner then fails as it does on a survivor. Before
+the list, the runner must report a null mutant, which changes only a space,
+as a survivor, and a mutant with a syntax error in the register file as not
+made. ``make rev13-mutants`` runs revision 1.3's 17 mutants the same way.
+All 43 are caught, and so are the 17 of revision 1.3 (both on commit
+ef452b3). The table at the end of this section gives the run and the
+message that caught each one.
+
+Some mutants survive every run and are left out of the list on purpose.
+The reset values of the header, end, going-on, dropped and usable bits and
+of the merge's wait flag are written again in the first cycle after a
+reset, before any beat or readback uses them. The scan terms
 of the resets show only in the scan test below. Dropping the load term of
 the end-beat issue is redundant with the other terms.
 
@@ -519,6 +535,251 @@ of them lands on the cycle of the issue. With that bench the sign-off's
 mutant check on revision 1.4 at 1.25 GHz (``--only mutants``) lists only the
 merge's command-open survivor, one of the two that no port can show (section
 Not covered).
+
+A review of release 1.5 found two faults in this verification. The runner
+counted every run that did not pass as a catch, a mutant that did not build
+included, and printed no failure message. And the set-before-abort phase of
+``rx_faults`` took each trial's expected outcome from what the design did,
+asking only that each of the three outcomes come up once. A merge that sees
+the write two cycles after the hub, and so aborts over four cycles of the
+write, passed it with four trials that sent die 1 the header. The phase now
+holds the trials to the order and the window above, and that mutant fails
+its fourth header trial. The trials were also counted from the rise of
+``apb_psel``. Because the APB clock drifts against the core clock, 16 or 17
+core cycles lay between that rise and the first APB edge of the access
+phase, so a trial could meet the write at the same cycle as the one before
+it, or skip a cycle. Each trial now counts from the first core edge after
+that APB edge.
+
+The table comes from ``make rev14-mutants`` on commit ef452b3 (57 s with 4
+simulator threads) and follows the order of the list. The line is the
+mutant's line in ``tests/cases/die_enable_fixes_mutants.txt``, and the run
+is the first that fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 14 42
+
+   * - Line
+     - Unit
+     - What the mutant breaks
+     - Run
+     - First failure message
+   * - 13
+     - hub
+     - cut_short and the push set kept through a core reset
+     - ``workload``
+     - ``unknown control output: ing_ready 1 rbo_valid 0 tx_valid xxxx link_up 1111 rx_credit 0000``
+   * - 14
+     - hub
+     - the first beat after a core reset is not taken as a header
+     - ``workload``
+     - ``ch1 flit kind 0 data 0000000000000000814f000300002f0a, expected kind 0 data 000000000000000023f200100010000f``
+   * - 15
+     - hub
+     - the channels of the last mask are cut short by a core reset
+     - ``workload``
+     - ``traffic did not drain: front end 0, framing FRAMING_HEADER, flits 412 464 464 526, readbacks 0, dies idle 1, output 0 beats``
+   * - 16
+     - hub
+     - die 1 cut short out of a core reset
+     - ``workload``
+     - ``traffic did not drain: front end 0, framing FRAMING_HEADER, flits 0 464 0 0, readbacks 0, dies idle 1, output 0 beats``
+   * - 17
+     - hub
+     - a packet behind a bad end flit is not taken as a header
+     - ``stall +seed=2``
+     - ``ch1 unexpected flit kind 0 data 00000000000000008375000200001708``
+   * - 18
+     - hub
+     - a channel cleared while a header waits is cut short
+     - ``stall +seed=2``
+     - ``DIE_ENABLE reads 20000007, expected 00000007``
+   * - 19
+     - hub
+     - a bad end flit does not end the packet
+     - ``crc``
+     - ``commit sweep 18: DIE_ENABLE 20000007, but die 3 took every packet whole``
+   * - 20
+     - hub
+     - a beat that waited at the hub is taken for an end flit as it issues
+     - ``stall +seed=2``
+     - ``ch3 flit kind 0 data 00000000000000007d4b000200003b08, expected kind 1 data 3bfc459ea286b8c6f3592a50e713243c``
+   * - 21
+     - hub
+     - an end beat with nothing behind it does not end the packet
+     - ``crc``
+     - ``commit sweep 7: DIE_ENABLE 20000007, but die 3 took every packet whole``
+   * - 22
+     - hub
+     - a channel cleared at the header is cut short
+     - ``stall +seed=2``
+     - ``DIE_ENABLE reads 20000007, expected 00000007``
+   * - 23
+     - hub
+     - a channel cleared as the end beat issues is cut short
+     - ``crc``
+     - ``commit sweep 7: DIE_ENABLE 20000007, but die 3 took every packet whole``
+   * - 24
+     - hub
+     - a channel enabled again mid-packet takes the rest of it
+     - ``broadcast +seed=1``
+     - ``ch1 unexpected flit kind 1 data a225af23ab001c3f5e1fc6d147dcf9c8``
+   * - 25
+     - hub
+     - a channel enabled while a header waits does not take it
+     - ``rx_faults``
+     - ``output header 00000000000000000004000100060410, expected 00000000000000000004000100060412``
+   * - 26
+     - hub
+     - a channel cleared between packets is cut short
+     - ``broadcast +seed=1``
+     - ``DIE_ENABLE reads 10000001, expected 00000001``
+   * - 27
+     - hub
+     - flits pushed to channels outside the mask
+     - ``workload``
+     - ``ch0 unexpected flit kind 0 data 0000000000000000814f000300002f0a``
+   * - 28
+     - hub
+     - the push set drops a channel that is no longer usable a cycle late
+     - ``stall +seed=2``
+     - ``sweep 0: DIE_ENABLE 20000007, but die 3 took every packet whole``
+   * - 29
+     - hub
+     - the hub waits a cycle longer for a channel that is no longer usable
+     - ``stall +seed=2``
+     - ``the hub stopped waiting for die 3 1 cycle after the cycle in which it cut die 3 from a stream``
+   * - 30
+     - hub
+     - the hub waits a cycle longer for every channel that leaves the push set
+     - ``stall +seed=2``
+     - ``the hub stopped waiting for die 3 1 cycle after the cycle in which it cut die 3 from a stream``
+   * - 31
+     - hub
+     - the hub waits for channels it does not push to
+     - ``stall +seed=2``
+     - ``traffic did not drain beside the channels 0100``
+   * - 32
+     - hub
+     - flits pushed to the raw mask
+     - ``broadcast +seed=1``
+     - ``ch1 unexpected flit kind 0 data 0000000000000000706a00020001040f``
+   * - 33
+     - hub
+     - CRC domains follow the raw mask
+     - ``broadcast +seed=1``
+     - ``register 034 reads 982c9e1e, expected dd9adc5f``
+   * - 34
+     - hub
+     - CRC_RESULT.checked set for channels not pushed
+     - ``broadcast +seed=1``
+     - ``register 010 reads 00000002, expected 00000000``
+   * - 35
+     - hub
+     - CHN_CRC of a die cut short shows its running value
+     - ``broadcast +seed=1``
+     - ``enables written after the first frame: CH1_CRC 899b3cbc after a packet cut short, expected the committed 2bb8316d, not the running value``
+   * - 36
+     - hub
+     - queue mask from the header's push set alone
+     - ``rx_faults``
+     - ``output header 00000000000000000004000100060412, expected 00000000000000000004000100060410``
+   * - 37
+     - hub
+     - no write cuts a channel short
+     - ``broadcast +seed=1``
+     - ``enables written after the header reads 0000000f, expected 0800000f``
+   * - 38
+     - hub
+     - a channel left out of the header is cut short
+     - ``workload``
+     - ``unknown control output: ing_ready 1 rbo_valid 0 tx_valid xxxx link_up 1111 rx_credit 0000``
+   * - 39
+     - hub
+     - cut_short not held
+     - ``broadcast +seed=1``
+     - ``enables written after the header reads 0000000f, expected 0800000f``
+   * - 40
+     - hub
+     - a readback ended by a disabled die leaves it usable
+     - ``stall +seed=2``
+     - ``die 3 disabled with its channel full reads 00000007, expected 20000007``
+   * - 41
+     - hub
+     - an abort cuts short only a die that the hub already holds not usable
+     - ``rx_faults``
+     - ``output header 00000000000000000004000100060412, expected 00000000000000000004000100060410``
+   * - 42
+     - hub
+     - a channel cut short is usable again once enabled
+     - ``broadcast +seed=1``
+     - ``ch1 unexpected flit kind 0 data 0000000000000000375e000100110406``
+   * - 43
+     - merge
+     - the merge never sees a die that is not usable
+     - ``stall +seed=2``
+     - ``readback tag 0 not aborted``
+   * - 44
+     - merge
+     - the merge sees a DIE_ENABLE write two cycles after the hub, so a bit set again aborts over four cycles
+     - ``rx_faults``
+     - ``set before abort 8: the held header reached die 1 in 4 trials, at most 3 fit the window``
+   * - 45
+     - merge
+     - a disabled die's frames in the ring are aborted
+     - ``rx_faults``
+     - ``readback tag 1 aborted after 3 beats``
+   * - 46
+     - merge
+     - a die disabled after its readback ended is cut short
+     - ``broadcast +seed=1``
+     - ``readback tag 14 aborted after 1 beats``
+   * - 47
+     - merge
+     - the abort cuts every die short
+     - ``stall +seed=2``
+     - ``traffic did not drain beside the channels 1000``
+   * - 48
+     - merge
+     - a wait on a disabled die does not end
+     - ``stall +seed=2``
+     - ``readback tag 0 not aborted``
+   * - 49
+     - merge
+     - a command with no die never ends
+     - ``stall +seed=2``
+     - ``traffic did not drain beside the channels 0100``
+   * - 50
+     - merge
+     - a readback cut to no die takes no queue slot
+     - ``rb_long``
+     - ``a readback to die 3 passed the queue slot held by a readback to no die``
+   * - 51
+     - regs
+     - cut_short read at every address
+     - ``broadcast +seed=1``
+     - ``register 000 reads 4b440003, expected 43440003``
+   * - 52
+     - regs
+     - cut_short read in bits [28:25]
+     - ``broadcast +seed=1``
+     - ``enables written after the header reads 0400000f, expected 0800000f``
+   * - 53
+     - regs
+     - cut_short read in reverse die order
+     - ``broadcast +seed=1``
+     - ``enables written after the header reads 1000000f, expected 0800000f``
+   * - 54
+     - apb
+     - ID reads 0x43440002
+     - ``workload``
+     - ``register 000 reads 43440002, expected 43440003``
+   * - 55
+     - ingress
+     - a header to disabled dies alone is bad
+     - ``stall +seed=2``
+     - ``traffic did not drain beside the channels 0100``
 
 R17 is a scan case. ``make scan-decode`` shifts a pattern through every
 chain of the patched netlist that lines up the ``DIE_ENABLE`` write decode
