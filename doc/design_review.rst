@@ -11,9 +11,11 @@ of revision 1.3's die-enable rules and of the first draft of their fixes,
 and are fixed by revision 1.4 as a metal-only change (interface
 specification, section Die enable, revision 1.4). R23 to R27 came from a
 review of revision 1.4 as made, and R28 to R32 from a review of the plan to
-build the faster grade again on every layer from revision 1.4. Their runs are
-those of revision 1.4's bench, on its RTL and on the routed netlist of each
-grade, or the layout runs named.
+build the faster grade again on every layer from revision 1.4. R33 to R39
+came from two reviews of the plan for the compact derivative, and R40 to R44
+from a review of release 1.5 as made. Their runs are those of revision 1.4's
+bench, on its RTL and on the routed netlist of each grade, the derivative's
+bench at depth 4, or the layout runs named.
 High severity means wrong data
 under a good CRC, lost data or stopped traffic. Medium means a wrong result
 that software can see, or a limit that is missed or not enforced.
@@ -352,7 +354,9 @@ result.
        have taken up to three beats from a header on.
      - ``rx_faults`` (the output released one cycle later in each of 16
        trials, across the cycle before the abort, with the flag, the status
-       bit, the flits die 1 took and the other dies' traffic checked)
+       bit, the flits die 1 took and the other dies' traffic checked; the
+       outcomes must come in the specification's order, with at most three
+       header trials, see R44)
      - passes (``rx_faults``)
    * - R27
      - The integration notes gave the first map's spare figures, and the
@@ -423,3 +427,129 @@ result.
      - ``make check-floorplan``, ``make scan-sim`` (``GRADE=1250
        REV=14-all``)
      - passes (run b3: 33 registers on the chains, 56.17 %)
+   * - R33
+     - On a 150.66 x 75.33 um die the released macro row with its channels
+       leaves 7,216.6 um2 of rows, and the released 6,204.8 um2 of
+       standard cells would fill 86 % of them (71 % on the released die).
+     - high
+     - The derivative uses ``SKID_DEPTH`` 4, which the throughput does not
+       depend on, and its die is sized at 56 % from its own first
+       synthesis.
+     - fill by region, global-route usage and overflow by layer at the
+       first placement against run k1 (record of runs c1 and c2)
+     - passes (run c2: every region within 3 points of k1's fill,
+       overflow 43 against 739)
+   * - R34
+     - The plan counted 64.0 % starting utilization, where the
+       requirements fix a 2:1 outline at 56 %.
+     - medium
+     - With R33's depth the outline is sized at 56 % of the derivative's
+       own synthesis.
+     - ``make compact-check-floorplan`` at 56 % on its own synthesized
+       area
+     - passes (run c2: 55.93 %)
+   * - R35
+     - Revision 1.4's bench fixes its FIFO depth at 8. In ``stall`` at
+       depth 4 the last four flits wait at the hub, and the run fails on
+       the flits that it still expects at die 2, on the RTL and on every
+       depth-4 netlist.
+     - high
+     - ``eco/compact.patch`` sets the bench's FIFO depth to 4 with the
+       design's.
+     - ``make compact-depth-check`` (``stall`` fails with the RTL half of
+       the patch alone and passes with all of it), ``make
+       compact-gatesim-synth`` and the sign-off's ``gatesim`` on the
+       routed netlist
+     - passes (12 of 12 runs on the synthesized netlist, 24 of 24 on run
+       c2's)
+   * - R36
+     - A depth set by the build never reaches the RTL checks. The bench,
+       coverage and mutants would run at depth 8 and the ``rtl`` check
+       would compare a depth-4 netlist with depth-8 RTL.
+     - high
+     - The derivative's copy of the RTL has 4 as the default of ``cdist``,
+       set by the same patch, and its design file names that copy. ``ID``
+       stays 0x43440003.
+     - the sign-off's ``rtl`` check, ``make compact-equivalence`` on the
+       placed netlist, ``workload`` at depth 4
+     - passes (run c2; workload 16, 16 and 4 cycles)
+   * - R37
+     - A 20 ps setup goal leaves a later metal change no room, since one
+       cost 7.1 ps on a path that it did not touch.
+     - medium
+     - The goal stays 20 ps, the closure aims at about 27 ps, and the run
+       record gives the room left and what limits it.
+     - setup at SS of the routed layout against 27 ps (record of runs c1
+       and c2)
+     - passes (run c2: +29.7 ps, 9.7 ps over the goal, limited by the
+       store's paths across the macro row)
+   * - R38
+     - M6 and M8 run the same way, so M8 straps can't join the M6 straps.
+     - medium
+     - The M9 straps are pitched again for the derivative's core and
+       joined to M6 by via stacks as released, and M8 carries no straps.
+     - the sign-off's ``grid`` and ``ir`` checks at 4 mW per macro
+     - passes (run c2: no unconnected pin, 0.92 % drop)
+   * - R39
+     - The plan made the core 2:1, which with the released margins gives a
+       die 2.16 um off 2:1.
+     - medium
+     - The die is 2:1 by the project's outline rule, and its area is set
+       only from the outline that the first synthesis gives.
+     - ``make compact-check-floorplan`` (``die_aspect``, ``die_outline``
+       and the starting utilization on ``flow/outline_compact.mk``)
+     - passes (run c2: 151.20 x 75.60 um)
+   * - R40
+     - The revision mutant runner took any run that was not a clean pass,
+       an elaboration error or a log with no verdict included, for a
+       catch, and printed no failure message.
+     - medium
+     - A catch is a run that ends with the bench's FAIL verdict after an
+       error line. Anything else is a mutant not made, which fails the
+       runner. The runner prints each catch's run and first message, and
+       the verification plan lists them.
+     - ``make rev13-mutants`` and ``make rev14-mutants``, which first show
+       the runner failing on ``tests/cases/die_enable_mutant_no_build.txt``
+     - passes (43 of 43 and 17 of 17 caught, none not made)
+   * - R41
+     - The level's post-tree hook lowers hold repair's setup margin to
+       24 ps, but the repair after global route still keeps 30 ps, while
+       the settings comment and the record said 24 ps.
+     - medium
+     - The record and the settings comment say what each repair keeps,
+       with the global-route repair's figures on the channel data inputs
+       and the low-threshold cells on those paths. The derivative's
+       settings give both repairs one margin.
+     - b3's record, section Hold repair at global route
+     - done (no run; b3 rebuilt byte for byte after the comment)
+   * - R42
+     - The record put b3's 0.8 ps of hold margin down to each port group's
+       reference register, which no measurement showed.
+     - medium
+     - The five worst channel-input hold paths at FF of runs k3, b3, b4
+       and b5 are split into the reference's arrival, the capture clock's
+       arrival and the data delay, and the record, the release notes and
+       the integration notes follow that table.
+     - ``make hold-split``, which first fails on
+       ``tests/cases/hold_split_bad.tsv``
+     - passes (each worst within 0.03 ps of its sign-off)
+   * - R43
+     - The integration notes said scan tests the push set, the CRC-domain
+       enables and the space test, though no run makes or grades a
+       pattern.
+     - low
+     - The notes say the shift reaches these registers like any other and
+       that no run makes or grades a pattern for them.
+     - a reading of the integration notes against the runs
+     - done (no run)
+   * - R44
+     - Each trial of a bit set just before a merge abort took its
+       expected outcome from the design, so a merge copy that lags two
+       cycles only moved where the outcomes fell.
+     - low
+     - The trials step one cycle at a time from the access phase, and the
+       bench requires the specification's order of outcomes and at most
+       three header trials.
+     - ``rx_faults``, and a revision mutant whose merge copy lags one
+       more cycle
+     - passes (the mutant fails the phase on its window bound)

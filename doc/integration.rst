@@ -1405,6 +1405,64 @@ but no run makes or grades a tester pattern for the push set, the
 CRC-domain enables or the space test, nor for any other logic of the block
 (verification plan, section Revision 1.4 on every layer at 1.25 GHz).
 
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative is a smaller die for the high-volume master: revision
+1.4's function at 1.1 GHz with ``SKID_DEPTH`` 4 (level ``cdist_compact``,
+first full pass run c2). It is not released, and no views of it are written
+yet, so what follows is what a top can plan on. ``ID`` reads 0x43440003 as in
+release 1.4, and the registers, packets, flits, credits and throughput are
+revision 1.4's, so software is the same, ``DIE_ENABLE`` after every core
+reset included.
+
+The one difference that a user sees is the buffering. A channel whose die
+holds its credits takes 4 flits into its FIFO before the hub waits on it,
+not 8. A broadcast to such a die and others therefore stalls the ingress 4
+flits sooner, and disabling the die releases the hub as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative (run c2)
+     - Release 1.4 at 1.1 GHz
+   * - die
+     - 151.20 x 75.60 um, 11,430.72 um2
+     - 160.92 x 80.46 um, 12,947.62 um2
+   * - pins
+     - the same edges and order, spread over the shorter edges
+     - as released
+   * - supply pins
+     - fourteen VDD and VSS strap pairs on M9 at a 10.8 um pitch, 1.92 um
+       in from the core's edges
+     - fifteen pairs at 10.8 um, 2.0 um in
+   * - mean ``clk_core`` insertion at SS, TT and FF
+     - 308.5, 216.7 and 164.7 ps
+     - 304.8, 212.2 and 160.6 ps (run e7 at SS, k1 at TT and FF)
+   * - mean ``clk_apb`` insertion at SS
+     - 136.6 ps
+     - 132.9 ps
+   * - setup at SS, hold at FF, inside the block
+     - +29.7 ps and +14.7 ps (goals 20 and 10 ps)
+     - +20.4 ps and +14.3 ps (run e7)
+   * - power at TT, static IR drop at 4 mW per macro
+     - 55.2 mW, 0.92 %
+     - 56.0 mW, 0.92 %
+   * - scan chains
+     - chains 0 to 7 of 902 or 903 flops, chain 8 of 76, the 33 revision
+       registers on the core chains
+     - 1,159 or 1,160 flops, revision registers on spares
+   * - spare cells
+     - 559 in 43 clusters, all free
+     - 702 in 54 clusters, 373 left by revision 1.4's patch (run e7)
+
+Because the die, the pin positions and the straps differ, the derivative
+needs its own interposer footprint and top-level grid. Its revision registers
+are ordinary scan flip-flops, so rule 5 of revision 1.4 and ``make
+scan-decode`` do not apply to it, as for release 1.5. The record of runs c1
+and c2 gives the floorplan, the first pass and what limits its timing.
+
 Release 1.2 trials
 ~~~~~~~~~~~~~~~~~~
 

@@ -16,7 +16,8 @@ secondary die left unconfigured (section Die enable, revision 1.3). Revision
 1.4 moves the cut from the ingress to the hub, so that a disabled die can
 neither stop the ingress nor hold the hub, and adds the cut-short flags
 (section Die enable, revision 1.4). Everything else is the same in all
-three.
+three. The compact derivative is revision 1.4 with a shallower channel FIFO
+(section Compact derivative).
 
 Ports
 -----
@@ -309,6 +310,12 @@ flit is sent only when the count is not zero. A credit pulse and a flit in the
 same cycle leave the count unchanged. A die must not give more than 255
 credits beyond those used; the count saturates at 255 and extra pulses are
 lost.
+
+Each channel holds a FIFO of ``SKID_DEPTH`` flits ahead of its launch
+register, 8 in the released grades. A channel whose die gives no credit
+takes that many flits of a packet before the hub waits on it, and a packet
+to that die then holds the ingress until credit comes or, from revision 1.4,
+the die is disabled.
 
 Link state and channel reset
 ----------------------------
@@ -716,6 +723,19 @@ An APB reset alone does not disturb traffic or any register, because every
 register lives in the core domain. A transfer cut by an APB reset is served
 once the reset ends, as is a transfer whose setup phase came while the APB
 side was still in reset; a write cut by the reset may so take effect twice.
+
+Compact derivative
+------------------
+
+The compact derivative is a smaller die of the 1.1 GHz grade. It carries
+revision 1.4's function with ``SKID_DEPTH`` 4, set as the default of
+``cdist``. ``ID`` reads 0x43440003, and the ports, registers, packets,
+flits, credits, throughput and latency are those of revision 1.4. The one
+difference that a user sees is the buffering. A channel whose die holds its
+credits takes 4 flits into its FIFO before the hub waits on it, not 8. For
+example, while die 2 gives no credit, a broadcast of two-flit packets to dies
+0 to 2 leaves two packets in die 2's FIFO before the hub waits, where the
+released grades leave four.
 
 Where requests meet
 -------------------

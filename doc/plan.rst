@@ -635,6 +635,17 @@ specification's cell limit of 100,000 is twice the first estimate, because
 synthesis settings alone can move the count by half, and it is not the sizing
 target.
 
+The compact derivative takes the other end of that choice for die cost. At
+depth 4 with revision 1.4's logic its first synthesis gives 23,598 cells
+(7,304 registers, 2,092 fewer than revision 1.4 at depth 8), and its 2:1 die
+is sized from that synthesis at 56 %: 151.20 x 75.60 um (11,430.72 um2), with
+a 149.04 x 73.44 um core at 55.93 %. That is 11.7 % less die than the
+released grades. After layout it holds 32,130 logic instances and 26,243
+physical-only cells (run c2). Its cell limit of 48,000 is twice the depth-4
+estimate of 24,000, for the same reason as above. The outline is fixed by
+that first synthesis in ``flow/outline_compact.mk`` and does not move with
+later changes.
+
 Resetting one domain
 --------------------
 

@@ -927,10 +927,10 @@ Verilator (``signoff run signoff/cdist_compact.toml --only design,bench`` and
      - PASS
      - PASS
 
-The sign-off's ``gatesim`` check itself fails until the derivative is
-routed, because it also runs the bench on the final netlist and there is no
-``build/cdist_compact/final/cdist.def`` yet. Its twelve items on the
-synthesized netlist pass, and that is all the last column claims.
+The sign-off's ``gatesim`` check runs the twelve runs on the synthesized
+netlist and again on the routed one. Before the first layout it failed for
+want of the routed netlist, with its twelve synthesized items passing. On
+run c2's layout it passes 24 of 24 (record of runs c1 and c2).
 
 The workload run prints the same figures on the RTL and on the netlist, and
 the sign-off's ``bench`` check reads the same three. The depth-8 column is

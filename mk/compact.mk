@@ -113,3 +113,11 @@ compact-mutants: compact-src
 	  $(COMPACT_MUTANTS) $$list --out $(BUILD)/compact/mutants_$$name | tee $(BUILD)/compact/mutants_$$name.log || failed=1; \
 	  $(call compact_catches,$(BUILD)/compact/mutants_$$name.log,$(BUILD)/compact/mutants_$$name) || failed=1; \
 	done; [ $$failed -eq 0 ]
+
+# the derivative's whole pass: layout, own checks on the routed layout, the
+# sign-off, and the reports that read its record
+.PHONY: signoff-compact
+signoff-compact:
+	$(MAKE) --no-print-directory GRADE=1100 REV=compact final report-final check-cells check-floorplan scan-sim xcheck hold-buffers
+	signoff run signoff/cdist_compact.toml -j 8
+	$(MAKE) --no-print-directory GRADE=1100 REV=compact vt-mix paths
