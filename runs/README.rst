@@ -4,7 +4,9 @@ Runs
 The RTL is frozen at the commit that recorded run f2, with the die outline
 160.92 x 80.46 um (12,947.6 um2; core 158.76 x 78.30 um, 12,430.9 um2), which
 the specification's limits now fix. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. The compact derivative (runs c1 and c2)
+has an outline of its own, 151.20 x 75.60 um (11,430.7 um2), fixed by its
+first synthesis at ``SKID_DEPTH`` 4.
 
 One row a run that decided something, failed ones too. Stage is the last stage
 reached. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV
@@ -484,3 +486,21 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 die
      - `release run 1.5 of every released layout <v1.5-release.rst>`_
+   * - c1, compact derivative
+     - placement
+     - +2.6 (placed)
+     - 0
+     - +40.5 (placed)
+     -
+     -
+     - 11,430.7 die
+     - `first placement, spare grid at 15 x 12 um <c1-compact-first-pass.rst>`_
+   * - c2, compact derivative
+     - sign-off
+     - +29.7 (SS)
+     - 0
+     - +14.7 (FF)
+     - 43
+     - 0
+     - 11,430.7 die
+     - `first full pass of the compact derivative <c1-compact-first-pass.rst>`_

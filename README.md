@@ -50,6 +50,30 @@ Run e7, revision 1.4 on the 1.1 GHz grade (release 1.4), by unit: ingress orange
 
 ## Status
 
+**Compact derivative (level `cdist_compact`), first full pass: SIGNOFF PASS,
+open and not released (run c2, layout from commit e9fadcb, sign-off of commit
+b383a7a).**
+Revision 1.4's function at `SKID_DEPTH` 4 (`eco/compact.patch`, `make
+compact-final`) on a 2:1 die sized at 56 % from its own first synthesis:
+151.20 x 75.60 um (11,430.72 um2), 11.7 % less than the released grades, with
+23,598 synthesized cells and 32,130 logic instances after layout. The first
+full pass ended with every check that judges the design passing (setup at SS
++29.7 ps against a goal of 20 ps and an aim of about 27 ps, hold at FF
++14.7 ps, static IR drop 0.92 %, 559 free spares in 43 clusters), and
+`signoff run signoff/cdist_compact.toml --record` ends SIGNOFF PASS with 28
+checks passed, its figures recorded in `runs/signoff.csv`. Every own check on
+the routed layout passes: cell list, floorplan and scan, scan shift, X check.
+The bench passes at depth 4 on the RTL and both netlists, `make
+compact-depth-check` shows the stall run failing without the bench's depth
+line, and 51 revision and FIFO mutants are caught. The protocol models run at
+depth 2 only. No views are written yet, and the outline is not yet a goal in
+the limits; closure and release 1.6 come next (`runs/c1-compact-first-pass.rst`).
+
+<img src="doc/images/cdist_compact_layout.png" width="480" alt="Layout of run c2">
+
+Run c2, the compact derivative's first full pass, by unit in the colours of
+run b3's picture above.
+
 **Release 1.5, revision 1.4 built on every layer at 1.25 GHz: SIGNOFF PASS,
 release bar passed at every level (run b3, commit 3044793).** `signoff run signoff/cdist_1250_rev14.toml` ends
 SIGNOFF PASS with 29 checks passed and every goal met: setup at SS +33.3 ps
@@ -70,7 +94,10 @@ min) signed off every level with `make signoff` and `make signoff-1250`,
 rebuilt all eight layouts byte for byte (the six released ones and the two
 all-layer references of revision 1.3), passed every own check and every
 hand-off view check, and passed `signoff run ... --release` for all eight
-sign-off configurations. Later commits change documents only. The metal-only
+sign-off configurations. Later commits add the compact derivative, the
+channel-input hold split of run b3, and fixes to revision 1.4's bench and
+mutant runner; the layouts of runs k1, k3, e3, e4, e7 and b3 still come out
+of make byte for byte. The metal-only
 revision 1.4 at 1.25 GHz (run e8, SIGNOFF OPEN at -84.8 ps of setup) left
 make and the sign-off configurations with this level; commit 47b19da holds
 it, and it stays a missed approach (`runs/e7-push-and-skip.rst`).
@@ -275,6 +302,12 @@ names the 1.1 GHz grade.
                       # on the patched layout in build/cdist/eco/die_enable; REV=14 on die_enable_fixes
     make readme-figures REV=13 RUN_1100=RUN:COMMIT RUN_1250=RUN:COMMIT   # the figure table above, from the patched layouts' reports
     make model        # the protocol models (outside CI); make model-rev14 their revision 1.4 copies
+    make compact-final   # the compact derivative (REV=compact, SKID_DEPTH 4) in build/cdist_compact; any
+                      # target with compact- in front runs at REV=compact (compact-check-floorplan, ...)
+    make signoff-compact # its layout, own checks on the routed layout, sign-off, vt-mix and paths
+    make compact-bench compact-depth-check compact-gatesim-synth compact-mutants   # its bench at depth 4 on
+                      # the RTL, the stall run without the bench's depth line, the bench on the synthesized
+                      # netlist, and the revision and FIFO mutants
 
 The test command that CI runs is **`make ci`**. It runs the sign-off command's
 function checks (lock, design, bench, mutants), the flow through placement,
@@ -292,6 +325,9 @@ Then it runs the same for the 1.25 GHz grade, with its design and bench
 checks, its placement path summary and its ECO and all-layer sign-off
 configurations, and places revision 1.4 built on every layer at 1.25 GHz
 with its placement, floorplan, cell-list, equivalence and early checks.
+Last comes the compact derivative: its bench at depth 4, the depth check and
+its mutants, the sign-off command's function checks on its copy, the bench on
+its synthesized netlist, and its placement with the same checks.
 
 `build/` is best a link to a folder under `/var/cache`; stages are redone when
 the content of their inputs changes.
