@@ -3,7 +3,10 @@ Release run 1.5, run b3 and every released layout
 
 The release run built commit 7b58654 from a clean clone, with an empty build
 folder, the specification's lock folder in place and the installed tools
-alone. Later commits change documents only. After the restricted libraries,
+alone. The commits up to 47d176c changed documents only; later ones add the
+compact derivative and the fixes that the review of release 1.5 asked for,
+and the released layouts still build byte for byte (record of runs c1 and
+c2, section Released layouts). After the restricted libraries,
 ``make signoff`` (1.1 GHz) and ``make signoff-1250`` (1.25 GHz) ran side by
 side from 03:03. At 1.1 GHz the make took the base through synthesis, the
 flow to GDS, its own checks, the whole sign-off with its record compared and
