@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 24,000 synthesized cells at SKID_DEPTH 4 (23,728 at the
+# planned size about 24,000 synthesized cells at SKID_DEPTH 4 (23,598 at its
 # first synthesis, with revision 1.4's additions), set here at twice that
 # because synthesis settings alone move the count by half
 cells = 48000
@@ -86,3 +86,10 @@ max = 16
 [[goal]]
 figure = "bench_ingress_to_flit_cycles"
 max = 6
+
+# die outline, fixed by the first synthesis at depth 4: a 2:1 rectangle of
+# 151.20 x 75.60 um (11,430.72 um2), sized at 56 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 11430
+max = 11431
