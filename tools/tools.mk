@@ -8,6 +8,10 @@ EQUIVALENCE_TOOL ?= eqcheck
 TOOL_THREADS     ?= 8
 SIM_THREADS      ?= 4
 
+# versions, for the stage stamps
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS_TOOL) --version 2>/dev/null)
+LAYOUT_VERSION    := $(shell $(LAYOUT_TOOL) -version 2>/dev/null)
+
 # synthesis: $(1) output folder, $(2) restricted library folder, $(3) SDC, $(4) file list
 synthesize = mkdir -p $(1) && { $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; }; } && { grep -E "FLOW-040|FLOW-044|FLOW-046" $(1)/synth.log || true; }
 
