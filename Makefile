@@ -115,7 +115,15 @@ lib:
 	  python3 scripts/restrict_lib.py $(LIB_DIR) && $(STAGE) done lib scripts/restrict_lib.py $(KIT)/lib/NLDM $(KIT)/lef; fi
 
 # synthesis at the slow corner
-SYNTH_INPUTS = $(BUILD)/stamps/lib $(DESIGN_JSON) $(RTL_FILES) $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl
+# Tool settings that reach a stage's result, as words and folders for its stamp:
+# the tool's version and, for layout, the flow's command line without the
+# checkout's path, the installed flow's scripts and the kit's platform files.
+SYNTH_SETTINGS  = '$(SYNTHESIS_VERSION)'
+LAYOUT_SETTINGS = '$(LAYOUT_VERSION)' '$(subst $(CURDIR)/,,$(FLOW) $(FLOW_EXTRA))' \
+                  $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(KIT)
+
+SYNTH_INPUTS = $(BUILD)/stamps/lib $(DESIGN_JSON) $(RTL_FILES) $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl \
+               $(SYNTH_SETTINGS)
 synth: lib $(SYNTH_NEEDS)
 	@if $(STAGE) fresh $(STAMP_TAG)synth $(SYNTH_INPUTS); then echo "synth $(GRADE): up to date"; else \
 	  mkdir -p $(SYNTH_DIR) && python3 scripts/design_files.py rtl $(DESIGN_JSON) > $(SYNTH_DIR)/files.f && \
@@ -123,7 +131,7 @@ synth: lib $(SYNTH_NEEDS)
 	  $(STAGE) done $(STAMP_TAG)synth $(SYNTH_INPUTS); fi
 
 # floorplan and placement
-PLACE_INPUTS = $(STAMPS)synth $(SYNTH_DIR)/cdist.v $(sort constraints/cdist_func.sdc $(SDC_FUNC)) $(FLOW_FILES)
+PLACE_INPUTS = $(STAMPS)synth $(SYNTH_DIR)/cdist.v $(sort constraints/cdist_func.sdc $(SDC_FUNC)) $(FLOW_FILES) $(LAYOUT_SETTINGS)
 place: synth
 	@if $(STAGE) fresh $(STAMP_TAG)place $(PLACE_INPUTS); then echo "place $(GRADE): up to date"; else \
 	  rm -rf $(ORFS_DIR) $(foreach stage,cts groute route final,$(STAMPS)$(stage)) && mkdir -p $(RESULTS) && \

@@ -17,7 +17,7 @@ rev13-src:
 
 # synthesis of the patched RTL, the reference of the patched layout's equivalence
 REV13_SYNTH_INPUTS = $(BUILD)/stamps/lib $(BUILD)/stamps/rev13-src $(REV13_JSON) \
-                     $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl
+                     $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl $(SYNTH_SETTINGS)
 rev13-synth: lib rev13-src
 	@if $(STAGE) fresh $(STAMP_TAG)rev13-synth $(REV13_SYNTH_INPUTS); then echo "rev13-synth $(GRADE): up to date"; else \
 	  mkdir -p $(REV13_SYNTH) && python3 scripts/design_files.py rtl $(REV13_JSON) > $(REV13_SYNTH)/files.f && \

@@ -17,7 +17,7 @@ rev14-src:
 
 # synthesis of the revision's RTL, the reference of its layout's equivalence
 REV14_SYNTH_INPUTS = $(BUILD)/stamps/lib $(BUILD)/stamps/rev14-src $(REV14_JSON) \
-                     $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl
+                     $(sort constraints/cdist_func.sdc $(SDC_FUNC)) tools/synth.tcl $(SYNTH_SETTINGS)
 rev14-synth: lib rev14-src
 	@if $(STAGE) fresh $(STAMP_TAG)rev14-synth $(REV14_SYNTH_INPUTS); then echo "rev14-synth $(GRADE): up to date"; else \
 	  mkdir -p $(REV14_SYNTH) && python3 scripts/design_files.py rtl $(REV14_JSON) > $(REV14_SYNTH)/files.f && \
