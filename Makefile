@@ -549,6 +549,25 @@ own-checks-fail: lib place
 ci:
 	bash scripts/ci.sh
 
+# Full SHA-256 of every released layout's DEF and GDS against its run
+# (runs/layouts.sha256), once the layouts are built. The GDS is hashed with its
+# dates set to zero. The comparison first passes a GDS that differs only in its
+# dates and fails one with a rectangle moved by one database unit.
+LAYOUT_HASH_DIR := $(BUILD)/layout_hash
+.PHONY: layout-hashes layout-hashes-fail
+layout-hashes-fail:
+	rm -rf $(LAYOUT_HASH_DIR) && mkdir -p $(LAYOUT_HASH_DIR)
+	python3 tests/cases/gds_pair.py $(LAYOUT_HASH_DIR)
+	base=$$(python3 scripts/layout_hash.py digest $(LAYOUT_HASH_DIR)/base.gds | cut -d' ' -f1) && \
+	  echo "redated $(LAYOUT_HASH_DIR)/redated.gds $$base" > $(LAYOUT_HASH_DIR)/redated.txt && \
+	  echo "moved $(LAYOUT_HASH_DIR)/moved.gds $$base" > $(LAYOUT_HASH_DIR)/moved.txt
+	python3 scripts/layout_hash.py check $(LAYOUT_HASH_DIR)/redated.txt
+	! python3 scripts/layout_hash.py check $(LAYOUT_HASH_DIR)/moved.txt > $(LAYOUT_HASH_DIR)/moved.log
+	grep "^FAIL moved .* differs from the run's" $(LAYOUT_HASH_DIR)/moved.log
+
+layout-hashes: layout-hashes-fail
+	python3 scripts/layout_hash.py check runs/layouts.sha256 | tee $(LAYOUT_HASH_DIR)/released.txt
+
 # the README's figure table from both grades' reports, after make signoff, vt-mix and
 # their -1250 twins; RUN_1100 and RUN_1250 name each grade's run and commit (f6:f8968cb),
 # and CHECK=1 only compares. It first fails on tests/cases/readme_figures_bad.json.
@@ -573,10 +592,14 @@ readme-figures:
 # own checks, the sign-off command and the hand-off views, whose SDC is compared with
 # the sign-off's timing; then revision 1.3 on that base as a metal-only change, and
 # revision 1.4 on revision 1.3, the same way
+# One whole sign-off runs at a time, however many makes run side by side: each
+# waits for the lock. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+whole_signoff  = mkdir -p $(BUILD)/signoff && flock $(BUILD)/signoff/.whole.lock signoff run $(1) -j 8 $(SIGNOFF_FLAGS)
 ECO_TOML := signoff/$(TAG)_eco.toml
 ECO14_TOML := signoff/$(TAG)_eco14.toml
 signoff: final report-final check-cells check-floorplan scan-sim xcheck
-	signoff run $(SIGNOFF_TOML) -j 8
+	$(call whole_signoff,$(SIGNOFF_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) views
 	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev13
 	$(MAKE) --no-print-directory GRADE=$(GRADE) $(if $(filter 1250,$(GRADE)),signoff-rev14-all,signoff-rev14)
@@ -585,7 +608,7 @@ signoff: final report-final check-cells check-floorplan scan-sim xcheck
 signoff-rev13: rev13-synth
 	$(MAKE) --no-print-directory GRADE=$(GRADE) eco PATCH=eco/die_enable.tcl
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 report-final check-cells check-floorplan scan-sim xcheck
-	signoff run $(ECO_TOML) -j 8
+	$(call whole_signoff,$(ECO_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 views
 
 # Revision 1.4 at 1.25 GHz is built on every layer (REV=14-all). Its metal-only
@@ -596,12 +619,12 @@ signoff-rev14: rev14-synth
 	@test "$(GRADE)" = 1100 || { echo "signoff-rev14: revision 1.4 is a metal-only change at 1.1 GHz only"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=$(GRADE) eco PATCH=eco/die_enable_fixes.tcl ECO_BASE=$(ECO_DIR)/orfs/results/asap7/cdist/eco_die_enable
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 report-final check-cells check-floorplan scan-sim xcheck scan-decode
-	signoff run $(ECO14_TOML) -j 8
+	$(call whole_signoff,$(ECO14_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 views
 
 signoff-rev14-all:
 	$(MAKE) --no-print-directory GRADE=1250 REV=14-all final report-final check-cells check-floorplan scan-sim xcheck
-	signoff run signoff/cdist_1250_rev14.toml -j 8
+	$(call whole_signoff,signoff/cdist_1250_rev14.toml)
 	$(MAKE) --no-print-directory GRADE=1250 REV=14-all views
 
 clean:

@@ -115,9 +115,9 @@ compact-mutants: compact-src
 	done; [ $$failed -eq 0 ]
 
 # the derivative's whole pass: layout, own checks on the routed layout, the
-# sign-off, and the reports that read its record
+# sign-off, and the hand-off views and reports that read its record
 .PHONY: signoff-compact
 signoff-compact:
 	$(MAKE) --no-print-directory GRADE=1100 REV=compact final report-final check-cells check-floorplan scan-sim xcheck hold-buffers
-	signoff run signoff/cdist_compact.toml -j 8
-	$(MAKE) --no-print-directory GRADE=1100 REV=compact vt-mix paths
+	$(call whole_signoff,signoff/cdist_compact.toml)
+	$(MAKE) --no-print-directory GRADE=1100 REV=compact views vt-mix paths
