@@ -32,6 +32,7 @@ step check-cells make check-cells-place
 step equivalence make equivalence
 step early make early
 step own-checks-fail make own-checks-fail
+step layout-hashes-fail make layout-hashes-fail
 step eco-config signoff validate signoff/cdist_eco.toml
 
 # revision 1.3: the patch keeps every check of the bench, and the patched copy's
