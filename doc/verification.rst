@@ -858,6 +858,15 @@ The sign-off's ``bench`` and ``gatesim`` checks run the same twelve runs in
 Verilator (``signoff run signoff/cdist_compact.toml --only design,bench`` and
 ``--only gatesim``), the netlist from three random starts and from all ones.
 
+Both make targets list the runs from the design description into
+``runs.txt`` before the first run, in a folder that they empty first, so that
+no log of an earlier pass is read. A list that can't be written or holds no
+run fails at once, and the target passes only when the count of ``PASS``
+verdicts equals the count of listed runs. ``make compact-bench`` first shows
+this on ``tests/cases/bench_no_runs.json``, which lists no run and must fail
+with ``lists no run`` before any simulation starts. The mutant runner stops
+on the same file in ``make compact-mutants``.
+
 .. list-table::
    :header-rows: 1
 

@@ -18,27 +18,44 @@ compact-src:
 COMPACT_RTL   = $(shell python3 scripts/design_files.py rtl $(COMPACT_JSON))
 COMPACT_BENCH = $(shell python3 scripts/design_files.py bench $(COMPACT_JSON))
 
-# every run of the derivative's bench: $(1) folder, $(2) file list, $(3) the
-# checked run's recipe (checked_sim, or checked_netlist_sim on a netlist). Each run's verdict and time go to $(1)/verdicts.txt, and
-# one failed run fails the whole. The simulator gets no standard input, so that
-# it can't eat the list of runs.
-compact_bench_runs = rm -f $(1)/verdicts.txt; failed=0; \
+# every run of a bench: $(1) folder, $(2) file list, $(3) the checked run's
+# recipe (checked_sim, or checked_netlist_sim on a netlist), $(4) the design
+# description that lists the runs. The list is written to $(1)/runs.txt first,
+# and one that can't be written or holds no run fails before any simulation.
+# Each run's verdict and time go to $(1)/verdicts.txt, and the whole passes only
+# with a PASS for every listed run. The simulator gets no standard input, so
+# that it can't eat the list of runs.
+compact_bench_runs = python3 scripts/design_files.py runs $(4) > $(1)/runs.txt \
+	  || { echo "bench runs: the runs of $(4) can't be listed"; exit 1; }; \
+	listed=$$(grep -c . $(1)/runs.txt); \
+	[ $$listed -gt 0 ] || { echo "bench runs: $(4) lists no run"; exit 1; }; \
+	rm -f $(1)/verdicts.txt; touch $(1)/verdicts.txt; failed=0; \
 	while read -r run; do \
+	  [ -n "$$run" ] || continue; \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); start=$$(date +%s.%N); \
 	  if { $(call $(3),$(2),cdist_tb,$(1)/$$name.log,BENCH,$$run); } < /dev/null > $(1)/$$name.verdict 2>&1; \
 	  then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); tail -3 $(1)/$$name.verdict; fi; \
 	  awk -v run="$$run" -v verdict=$$verdict -v start=$$start -v end=$$(date +%s.%N) \
 	    'BEGIN { printf "%-26s %s %5.1f s\n", run, verdict, end - start }' | tee -a $(1)/verdicts.txt; \
-	done < <(python3 scripts/design_files.py runs $(COMPACT_JSON)); \
-	echo "$$(grep -c " PASS " $(1)/verdicts.txt) passed, $$failed failed"; [ $$failed -eq 0 ]
+	done < $(1)/runs.txt; \
+	passed=$$(grep -cE " PASS +[0-9.]+ s$$" $(1)/verdicts.txt); \
+	echo "$$passed passed, $$failed failed, $$listed listed"; [ $$failed -eq 0 ] && [ $$passed -eq $$listed ]
 
-# the twelve runs on the derivative's RTL, and the workload's figures
+# The twelve runs on the derivative's RTL, and the workload's figures. The
+# folder is emptied first, so that no log of an earlier pass is read. A design
+# description that lists no run (tests/cases/bench_no_runs.json) must fail
+# first, before any simulation.
 .PHONY: compact-bench
 COMPACT_SIM := $(BUILD)/compact/sim
 compact-bench: compact-src
-	mkdir -p $(COMPACT_SIM)
+	rm -rf $(COMPACT_SIM) && mkdir -p $(COMPACT_SIM)/no_runs
+	@echo "compact-bench: tests/cases/bench_no_runs.json must fail before any run"
+	! ( $(call compact_bench_runs,$(COMPACT_SIM)/no_runs,/dev/null,checked_sim,tests/cases/bench_no_runs.json) ) \
+	  > $(COMPACT_SIM)/no_runs.log 2>&1
+	grep "^bench runs: tests/cases/bench_no_runs.json lists no run$$" $(COMPACT_SIM)/no_runs.log
+	test ! -e $(COMPACT_SIM)/no_runs/verdicts.txt
 	printf '%s\n' $(SIM_MODELS) $(COMPACT_RTL) $(COMPACT_BENCH) > $(COMPACT_SIM)/files.f
-	$(call compact_bench_runs,$(COMPACT_SIM),$(COMPACT_SIM)/files.f,checked_sim)
+	$(call compact_bench_runs,$(COMPACT_SIM),$(COMPACT_SIM)/files.f,checked_sim,$(COMPACT_JSON))
 	grep "^FIGURE" $(COMPACT_SIM)/test-workload.log
 
 # The stall run at depth 4 counts on the bench's FIFO depth line. A copy with
@@ -85,15 +102,15 @@ compact-gatesim-synth: compact-src
 	grep -m 1 "^ERROR" $(COMPACT_GATESIM)/cut/workload.log | grep "tx_valid 000z"
 	{ cat $(CELL_MODELS)/cells.f && printf '%s\n' sim/fakeregfile_128x64.sv $(COMPACT_NETLIST) $(COMPACT_BENCH); } \
 	  > $(COMPACT_GATESIM)/files.f
-	$(call compact_bench_runs,$(COMPACT_GATESIM),$(COMPACT_GATESIM)/files.f,checked_netlist_sim)
+	$(call compact_bench_runs,$(COMPACT_GATESIM),$(COMPACT_GATESIM)/files.f,checked_netlist_sim,$(COMPACT_JSON))
 	grep "^FIGURE" $(COMPACT_GATESIM)/test-workload.log
 
 # Revision 1.4's mutants and the FIFO mutants at depth 4 on the derivative's
 # copy (tests/cases/compact_fifo_mutants.txt), each of which must fail a run.
-# The runner first reports a mutant that changes nothing as a survivor. A
-# mutant counts as caught only where a run of the bench ended BENCH FAIL, so
-# that one that does not build (tests/cases/compact_mutant_unbuilt.txt) is
-# never taken for a catch.
+# The runner first reports a mutant that changes nothing as a survivor, and
+# stops on a design description that lists no run. A mutant counts as caught
+# only where a run of the bench ended BENCH FAIL, so that one that does not
+# build (tests/cases/compact_mutant_unbuilt.txt) is never taken for a catch.
 .PHONY: compact-mutants
 COMPACT_MUTANTS = python3 scripts/rev13_mutants.py --src $(COMPACT_SRC) --design $(COMPACT_JSON) \
                   --models $(SIM_MODELS) --simulate "$(checked_simulate_template)"
@@ -105,6 +122,9 @@ compact-mutants: compact-src
 	mkdir -p $(BUILD)/compact
 	! $(COMPACT_MUTANTS) tests/cases/die_enable_mutant_null.txt --out $(BUILD)/compact/mutant_null > $(BUILD)/compact/mutant_null.log 2>&1
 	grep "^SURVIVED m2 nothing but a space" $(BUILD)/compact/mutant_null.log
+	! $(COMPACT_MUTANTS) tests/cases/die_enable_mutant_null.txt --design tests/cases/bench_no_runs.json \
+	    --out $(BUILD)/compact/mutant_no_runs > $(BUILD)/compact/mutant_no_runs.log 2>&1
+	grep "^rev13_mutants: tests/cases/bench_no_runs.json lists no bench run$$" $(BUILD)/compact/mutant_no_runs.log
 	! { $(COMPACT_MUTANTS) tests/cases/compact_mutant_unbuilt.txt --out $(BUILD)/compact/mutant_unbuilt > $(BUILD)/compact/mutant_unbuilt.log 2>&1 && \
 	    $(call compact_catches,$(BUILD)/compact/mutant_unbuilt.log,$(BUILD)/compact/mutant_unbuilt) >> $(BUILD)/compact/mutant_unbuilt.log 2>&1; }
 	grep -E "^m2: caught without a run that ended BENCH FAIL|[1-9][0-9]* not made" $(BUILD)/compact/mutant_unbuilt.log

@@ -51,7 +51,9 @@ def main():
     bench = [name[len(prefix):] for name in design["bench"]["files"] if name.startswith(prefix)]
     if len(rtl) != len(design["files"]) or len(bench) != len(design["bench"]["files"]):
         sys.exit(f"rev13_mutants: {arguments.design} names files outside {src}")
-    runs = design["bench"]["plusargs"]
+    runs = [run for run in design["bench"]["plusargs"] if run.strip()]
+    if not runs:
+        sys.exit(f"rev13_mutants: {arguments.design} lists no bench run")
 
     mutants = []
     for number, line in enumerate(Path(arguments.mutants).read_text().splitlines(), 1):
