@@ -513,12 +513,17 @@ equivalence: place
 early: place
 	signoff run $(SIGNOFF_TOML) --early $(PLACE_DIR)/cdist.def
 
-# simulation with the project's simulator (TEST names one run of the bench)
-TEST ?= workload
+# Simulation with the project's simulator. TEST names one run of the bench, and
+# more plusargs may follow the test's name (TEST="broadcast +seed=1"). The log
+# is named as mk/compact.mk names its bench logs, with + dropped, spaces as _
+# and = as - (test-broadcast_seed-1.log), so that no plusarg becomes a file name.
+TEST    ?= workload
+SIM_RUN  = +test=$(strip $(TEST))
+sim_log  = $(1)/$(subst =,-,$(subst $(space),_,$(subst +,,$(SIM_RUN)))).log
 sim:
 	mkdir -p $(GRADE_DIR)/sim
 	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(GRADE_DIR)/sim/files.f
-	$(call simulate,$(GRADE_DIR)/sim/files.f,cdist_tb,+test=$(TEST),$(GRADE_DIR)/sim/$(TEST).log)
+	$(call simulate,$(GRADE_DIR)/sim/files.f,cdist_tb,$(SIM_RUN),$(call sim_log,$(GRADE_DIR)/sim))
 
 # each of the project's own checks fails on its bad input in tests/cases
 K_LEF := $(KIT)/lef

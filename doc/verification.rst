@@ -1079,7 +1079,12 @@ bench after it, in the order of ``design.json``::
 
 The same files run in the four-state simulator through ``make sim
 TEST=NAME`` (see ``tools/README.rst``). The bench sets its own time scale, so
-it needs no option for it there.
+it needs no option for it there. A run's other plusargs follow the test's
+name, as in ``make rev14-sim TEST="broadcast +seed=1"``, and ``make
+rev13-sim`` and ``make rev14-sim`` take the same form. The log is named after
+the whole run with ``+`` dropped, spaces as ``_`` and ``=`` as ``-``
+(``test-broadcast_seed-1.log``), as the compact derivative's bench targets
+name theirs, so that no plusarg ends up in a file name.
 
 Not covered
 -----------

@@ -24,12 +24,12 @@ rev13-synth: lib rev13-src
 	  $(call synthesize,$(REV13_SYNTH),$(LIB_DIR),$(SDC_FUNC),$(REV13_SYNTH)/files.f) && \
 	  $(STAGE) done $(STAMP_TAG)rev13-synth $(REV13_SYNTH_INPUTS); fi
 
-# one run of the patched bench (TEST names it)
+# one run of the patched bench (TEST names it, as for make sim)
 rev13-sim: rev13-src
 	mkdir -p $(GRADE_DIR)/rev13/sim
 	printf '%s\n' $(SIM_MODELS) $$(python3 scripts/design_files.py rtl $(REV13_JSON)) \
 	  $$(python3 scripts/design_files.py bench $(REV13_JSON)) > $(GRADE_DIR)/rev13/sim/files.f
-	$(call simulate,$(GRADE_DIR)/rev13/sim/files.f,cdist_tb,+test=$(TEST),$(GRADE_DIR)/rev13/sim/$(TEST).log)
+	$(call simulate,$(GRADE_DIR)/rev13/sim/files.f,cdist_tb,$(SIM_RUN),$(call sim_log,$(GRADE_DIR)/rev13/sim))
 
 # the patched bench on mutants of the revision's new logic, each of which must
 # fail a run (tests/cases/die_enable_mutants.txt); the runner first reports a

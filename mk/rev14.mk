@@ -24,13 +24,13 @@ rev14-synth: lib rev14-src
 	  $(call synthesize,$(REV14_SYNTH),$(LIB_DIR),$(SDC_FUNC),$(REV14_SYNTH)/files.f) && \
 	  $(STAGE) done $(STAMP_TAG)rev14-synth $(REV14_SYNTH_INPUTS); fi
 
-# one run of the revision's bench (TEST names it)
+# one run of the revision's bench (TEST names it, as for make sim)
 REV14_SIM = $(GRADE_DIR)/rev14/sim
-rev14-sim:
+rev14-sim: rev14-src
 	mkdir -p $(REV14_SIM)
 	printf '%s\n' $(SIM_MODELS) $$(python3 scripts/design_files.py rtl $(REV14_JSON)) \
 	  $$(python3 scripts/design_files.py bench $(REV14_JSON)) > $(REV14_SIM)/files.f
-	$(call simulate,$(REV14_SIM)/files.f,cdist_tb,+test=$(TEST),$(REV14_SIM)/$(TEST).log)
+	$(call simulate,$(REV14_SIM)/files.f,cdist_tb,$(SIM_RUN),$(call sim_log,$(REV14_SIM)))
 
 # the revision's bench on mutants of its new logic, each of which must fail a
 # run (tests/cases/die_enable_fixes_mutants.txt); the runner first reports a
