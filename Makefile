@@ -757,15 +757,18 @@ eco-paths:
 	python3 scripts/eco_paths.py --setup $(ECO_PATHS_DIR)/base_SS.tsv $(ECO_PATHS_DIR)/eco_SS.tsv \
 	  --hold $(ECO_PATHS_DIR)/base_FF.tsv $(ECO_PATHS_DIR)/eco_FF.tsv -o $(ECO_PATHS_DIR)/table.txt
 
-# channel-input hold at FF, each path split into the reference register's clock
+# Channel-input hold at FF, each path split into the reference register's clock
 # arrival, the capture clock's arrival and the data delay. Every layout of HOLD_SPLIT
 # (NAME=DEF,SIGNOFF_FOLDER) is timed alone with its own sign-off's parasitics and
-# constraints, and its worst must match that sign-off's within 0.5 ps; the table
-# first fails on tests/cases/hold_split_bad.tsv
+# constraints. Its worst must match that sign-off's within 0.5 ps, its reference
+# registers those of the sign-off's SDC, and its paths those of the sign-off's hold
+# report, which must list at least one. The hand-made table and sign-off excerpt of
+# tests/cases pass first, and each bad case beside them must fail with its message.
 .PHONY: hold-split
-HOLD_SPLIT_DIR := $(GRADE_DIR)/hold_split
-HOLD_SPLIT     ?= $(sort $(TAG)=$(BUILD)/$(TAG)/final/cdist.def,$(BUILD)/signoff/$(TAG) \
-                  $(BUILD_TAG)=$(FINAL_DIR)/cdist.def,$(BUILD)/signoff/$(BUILD_TAG))
+HOLD_SPLIT_DIR  := $(GRADE_DIR)/hold_split
+HOLD_SPLIT_CASE := tests/cases/hold_split_signoff
+HOLD_SPLIT      ?= $(sort $(TAG)=$(BUILD)/$(TAG)/final/cdist.def,$(BUILD)/signoff/$(TAG) \
+                   $(BUILD_TAG)=$(FINAL_DIR)/cdist.def,$(BUILD)/signoff/$(BUILD_TAG))
 hold_split_libs = $$(ls $(LIB_DIR)/*_FF_*.lib | grep -v _SEQ_) $$(ls $(HOLD_SPLIT_DIR)/lib/*_SEQ_*_FF_*.lib) \
                   $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 hold-split:
@@ -773,9 +776,24 @@ hold-split:
 	for library in $(LIB_DIR)/*_SEQ_*_FF_*.lib; do \
 	  python3 scripts/icg_clock_arcs.py $$library $(HOLD_SPLIT_DIR)/lib/$$(basename $$library) || exit 1; \
 	done
-	@echo "hold-split: tests/cases/hold_split_bad.tsv must fail"
-	! python3 scripts/hold_split.py --layout bad tests/cases/hold_split_bad.tsv $(BUILD)/signoff/$(BUILD_TAG) > $(HOLD_SPLIT_DIR)/bad.log 2>&1
-	grep "parts add up to" $(HOLD_SPLIT_DIR)/bad.log
+	@echo "hold-split: the hand-made case of tests/cases must pass"
+	python3 scripts/hold_split.py --layout case tests/cases/hold_split_table.tsv $(HOLD_SPLIT_CASE) > $(HOLD_SPLIT_DIR)/case.log
+	@echo "hold-split: each bad case of tests/cases must fail"
+	! python3 scripts/hold_split.py --layout sum tests/cases/hold_split_bad.tsv $(HOLD_SPLIT_CASE) > $(HOLD_SPLIT_DIR)/bad.log 2>&1
+	grep "hold_split_bad.tsv:2: parts add up to 23.950 ps, not the slack 10.833 ps" $(HOLD_SPLIT_DIR)/bad.log
+	! python3 scripts/hold_split.py --layout worst tests/cases/hold_split_bad_worst.tsv $(HOLD_SPLIT_CASE) > $(HOLD_SPLIT_DIR)/bad_worst.log 2>&1
+	grep "^hold_split: worst: worst channel-input hold 11.53 ps, the sign-off's 10.83 ps" $(HOLD_SPLIT_DIR)/bad_worst.log
+	! python3 scripts/hold_split.py --layout reference tests/cases/hold_split_bad_reference.tsv $(HOLD_SPLIT_CASE) \
+	    > $(HOLD_SPLIT_DIR)/bad_reference.log 2>&1
+	grep -F "hold_split: reference: ch0_rx_data[71] counts from u_merge.g_queue[1].entry[34]" $(HOLD_SPLIT_DIR)/bad_reference.log
+	! python3 scripts/hold_split.py --layout report tests/cases/hold_split_bad_report.tsv $(HOLD_SPLIT_CASE) \
+	    > $(HOLD_SPLIT_DIR)/bad_report.log 2>&1
+	grep "rx_data_q\[4\].* capture_arrival 192.07 ps, hold.rpt 191.10 ps" $(HOLD_SPLIT_DIR)/bad_report.log
+	cp -r $(HOLD_SPLIT_CASE) $(HOLD_SPLIT_DIR)/no_channel
+	cp tests/cases/hold_split_no_channel.rpt $(HOLD_SPLIT_DIR)/no_channel/timing/func/FF/hold.rpt
+	! python3 scripts/hold_split.py --layout no_channel tests/cases/hold_split_table.tsv $(HOLD_SPLIT_DIR)/no_channel \
+	    > $(HOLD_SPLIT_DIR)/bad_no_channel.log 2>&1
+	grep "hold.rpt lists no channel-input path to compare with" $(HOLD_SPLIT_DIR)/bad_no_channel.log
 	layouts=""; for layout in $(HOLD_SPLIT); do \
 	  name=$${layout%%=*}; files=$${layout#*=}; def=$${files%%,*}; signoff=$${files#*,}; \
 	  for file in $$def $$signoff/parasitics/FF.spef $$signoff/timing/func/FF/effective.sdc $$signoff/timing/func/FF/sta.tsv \

@@ -1065,6 +1065,62 @@ error had been found up to then. That run proves nothing, so the depth-4 model
 is not part of ``make model-rev14``, and the derivative's depth is judged by
 the bench and its mutants alone.
 
+Channel-input hold split
+------------------------
+
+``make hold-split`` times the hold paths from the channel inputs of each
+layout at FF, on its own sign-off's parasitics and effective SDC, and splits
+each path into the reference register's clock arrival, the capture clock's
+arrival and the data delay. The split is only worth reading where it agrees
+with the sign-off, so each layout must pass three comparisons. Its worst path
+must lie within 0.5 ps of the sign-off's worst channel-input hold slack, each
+port must count from the register that the sign-off's SDC names with
+``-reference_pin``, and every channel-input path of the sign-off's hold report
+must agree with its row in reference, capture and slack within 0.5 ps. A hold
+report that lists no channel-input path leaves the last comparison without a
+path, so it fails.
+
+Before it times a layout, the target runs a table and a sign-off excerpt made
+by hand (``tests/cases/hold_split_table.tsv`` and ``hold_split_signoff``),
+which must pass, and then one bad case per check, each of which must fail
+with its own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it changes
+     - Message
+   * - ``hold_split_bad.tsv``
+     - a reference arrival, so that the parts miss the slack
+     - ``parts add up to 23.950 ps, not the slack 10.833 ps``
+   * - ``hold_split_bad_worst.tsv``
+     - every reference arrival and slack 0.7 ps higher
+     - ``worst channel-input hold 11.53 ps, the sign-off's 10.83 ps``
+   * - ``hold_split_bad_reference.tsv``
+     - one port's reference register
+     - ``ch0_rx_data[71] counts from u_merge.g_queue[1].entry[34]...``
+   * - ``hold_split_bad_report.tsv``
+     - one path's capture arrival and data delay, 1 ps each
+     - ``capture_arrival 192.07 ps, hold.rpt 191.10 ps``
+   * - ``hold_split_no_channel.rpt``
+     - the hold report, with a register path and an APB path only
+     - ``hold.rpt lists no channel-input path to compare with``
+
+We ran the target as described here on the sign-off folders of
+``build/signoff``, with ``HOLD_SPLIT`` naming each layout and its folder. It
+passes on b3 (``cdist_1250_rev14``, worst +10.83 ps against the sign-off's
+value of +10.85 ps), k1 (``cdist``), e3 (``cdist_eco``), e7
+(``cdist_eco14``), ``cdist_1250_eco14``, ``cdist_rev13`` and
+``cdist_1250_rev13``, each worst within 0.06 ps of its sign-off's. It fails on k3 (``cdist_1250``), e4
+(``cdist_1250_eco``) and c2 (``cdist_compact``), although their worst paths
+lie within 0.08 ps of the sign-off's, because their hold reports list ten
+paths from APB and scan inputs and from registers and none from a channel
+input. So ``make hold-split GRADE=1250 REV=14-all``, which pairs k3 with b3,
+now fails on k3. The split of k3 in the record Revision 1.4 on every layer at
+1.25 GHz (section Hold of the channel inputs) was compared with the sign-off's
+slack table only.
+
 Running
 -------
 

@@ -133,12 +133,12 @@ def check_layout(name, rows, folder):
         for column, value in path.items():
             if abs(row[column] - value) > SIGNOFF_TOLERANCE:
                 fail(f"{name}: {endpoint} {column} {row[column]:.2f} ps, hold.rpt {value:.2f} ps")
-    if reported:
-        first = min(reported.values(), key=lambda path: path["slack"])
-        lines.append(f"{name}: hold.rpt worst channel input {first['slack']:.2f} ps; its {len(reported)} channel-input paths "
-                     "agree in reference, capture and slack")
-    else:
-        lines.append(f"{name}: hold.rpt lists no channel-input path")
+    # A report without a channel-input path leaves the split unchecked, so it fails.
+    if not reported:
+        fail(f"{name}: {folder}/timing/func/FF/hold.rpt lists no channel-input path to compare with")
+    first = min(reported.values(), key=lambda path: path["slack"])
+    lines.append(f"{name}: hold.rpt worst channel input {first['slack']:.2f} ps; its {len(reported)} channel-input paths "
+                 "agree in reference, capture and slack")
     return lines
 
 
