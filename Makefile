@@ -523,7 +523,7 @@ sim_log  = $(1)/$(subst =,-,$(subst $(space),_,$(subst +,,$(SIM_RUN)))).log
 sim:
 	mkdir -p $(GRADE_DIR)/sim
 	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(GRADE_DIR)/sim/files.f
-	$(call simulate,$(GRADE_DIR)/sim/files.f,cdist_tb,$(SIM_RUN),$(call sim_log,$(GRADE_DIR)/sim))
+	$(call checked_sim,$(GRADE_DIR)/sim/files.f,cdist_tb,$(call sim_log,$(GRADE_DIR)/sim),BENCH,$(SIM_RUN))
 
 # each of the project's own checks fails on its bad input in tests/cases
 K_LEF := $(KIT)/lef

@@ -29,7 +29,7 @@ rev13-sim: rev13-src
 	mkdir -p $(GRADE_DIR)/rev13/sim
 	printf '%s\n' $(SIM_MODELS) $$(python3 scripts/design_files.py rtl $(REV13_JSON)) \
 	  $$(python3 scripts/design_files.py bench $(REV13_JSON)) > $(GRADE_DIR)/rev13/sim/files.f
-	$(call simulate,$(GRADE_DIR)/rev13/sim/files.f,cdist_tb,$(SIM_RUN),$(call sim_log,$(GRADE_DIR)/rev13/sim))
+	$(call checked_sim,$(GRADE_DIR)/rev13/sim/files.f,cdist_tb,$(call sim_log,$(GRADE_DIR)/rev13/sim),BENCH,$(SIM_RUN))
 
 # the patched bench on mutants of the revision's new logic, each of which must
 # fail a run (tests/cases/die_enable_mutants.txt); the runner first reports a

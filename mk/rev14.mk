@@ -30,7 +30,7 @@ rev14-sim: rev14-src
 	mkdir -p $(REV14_SIM)
 	printf '%s\n' $(SIM_MODELS) $$(python3 scripts/design_files.py rtl $(REV14_JSON)) \
 	  $$(python3 scripts/design_files.py bench $(REV14_JSON)) > $(REV14_SIM)/files.f
-	$(call simulate,$(REV14_SIM)/files.f,cdist_tb,$(SIM_RUN),$(call sim_log,$(REV14_SIM)))
+	$(call checked_sim,$(REV14_SIM)/files.f,cdist_tb,$(call sim_log,$(REV14_SIM)),BENCH,$(SIM_RUN))
 
 # the revision's bench on mutants of its new logic, each of which must fail a
 # run (tests/cases/die_enable_fixes_mutants.txt); the runner first reports a
