@@ -614,6 +614,14 @@ between the rising edges of ``apb_psel`` and ``apb_pready``. A beat that
 issues before then is sent, with its CRC update, as usual. A ``cut_short``
 flag is set two cycles after the beat that its die missed is at the hub.
 
+The APB slave raises its request to the core at the first rising
+``clk_apb`` edge of the transfer's access phase. The register takes the
+write at the fourth ``clk_core`` rising edge after that one. Two edges bring
+the request through the synchronizer, the third captures the command and the
+fourth loads the register, which holds the new value from the cycle that this
+edge begins. If the synchronizer misses the request at the first edge, the
+write lands a cycle later.
+
 Since the merge unit sees a write a cycle after the hub, a bit set again
 just as the merge unit comes to wait on that die's empty ring can reach the
 hub first. When the register takes the write in the cycle before the merge
@@ -626,6 +634,18 @@ CRC check whose two beats both issue in them reaches the die whole and
 counts as sent to it, and anything else stays a partial packet in the die.
 Either way the die is usable again only after a core reset, which drops
 what it holds.
+
+The merge unit reaches a die's ring in the cycle after it takes the last beat
+of the die before it in the frame. While ``rbo_ready`` is low, the output
+register and the two stages behind it fill up, so the block holds up to two
+beats of the command behind the one at ``rbo_data``, and the merge unit then
+takes no more from the rings. It takes the next beat in the cycle that begins
+at the first ``clk_core`` edge at which ``rbo_ready`` is high, and one in
+every later cycle while ``rbo_ready`` stays high and the ring holds the
+beats. For example, when the output holds a readback's header and the first
+two beats of its first die's frame, the merge unit reaches the next die's
+ring in the cycle that begins 14 edges after the first edge at which
+``rbo_ready`` is high.
 
 After a core reset ``DIE_ENABLE`` is 0xF, so a packet naming a die that gives
 no credits can wait at the hub. The write that disables the die releases it.
