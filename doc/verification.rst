@@ -468,13 +468,10 @@ each grade's routed netlist as well.
        readback, and a die cut short while its readback is queued is aborted
        when the merge reaches it. R26: die 1 set again as the merge reaches
        its empty ring, in 16 trials that each release the output one cycle
-       later against the write. The trials must end first with an abort and
-       nothing sent to die 1, then with an abort and the header of the
-       readback that the abort lets out sent to die 1 alone, then with no
-       abort, each at least once. At most three may send the header,
-       because a bit set again still brings the abort only when the write
-       lands in one of three cycles (interface specification, section Die
-       enable, revision 1.4).
+       later against the write. Trials 0 to 4 must end with an abort and
+       nothing sent to die 1, trials 5 to 7 with an abort and the header of
+       the readback that the abort lets out sent to die 1 alone, and trials
+       8 to 15 with no abort, as worked out below.
    * - ``crc``
      - R21: 22 trials of the disabling write, one cycle apart, across
        the last beats of a packet, four with bad trailers. Every end flit
@@ -484,7 +481,25 @@ each grade's routed netlist as well.
        enable bit is set again, and is cleared by a core reset. ``ID`` reads
        0x43440003.
 
-``make rev14-mutants`` runs 43 mutants of the revision's new logic, each of
+The set-before-abort trials count ``clk_core`` edges from the first one
+after the first ``clk_apb`` edge of the write's access phase (edge 0). The
+register takes the write at edge 3 (interface specification, section Die
+enable, revision 1.4). Trial N raises ``rbo_ready`` in cycle N - 18, while
+the output holds the readback's header and the first two beats of die 0's
+frame. The merge takes the other 14 beats one a cycle from edge N - 17 and
+reaches die 1's empty ring at edge N - 3. The write lands a cycle after that
+edge in trial 5, at it in trial 6 and a cycle before it in trial 7, which
+are the three cycles in which the specification still has the merge abort
+after the hub has taken die 1 back. The abort frees the slot of the held
+readback, whose header then issues in the last of those cycles and goes to
+die 1 alone. In trials 0 to 4 the write lands later, so the abort comes with
+die 1 still out at the hub, and in trials 8 to 15 the merge already sees
+die 1 usable and does not abort. The bench sets the release ahead as a
+cycle number and works out edge 0 from the APB edge at which it makes the
+write, so every trial falls on its own cycle whatever the phase of the two
+clocks and whatever the order in which the simulator wakes its processes.
+
+``make rev14-mutants`` runs 45 mutants of the revision's new logic, each of
 which a run of the bench must fail. A mutant is caught only by a run that
 reaches the bench and fails it, so the log must end with the bench's FAIL
 verdict after one of its ``ERROR`` lines. A build or elaboration error, a
@@ -493,9 +508,10 @@ mutant not made, and the runner then fails as it does on a survivor. Before
 the list, the runner must report a null mutant, which changes only a space,
 as a survivor, and a mutant with a syntax error in the register file as not
 made. ``make rev13-mutants`` runs revision 1.3's 17 mutants the same way.
-All 43 are caught, and so are the 17 of revision 1.3 (both on commit
-ef452b3). The table at the end of this section gives the run and the
-message that caught each one.
+The 43 of commit ef452b3 were all caught there, and so were the 17 of
+revision 1.3. Mutants 45 and 46, added since, are caught on commit 9e48924.
+The table at the end of this section gives the run and the message that
+caught each one.
 
 Some mutants survive every run and are left out of the list on purpose.
 The reset values of the header, end, going-on, dropped and usable bits and
@@ -542,19 +558,35 @@ included, and printed no failure message. And the set-before-abort phase of
 ``rx_faults`` took each trial's expected outcome from what the design did,
 asking only that each of the three outcomes come up once. A merge that sees
 the write two cycles after the hub, and so aborts over four cycles of the
-write, passed it with four trials that sent die 1 the header. The phase now
-holds the trials to the order and the window above, and that mutant fails
-its fourth header trial. The trials were also counted from the rise of
-``apb_psel``. Because the APB clock drifts against the core clock, 16 or 17
-core cycles lay between that rise and the first APB edge of the access
-phase, so a trial could meet the write at the same cycle as the one before
-it, or skip a cycle. Each trial now counts from the first core edge after
-that APB edge.
+write, passed it with four trials that sent die 1 the header. The phase then
+held the trials to the specification's order of outcomes and to at most three
+header trials, and that mutant failed its fourth header trial. The trials
+were also counted from the rise of ``apb_psel``. Because the APB clock
+drifts against the core clock, 16 or 17 core cycles lay between that rise
+and the first APB edge of the access phase, so a trial could meet the write
+at the same cycle as the one before it, or skip a cycle. Each trial then
+counted from the first core edge after that APB edge.
+
+The order and the bound still let two faults of the merge through, and both
+passed every run. A merge that decides its abort a cycle late, in the second
+cycle of its wait, moves the header trials to 4 to 6, and one that sees the
+write in the same cycle as the hub narrows them to 5 and 6. The trials are
+now held to the numbers worked out above, with a message of its own for
+each expected outcome, and mutants 45 and 46 are these two faults. Mutant
+44 now fails at trial 8, which sends the held header where no abort is due.
+The first one or two trials also released the output later than their
+number said, because the bench can't wait a negative number of cycles from
+the rise of ``apb_psel``, and every release rested on the order in which
+the simulator woke two processes at one edge. The release set ahead as a
+cycle number removes both.
 
 The table comes from ``make rev14-mutants`` on commit ef452b3 (57 s with 4
-simulator threads) and follows the order of the list. The line is the
-mutant's line in ``tests/cases/die_enable_fixes_mutants.txt``, and the run
-is the first that fails it.
+simulator threads) and follows the order of the list. Rows 44 to 46 come
+instead from the runner on those three mutants alone on commit 9e48924
+(9 s), with every other line of the list commented out so that each keeps
+its number. The line is the mutant's line in
+``tests/cases/die_enable_fixes_mutants.txt``, and the run is the first that
+fails it.
 
 .. list-table::
    :header-rows: 1
@@ -724,58 +756,68 @@ is the first that fails it.
      - merge
      - the merge sees a DIE_ENABLE write two cycles after the hub, so a bit set again aborts over four cycles
      - ``rx_faults``
-     - ``set before abort 8: the held header reached die 1 in 4 trials, at most 3 fit the window``
+     - ``set before abort 8: aborted with the held header sent to die 1, expected no abort after the window (trials 8 to 15)``
    * - 45
+     - merge
+     - the merge decides its abort a cycle late, in the second cycle of the wait, so the three cycles in which a bit set again still aborts come a cycle later
+     - ``rx_faults``
+     - ``set before abort 4: aborted with the held header sent to die 1, expected an abort with nothing sent to die 1 before the window (trials 0 to 4)``
+   * - 46
+     - merge
+     - the merge sees a DIE_ENABLE write in the same cycle as the hub, so a bit set again aborts over two cycles
+     - ``rx_faults``
+     - ``set before abort 7: not aborted, expected an abort with the held header sent to die 1 in the window (trials 5 to 7)``
+   * - 47
      - merge
      - a disabled die's frames in the ring are aborted
      - ``rx_faults``
      - ``readback tag 1 aborted after 3 beats``
-   * - 46
+   * - 48
      - merge
      - a die disabled after its readback ended is cut short
      - ``broadcast +seed=1``
      - ``readback tag 14 aborted after 1 beats``
-   * - 47
+   * - 49
      - merge
      - the abort cuts every die short
      - ``stall +seed=2``
      - ``traffic did not drain beside the channels 1000``
-   * - 48
+   * - 50
      - merge
      - a wait on a disabled die does not end
      - ``stall +seed=2``
      - ``readback tag 0 not aborted``
-   * - 49
+   * - 51
      - merge
      - a command with no die never ends
      - ``stall +seed=2``
      - ``traffic did not drain beside the channels 0100``
-   * - 50
+   * - 52
      - merge
      - a readback cut to no die takes no queue slot
      - ``rb_long``
      - ``a readback to die 3 passed the queue slot held by a readback to no die``
-   * - 51
+   * - 53
      - regs
      - cut_short read at every address
      - ``broadcast +seed=1``
      - ``register 000 reads 4b440003, expected 43440003``
-   * - 52
+   * - 54
      - regs
      - cut_short read in bits [28:25]
      - ``broadcast +seed=1``
      - ``enables written after the header reads 0400000f, expected 0800000f``
-   * - 53
+   * - 55
      - regs
      - cut_short read in reverse die order
      - ``broadcast +seed=1``
      - ``enables written after the header reads 1000000f, expected 0800000f``
-   * - 54
+   * - 56
      - apb
      - ID reads 0x43440002
      - ``workload``
      - ``register 000 reads 43440002, expected 43440003``
-   * - 55
+   * - 57
      - ingress
      - a header to disabled dies alone is bad
      - ``stall +seed=2``
@@ -1020,10 +1062,12 @@ term, the same one that the check lists on revision 1.4 at 1.25 GHz and that
 no port can show (section Not covered). One more mutant was proved
 equivalent and replaced.
 
-``make compact-mutants`` runs revision 1.4's 42 mutants on the derivative's
+``make compact-mutants`` runs revision 1.4's mutants on the derivative's
 copy and nine mutants of the channel's skid FIFO at depth 4
-(``tests/cases/compact_fifo_mutants.txt``), after the null mutant, and all 51
-are caught. A mutant counts as caught only when a run ended ``BENCH FAIL``,
+(``tests/cases/compact_fifo_mutants.txt``), after the null mutant. Its last
+whole run, with 42 revision mutants, caught all 51. Mutants 44 to 46 of the
+revision's list, which the set-before-abort trials catch, were run alone on
+the derivative's copy on commit 9e48924 and fail the same trials there. A mutant counts as caught only when a run ended ``BENCH FAIL``,
 so that one that does not build is never taken for a catch. Each FIFO mutant
 is first caught by ``stall +seed=2``. A one-off run of every FIFO mutant
 through all twelve runs found these runs failing:
