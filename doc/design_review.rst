@@ -354,9 +354,9 @@ result.
        have taken up to three beats from a header on.
      - ``rx_faults`` (the output released one cycle later in each of 16
        trials, across the cycle before the abort, with the flag, the status
-       bit, the flits die 1 took and the other dies' traffic checked; the
-       outcomes must come in the specification's order, with at most three
-       header trials, see R44)
+       bit, the flits die 1 took and the other dies' traffic checked;
+       trials 0 to 4 must abort with nothing sent to die 1, 5 to 7 must
+       send it the held header and 8 to 15 must not abort, see R44)
      - passes (``rx_faults``)
    * - R27
      - The integration notes gave the first map's spare figures, and the
@@ -552,4 +552,5 @@ result.
        three header trials.
      - ``rx_faults``, and a revision mutant whose merge copy lags one
        more cycle
-     - passes (the mutant fails the phase on its window bound)
+     - passes (the mutant fails the phase at trial 8, where no abort is
+       due)
