@@ -253,6 +253,7 @@ paths: final
 VIEWS_DIR     := $(GRADE_DIR)/views
 VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_CHAINS  := --expect 0-7=clk_core:1159-1160 --expect 8=clk_apb:76
+VIEWS_OUTLINE := flow/outline.mk
 VIEWS_SIGNOFF := $(BUILD)/signoff/$(TAG)
 VIEWS_LEFS    := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach kind,L R SL SRAM,$(KIT)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
                  $(KIT)/lef/fakeregfile_128x64.lef
@@ -333,7 +334,7 @@ views: final
 	@echo "views: tests/cases/abstract_bad.lef must fail"
 	! python3 scripts/check_abstract.py tests/cases/abstract_bad.lef | tee $(VIEWS_LOGS)/check_abstract_bad.log
 	grep -q "^check_abstract: [0-9]* passed, [1-9][0-9]* failed" $(VIEWS_LOGS)/check_abstract_bad.log
-	python3 scripts/check_abstract.py $(VIEWS_DIR)/cdist.lef --netlist $(VIEWS_DIR)/cdist.v
+	python3 scripts/check_abstract.py $(VIEWS_DIR)/cdist.lef --netlist $(VIEWS_DIR)/cdist.v --outline $(VIEWS_OUTLINE)
 	@echo "views: tests/cases/liberty_bad.lib must fail"
 	! python3 scripts/check_liberty.py tests/cases/liberty_bad.lib | tee $(VIEWS_LOGS)/check_liberty_bad.log
 	grep -q "^check_liberty: [0-9]* passed, [1-9][0-9]* failed" $(VIEWS_LOGS)/check_liberty_bad.log
@@ -707,6 +708,7 @@ PATHS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
 VT_MIX_SIGNOFF    := $(BUILD)/signoff/$(BUILD_TAG)
 PICTURE_TAG       := $(BUILD_TAG)
 VIEWS_CHAINS      := --expect 0-7=clk_core:902-903 --expect 8=clk_apb:76
+VIEWS_OUTLINE     := flow/outline_compact.mk
 FLOORPLAN_DEF     := $(FINAL_DIR)/cdist.def
 FLOORPLAN_CONFIGS := flow/config.mk $(FLOW_CONFIG)
 FLOORPLAN_ECO     := --outline flow/outline_compact.mk --on-chain eco/rev14_registers.txt \

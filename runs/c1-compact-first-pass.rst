@@ -13,8 +13,10 @@ scripts (``flow/compact/``), so no input of a released layout changed.
 
 Run c1 was the first placement. Run c2 is the first full pass, taken to GDS
 and through a whole sign-off. Its first sign-off failed only ``record``, which
-has no row to compare before a run writes one. The second, on commit b383a7a
-with the bench's fixes of that commit and ``--record``, passed whole::
+has no row to compare before a run writes one. The second ran on commit b383a7a
+with ``--record`` and passed whole. That commit changed only the
+verification notes. The bench it ran is the one with the set-before-abort
+fix, which came in commit f57d035::
 
    signoff run signoff/cdist_compact.toml -j 8 --record
    PASS  slack        42 of 42 items passed, 323 s
