@@ -508,8 +508,11 @@ mutant not made, and the runner then fails as it does on a survivor. Before
 the list, the runner must report a null mutant, which changes only a space,
 as a survivor, and a mutant with a syntax error in the register file as not
 made. ``make rev13-mutants`` runs revision 1.3's 17 mutants the same way.
-The 43 of commit ef452b3 were all caught there, and so were the 17 of
-revision 1.3. Mutants 45 and 46, added since, are caught on commit 9e48924.
+On commit b8eb50b both runners ended with every mutant caught::
+
+   make rev14-mutants   rev13_mutants: 45 caught, 0 survived, 0 not made
+   make rev13-mutants   rev13_mutants: 17 caught, 0 survived, 0 not made
+
 The table at the end of this section gives the run and the message that
 caught each one.
 
@@ -580,11 +583,11 @@ the rise of ``apb_psel``, and every release rested on the order in which
 the simulator woke two processes at one edge. The release set ahead as a
 cycle number removes both.
 
-The table comes from ``make rev14-mutants`` on commit ef452b3 (57 s with 4
-simulator threads) and follows the order of the list. Rows 44 to 46 come
-instead from the runner on those three mutants alone on commit 9e48924
-(9 s), with every other line of the list commented out so that each keeps
-its number. The line is the mutant's line in
+The table comes from ``make rev14-mutants`` on commit b8eb50b (66 s with 4
+simulator threads) and follows the order of the list. Against the earlier
+bench only mutant 25 is now first caught by another message, the
+set-before-abort trial 5, where it used to fail on an output header later in
+``rx_faults``. The line is the mutant's line in
 ``tests/cases/die_enable_fixes_mutants.txt``, and the run is the first that
 fails it.
 
@@ -661,7 +664,7 @@ fails it.
      - hub
      - a channel enabled while a header waits does not take it
      - ``rx_faults``
-     - ``output header 00000000000000000004000100060410, expected 00000000000000000004000100060412``
+     - ``set before abort 5: aborted with nothing sent to die 1, expected an abort with the held header sent to die 1 in the window (trials 5 to 7)``
    * - 26
      - hub
      - a channel cleared between packets is cut short
@@ -1064,10 +1067,15 @@ equivalent and replaced.
 
 ``make compact-mutants`` runs revision 1.4's mutants on the derivative's
 copy and nine mutants of the channel's skid FIFO at depth 4
-(``tests/cases/compact_fifo_mutants.txt``), after the null mutant. Its last
-whole run, with 42 revision mutants, caught all 51. Mutants 44 to 46 of the
-revision's list, which the set-before-abort trials catch, were run alone on
-the derivative's copy on commit 9e48924 and fail the same trials there. A mutant counts as caught only when a run ended ``BENCH FAIL``,
+(``tests/cases/compact_fifo_mutants.txt``), after the null mutant. On commit
+b8eb50b, which carries the set-before-abort bench, it caught all 54, the
+revision's 45 and the nine FIFO mutants::
+
+   rev13_mutants: 45 caught, 0 survived, 0 not made
+   rev13_mutants: 9 caught, 0 survived, 0 not made
+
+Mutants 44 to 46 fail the same set-before-abort trials on the derivative's
+copy as on revision 1.4's. A mutant counts as caught only when a run ended ``BENCH FAIL``,
 so that one that does not build is never taken for a catch. Each FIFO mutant
 is first caught by ``stall +seed=2``. A one-off run of every FIFO mutant
 through all twelve runs found these runs failing:
