@@ -12,8 +12,9 @@ and are fixed by revision 1.4 as a metal-only change (interface
 specification, section Die enable, revision 1.4). R23 to R27 came from a
 review of revision 1.4 as made, and R28 to R32 from a review of the plan to
 build the faster grade again on every layer from revision 1.4. R33 to R39
-came from two reviews of the plan for the compact derivative, and R40 to R44
-from a review of release 1.5 as made. Their runs are those of revision 1.4's
+came from two reviews of the plan for the compact derivative, R40 to R44
+from a review of release 1.5 as made, and R45 to R50 from a review of the
+derivative's first pass as made. Their runs are those of revision 1.4's
 bench, on its RTL and on the routed netlist of each grade, the derivative's
 bench at depth 4, or the layout runs named.
 High severity means wrong data
@@ -532,7 +533,8 @@ result.
        the integration notes follow that table.
      - ``make hold-split``, which first fails on
        ``tests/cases/hold_split_bad.tsv``
-     - passes (each worst within 0.03 ps of its sign-off)
+     - each worst within 0.03 ps of its sign-off; since R48 the target
+       fails on k3, whose hold report holds no channel-input path
    * - R43
      - The integration notes said scan tests the push set, the CRC-domain
        enables and the space test, though no run makes or grades a
@@ -554,3 +556,66 @@ result.
        more cycle
      - passes (the mutant fails the phase at trial 8, where no abort is
        due)
+   * - R45
+     - The verification notes credited the revision mutants to a commit
+       that is not in the history, and the first-pass record named the
+       sign-off commit as the one that carried the bench's fixes.
+     - medium
+     - Both runners run again on a commit in the history, quoted with
+       their summary lines, and the record names the sign-off's commit and
+       the bench's commit as they are.
+     - ``make rev13-mutants`` and ``make rev14-mutants`` on commit b8eb50b,
+       the record of runs c1 and c2
+     - passes (17 of 17 and 45 of 45 caught)
+   * - R46
+     - The derivative's mutant count was older than its list, and no run
+       covered the set-before-abort mutants on the depth-4 copy.
+     - medium
+     - ``make compact-mutants`` runs at the commit that carries the final
+       bench, and the notes and the README quote its count with that
+       commit.
+     - ``make compact-mutants`` on commit b8eb50b
+     - passes (54 of 54: 45 revision and 9 FIFO mutants)
+   * - R47
+     - Layouts were called byte for byte where make had only found their
+       stages up to date, and the stage stamps left out the tool settings.
+     - low
+     - The stamps take the tools' versions, the flow's command line, the
+       installed flow's scripts and the kit's files, and the README says
+       what each stage's stamp covers. Byte for byte is claimed only after a
+       rebuild whose full SHA-256 was compared.
+     - ``make layout-hashes`` after the release run rebuilt every layout,
+       which first fails on a GDS with a rectangle moved
+     - see the release 1.6 record
+   * - R48
+     - The hold-split check's bad case failed only its own arithmetic, and a
+       hold report with no channel-input path passed with a note.
+     - medium
+     - One bad case for each claim (worst against the sign-off, reference
+       register, agreement with the hold report), each failing with its
+       own message, and a hold report with no channel-input path fails.
+     - ``make hold-split``, with the cases of ``tests/cases``
+     - passes on b3, k1, e3, e7 and both revision 1.3 all-layer layouts;
+       fails on k3, e4 and c2, whose hold reports hold no channel-input
+       path (verification plan, section Channel-input hold split)
+   * - R49
+     - The set-before-abort trials were held to an order and a bound, so an
+       abort decided a cycle late or a window of one or two cycles passed.
+     - medium
+     - Trials 0 to 4 must abort with nothing sent, 5 to 7 must send the held
+       header and 8 to 15 must not abort, from the specification's window
+       and the trials' fixed anchor.
+     - ``rx_faults``, and mutants 45 (abort a cycle late) and 46 (a
+       two-cycle window)
+     - passes (both mutants fail the phase, at trials 4 and 7)
+   * - R50
+     - The derivative's bench targets could pass with no run, since the run
+       list came through a process substitution and the folder was never
+       emptied.
+     - low
+     - The targets empty their folder, fail on an empty or failed run list
+       and want a PASS for every listed run. ``make sim``, ``rev13-sim`` and
+       ``rev14-sim`` want the run's PASS verdict.
+     - ``make compact-bench`` and ``compact-mutants``, which first fail on
+       ``tests/cases/bench_no_runs.json``
+     - passes (12 of 12 runs)
