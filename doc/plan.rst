@@ -644,7 +644,8 @@ released grades. After layout it holds 32,130 logic instances and 26,243
 physical-only cells (run c2). Its cell limit of 48,000 is twice the depth-4
 estimate of 24,000, for the same reason as above. The outline is fixed by
 that first synthesis in ``flow/outline_compact.mk`` and does not move with
-later changes.
+later changes. The specification's limits hold it as a goal, a die area of
+11,430 to 11,431 um2, which the sign-off judges from the routed layout.
 
 Resetting one domain
 --------------------
