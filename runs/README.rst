@@ -504,3 +504,12 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 11,430.7 die
      - `first full pass of the compact derivative <c1-compact-first-pass.rst>`_
+   * - v1.6 run of every released layout and the compact derivative
+     - release run
+     - +26.5 and +24.6 (bases), +23.8 and +23.2 (1.3), +20.4 (1.4, 1.1 GHz), +33.3 (1.4, 1.25 GHz), +29.7 (compact) (SS)
+     - 0
+     - +14.1 and +14.4 (bases), +13.7 and +14.4 (1.3), +14.3 and +10.8 (1.4), +14.7 (compact) (FF)
+     - 0
+     - 0
+     - 12,947.6 and 11,430.7 die
+     - `release run 1.6 of every released layout <v1.6-release.rst>`_

@@ -401,12 +401,15 @@ file. After it, ``make final GRADE=1250 REV=14-all`` built b3 again and the
 DEF came out byte for byte (SHA-256 2e82a65e...); ``make final`` and ``make
 final-1250`` report every stage of k1 and k3 up to date, and ``make eco``
 rebuilt e3, e4 and e7 byte for byte (8048df21..., 05a02ed1... and
-f1da9195...), with k1 at 89368ed1... and k3 at 235e3243..., the hashes of the
-release 1.5 run.
+f1da9195...). k1 and k3 were not rebuilt then, so their hashes above were
+those of the release 1.5 run and not a new comparison. The release run of 1.6
+rebuilt all of them, c2 included, from a clean checkout and compared the
+full SHA-256 of each DEF and GDS (``runs/v1.6-release.rst``).
 
 What was not run
 ----------------
 
-No views were written for this layout, and the outline is not yet a goal in
-the limits. The protocol models were not run at depth 4 (verification
-plan, section Models at depth 4).
+No views were written for this layout in this pass, and the outline was not
+yet a goal in the limits; release 1.6 added both (``runs/v1.6-release.rst``).
+The protocol models were not run at depth 4 (verification plan, section
+Models at depth 4).
