@@ -1410,11 +1410,13 @@ The compact derivative
 
 The compact derivative is a smaller die for the high-volume master: revision
 1.4's function at 1.1 GHz with ``SKID_DEPTH`` 4 (level ``cdist_compact``,
-first full pass run c2). It is not released, and no views of it are written
-yet, so what follows is what a top can plan on. ``ID`` reads 0x43440003 as in
-release 1.4, and the registers, packets, flits, credits and throughput are
-revision 1.4's, so software is the same, ``DIE_ENABLE`` after every core
-reset included.
+run c2, release 1.6). ``make signoff-compact`` writes its views into
+``build/cdist_compact/views`` after its sign-off, the same set as for the
+released levels (GDS, LEF, Liberty at SS, TT and FF, the scan-inserted
+netlist, SPEF, SDC for each mode and corner and the scan chain file), and
+checks each of them. ``ID`` reads 0x43440003 as in release 1.4, and the
+registers, packets, flits, credits and throughput are revision 1.4's, so
+software is the same, ``DIE_ENABLE`` after every core reset included.
 
 The one difference that a user sees is the buffering. A channel whose die
 holds its credits takes 4 flits into its FIFO before the hub waits on it,
@@ -1446,6 +1448,12 @@ flits sooner, and disabling the die releases the hub as before.
    * - setup at SS, hold at FF, inside the block
      - +29.7 ps and +14.7 ps (goals 20 and 10 ps)
      - +20.4 ps and +14.3 ps (run e7)
+   * - room for a later metal change
+     - 9.7 ps over the setup goal
+     - 0.4 ps (run e7)
+   * - ``clk_core`` latency in the Liberty view at SS, TT and FF
+     - 273.2, 195.5 and 153.2 ps
+     - 273.3, 192.8 and 149.0 ps (run e7)
    * - power at TT, static IR drop at 4 mW per macro
      - 55.2 mW, 0.92 %
      - 56.0 mW, 0.92 %
@@ -1456,6 +1464,46 @@ flits sooner, and disabling the die releases the hub as before.
    * - spare cells
      - 559 in 43 clusters, all free
      - 702 in 54 clusters, 373 left by revision 1.4's patch (run e7)
+
+The pins keep their edges, layers, groups and order, and each group is
+spread over the shorter edge. Their centres along the edge, from the LEF
+views of runs c2 and k1 (release 1.4 keeps k1's pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Compact derivative
+     - Release 1.4
+   * - channel 1 transmit, ``ch1_link_up``, receive
+     - north
+     - 3.13 to 38.51, 38.80, 39.08 to 74.46 um
+     - 3.13 to 40.96, 41.24, 41.53 to 79.31 um
+   * - channel 2 transmit, ``ch2_link_up``, receive
+     - north
+     - 76.72 to 112.14, 112.38, 112.67 to 148.04 um
+     - 81.61 to 119.39, 119.68, 119.96 to 157.79 um
+   * - channel 3 transmit, ``ch3_link_up``, receive
+     - south
+     - 3.13 to 38.51, 38.80, 39.08 to 74.46 um
+     - 3.13 to 40.96, 41.24, 41.53 to 79.31 um
+   * - channel 0 transmit, ``ch0_link_up``, receive
+     - south
+     - 76.72 to 112.14, 112.38, 112.67 to 148.04 um
+     - 81.61 to 119.39, 119.68, 119.96 to 157.79 um
+   * - readback output, APB, scan, resets, clocks, ingress (bottom to top)
+     - west
+     - 3.08 to 72.49 um
+     - 3.08 to 77.34 um
+
+The room for a later metal change is limited by the store's read schedule
+across the macro row (ring 2's ``first_kind`` to ring 3's
+``read_pointer``), whose capture clock arrives 43.5 ps before its launch
+clock. A change that adds logic on those paths has the least room, and one
+on the channels or the hub has more. The spare cells sit on a 15 x 11 um
+grid, 559 of them in 43 clusters, all free, each cluster with the same
+kinds as in the released layouts.
 
 Because the die, the pin positions and the straps differ, the derivative
 needs its own interposer footprint and top-level grid. Its revision registers

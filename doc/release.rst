@@ -1,6 +1,102 @@
 Baku-CDIST releases
 ===================
 
+Release 1.6
+-----------
+
+Release 1.6 is the compact derivative (level ``cdist_compact``, run c2,
+``runs/c1-compact-first-pass.rst``): revision 1.4's function at 1.1 GHz with
+``SKID_DEPTH`` 4 on a die of its own, 151.20 x 75.60 um (11,430.72 um2), 11.7 %
+less than the released grades. The specification's limits hold that outline
+as a goal. A channel whose die holds its credits takes 4 flits before the hub
+waits, not 8, and everything else that software sees is revision 1.4's
+(``ID`` 0x43440003). The 1.1 GHz grade stays at release 1.4 and the 1.25 GHz
+grade at release 1.5. The release run (``runs/v1.6-release.rst``) built the
+derivative from a clean checkout, and its sign-off with the release bar ends
+SIGNOFF PASS with 29 checks passed, the die goal and the record compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.4 (e7)
+     - release 1.6 (c2)
+   * - die
+     - 160.92 x 80.46 um
+     - 151.20 x 75.60 um
+   * - setup at SS (goal 20 ps)
+     - +20.4 ps
+     - +29.7 ps
+   * - hold at FF (goal 10 ps)
+     - +14.3 ps
+     - +14.7 ps
+   * - mean ``clk_core`` insertion at SS, TT, FF
+     - 304.8 ps (SS), 212.2 and 160.6 ps (k1)
+     - 308.5, 216.7 and 164.7 ps
+   * - power on the workload, static IR drop
+     - 56.0 mW, 0.92 %
+     - 55.2 mW, 0.92 %
+   * - logic instances after layout, and cells of the level's RTL
+       synthesized alone
+     - 36,042 and 27,297
+     - 32,130 and 23,598
+   * - spares free
+     - 373 of 702
+     - 559 of 559, in 43 clusters
+   * - channel FIFO depth
+     - 8 flits
+     - 4 flits
+
+Every view is new for a top: the die, the pin positions along each edge, the
+fourteen M9 strap pairs 1.92 um in from the core's edges, the clock insertion
+and the scan chains (902 or 903 flops on each core chain, with the 33
+revision registers on them). The integration notes (section The compact
+derivative) give each of them against release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added or changed in 1.6
+     - Where
+   * - the derivative's patch, design description, settings, outline, grid
+       and spare scripts, and sign-off configuration with the locked limits
+     - ``eco/compact.patch``, ``eco/design_compact.json``,
+       ``flow/config_compact.mk``, ``flow/outline_compact.mk``,
+       ``flow/compact/``, ``signoff/cdist_compact.toml``
+   * - its targets, views and own checks (``make signoff-compact``,
+       ``compact-bench``, ``compact-depth-check``, ``compact-gatesim-synth``,
+       ``compact-mutants``)
+     - ``mk/compact.mk``, ``Makefile`` (``REV=compact``)
+   * - the abstract check against the level's own outline
+     - ``Makefile`` (``VIEWS_OUTLINE``)
+   * - revision 1.4's set-before-abort trials held to exact trial numbers,
+       and two mutants (45 in all)
+     - ``eco/die_enable_fixes.patch``,
+       ``tests/cases/die_enable_fixes_mutants.txt``, interface
+       specification (section Die enable, revision 1.4)
+   * - stage stamps with the tool settings, and the full SHA-256 of every
+       released layout
+     - ``scripts/stage.py`` inputs in the ``Makefile``,
+       ``scripts/layout_hash.py``, ``runs/layouts.sha256``
+   * - bench targets that fail on an empty run list, and the hold split's
+       bad cases
+     - ``mk/compact.mk``, ``scripts/hold_split.py``, ``tests/cases/``
+
+Release 1.6 has these known limits:
+
+- The workload does not exercise the FIFO depth (one credit stall cycle at
+  either depth), and only ``stall`` sees a FIFO made three deep.
+- The protocol models run at depth 2. A depth-4 run of the issue-pipeline
+  model did not finish in 20 minutes.
+- A later metal change has 9.7 ps of setup over the goal. The store's read
+  schedule across the macro row limits it, since its capture clock arrives
+  43.5 ps before its launch clock.
+- ``make hold-split`` fails on this layout, because its sign-off's hold report
+  lists no channel-input path to compare the split with. Its worst
+  channel-input hold agrees with the sign-off's within 0.08 ps.
+- The revision registers are ordinary scan flip-flops, so rule 5 of revision
+  1.4 and ``make scan-decode`` do not apply, as in release 1.5.
+
 Release 1.5
 -----------
 

@@ -50,32 +50,41 @@ Run e7, revision 1.4 on the 1.1 GHz grade (release 1.4), by unit: ingress orange
 
 ## Status
 
-**Compact derivative (level `cdist_compact`), first full pass: SIGNOFF PASS,
-open and not released (run c2, layout from commit e9fadcb, sign-off of commit
-b383a7a).**
+**Release 1.6, the compact derivative (level `cdist_compact`): SIGNOFF PASS,
+release bar passed (run c2, release run of commit 8f3759c).**
 Revision 1.4's function at `SKID_DEPTH` 4 (`eco/compact.patch`, `make
 compact-final`) on a 2:1 die sized at 56 % from its own first synthesis:
 151.20 x 75.60 um (11,430.72 um2), 11.7 % less than the released grades, with
-23,598 synthesized cells and 32,130 logic instances after layout. The first
-full pass ended with every check that judges the design passing (setup at SS
-+29.7 ps against a goal of 20 ps and an aim of about 27 ps, hold at FF
-+14.7 ps, static IR drop 0.92 %, 559 free spares in 43 clusters), and
-`signoff run signoff/cdist_compact.toml --record` ends SIGNOFF PASS with 28
-checks passed, its figures recorded in `runs/signoff.csv`. Every own check on
-the routed layout passes: cell list, floorplan and scan, scan shift, X check.
-The bench passes at depth 4 on the RTL and both netlists, `make
-compact-depth-check` shows the stall run failing without the bench's depth
-line, and 51 revision and FIFO mutants are caught. The protocol models run at
-depth 2 only. No views are written yet, and the outline is not yet a goal in
-the limits; closure and release 1.6 come next (`runs/c1-compact-first-pass.rst`).
+23,598 synthesized cells and 32,130 logic instances after layout. The
+specification's limits hold that outline as a goal (11,430 to 11,431 um2).
+`signoff run signoff/cdist_compact.toml --release` ends SIGNOFF PASS with 29
+checks passed, every goal met (setup at SS +29.7 ps against a goal of 20 ps
+and an aim of about 27 ps, hold at FF +14.7 ps, the die area) and 18 of 18
+figures equal to the record (static IR drop 0.92 %, 559 free spares in 43
+clusters). Every own check on the routed layout passes: cell list (SLVT
+0.2 %), floorplan and scan (32 of 32), scan shift, X check, and the hand-off
+views with their checks (`make signoff-compact`; integration notes, section
+The compact derivative). The bench passes at depth 4 on the RTL and both
+netlists, `make compact-depth-check` shows the stall run failing without the
+bench's depth line, and `make compact-mutants` catches all 54 revision and
+FIFO mutants on commit b8eb50b. The protocol models run at depth 2 only, and
+`make hold-split` fails on this layout because its sign-off's hold report
+lists no channel-input path. The release run of commit 8f3759c from a clean
+checkout (`runs/v1.6-release.rst`, 160 min) signed off all nine
+configurations with the release bar, one sign-off at a time, and rebuilt
+every released layout, the derivative's included, with the full SHA-256 of
+each DEF and GDS equal to `runs/layouts.sha256`. Later commits change
+documents only. The record of the derivative's first pass is
+`runs/c1-compact-first-pass.rst`.
 
 <img src="doc/images/cdist_compact_layout.png" width="480" alt="Layout of run c2">
 
-Run c2, the compact derivative's first full pass, by unit in the colours of
-run b3's picture above.
+Run c2, the compact derivative (release 1.6), by unit in the colours of run
+b3's picture above.
 
 **Release 1.5, revision 1.4 built on every layer at 1.25 GHz: SIGNOFF PASS,
-release bar passed at every level (run b3, commit 3044793).** `signoff run signoff/cdist_1250_rev14.toml` ends
+release bar passed at every level (run b3, commit 3044793), again in the
+release run of 1.6.** `signoff run signoff/cdist_1250_rev14.toml` ends
 SIGNOFF PASS with 29 checks passed and every goal met: setup at SS +33.3 ps
 (goal 22 ps, aim about 29 ps), hold at FF +10.8 ps (goal 10 ps), scan shift
 setup +50.7 ps; `frozen` holds the outline, pins, pin order, ports and the M8,
@@ -96,8 +105,9 @@ all-layer references of revision 1.3), passed every own check and every
 hand-off view check, and passed `signoff run ... --release` for all eight
 sign-off configurations. Later commits add the compact derivative, the
 channel-input hold split of run b3, and fixes to revision 1.4's bench and
-mutant runner; the layouts of runs k1, k3, e3, e4, e7 and b3 still come out
-of make byte for byte. The metal-only
+mutant runner. The release run of 1.6 rebuilt the layouts of runs k1, k3,
+e3, e4, e7 and b3 from a clean checkout with their full SHA-256 equal to
+their runs', and passed every configuration's release bar again. The metal-only
 revision 1.4 at 1.25 GHz (run e8, SIGNOFF OPEN at -84.8 ps of setup) left
 make and the sign-off configurations with this level; commit 47b19da holds
 it, and it stays a missed approach (`runs/e7-push-and-skip.rst`).
@@ -199,23 +209,25 @@ column names the check or script behind each row.
 
 Revision 1.4 against the same targets: run e7 (release 1.4) on the layout of
 e3 with the ECO inputs of commit ff2e1ff, run b3 (release 1.5) built on every
-layer from commit 3044793, and run e8, the missed metal-only approach at
-1.25 GHz (commit ff2e1ff, held by 47b19da):
+layer from commit 3044793, run e8, the missed metal-only approach at
+1.25 GHz (commit ff2e1ff, held by 47b19da), and the compact derivative's run
+c2 (release 1.6, layout from commit e9fadcb, figures from the release run of
+commit 8f3759c):
 
-| Target | 1.1 GHz, run e7 | 1.25 GHz, run b3 | 1.25 GHz, run e8 (missed) | Check |
-|---|---|---|---|---|
-| Setup at SS (goal +20 or +22 ps) | +20.4 ps (TT +182.6, FF +244.8) | +33.3 ps (TT +113.0, FF +151.5) | -84.8 ps, 10 endpoints (TT +107.5, FF +150.1) | sign-off `slack`, `goals` |
-| Hold at FF (goal +10 ps) | +14.3 ps | +10.8 ps | +14.4 ps | sign-off `slack`, `goals` |
-| Scan shift setup at SS | +229.3 ps | +50.7 ps | +170.2 ps | sign-off `slack` |
-| Slew at SS (320 ps) | pass | pass | pass | sign-off `electrical` |
-| Frozen against | revision 1.3 layout e3: 0 cells added, removed, moved, resized | release 1.2 layout k3: outline, pins, pin order, ports, M8, M9, V8 | e4: 0 cells changed | sign-off `frozen` |
-| Spares in use, left of 702 | 329, 373 | 0, 702 | 326, 376 | `scripts/spare_clusters.py`, `scripts/check_floorplan.py` |
-| Equivalence, RTL check, bench on netlists | pass | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
-| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 96.7 % and 100 % (release run of 7b58654) | 98.9 % and 99.0 %; 93.3 % and 100 % | sign-off `coverage`, `mutants` |
-| Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.8 mW, 0.98 % | 58.5 mW, 0.97 % | sign-off `power`, `ir` |
-| clk_core mean insertion at SS, TT, FF | as e3 | 327.6, 230.0, 175.0 ps (k3 328.9, 229.2, 173.3) | as e4 | `scripts/report_final.tcl` |
-| Off-list instances, SLVT share | 0, as e3 | 0, 1.3 % (464 of 37,017) | 0, as e4 | `scripts/check_cells.py` |
-| Scan | spare flip-flops at reset at capture: pass | 33 revision registers on the core chains, every chain shifts | spare flip-flops at reset at capture: pass | `make scan-decode`; `scripts/check_floorplan.py`, `make scan-sim` |
+| Target | 1.1 GHz, run e7 | 1.25 GHz, run b3 | 1.25 GHz, run e8 (missed) | Compact, run c2 (release 1.6) | Check |
+|---|---|---|---|---|---|
+| Setup at SS (goal +20 or +22 ps) | +20.4 ps (TT +182.6, FF +244.8) | +33.3 ps (TT +113.0, FF +151.5) | -84.8 ps, 10 endpoints (TT +107.5, FF +150.1) | +29.7 ps (TT +183.8, FF +236.5) | sign-off `slack`, `goals` |
+| Hold at FF (goal +10 ps) | +14.3 ps | +10.8 ps | +14.4 ps | +14.7 ps | sign-off `slack`, `goals` |
+| Scan shift setup at SS | +229.3 ps | +50.7 ps | +170.2 ps | +137.0 ps | sign-off `slack` |
+| Slew at SS (320 ps) | pass | pass | pass | pass | sign-off `electrical` |
+| Frozen against | revision 1.3 layout e3: 0 cells added, removed, moved, resized | release 1.2 layout k3: outline, pins, pin order, ports, M8, M9, V8 | e4: 0 cells changed | nothing; the die area goal instead, 11,430.72 um2 (11,430 to 11,431) | sign-off `frozen` |
+| Spares in use, left of 702 | 329, 373 | 0, 702 | 326, 376 | 0, 559 of 559 | `scripts/spare_clusters.py`, `scripts/check_floorplan.py` |
+| Equivalence, RTL check, bench on netlists | pass | pass | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
+| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 96.7 % and 100 % (release run of 7b58654) | 98.9 % and 99.0 %; 93.3 % and 100 % | 98.9 % and 99.0 %; 96.7 % and 100 % (release run of 8f3759c) | sign-off `coverage`, `mutants` |
+| Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.8 mW, 0.98 % | 58.5 mW, 0.97 % | 55.2 mW, 0.92 % | sign-off `power`, `ir` |
+| clk_core mean insertion at SS, TT, FF | as e3 | 327.6, 230.0, 175.0 ps (k3 328.9, 229.2, 173.3) | as e4 | 308.5, 216.7, 164.7 ps | `scripts/report_final.tcl` |
+| Off-list instances, SLVT share | 0, as e3 | 0, 1.3 % (464 of 37,017) | 0, as e4 | 0, 0.2 % (77 of 32,130) | `scripts/check_cells.py` |
+| Scan | spare flip-flops at reset at capture: pass | 33 revision registers on the core chains, every chain shifts | spare flip-flops at reset at capture: pass | 33 revision registers on the core chains (902 or 903 flops), every chain shifts | `make scan-decode`; `scripts/check_floorplan.py`, `make scan-sim` |
 
 In both of release 1.3's patched layouts the worst setup path is the ingress header check,
 whose compare of the die mask with zero now takes the cut mask through a
@@ -292,7 +304,9 @@ names the 1.1 GHz grade.
                       # (REV=14: revision 1.3 against 1.4)
     make final REV=13-all   # the patched RTL through the whole flow, the all-layer reference
     make hold-split GRADE=1250 REV=14-all   # channel-input hold at FF split into reference clock, capture
-                      # clock and data delay, base and level against their sign-offs (more: HOLD_SPLIT=NAME=DEF,SIGNOFF ...)
+                      # clock and data delay, base and level against their sign-offs (more: HOLD_SPLIT=NAME=DEF,SIGNOFF ...);
+                      # fails on the base k3, whose sign-off hold report holds no channel-input path to compare
+    make layout-hashes # full SHA-256 of every released layout's DEF and GDS against runs/layouts.sha256
     make paths        # worst paths and port budgets, after a sign-off run
     make vt-mix       # logic cells by threshold voltage, leakage and power, after a sign-off run
     make hold-buffers # hold buffers of the routed netlist by the path they sit on
@@ -304,7 +318,8 @@ names the 1.1 GHz grade.
     make model        # the protocol models (outside CI); make model-rev14 their revision 1.4 copies
     make compact-final   # the compact derivative (REV=compact, SKID_DEPTH 4) in build/cdist_compact; any
                       # target with compact- in front runs at REV=compact (compact-check-floorplan, ...)
-    make signoff-compact # its layout, own checks on the routed layout, sign-off, vt-mix and paths
+    make signoff-compact # its layout, own checks on the routed layout, sign-off, views, vt-mix and paths
+                      # (SIGNOFF_FLAGS=--release on any sign-off target applies the release bars)
     make compact-bench compact-depth-check compact-gatesim-synth compact-mutants   # its bench at depth 4 on
                       # the RTL, the stall run without the bench's depth line, the bench on the synthesized
                       # netlist, and the revision and FIFO mutants
@@ -329,8 +344,20 @@ Last comes the compact derivative: its bench at depth 4, the depth check and
 its mutants, the sign-off command's function checks on its copy, the bench on
 its synthesized netlist, and its placement with the same checks.
 
-`build/` is best a link to a folder under `/var/cache`; stages are redone when
-the content of their inputs changes.
+`build/` is best a link to a folder under `/var/cache`. A stage is redone when
+the content of its inputs changes (`scripts/stage.py`), whatever their dates.
+Synthesis takes the RTL of the design description, the constraints, the
+synthesis script, the restricted libraries and the synthesis tool's version.
+Placement, on which the clock tree, both routes and the finished layout hang,
+takes the synthesized netlist, the constraints, every settings file and flow
+script of the level, the layout tool's version, the flow's whole command
+line (threads, the cells it may not add, the settings file and any extra
+netlist) without the checkout's path, and the installed flow's scripts and
+the kit's platform files. The restricted libraries take the kit's Liberty and
+LEF files. The ECO stage (`make eco`) has no stamp and is always run again.
+Nothing else reaches a layout: the Makefile's other recipes only copy the
+results, and the own checks read them. `make layout-hashes` compares the full
+SHA-256 of every released layout's DEF and GDS with `runs/layouts.sha256`.
 
 ## Requirements
 
@@ -348,12 +375,12 @@ the content of their inputs changes.
 | `sim/` | our model of the macro (Liberty pins, plain writes) and of the clock-gate cell for our own runs |
 | `tb/`, `model/` | the self-checking bench and the reference model; the protocol models for `make model`; the scan benches; `tb/pending`, the open sign-off items |
 | `constraints/` | SDC by mode: `cdist_func.sdc`, `cdist_shift.sdc`, and the 1.25 GHz grade's `cdist_1250_*.sdc`, which source them |
-| `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`, and `config_1250_rev14.mk` with `flow/rev14/` for revision 1.4 on every layer at 1.25 GHz) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
-| `eco/` | revisions 1.3 and 1.4: the patches of the RTL, bench and model (`die_enable.patch`, `die_enable_fixes.patch`), the patched copies' design descriptions and the ECO stage's patches (`die_enable.tcl`, `die_enable_fixes.tcl`) |
+| `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`, and `config_1250_rev14.mk` with `flow/rev14/` for revision 1.4 on every layer at 1.25 GHz, `config_compact.mk` with `outline_compact.mk` and `flow/compact/` for the compact derivative) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
+| `eco/` | revisions 1.3 and 1.4: the patches of the RTL, bench and model (`die_enable.patch`, `die_enable_fixes.patch`), the patched copies' design descriptions and the ECO stage's patches (`die_enable.tcl`, `die_enable_fixes.tcl`); the compact derivative's patch and design description (`compact.patch`, `design_compact.json`) |
 | `scripts/` | library restriction, own checks, outline, timing and picture scripts |
 | `design.json`, `design_1250.json` | each grade's design description: sources, clocks, bench runs, flow settings |
-| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 ECO (`*_eco.toml`), of revision 1.4 (`cdist_eco14.toml` in metal at 1.1 GHz, `cdist_1250_rev14.toml` on every layer at 1.25 GHz) and of each grade's revision 1.3 all-layer reference (`*_rev13.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
+| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 ECO (`*_eco.toml`), of revision 1.4 (`cdist_eco14.toml` in metal at 1.1 GHz, `cdist_1250_rev14.toml` on every layer at 1.25 GHz) of each grade's revision 1.3 all-layer reference (`*_rev13.toml`) and of the compact derivative (`cdist_compact.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
 | `doc/` | the plan (specification), interface, integration notes, design review, verification plan, releases |
-| `mk/` | make includes: the protocol models and the revisions' patched copies |
-| `runs/` | the run table and the records of runs that decided something |
+| `mk/` | make includes: the protocol models, the revisions' patched copies and the compact derivative |
+| `runs/` | the run table, the records of runs that decided something, the sign-off record (`signoff.csv`) and the released layouts' SHA-256 (`layouts.sha256`) |
 | `tools/` | everything that names the machine's tools |
