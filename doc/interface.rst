@@ -297,9 +297,12 @@ reset, starting at 0 and wrapping.
 
 A write moves one data beat a cycle to every addressed channel while each has
 credit, that is 16 cycles a frame. Header and trailer beats are packet
-overhead, one cycle each. From the cycle in which a data beat is accepted at
-``ing_*`` to the cycle in which its flit is valid at ``chN_tx_*`` is at most 6
-cycles when the channel has credit and nothing queued ahead of it.
+overhead, one cycle each. When the channel has credit and nothing queued
+ahead of it, a data beat's flit is valid at ``chN_tx_*`` at most 6 cycles
+after the beat is accepted at ``ing_*``, counted in ``clk_core`` edges from
+the one at which the beat is accepted to the first at which its flit is
+valid. The block takes 4 on this path, where the flit bypasses the channel's
+FIFO.
 
 Outbound credits
 ----------------

@@ -98,8 +98,10 @@ row is loaded at the end of that cycle.
      - channel edge
 
 With a credit and nothing queued ahead the FIFO is empty, so the beat bypasses
-it and its flit is valid in cycle 5. That is five of the six cycles that the
-interface specification allows, and one is left for a later fix.
+it and its flit is valid in cycle 5. The interface specification counts edges
+from the one that accepts the beat, at the end of cycle 1, to the first at
+which the flit is valid, at the end of cycle 5. That is 4 of the 6 that it
+allows, and two are left for a later fix.
 
 Three paths set this pipeline. The first is the broadcast ready, which must
 combine the state of all four channels. The hub therefore decides from

@@ -254,11 +254,11 @@ hold.
        larger is printed.
      - 16
    * - ``ingress_to_flit_cycles``
-     - The largest number of cycles, over the whole run, from the cycle in
-       which a data beat is accepted at ``ing_*`` to the cycle in which its
-       flit is valid at ``chN_tx_*``. A beat counts only if no channel ran
-       out of credit and the readback queue was not full between its
-       acceptance and its flit, and if its channel had emptied since the
+     - The largest number of ``clk_core`` edges, over the whole run, from
+       the one at which a data beat is accepted at ``ing_*`` to the first at
+       which its flit is valid at ``chN_tx_*``. A beat counts only if no
+       channel ran out of credit and the readback queue was not full between
+       its acceptance and its flit, and if its channel had emptied since the
        last such stall.
      - 6
 
