@@ -206,9 +206,10 @@ result.
        times out) and the readback protocol model.
      - passes (``rb_long``, ``rx_faults``)
    * - R13
-     - After a bad header ``ing_ready`` falls within two cycles, and the
-       beats accepted meanwhile stay in the ingress. After the clear the first of
-       them is decoded as a header, which breaks the framing again.
+     - After a bad header ``ing_ready`` is low from the second cycle after
+       the one in which the header is accepted, and the beat accepted
+       meanwhile stays in the ingress. After the clear it is decoded as a
+       header, which breaks the framing again.
      - high
      - Every beat accepted from the bad header on is discarded, and the
        first beat accepted after the clear takes effect is decoded as a

@@ -251,9 +251,9 @@ block then:
 
 * issues nothing from that header,
 * sets ``STATUS.header_error``,
-* drives ``ing_ready`` low within two cycles and discards every beat accepted
-  from the bad header on (beats accepted while ``ing_ready`` was falling
-  included),
+* holds ``ing_ready`` low from the second cycle after the one in which the
+  bad header is accepted, so at most one more beat is accepted, and discards
+  every beat accepted from the bad header on, that one included,
 * resumes when software writes 1 to ``STATUS.header_error``. The first beat
   accepted after that write takes effect is decoded as a header.
 

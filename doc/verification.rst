@@ -86,9 +86,10 @@ Checks
        CRC and its aborted bit are exact. An aborted packet must be a proper
        prefix of the full packet.
    * - ``ing_*``
-     - After a bad header at most two more beats are accepted, ``ing_ready``
-       is low from the third cycle on and stays low until software writes 1
-       to ``STATUS.header_error``. The next beat accepted is decoded as a
+     - After a bad header ``ing_ready`` is low from the third cycle after
+       the one in which the header is accepted, so at most two more beats
+       are accepted, and stays low until software writes 1 to
+       ``STATUS.header_error``. The next beat accepted is decoded as a
        header.
    * - APB
      - A transfer with a core reset between the rise of ``apb_psel`` and
@@ -107,9 +108,13 @@ Checks
        ``chN_link_up`` are low. No control output is unknown after the first
        reset.
 
+The bad-header check is a cycle looser than the specification, which has
+``ing_ready`` low from the second cycle after the one in which the header is
+accepted and so lets at most one more beat in. A block that let a second beat
+in would still pass, so the bench does not hold the block to that bound.
+
 A few points of the specification leave room, and the bench reads them as
-follows. A bad header may let two more beats in, because ``ing_ready`` is
-registered after the decode stage. The APB outputs are registered, so a core
+follows. The APB outputs are registered, so a core
 reset that begins in the last cycle of a transfer, or ends in the half cycle
 before ``apb_psel`` rises, may give either response. A write that ends OKAY
 after the reset must then have taken effect, and one that ends with PSLVERR
