@@ -432,7 +432,9 @@ The time-out counts ``clk_core`` cycles in which the merge unit waits for an
 entry from a die's ring while that ring is empty, the readback output has room
 for a beat, and that channel has no outbound flit waiting (so the command's
 end flit has left the block). Any entry taken for the command restarts the
-count. When the count reaches ``RB_TIMEOUT`` the command is aborted.
+count. When the count is at or above a nonzero ``RB_TIMEOUT`` the command is
+aborted, so a write of a nonzero value at or below the count already reached
+aborts the waiting command one cycle after the new value applies.
 ``RB_TIMEOUT`` = 0 turns the time-out off. Back-pressure on ``rbo_ready`` or
 on a channel's outbound credits stops the count and never aborts a command.
 
@@ -785,7 +787,9 @@ Where requests meet
    * - frames of one die arrive before another's
      - the merge order is unchanged; early frames wait in their ring
    * - APB write to ``RB_TIMEOUT`` while a command waits
-     - the new value applies from the next cycle
+     - the new value applies from the next cycle, and a nonzero value at or
+       below the count already reached aborts the command one cycle after
+       that
    * - header accepted at the edge at which a ``DIE_ENABLE`` write takes
        effect (revision 1.3)
      - the header is cut with the new value
