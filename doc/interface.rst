@@ -620,12 +620,12 @@ issues before then is sent, with its CRC update, as usual. A ``cut_short``
 flag is set two cycles after the beat that its die missed is at the hub.
 
 The APB slave raises its request to the core at the first rising
-``clk_apb`` edge of the transfer's access phase. The register takes the
-write at the fourth ``clk_core`` rising edge after that one. Two edges bring
-the request through the synchronizer, the third captures the command and the
-fourth loads the register, which holds the new value from the cycle that this
-edge begins. If the synchronizer misses the request at the first edge, the
-write lands a cycle later.
+``clk_apb`` edge at which ``apb_psel`` and ``apb_penable`` are both high. The
+register takes the write at the fourth ``clk_core`` rising edge after that
+one. Two edges bring the request through the synchronizer, the third captures
+the command and the fourth loads the register, which holds the new value from
+the cycle that this edge begins. If the synchronizer misses the request at
+the first edge, the write lands a cycle later.
 
 Since the merge unit sees a write a cycle after the hub, a bit set again
 just as the merge unit comes to wait on that die's empty ring can reach the

@@ -487,9 +487,10 @@ each grade's routed netlist as well.
        0x43440003.
 
 The set-before-abort trials count ``clk_core`` edges from the first one
-after the first ``clk_apb`` edge of the write's access phase (edge 0). The
-register takes the write at edge 3 (interface specification, section Die
-enable, revision 1.4). Trial N raises ``rbo_ready`` in cycle N - 18, while
+after the first rising ``clk_apb`` edge at which the write's ``apb_psel``
+and ``apb_penable`` are both high (edge 0). The register takes the write at
+edge 3 (interface specification, section Die enable, revision 1.4). Trial N
+raises ``rbo_ready`` in cycle N - 18, while
 the output holds the readback's header and the first two beats of die 0's
 frame. The merge takes the other 14 beats one a cycle from edge N - 17 and
 reaches die 1's empty ring at edge N - 3. The write lands a cycle after that
@@ -571,7 +572,8 @@ held the trials to the specification's order of outcomes and to at most three
 header trials, and that mutant failed its fourth header trial. The trials
 were also counted from the rise of ``apb_psel``. Because the APB clock
 drifts against the core clock, 16 or 17 core cycles lay between that rise
-and the first APB edge of the access phase, so a trial could meet the write
+and the first APB edge at which ``apb_psel`` and ``apb_penable`` are both
+high, so a trial could meet the write
 at the same cycle as the one before it, or skip a cycle. Each trial then
 counted from the first core edge after that APB edge.
 
