@@ -613,9 +613,10 @@ cut packet that the die took. Nothing reads the running value before the
 core reset that the die needs, and that reset sets both values to
 0xFFFFFFFF.
 
-The hub acts on a ``DIE_ENABLE`` write two ``clk_core`` cycles after the
-register takes it, and the merge a cycle later still. All of this lies
-between the rising edges of ``apb_psel`` and ``apb_pready``. A beat that
+The hub issues with the new value from the cycle that begins at the second
+``clk_core`` edge after the one at which the register takes the write, and
+the merge unit acts on it a cycle later still. All of this lies between the
+rising edges of ``apb_psel`` and ``apb_pready``. A beat that
 issues before then is sent, with its CRC update, as usual. A ``cut_short``
 flag is set two cycles after the beat that its die missed is at the hub.
 
