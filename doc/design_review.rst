@@ -198,7 +198,7 @@ result.
        credits and the die has not yet seen the command.
      - medium
      - The timer runs only while the merge unit waits on an empty ring with
-       room at the output and the channel's outbound path empty.
+       ``rbo_valid`` low and the channel's outbound path empty.
        Back-pressure stops it.
      - ``rb_long`` (output held far longer than a short time-out, no
        abort, and a readback whose end flit waits in its channel for

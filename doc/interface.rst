@@ -429,9 +429,9 @@ time out before it answers any of them are outside this specification and need
 a core reset.
 
 The time-out counts ``clk_core`` cycles in which the merge unit waits for an
-entry from a die's ring while that ring is empty, the readback output has room
-for a beat, and that channel has no outbound flit waiting (so the command's
-end flit has left the block). Any entry taken for the command restarts the
+entry from a die's ring while that ring is empty, ``rbo_valid`` is low, and
+that channel has no outbound flit waiting (so the command's end flit has left
+the block). Any entry taken for the command restarts the
 count. When the count is at or above a nonzero ``RB_TIMEOUT`` the command is
 aborted, so a write of a nonzero value at or below the count already reached
 aborts the waiting command one cycle after the new value applies.

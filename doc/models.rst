@@ -77,7 +77,7 @@ Sizes are cut to the smallest at which requests collide.
 
 The readback packet's end flit is good or bad at random, and the time-out is
 an event that may fire whenever its count runs, that is, while the merge unit
-waits on an empty ring, the output register has room and the channel has no
+waits on an empty ring, the output register is empty and the channel has no
 outbound flit waiting. One start state has the time-out switched off, so a
 readback that nothing will ever complete shows up as a deadlock there.
 A die may send one frame a flit short or a flit long once in a run.

@@ -143,7 +143,7 @@ data in the cycle after the read, into its own output register, so the
 sequencer reads one cycle ahead of the beat it needs. Aborts, the flush and the
 time-out behave as the interface specification gives them in section Readback
 commands. The time-out counter runs only while the merge unit waits on an
-empty ring with room at the output and the channel's outbound path empty (no
+empty ring with ``rbo_valid`` low and the channel's outbound path empty (no
 flit in its FIFO or launch register), so back-pressure never aborts a command.
 
 The output register drives ``rbo_valid``, ``rbo_data`` and ``rbo_last`` and has
