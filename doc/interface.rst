@@ -441,8 +441,9 @@ on a channel's outbound credits stops the count and never aborts a command.
 Readback output
 ---------------
 
-``rbo_valid`` with ``rbo_ready`` moves one beat. The block holds ``rbo_data``
-and ``rbo_last`` while ``rbo_valid`` is high and ``rbo_ready`` is low. With
+``rbo_valid`` with ``rbo_ready`` moves one beat. The block holds
+``rbo_valid``, ``rbo_data`` and ``rbo_last`` while ``rbo_valid`` is high and
+``rbo_ready`` is low. With
 ``rbo_ready`` held high and frames waiting in the rings, the output moves one
 beat a cycle, 16 cycles a frame.
 

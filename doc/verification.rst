@@ -80,7 +80,8 @@ Checks
        while the link is low, a die never holds more than 128 return
        credits, and at rest every die holds exactly 128.
    * - ``rbo_*``
-     - Data and ``rbo_last`` hold while ``rbo_ready`` is low. Each output
+     - ``rbo_valid``, ``rbo_data`` and ``rbo_last`` hold while ``rbo_valid``
+       is high and ``rbo_ready`` is low. Each output
        packet belongs to the next readback with a good trailer, and its
        header, its frames in frame-address and channel order, its trailer
        CRC and its aborted bit are exact. An aborted packet must be a proper
