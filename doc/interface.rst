@@ -398,10 +398,11 @@ entry read on the way is discarded, credited, and sets ``STATUS.rx_error``.
 The command is aborted, and its packet ends at once with a trailer whose
 aborted bit is set, when:
 
-* a frame's kind 2 flit comes before its 16th flit, or its 16th flit is not
-  kind 2 (``STATUS.rx_error``); the flit is consumed,
-* a start flit comes where frame data is expected (``STATUS.rx_error``); the
-  start flit stays in the ring for the next command,
+* a frame's kind 2 flit comes before its 16th flit, or its 16th flit is
+  kind 1 (``STATUS.rx_error``); the flit is consumed,
+* a start flit comes where frame data is expected, in a frame's 16th place
+  too (``STATUS.rx_error``); the start flit stays in the ring for the next
+  command,
 * a kind 3 flit comes (``STATUS.rx_error``); it is consumed,
 * the time-out below expires (``STATUS.rx_timeout``).
 
