@@ -117,7 +117,8 @@ result.
        flit and restored on a bad one. Compare and clear happen only on the
        good trailer of a CRC-check packet.
      - ``crc``, with write, corrupted write, resend and CRC check, expecting
-       a match, and a CRC check whose trailer is bad, expecting no change.
+       a match, and a CRC check whose trailer is bad, expecting no change
+       but ``STATUS.trailer_error`` and ``PACKETS``.
      - passes (``crc``)
    * - R7
      - The core completes an APB write and raises its acknowledge 0.5 ns

@@ -709,8 +709,9 @@ A CRC-check packet with a good trailer compares, for each addressed die, the
 committed value with ``expected_crc``, sets ``CRC_RESULT.checked[N]``, writes
 the result to ``CRC_RESULT.match[N]``, and sets both values of that die back to
 0xFFFFFFFF. A CRC-check packet with a bad trailer changes nothing but
-``STATUS.trailer_error``. ``CHN_CRC`` and ``CRC_RESULT`` change when the hub
-issues the end flit, which may be before the flit leaves the channel's FIFO.
+``STATUS.trailer_error`` and ``PACKETS``. ``CHN_CRC`` and ``CRC_RESULT``
+change when the hub issues the end flit, which may be before the flit leaves
+the channel's FIFO.
 
 The frame-address counter of channel N is loaded with ``frame_addr`` when a
 write header flit is sent on it and counts up by one after every 16th data

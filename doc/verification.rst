@@ -168,7 +168,8 @@ on the RTL.
      - R3, R13, case (c)
    * - ``crc``
      - Write, corrupted write, resend and CRC check expecting a match. A CRC
-       check with a bad trailer changes nothing. A check over three dies with
+       check with a bad trailer changes nothing but ``STATUS.trailer_error``
+       and ``PACKETS``. A check over three dies with
        one match, ``CRC_RESULT`` clearing, and readbacks with bad trailers
        followed by good ones, so that every slot must have been freed.
      - R2, R6
