@@ -116,12 +116,20 @@ clocks must run while their resets are low. The 40 ns minimum is four APB
 periods. It lets the APB side see every core reset through its synchronizer,
 and is 44 core cycles, far more than the core itself needs. Either reset may
 be asserted alone or both together, in any order. Both reset inputs reach only
-the reset synchronizers, and the chip must bring each to them within one core
-period (909 ps, or 800 ps in the faster grade), which the hand-off constraints
-state as a maximum delay.
+synchronizers, and the chip must bring each to them within one core period
+(909 ps, or 800 ps in the faster grade), which the hand-off constraints state
+as a maximum delay. Each domain is cleared through its own reset synchronizer.
+The APB slave also watches ``rst_core_n``. In release 1.2 and revision 1.3 it
+does so through a second reset synchronizer, whose output rises as soon as the
+reset is asserted. Revision 1.4 uses a plain two-flop synchronizer instead,
+which samples ``rst_core_n`` at ``clk_apb`` edges and is cleared to "core
+running" by the APB reset.
 
 A core reset alone clears the distributor and takes every link down, as below.
-APB transfers that overlap it end with PSLVERR and have no effect. An APB
+APB transfers that overlap it end with PSLVERR and have no effect. Because
+revision 1.4 samples the reset at edges, a core reset that begins in the last
+three ``clk_apb`` cycles of a transfer lets it end OKAY there, and the reset
+then clears what a write set, as it clears every register. An APB
 reset alone leaves traffic and every register as they are, and a transfer that
 it cuts is served once the reset ends, so a master that holds the transfer
 through the reset gets its response then (interface specification, section

@@ -23,10 +23,11 @@ Ports
 -----
 
 All data ports are registered at the block edge, with at most a buffer
-between the pin and its flip-flop. There are two exceptions. ``rbo_ready``
-drives the hold enable of the readback output register directly, and
-``apb_pslverr`` is the registered error ORed with a core reset that starts in
-the last cycle of a transfer (section Resets).
+between the pin and its flip-flop. The exception is ``rbo_ready``, which
+drives the hold enable of the readback output register directly. In release
+1.2 and revision 1.3 ``apb_pslverr`` is a second one, the registered error
+ORed with a core reset that starts in the last cycle of a transfer. Revision
+1.4 drives ``apb_pslverr`` straight from its flip-flop (section Resets).
 
 .. list-table::
    :header-rows: 1
