@@ -106,7 +106,7 @@ include mk/rev13.mk
 include mk/rev14.mk
 include mk/compact.mk
 
-.PHONY: lib synth floorplan place cts groute route final paths-place views report-final check-cells check-cells-place check-floorplan check-place timing-place picture-place \
+.PHONY: lib synth floorplan place cts groute route final paths-place views report-final clock-slew check-cells check-cells-place check-floorplan check-place timing-place picture-place \
         equivalence early sim bench model signoff ci clean own-checks-fail
 
 # restricted libraries
@@ -209,6 +209,29 @@ report-final: final
 	  $(call layout_script,scripts/report_final.tcl) > $(FINAL_DIR)/report_final_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/report_final_$$corner.log; exit 1; }; \
 	done
 	cat $(FINAL_DIR)/final_report_SS.txt $(FINAL_DIR)/final_report_TT.txt $(FINAL_DIR)/final_report_FF.txt
+
+# slew at every pin of both clock trees of the finished layout (buffers, clock gates,
+# muxes, register and macro clock pins), one timer run a mode and corner, on parasitics
+# extracted as the sign-off extracts them; a pin over the specification's clock-pin
+# slew limit fails. The same reports must first fail against a limit of 10 ps.
+CLOCK_SLEW_DIR    = $(FINAL_DIR)/clock_slew
+CLOCK_SLEW_LIMIT := 60
+.PHONY: clock-slew
+clock-slew: final
+	rm -rf $(CLOCK_SLEW_DIR) && mkdir -p $(CLOCK_SLEW_DIR)
+	CDIST_LEFS="$(VIEWS_LEFS)" CDIST_DEF=$(FINAL_DIR)/cdist.def CDIST_OUT=$(CLOCK_SLEW_DIR)/cdist.spef \
+	  openroad -threads $(TOOL_THREADS) -no_splash -no_init -exit scripts/extract_spef.tcl > $(CLOCK_SLEW_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(CLOCK_SLEW_DIR)/extract.log; exit 1; }
+	for mode in func shift; do for corner in SS TT FF; do \
+	  CDIST_ODB=$(RESULTS)/6_final.odb CDIST_SPEF=$(CLOCK_SLEW_DIR)/cdist.spef CDIST_SDC=constraints/$(TAG)_$$mode.sdc \
+	  CDIST_MODE=$$mode CDIST_CORNER=$$corner CDIST_LIBS="$(call corner_libs,$${corner})" \
+	  CDIST_OUT=$(CLOCK_SLEW_DIR)/slew_$${mode}_$$corner.tsv $(call layout_script,scripts/clock_slew.tcl) \
+	    > $(CLOCK_SLEW_DIR)/slew_$${mode}_$$corner.log 2>&1 || { tail -20 $(CLOCK_SLEW_DIR)/slew_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@echo "clock-slew: the same reports against a limit of 10 ps must fail"
+	! python3 scripts/clock_slew.py $(CLOCK_SLEW_DIR) --limit 10 > $(CLOCK_SLEW_DIR)/low_limit.txt
+	grep "^FAIL func SS: [0-9]* pins over 10.0 ps" $(CLOCK_SLEW_DIR)/low_limit.txt
+	python3 scripts/clock_slew.py $(CLOCK_SLEW_DIR) --limit $(CLOCK_SLEW_LIMIT) -o $(CLOCK_SLEW_DIR)/clock_slew.txt
 
 # worst paths and port budgets of the finished layout with the sign-off's parasitics,
 # setup at SS and hold at FF, one timing session a mode and corner. The port delays
@@ -550,6 +573,18 @@ own-checks-fail: lib place
 	grep -q "no_such_port" $(GRADE_DIR)/check_place_bad.log
 	! python3 scripts/hold_buffers.py tests/cases/hold_buffers_bad.v $(HOLD_LEFS) > $(GRADE_DIR)/hold_buffers_bad.log 2>&1
 	grep -q "hold3 has no driver" $(GRADE_DIR)/hold_buffers_bad.log
+	! python3 scripts/clock_slew.py tests/cases/clock_slew_over --corners SS --modes func > $(GRADE_DIR)/clock_slew_over.log
+	grep -q "^FAIL func SS: 1 pin over 60.0 ps, worst 61.30 ps at u_store.g_ring\[1\].read_pointer\[5\]" $(GRADE_DIR)/clock_slew_over.log
+	! python3 scripts/clock_slew.py tests/cases/clock_slew_unread --corners SS --modes func > $(GRADE_DIR)/clock_slew_unread.log
+	grep -q "^FAIL func SS: .*can't read line 8" $(GRADE_DIR)/clock_slew_unread.log
+	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SPEF=$(GRADE_DIR)/no_such.spef CDIST_SDC=$(SDC_FUNC) CDIST_MODE=func CDIST_CORNER=SS \
+	    CDIST_LIBS="$(SS_LIBS)" CDIST_OUT=$(GRADE_DIR)/clock_slew_no_spef.tsv \
+	    $(call layout_script,scripts/clock_slew.tcl) > $(GRADE_DIR)/clock_slew_no_spef.log 2>&1
+	grep -q "clock_slew: the parasitics .*no_such.spef are missing" $(GRADE_DIR)/clock_slew_no_spef.log
+	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SPEF=$(GRADE_DIR)/no_such.spef CDIST_SDC=$(SDC_FUNC) CDIST_MODE=func CDIST_CORNER=SS \
+	    CDIST_LIBS="$(KIT)/lib/NLDM/fakeregfile_128x64.lib" CDIST_OUT=$(GRADE_DIR)/clock_slew_no_libs.tsv \
+	    $(call layout_script,scripts/clock_slew.tcl) > $(GRADE_DIR)/clock_slew_no_libs.log 2>&1
+	grep -q "clock_slew: no Liberty file of corner SS" $(GRADE_DIR)/clock_slew_no_libs.log
 	@echo "own checks: each failed on its bad input"
 
 ci:
@@ -810,7 +845,7 @@ hold-split:
 	python3 scripts/hold_split.py $$layouts -o $(HOLD_SPLIT_DIR)/table.txt
 
 # the same targets with the grade named: make signoff-1250, make place-1100
-GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final paths picture picture-place \
+GRADE_TARGETS := synth floorplan place cts groute route final paths-place views report-final clock-slew paths picture picture-place \
                  check-cells check-cells-place check-floorplan check-place timing-place equivalence early vt-mix hold-buffers \
                  sim scan-sim xcheck own-checks-fail signoff eco rev13-synth rev13-sim signoff-rev13 eco-paths hold-split \
                  rev14-synth rev14-sim signoff-rev14 signoff-rev14-all scan-decode

@@ -286,6 +286,7 @@ names the 1.1 GHz grade.
     make ci           # the checks that every landing runs
     make views        # hand-off views and their checks
     make report-final # clock insertion delay and skew a corner
+    make clock-slew   # slew at every pin of both clock trees at each corner and mode; fails over 60 ps
     make signoff      # everything from the committed files: the base with its own checks, sign-off and
                       # views, then revisions 1.3 and 1.4 as metal-only ECOs with their own checks,
                       # sign-off and views; at 1.25 GHz (make signoff-1250) revision 1.4 is built on
