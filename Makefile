@@ -639,7 +639,7 @@ SIGNOFF_FLAGS ?=
 whole_signoff  = mkdir -p $(BUILD)/signoff && flock $(BUILD)/signoff/.whole.lock signoff run $(1) -j 8 $(SIGNOFF_FLAGS)
 ECO_TOML := signoff/$(TAG)_eco.toml
 ECO14_TOML := signoff/$(TAG)_eco14.toml
-signoff: final report-final check-cells check-floorplan scan-sim xcheck
+signoff: final report-final clock-slew check-cells check-floorplan scan-sim xcheck
 	$(call whole_signoff,$(SIGNOFF_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) views
 	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev13
@@ -648,7 +648,7 @@ signoff: final report-final check-cells check-floorplan scan-sim xcheck
 .PHONY: signoff-rev13
 signoff-rev13: rev13-synth
 	$(MAKE) --no-print-directory GRADE=$(GRADE) eco PATCH=eco/die_enable.tcl
-	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 report-final check-cells check-floorplan scan-sim xcheck
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 report-final clock-slew check-cells check-floorplan scan-sim xcheck
 	$(call whole_signoff,$(ECO_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 views
 
@@ -659,12 +659,12 @@ signoff-rev13: rev13-synth
 signoff-rev14: rev14-synth
 	@test "$(GRADE)" = 1100 || { echo "signoff-rev14: revision 1.4 is a metal-only change at 1.1 GHz only"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=$(GRADE) eco PATCH=eco/die_enable_fixes.tcl ECO_BASE=$(ECO_DIR)/orfs/results/asap7/cdist/eco_die_enable
-	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 report-final check-cells check-floorplan scan-sim xcheck scan-decode
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 report-final clock-slew check-cells check-floorplan scan-sim xcheck scan-decode
 	$(call whole_signoff,$(ECO14_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 views
 
 signoff-rev14-all:
-	$(MAKE) --no-print-directory GRADE=1250 REV=14-all final report-final check-cells check-floorplan scan-sim xcheck
+	$(MAKE) --no-print-directory GRADE=1250 REV=14-all final report-final clock-slew check-cells check-floorplan scan-sim xcheck
 	$(call whole_signoff,signoff/cdist_1250_rev14.toml)
 	$(MAKE) --no-print-directory GRADE=1250 REV=14-all views
 

@@ -138,6 +138,6 @@ compact-mutants: compact-src
 # sign-off, and the hand-off views and reports that read its record
 .PHONY: signoff-compact
 signoff-compact:
-	$(MAKE) --no-print-directory GRADE=1100 REV=compact final report-final check-cells check-floorplan scan-sim xcheck hold-buffers
+	$(MAKE) --no-print-directory GRADE=1100 REV=compact final report-final clock-slew check-cells check-floorplan scan-sim xcheck hold-buffers
 	$(call whole_signoff,signoff/cdist_compact.toml)
 	$(MAKE) --no-print-directory GRADE=1100 REV=compact views vt-mix paths

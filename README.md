@@ -295,7 +295,7 @@ names the 1.1 GHz grade.
     make signoff-rev14 # revision 1.4 alone, on revision 1.3's layout (1.1 GHz)
     make signoff-rev14-all   # revision 1.4 on every layer at 1.25 GHz: layout, own checks, sign-off, views
     make final GRADE=1250 REV=14-all   # that layout alone, in build/cdist_1250_rev14 (also report-final,
-                      # check-cells, check-floorplan, scan-sim, xcheck, views, picture, vt-mix, hold-buffers)
+                      # clock-slew, check-cells, check-floorplan, scan-sim, xcheck, views, picture, vt-mix, hold-buffers)
     make rev14-src rev14-synth rev14-sim rev14-mutants   # revision 1.4's patched copy, its synthesis,
                       # one run of its bench (TEST=) and the mutants of its new logic
     make scan-decode  # scan shift with the DIE_ENABLE write decode lined up, spare flip-flops at reset at capture
@@ -313,7 +313,7 @@ names the 1.1 GHz grade.
     make hold-buffers # hold buffers of the routed netlist by the path they sit on
     make picture      # the layout pictures in doc/images
     make eco PATCH=eco/NAME.tcl   # a metal-only change on the finished layout, in build/cdist/eco/NAME
-    make views REV=13 # (and report-final, check-cells, check-floorplan, scan-sim, xcheck, picture, vt-mix)
+    make views REV=13 # (and report-final, clock-slew, check-cells, check-floorplan, scan-sim, xcheck, picture, vt-mix)
                       # on the patched layout in build/cdist/eco/die_enable; REV=14 on die_enable_fixes
     make readme-figures REV=13 RUN_1100=RUN:COMMIT RUN_1250=RUN:COMMIT   # the figure table above, from the patched layouts' reports
     make model        # the protocol models (outside CI); make model-rev14 their revision 1.4 copies
