@@ -74,7 +74,7 @@ STAMP_TAG    := $(BUILD_TAG)-
 SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
 FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
 SYNTH_NEEDS  := compact-src
-FLOW_MORE    := flow/outline_compact.mk $(sort $(wildcard flow/compact/*.tcl))
+FLOW_MORE    := flow/outline_compact.mk $(sort $(wildcard flow/compact/*.tcl)) flow/rev14/clock_slew_repair.tcl
 endif
 # a grade's SDC with the 1.1 GHz file that it sources written in place, for a
 # copy that stands in another folder: $(1) the grade's SDC, $(2) func or shift

@@ -23,3 +23,7 @@ export CDIST_VT_SETUP_MARGIN = 27
 # figure: the M9 straps' offset and the spare grid's pitch
 export PDN_TCL               = $(CDIST_ROOT)/flow/compact/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(CDIST_ROOT)/flow/compact/port_regions_end.tcl
+
+# Clock tree: slew at the slow corner mended after the tree is built
+# (flow/rev14/clock_slew_repair.tcl), before the repairs that follow it
+export POST_CTS_TCL          = $(CDIST_ROOT)/flow/compact/post_cts.tcl

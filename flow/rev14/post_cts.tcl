@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. scan_reorder.tcl]
 set ::clock_tree_built 1
 source $::env(CDIST_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_slew_repair.tcl]
 
 repair_design_helper
 
