@@ -45,21 +45,23 @@ SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
 FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
 SYNTH_NEEDS  := rev13-src
 endif
-# REV=14-all (GRADE=1250 only): revision 1.4's RTL through the whole flow at
-# 1.25 GHz, the faster grade's all-layer respin. It has a settings file of its
-# own that includes the grade's, so that no input of a released layout changes.
+# REV=14-all: revision 1.4's RTL through the whole flow, each grade's all-layer
+# respin (cdist_rev14 at 1.1 GHz, cdist_1250_rev14 at 1.25 GHz). Each has a
+# settings file of its own that includes the grade's, so that no input of a
+# released layout changes. Only the 1.25 GHz level runs the repair script of
+# flow/rev14/ after the tree.
 ifeq ($(REV),14-all)
-ifneq ($(GRADE),1250)
-$(error REV=14-all is built at GRADE=1250 only)
-endif
+GRADE_SUFFIX := $(patsubst cdist%,%,$(TAG))
 BUILD_TAG    := $(TAG)_rev14
-DESIGN_JSON  := eco/design_1250_rev14.json
-FLOW_CONFIG  := flow/config_1250_rev14.mk
+DESIGN_JSON  := eco/design$(GRADE_SUFFIX)_rev14.json
+FLOW_CONFIG  := flow/config$(GRADE_SUFFIX)_rev14.mk
 STAMP_TAG    := $(BUILD_TAG)-
 SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
 FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
 SYNTH_NEEDS  := rev14-src
+ifeq ($(GRADE),1250)
 FLOW_MORE    := flow/config_1250.mk $(sort $(wildcard flow/rev14/*.tcl))
+endif
 endif
 # REV=compact (GRADE=1100 only): the compact derivative, revision 1.4's RTL at
 # SKID_DEPTH 4 on a die of its own, with its own settings and outline files
@@ -669,7 +671,7 @@ signoff-rev14-all:
 	$(MAKE) --no-print-directory GRADE=1250 REV=14-all views
 
 clean:
-	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/cdist_1250_rev14 $(BUILD)/stamps
+	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/cdist_rev14 $(BUILD)/cdist_1250_rev14 $(BUILD)/stamps
 
 # Revision 1.3 (REV=13): the views, reports and own checks of the patched layout
 # that make eco wrote, in its own folders. Nothing here is an input of a base
@@ -728,7 +730,7 @@ VT_MIX_SIGNOFF    := $(BUILD)/signoff/$(BUILD_TAG)
 PICTURE_TAG       := $(BUILD_TAG)
 VIEWS_CHAINS      := --expect 0-7=clk_core:1163-1164 --expect 8=clk_apb:76
 FLOORPLAN_DEF     := $(FINAL_DIR)/cdist.def
-FLOORPLAN_CONFIGS := flow/config.mk flow/config_1250.mk $(FLOW_CONFIG)
+FLOORPLAN_CONFIGS := flow/config.mk $(if $(filter 1250,$(GRADE)),flow/config_1250.mk) $(FLOW_CONFIG)
 FLOORPLAN_ECO     := --on-chain eco/rev14_registers.txt --synth-area $(SYNTH_DIR)/area.rpt --cell-usage $(SYNTH_DIR)/cell_usage.rpt
 FLOORPLAN_BAD     := --on-chain tests/cases/on_chain_bad.txt
 endif
