@@ -633,8 +633,8 @@ readme-figures:
 
 # the whole sign-off of a grade: the base from the committed files with the project's
 # own checks, the sign-off command and the hand-off views, whose SDC is compared with
-# the sign-off's timing; then revision 1.3 on that base as a metal-only change, and
-# revision 1.4 on revision 1.3, the same way
+# the sign-off's timing; then revision 1.3 on that base as a metal-only change, the
+# same way, and revision 1.4 built on every layer
 # One whole sign-off runs at a time, however many makes run side by side: each
 # waits for the lock. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -645,7 +645,7 @@ signoff: final report-final clock-slew check-cells check-floorplan scan-sim xche
 	$(call whole_signoff,$(SIGNOFF_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) views
 	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev13
-	$(MAKE) --no-print-directory GRADE=$(GRADE) $(if $(filter 1250,$(GRADE)),signoff-rev14-all,signoff-rev14)
+	$(MAKE) --no-print-directory GRADE=$(GRADE) signoff-rev14-all
 
 .PHONY: signoff-rev13
 signoff-rev13: rev13-synth
@@ -654,9 +654,11 @@ signoff-rev13: rev13-synth
 	$(call whole_signoff,$(ECO_TOML))
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=13 views
 
-# Revision 1.4 at 1.25 GHz is built on every layer (REV=14-all). Its metal-only
-# change missed setup at that grade and left make; the record of runs e7 and e8
-# names the commit that holds it.
+# Revision 1.4 is built on every layer at both grades (REV=14-all). Its
+# metal-only change missed setup at 1.25 GHz and left make there; the record of
+# runs e7 and e8 names the commit that holds it. At 1.1 GHz it was released as
+# 1.4 (run e7) and still builds on revision 1.3's layout with make
+# signoff-rev14, outside make signoff and CI.
 .PHONY: signoff-rev14 signoff-rev14-all
 signoff-rev14: rev14-synth
 	@test "$(GRADE)" = 1100 || { echo "signoff-rev14: revision 1.4 is a metal-only change at 1.1 GHz only"; exit 1; }
@@ -666,9 +668,9 @@ signoff-rev14: rev14-synth
 	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14 views
 
 signoff-rev14-all:
-	$(MAKE) --no-print-directory GRADE=1250 REV=14-all final report-final clock-slew check-cells check-floorplan scan-sim xcheck
-	$(call whole_signoff,signoff/cdist_1250_rev14.toml)
-	$(MAKE) --no-print-directory GRADE=1250 REV=14-all views
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14-all final report-final clock-slew check-cells check-floorplan scan-sim xcheck
+	$(call whole_signoff,signoff/$(TAG)_rev14.toml)
+	$(MAKE) --no-print-directory GRADE=$(GRADE) REV=14-all views
 
 clean:
 	rm -rf $(BUILD)/cdist $(BUILD)/cdist_1250 $(BUILD)/cdist_rev14 $(BUILD)/cdist_1250_rev14 $(BUILD)/stamps

@@ -288,14 +288,17 @@ names the 1.1 GHz grade.
     make report-final # clock insertion delay and skew a corner
     make clock-slew   # slew at every pin of both clock trees at each corner and mode; fails over 60 ps
     make signoff      # everything from the committed files: the base with its own checks, sign-off and
-                      # views, then revisions 1.3 and 1.4 as metal-only ECOs with their own checks,
-                      # sign-off and views; at 1.25 GHz (make signoff-1250) revision 1.4 is built on
-                      # every layer instead (signoff-rev14-all)
+                      # views, then revision 1.3 as a metal-only ECO with its own checks, sign-off and
+                      # views, and revision 1.4 built on every layer (signoff-rev14-all); make
+                      # signoff-1250 does the same at 1.25 GHz
     make signoff-rev13 # revision 1.3 alone, on a base built before
-    make signoff-rev14 # revision 1.4 alone, on revision 1.3's layout (1.1 GHz)
-    make signoff-rev14-all   # revision 1.4 on every layer at 1.25 GHz: layout, own checks, sign-off, views
-    make final GRADE=1250 REV=14-all   # that layout alone, in build/cdist_1250_rev14 (also report-final,
-                      # clock-slew, check-cells, check-floorplan, scan-sim, xcheck, views, picture, vt-mix, hold-buffers)
+    make signoff-rev14 # revision 1.4 as the metal-only ECO of release 1.4, on revision 1.3's layout
+                      # (1.1 GHz, outside make signoff and CI)
+    make signoff-rev14-all   # revision 1.4 on every layer: layout, own checks, sign-off, views
+                      # (signoff-rev14-all-1250 at 1.25 GHz)
+    make final REV=14-all   # that layout alone, in build/cdist_rev14 (GRADE=1250: build/cdist_1250_rev14;
+                      # also report-final, clock-slew, check-cells, check-floorplan, scan-sim, xcheck, views,
+                      # picture, vt-mix, hold-buffers)
     make rev14-src rev14-synth rev14-sim rev14-mutants   # revision 1.4's patched copy, its synthesis,
                       # one run of its bench (TEST=) and the mutants of its new logic
     make scan-decode  # scan shift with the DIE_ENABLE write decode lined up, spare flip-flops at reset at capture
