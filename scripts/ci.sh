@@ -47,9 +47,17 @@ step rev13-config signoff validate signoff/cdist_rev13.toml
 # that name a rule of 1.4, and its bench, coverage and mutants pass
 step rev14-patch python3 scripts/check_patch.py --revision 1.4 eco/die_enable_fixes.patch
 step rev14-src make rev14-src
-step rev14-function signoff run signoff/cdist_eco14.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-rev14
+step rev14-function signoff run signoff/cdist_rev14.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-rev14
 step rev14-mutants make rev14-mutants
-step eco14-config signoff validate signoff/cdist_eco14.toml
+
+# revision 1.4 built on every layer at 1.1 GHz, into a folder of its own
+step place-rev14 make place REV=14-all
+step check-place-rev14 make check-place REV=14-all
+step check-floorplan-rev14 make check-floorplan REV=14-all FLOORPLAN_DEF=build/cdist_rev14/place/cdist.def
+step check-cells-rev14 make check-cells-place REV=14-all
+step equivalence-rev14 make equivalence REV=14-all
+step early-rev14 make early REV=14-all
+step rev14-config signoff validate signoff/cdist_rev14.toml
 
 # the compact derivative at SKID_DEPTH 4: every bench run on its RTL, the
 # stall run failing without the bench's depth line, and its mutants

@@ -342,7 +342,7 @@ and the same for revision 1.4, whose patch may also change the checks that
 name one of its rules (`--revision 1.4`), with `make rev14-mutants`.
 Then it runs the same for the 1.25 GHz grade, with its design and bench
 checks, its placement path summary and its ECO and all-layer sign-off
-configurations, and places revision 1.4 built on every layer at 1.25 GHz
+configurations, and places revision 1.4 built on every layer at each grade
 with its placement, floorplan, cell-list, equivalence and early checks.
 Last comes the compact derivative: its bench at depth 4, the depth check and
 its mutants, the sign-off command's function checks on its copy, the bench on
