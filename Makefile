@@ -59,9 +59,7 @@ STAMP_TAG    := $(BUILD_TAG)-
 SIGNOFF_TOML := signoff/$(BUILD_TAG).toml
 FLOW_EXTRA    = SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/cdist.v
 SYNTH_NEEDS  := rev14-src
-ifeq ($(GRADE),1250)
-FLOW_MORE    := flow/config_1250.mk $(sort $(wildcard flow/rev14/*.tcl))
-endif
+FLOW_MORE    := $(if $(filter 1250,$(GRADE)),flow/config_1250.mk) $(sort $(wildcard flow/rev14/*.tcl))
 endif
 # REV=compact (GRADE=1100 only): the compact derivative, revision 1.4's RTL at
 # SKID_DEPTH 4 on a die of its own, with its own settings and outline files
