@@ -395,6 +395,9 @@ Output trailer beat: [31:0] ``crc`` of every earlier beat of the output packet
 Before it takes the first frame of a command from a die, the merge unit reads
 that die's ring until it finds the start flit with the command's tag. Every
 entry read on the way is discarded, credited, and sets ``STATUS.rx_error``.
+In revision 1.4 this search runs ahead, while the command before is still
+under way, as soon as that command has taken its last frame from the die or
+if it does not name the die.
 
 The command is aborted, and its packet ends at once with a trailer whose
 aborted bit is set, when:
@@ -408,7 +411,9 @@ aborted bit is set, when:
 * the time-out below expires (``STATUS.rx_timeout``).
 
 After an abort, the ring of each die that the aborted command addresses is
-flushed in the background. Each die keeps a count of the start flits that its
+flushed in the background. In revision 1.4 a die from which the command had
+already taken its last frame is left alone, since its ring holds only later
+returns. Each die keeps a count of the start flits that its
 flush must still pass. The abort adds one to the count of each addressed die
 whose start flit for the aborted command the merge unit had not yet taken, and
 nothing for a die whose start flit was taken. The flush discards and credits
@@ -445,9 +450,15 @@ Readback output
 
 ``rbo_valid`` with ``rbo_ready`` moves one beat. The block holds
 ``rbo_valid``, ``rbo_data`` and ``rbo_last`` while ``rbo_valid`` is high and
-``rbo_ready`` is low. With
-``rbo_ready`` held high and frames waiting in the rings, the output moves one
-beat a cycle, 16 cycles a frame.
+``rbo_ready`` is low. With ``rbo_ready`` held high and frames waiting in the
+rings, the output moves one beat a cycle, 16 cycles a frame. In revision 1.4
+header and trailer beats move at one a cycle too, and so does the step from
+one command to the next: a command's header, its frames, its trailer and the
+next command's header follow one another in consecutive cycles, for any
+number of frames and dies and for a command cut to no die. For example, four
+queued one-frame readbacks to one die whose returns wait in its ring leave
+the block as 72 beats in 72 cycles. Release 1.2 and revision 1.3 lose six
+cycles at each command boundary, so the same four take 92 cycles.
 
 Registers
 ---------
@@ -745,15 +756,39 @@ reset, because every flip-flop but the synchronizers resets synchronously. ``ing
 and ``rbo_valid`` may rise in the first cycle after the internal core reset
 ends. A core reset clears every register, the queue and the rings.
 
-A core reset alone leaves the APB domain running. An APB transfer that
-overlaps a core reset in any cycle, from its setup phase to its end, ends
-with PSLVERR and has no effect. The core acts only on requests raised after
-its reset has ended.
+A core reset alone leaves the APB domain running. The APB slave samples
+``rst_core_n`` at every rising ``clk_apb`` edge, and the outcome of a
+transfer is fixed by the edges at which it is low. Count the rising edges,
+and let P be the last one before ``apb_psel`` rises and E the one at which
+the master takes ``apb_pready`` high. A transfer to a listed register ends
+with PSLVERR and has no effect exactly when ``rst_core_n`` is low at one of
+the edges P to E-3. Otherwise it ends OKAY, and a write then takes effect
+until a core reset that begins after edge E-3 clears it. As with any
+asynchronous input, a change of ``rst_core_n`` within about 20 ps of an edge
+may count at that edge or not. The 40 ns minimum lets the slave lower a
+request that it raised before it saw the reset while the core is still in
+reset, so the core acts only on requests raised after its reset has ended.
+
+For example, a core reset that first falls in the last two cycles of a
+write lets the write end OKAY, and the reset then clears the register that
+the write has just set.
 
 An APB reset alone does not disturb traffic or any register, because every
-register lives in the core domain. A transfer cut by an APB reset is served
-once the reset ends, as is a transfer whose setup phase came while the APB
-side was still in reset; a write cut by the reset may so take effect twice.
+register lives in the core domain. A transfer cut by an APB reset, with
+``apb_psel`` and ``apb_penable`` held high through it, is served once the
+reset ends, and so is a transfer whose setup phase came while the APB side
+was still in reset. A write cut by the reset may so take effect twice. The
+window of such a transfer begins at the third rising edge after
+``rst_apb_n`` rises, where the slave first samples ``rst_core_n`` again, and
+ends at E-3 as above.
+
+Release 1.2 and revision 1.3 take the core reset into the APB slave through
+a synchronizer that asserts asynchronously. There a transfer that overlaps a
+core reset in any cycle, from its setup phase to its end, ends with PSLVERR.
+A core reset that falls within a few picoseconds of the edge at which the
+slave raises its request, or of one at which it waits for the acknowledge,
+can leave the request high through the reset, and every later transfer then
+waits for ``apb_pready`` until an APB reset.
 
 Compact derivative
 ------------------

@@ -138,7 +138,17 @@ The merge unit serves the readback queue in order. For each command it sends a
 header beat, then the frames by frame address and, within one address, by
 channel order, and ends with a trailer that carries the output CRC. While one
 die streams, an engine per die finds the command's start flit in its own ring,
-or flushes that ring after an abort. A macro returns read
+or flushes that ring after an abort. In revision 1.4 the engine looks ahead:
+once the active command has taken its last frame from a die, that die's
+engine finds the start flit of the next queued command that names it. It
+reads the start flit in one cycle and consumes it in the next whatever its
+tag, so only the found flag waits on the macro's data. The next command loads
+as the trailer issues, and the trailer leaves right behind the last data beat
+with the two terms still in the output CRC pipeline folded into its CRC.
+Header, frames, trailer and the next header then follow at one a cycle while
+frames wait. Release 1.2 and revision 1.3 lose six cycles at each command
+boundary (one before the header, three while the search runs after it and
+two before the trailer). A macro returns read
 data in the cycle after the read, into its own output register, so the
 sequencer reads one cycle ahead of the beat it needs. Aborts, the flush and the
 time-out behave as the interface specification gives them in section Readback
@@ -656,11 +666,23 @@ A core reset alone clears every core register, the readback queue, the rings,
 the CRC domains and the readback tag, and holds every ``chN_link_up`` low until
 32 cycles after the reset ends. Each die sees its link go down, drops its
 credits and any readback or partial packet, and restarts both credit loops when
-the link comes up. The APB slave keeps running. A transfer that overlaps the
-core reset in any cycle ends with PSLVERR and has no effect, and the register
-file takes a request only on a rising edge seen after its reset, so a request
-left high from before the reset is ignored. The outcome of every transfer
-therefore does not depend on when the synchronizers catch the reset.
+the link comes up. The APB slave keeps running. In revision 1.4 it brings
+``rst_core_n`` in through a plain two-flop synchronizer, so its state, its
+request and ``apb_pslverr`` all take a core reset at the same ``clk_apb``
+edge, two edges after the one at which ``rst_core_n`` is sampled low. The
+state machine reads that copy at every edge from the second after P (the last
+edge before ``apb_psel`` rises) to the one that registers PREADY, a cycle
+before the master's last edge E, so a transfer ends with PSLVERR exactly when
+``rst_core_n`` is low at one of the edges P to E-3 (interface specification,
+section Resets). The request is high exactly while the slave waits for the
+acknowledge, and the slave lowers it within three edges of the reset's fall,
+inside the 40 ns minimum. The register file takes a request only on a rising
+edge seen after its reset, so a request raised before the reset is ignored.
+The outcome of every transfer is therefore fixed by the edges at which
+``rst_core_n`` is low, and a core reset can't leave a request that nothing
+lowers. Release 1.2 and revision 1.3 asserted the slave's copy of the reset
+asynchronously, which let the state and the request take one edge
+differently and hang the slave.
 
 An APB reset alone clears the APB slave and its synchronizers. Traffic and
 every register are untouched, because all registers live in the core domain. A
