@@ -568,6 +568,9 @@ own-checks-fail: lib place
 	grep -q "^FAIL tb/cdist_tb.sv: .*flit sent while link_up is low" $(GRADE_DIR)/patch_drops_check.log
 	! python3 scripts/check_patch.py --revision 1.4 tests/cases/patch_unnamed_change.patch > $(GRADE_DIR)/patch_unnamed_change.log
 	grep -q "^FAIL " $(GRADE_DIR)/patch_unnamed_change.log
+	! python3 scripts/check_patch.py --revision 1.4 tests/cases/patch_rule_seven.patch > $(GRADE_DIR)/patch_rule_seven.log
+	grep -q "^FAIL tb/cdist_tb.sv: .*core_reset_between" $(GRADE_DIR)/patch_rule_seven.log
+	sed 's/revision 1.4 rule 7/revision 1.4 rule 6/' tests/cases/patch_rule_seven.patch | python3 scripts/check_patch.py --revision 1.4 /dev/stdin
 	! CDIST_ODB=$(RESULTS)/3_place.odb CDIST_SDC=tests/cases/place_bad.sdc CDIST_LIBS="$(SS_LIBS)" \
 	    $(call layout_script,scripts/check_place.tcl) > $(GRADE_DIR)/check_place_bad.log 2>&1
 	grep -q "no_such_port" $(GRADE_DIR)/check_place_bad.log

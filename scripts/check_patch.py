@@ -12,7 +12,7 @@ exits 1 on a fault or a patch that can't be read.
 A revision whose rules change what some checks expect names it with
 --revision R. A removed line may then also stand in a change (a run of removed
 and added lines with no context line between, inside one hunk) that adds a
-line carrying the marker "// revision R rule N", N from 1 to 5, so that every
+line carrying the marker "// revision R rule N", N from 1 to 6, so that every
 changed check names the rule that changes it. The protocol models under model/
 write it as a comment of their own language, "-- revision R rule N".
 """
@@ -27,7 +27,7 @@ ALLOWED = [
 
 
 def marker_pattern(revision):
-    return re.compile(r"(//|--)\s*revision " + re.escape(revision) + r" rule [1-5]\b")
+    return re.compile(r"(//|--)\s*revision " + re.escape(revision) + r" rule [1-6]\b")
 
 
 def main():
