@@ -507,6 +507,34 @@ cycle number and works out edge 0 from the APB edge at which it makes the
 write, so every trial falls on its own cycle whatever the phase of the two
 clocks and whatever the order in which the simulator wakes its processes.
 
+Revision 1.4 also mends the APB slave's answer to a core reset, and the
+bench checks marked ``// revision 1.4 rule 6`` hold it to the mended rule.
+The bench records the time of every rising ``clk_apb`` edge. For each
+transfer, P is the last edge before ``apb_psel`` rises and E the edge at
+which the master takes ``apb_pready``. A transfer on a listed register must
+end with PSLVERR, and have no effect, exactly when ``rst_core_n`` is low at
+one of the edges from P to E-3. A change of ``rst_core_n`` within 20 ps of
+an edge may count at that edge or not. When the APB side was in reset after
+P, because the master held the transfer through an APB reset or began it
+while the reset was still being released, the window begins at the third
+edge after ``rst_apb_n`` rises. A write that ends OKAY is taken by the model
+unless a core reset began after E-3, which clears it again.
+
+Every run also requires ``apb_pready`` and ``apb_pslverr`` to change only
+within 1 ns after a rising ``clk_apb`` edge, because the mended slave drives
+both from flip-flops. The sweep of ``apb_reset`` gains four points at which
+the core reset begins between the edge that raises ``apb_pready`` and E,
+1.5, 4.0, 6.5 and 9.0 ns after that edge.
+
+On revision 1.4 as released, ``apb_reset`` fails these checks, and the
+other eleven runs pass them. The released slave rejects a transfer as soon
+as it sees the reset, so the 19 sweep points whose reset begins between
+P+1 and E (from P+10.37 ns to P+54.0 ns) end with PSLVERR at E = P+4 to
+P+7, with ``rst_core_n`` high at every edge of the window. Its error output
+is ORed with the reset, so at the last four points ``apb_pslverr`` rises
+1.5, 4.0, 6.5 and 9.0 ns after the edge. The run passes once the slave
+meets the rule.
+
 ``make rev14-mutants`` runs 45 mutants of the revision's new logic, each of
 which a run of the bench must fail. A mutant is caught only by a run that
 reaches the bench and fails it, so the log must end with the bench's FAIL
