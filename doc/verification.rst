@@ -535,6 +535,36 @@ is ORed with the reset, so at the last four points ``apb_pslverr`` rises
 1.5, 4.0, 6.5 and 9.0 ns after the edge. The run passes once the slave
 meets the rule.
 
+A core reset that changes within the aperture of a ``clk_apb`` edge may be
+taken by some of the slave's flip-flops at that edge and missed by others.
+No simulation of one copy shows that, so ``tb/apb_split`` runs two copies of
+``cdist`` side by side, driven alike except for ``rst_core_n``, which falls
+10 ps before a deciding edge in one copy and 10 ps after it in the other,
+and stays low 40 ns. The deciding edges are the edge at which the request
+rises (the slave leaves IDLE for REQUEST) and each edge at which it stays
+high (the slave waits in REQUEST for the acknowledge), read from an
+undisturbed write to ``RB_TIMEOUT`` at each of four phases of ``clk_core``.
+Just after the edge the bench deposits the request flop
+(``u_apb.request``) of one copy into the other, by a force and a release,
+and goes on with that copy alone. It is done both ways: the state flops
+(``u_apb.state``) as when the reset is seen with the request as when it is
+missed, and the reverse. The write must end, and a read of ``ID`` set up
+three edges after the reset ends must end OKAY with the ID value, each
+within 200 ``clk_apb`` cycles. ``make rev14-apb-split`` runs it on
+revision 1.4's copy and ``make compact-apb-split`` on the compact
+derivative's. Each first requires the bench to fail on the same copy with
+the released slave of revision 1.4 put back
+(``tests/cases/apb_split_released_slave.patch``).
+
+On revision 1.4 as released both targets fail: in 12 of the 24 trials, at
+each deciding edge and phase, the state is REJECT while the request stays
+high, the write ends with PSLVERR and the read of ID never ends, because the
+register file acts only on a request raised after its reset has ended, and
+this one never falls. The other 12,
+with the request taken from the copy that saw the reset, pass. The slave
+passes when the core reset reaches its state machine and request only
+through its synchronizer, so that both take the reset at the same edge.
+
 ``make rev14-mutants`` runs 45 mutants of the revision's new logic, each of
 which a run of the bench must fail. A mutant is caught only by a run that
 reaches the bench and fails it, so the log must end with the bench's FAIL

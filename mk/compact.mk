@@ -82,6 +82,11 @@ compact-depth-check: compact-src
 	printf '%s\n' $(SIM_MODELS) $(COMPACT_RTL) $(COMPACT_BENCH) > $(COMPACT_DEPTH)/files4.f
 	$(call checked_sim,$(COMPACT_DEPTH)/files4.f,cdist_tb,$(COMPACT_DEPTH)/bench4.log,BENCH,$(COMPACT_DEPTH_RUN))
 
+# the APB split bench of revision 1.4 on the derivative's copy
+.PHONY: compact-apb-split
+compact-apb-split: compact-src
+	$(call apb_split_checks,$(BUILD)/compact/apb_split,$(COMPACT_RTL),$(COMPACT_SRC)/model/cdist_ref_pkg.sv)
+
 # The twelve runs on the derivative's synthesized netlist, with the kit's cell
 # models and no delays. The netlist with ch0_tx_valid cut from its driver
 # (tests/cases/gatesim_cut_output.sed) must fail the workload run first.

@@ -46,3 +46,28 @@ rev14-mutants: rev14-src
 	! $(REV14_MUTANTS) tests/cases/die_enable_mutant_no_build.txt --out $(BUILD)/rev14/mutant_no_build > $(BUILD)/rev14/mutant_no_build.log 2>&1
 	grep "^NOT MADE m2 a register file that does not compile" $(BUILD)/rev14/mutant_no_build.log
 	$(REV14_MUTANTS) tests/cases/die_enable_fixes_mutants.txt --out $(BUILD)/rev14/mutants
+
+# The APB slave with a core reset split across its flip-flops at a deciding
+# edge (tb/apb_split): the write must end and a later read of ID must end
+# OKAY. That bench reaches inside two copies of cdist, so it stands outside
+# the design's bench and its netlist runs. The released slave of revision
+# 1.4, put back into the copy by tests/cases/apb_split_released_slave.patch,
+# must fail it first with a read of ID that never ends.
+# $(1) folder, $(2) the copy's RTL files, $(3) its model package
+APB_SPLIT_TB := tb/apb_split/cdist_apb_split_tb.sv
+define apb_split_checks
+	rm -rf $(1) && mkdir -p $(1)/released/rtl
+	cp rtl/cdist_apb.sv $(1)/released/rtl/
+	patch -d $(1)/released -p1 --no-backup-if-mismatch --quiet < tests/cases/apb_split_released_slave.patch
+	printf '%s\n' $(SIM_MODELS) $(foreach file,$(2),$(if $(filter %/cdist_apb.sv,$(file)),$(1)/released/rtl/cdist_apb.sv,$(file))) \
+	  $(3) $(APB_SPLIT_TB) > $(1)/released.f
+	@echo "apb-split: the released slave must fail"
+	$(call checked_sim_fails,$(1)/released.f,cdist_apb_split_tb,$(1)/released.log,SPLIT,)
+	grep -m 1 "^ERROR" $(1)/released.log | grep "the read of ID after the reset did not end within 200 clk_apb cycles"
+	printf '%s\n' $(SIM_MODELS) $(2) $(3) $(APB_SPLIT_TB) > $(1)/files.f
+	$(call checked_sim,$(1)/files.f,cdist_apb_split_tb,$(1)/split.log,SPLIT,)
+endef
+
+.PHONY: rev14-apb-split
+rev14-apb-split: rev14-src
+	$(call apb_split_checks,$(BUILD)/rev14/apb_split,$(shell python3 scripts/design_files.py rtl $(REV14_JSON)),$(REV14_SRC)/model/cdist_ref_pkg.sv)
