@@ -535,6 +535,41 @@ is ORed with the reset, so at the last four points ``apb_pslverr`` rises
 1.5, 4.0, 6.5 and 9.0 ns after the edge. The run passes once the slave
 meets the rule.
 
+The ``workload`` run of revision 1.4 also times the readback output across
+command boundaries, where the output must move one beat a cycle (interface
+specification, section Readback output). With ``rbo_ready`` held low, four
+one-frame readbacks fill the queue and every die answers into its ring.
+``rbo_ready`` is then held high, and every cycle from the stream's first
+beat to its last is counted. The run prints the beats and cycles of each of
+three streams, and the worst ratio as ``FIGURE
+readback_stream_cycles_per_beat`` (``bench_readback_stream_cycles_per_beat``
+in the sign-off, with no goal yet). It fails above 1.00. Every output packet
+is still checked whole, and the three figures before it are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream of four readbacks
+     - Beats
+     - Cycles, revision 1.4 as released
+     - Cycles a beat
+   * - to die 0
+     - 72
+     - 92
+     - 1.28
+   * - to masks 0x3, 0x7, 0x6 and 0xD
+     - 168
+     - 188
+     - 1.12
+   * - to die 0 with ``DIE_ENABLE`` = 0xE, so cut to no die
+     - 8
+     - 16
+     - 2.00
+
+The released merge unit leaves idle cycles at every command boundary, so
+``workload`` fails on it with a figure of 2.00 and no other error, at
+``SKID_DEPTH`` 8 and on the compact derivative's copy at 4.
+
 A core reset that changes within the aperture of a ``clk_apb`` edge may be
 taken by some of the slave's flip-flops at that edge and missed by others.
 No simulation of one copy shows that, so ``tb/apb_split`` runs two copies of
