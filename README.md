@@ -301,6 +301,9 @@ names the 1.1 GHz grade.
                       # picture, vt-mix, hold-buffers)
     make rev14-src rev14-synth rev14-sim rev14-mutants   # revision 1.4's patched copy, its synthesis,
                       # one run of its bench (TEST=) and the mutants of its new logic
+    make rev14-apb-split compact-apb-split   # the APB slave with a core reset split across its flip-flops
+                      # at a deciding edge, on revision 1.4's copy and the compact one, after the released
+                      # slave must fail it
     make scan-decode  # scan shift with the DIE_ENABLE write decode lined up, spare flip-flops at reset at capture
     make rev13-src    # the revision's patched copy of the RTL, bench and model in build/rev13/src
     make rev13-synth  # synthesis of the patched RTL, the patched layout's equivalence reference
