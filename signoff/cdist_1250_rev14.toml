@@ -57,3 +57,10 @@ min = 0.010
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.010
+
+# Readback merges at one beat a cycle, command boundaries included: every
+# output cycle of a stream of queued one-frame readbacks whose frames wait in
+# the rings, from its first beat to its last, counts
+[[goal]]
+figure = "bench_readback_stream_cycles_per_beat"
+max = 1.0
