@@ -13,8 +13,9 @@ specification, section Die enable, revision 1.4). R23 to R27 came from a
 review of revision 1.4 as made, and R28 to R32 from a review of the plan to
 build the faster grade again on every layer from revision 1.4. R33 to R39
 came from two reviews of the plan for the compact derivative, R40 to R44
-from a review of release 1.5 as made, and R45 to R50 from a review of the
-derivative's first pass as made. Their runs are those of revision 1.4's
+from a review of release 1.5 as made, R45 to R50 from a review of the
+derivative's first pass as made, and R51 to R54 from a review of release 1.6
+as made. Their runs are those of revision 1.4's
 bench, on its RTL and on the routed netlist of each grade, the derivative's
 bench at depth 4, or the layout runs named.
 High severity means wrong data
@@ -621,3 +622,51 @@ result.
      - ``make compact-bench`` and ``compact-mutants``, which first fail on
        ``tests/cases/bench_no_runs.json``
      - passes (12 of 12 runs)
+   * - R51
+     - Revision 1.4's APB slave took the core reset through a synchronizer
+       that asserts asynchronously, so a reset falling within picoseconds of
+       the edge at which the slave raised or held its request could leave
+       the state in REJECT with the request high. The register file then
+       never acknowledged, and every later transfer waited until an APB
+       reset. ``apb_pslverr`` saw the same reset through one gate.
+     - high
+     - A plain two-flop synchronizer of ``rst_core_n`` in ``clk_apb``, a
+       request that is high exactly in REQUEST and ``apb_pslverr`` from its
+       flip-flop. The rule is stated by edges (interface specification,
+       section Resets).
+     - ``make rev14-apb-split`` and ``compact-apb-split`` (the released slave
+       fails them first), ``apb_reset`` and ``core_reset`` under rule 6,
+       mutants of the new slave
+     - passes (24 of 24 split trials)
+   * - R52
+     - Revision 1.4's merge unit loaded a command only when idle, searched
+       for its start flit only once it was open and issued the trailer only
+       after the CRC pipeline had drained, so six cycles were lost at every
+       command boundary (92 cycles for 72 beats of four one-frame readbacks).
+     - medium
+     - The next command loads as the trailer issues, each die's engine
+       searches ahead once the active command has finished with that die,
+       and the trailer takes the CRC with the pipeline's pending terms
+       folded in.
+     - ``workload`` (readback streams), mutants of the new merge logic
+     - passes (1.00 cycles a beat)
+   * - R53
+     - The readback throughput figure counted only inside one long readback
+       and left out command boundaries.
+     - medium
+     - The workload's readback streams give
+       ``bench_readback_stream_cycles_per_beat``, held to 1.00 by a goal in
+       each sign-off configuration that runs revision 1.4's bench.
+     - ``workload``, sign-off ``goals``
+     - see the release 1.7 record
+   * - R54
+     - No script read the clock slew at the slow corner, which the plan
+       claimed, and the sign-off holds 60 ps at TT only. Release 1.2's trees
+       missed 60 ps at SS (71.07 ps at 1.1 GHz and 86.20 ps at 1.25 GHz).
+     - medium
+     - ``make clock-slew`` reads every pin of both trees at each corner and
+       mode, in every sign-off target, and the trees of revision 1.4's
+       layouts are mended after the tree is built
+       (``flow/rev14/clock_slew_repair.tcl``).
+     - ``make clock-slew``, with the cases of ``tests/cases``
+     - see the release 1.7 record

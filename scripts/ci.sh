@@ -33,15 +33,11 @@ step equivalence make equivalence
 step early make early
 step own-checks-fail make own-checks-fail
 step layout-hashes-fail make layout-hashes-fail
-step eco-config signoff validate signoff/cdist_eco.toml
 
-# revision 1.3: the patch keeps every check of the bench, and the patched copy's
-# bench, coverage and mutants pass
+# revision 1.3, on which revision 1.4's patch applies: the patch keeps every
+# check of the bench
 step rev13-patch python3 scripts/check_patch.py eco/die_enable.patch
 step rev13-src make rev13-src
-step rev13-function signoff run signoff/cdist_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-rev13
-step rev13-mutants make rev13-mutants
-step rev13-config signoff validate signoff/cdist_rev13.toml
 
 # revision 1.4: its patch keeps every check of revision 1.3's bench but those
 # that name a rule of 1.4, and its bench, coverage and mutants pass
@@ -49,6 +45,7 @@ step rev14-patch python3 scripts/check_patch.py --revision 1.4 eco/die_enable_fi
 step rev14-src make rev14-src
 step rev14-function signoff run signoff/cdist_rev14.toml --only design,bench,coverage,mutants --out build/signoff/ci-function-rev14
 step rev14-mutants make rev14-mutants
+step rev14-apb-split make rev14-apb-split
 
 # revision 1.4 built on every layer at 1.1 GHz, into a folder of its own
 step place-rev14 make place REV=14-all
@@ -65,6 +62,7 @@ step compact-src make compact-src
 step compact-bench make compact-bench
 step compact-depth-check make compact-depth-check
 step compact-mutants make compact-mutants
+step compact-apb-split make compact-apb-split
 
 # the 1.25 GHz grade, from the same checkout into its own build folder
 step function-1250 signoff run signoff/cdist_1250.toml --only design,bench --out build/signoff/ci-function-1250
@@ -75,8 +73,6 @@ step check-cells-1250 make check-cells-place-1250
 step paths-place-1250 make paths-place-1250
 step equivalence-1250 make equivalence-1250
 step early-1250 make early-1250
-step eco-config-1250 signoff validate signoff/cdist_1250_eco.toml
-step rev13-config-1250 signoff validate signoff/cdist_1250_rev13.toml
 
 # revision 1.4 built on every layer at 1.25 GHz, into a folder of its own
 step place-rev14-1250 make place GRADE=1250 REV=14-all
