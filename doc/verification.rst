@@ -99,7 +99,8 @@ Checks
        unlisted address always gives PSLVERR. From the second ``clk_apb``
        rising edge of an APB reset until the reset ends, ``apb_pready`` and
        ``apb_pslverr`` are low, because a transfer cut by the reset is served
-       only after it.
+       only after it. Revision 1.4's bench holds the outcome to the edges P
+       to E-3 instead (below).
    * - Registers
      - At rest every register equals the model, ``CHN_CREDIT`` included,
        whose outbound count must equal the die's own count.
@@ -115,7 +116,7 @@ accepted and so lets at most one more beat in. A block that let a second beat
 in would still pass, so the bench does not hold the block to that bound.
 
 A few points of the specification leave room, and the bench reads them as
-follows. The APB outputs are registered, so a core
+follows. The APB outputs are registered, so in the base bench a core
 reset that begins in the last cycle of a transfer, or ends in the half cycle
 before ``apb_psel`` rises, may give either response. A write that ends OKAY
 after the reset must then have taken effect, and one that ends with PSLVERR
@@ -526,8 +527,9 @@ both from flip-flops. The sweep of ``apb_reset`` gains four points at which
 the core reset begins between the edge that raises ``apb_pready`` and E,
 1.5, 4.0, 6.5 and 9.0 ns after that edge.
 
-On revision 1.4 as released, ``apb_reset`` fails these checks, and the
-other eleven runs pass them. The released slave rejects a transfer as soon
+The mended slave passes every run. On revision 1.4 as released in 1.4 to
+1.6, ``apb_reset`` fails these checks, and the other eleven runs pass them.
+The released slave rejects a transfer as soon
 as it sees the reset, so the 19 sweep points whose reset begins between
 P+1 and E (from P+10.37 ns to P+54.0 ns) end with PSLVERR at E = P+4 to
 P+7, with ``rst_core_n`` high at every edge of the window. Its error output
@@ -543,15 +545,17 @@ one-frame readbacks fill the queue and every die answers into its ring.
 beat to its last is counted. The run prints the beats and cycles of each of
 three streams, and the worst ratio as ``FIGURE
 readback_stream_cycles_per_beat`` (``bench_readback_stream_cycles_per_beat``
-in the sign-off, with no goal yet). It fails above 1.00. Every output packet
-is still checked whole, and the three figures before it are unchanged.
+in the sign-off, whose configurations of revision 1.4 hold it to 1.00 by a
+goal). It fails above 1.00. Every output packet is still checked whole, and
+the three figures before it are unchanged. The mended merge unit moves all
+three streams at one beat a cycle (72, 168 and 8 cycles).
 
 .. list-table::
    :header-rows: 1
 
    * - Stream of four readbacks
      - Beats
-     - Cycles, revision 1.4 as released
+     - Cycles, revision 1.4 as released in 1.4 to 1.6
      - Cycles a beat
    * - to die 0
      - 72
@@ -566,7 +570,7 @@ is still checked whole, and the three figures before it are unchanged.
      - 16
      - 2.00
 
-The released merge unit leaves idle cycles at every command boundary, so
+The merge unit as released in 1.4 to 1.6 leaves idle cycles at every command boundary, so
 ``workload`` fails on it with a figure of 2.00 and no other error, at
 ``SKID_DEPTH`` 8 and on the compact derivative's copy at 4.
 
@@ -591,14 +595,14 @@ derivative's. Each first requires the bench to fail on the same copy with
 the released slave of revision 1.4 put back
 (``tests/cases/apb_split_released_slave.patch``).
 
-On revision 1.4 as released both targets fail: in 12 of the 24 trials, at
+Both targets pass on the mended slave, 24 of 24 trials, since its state
+and request take the reset at the same edge. On revision 1.4 as released in
+1.4 to 1.6 both fail: in 12 of the 24 trials, at
 each deciding edge and phase, the state is REJECT while the request stays
 high, the write ends with PSLVERR and the read of ID never ends, because the
 register file acts only on a request raised after its reset has ended, and
 this one never falls. The other 12,
-with the request taken from the copy that saw the reset, pass. The slave
-passes when the core reset reaches its state machine and request only
-through its synchronizer, so that both take the reset at the same edge.
+with the request taken from the copy that saw the reset, pass.
 
 ``make rev14-mutants`` runs 45 mutants of the revision's new logic, each of
 which a run of the bench must fail. A mutant is caught only by a run that
