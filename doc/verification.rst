@@ -574,6 +574,24 @@ The merge unit as released in 1.4 to 1.6 leaves idle cycles at every command bou
 ``workload`` fails on it with a figure of 2.00 and no other error, at
 ``SKID_DEPTH`` 8 and on the compact derivative's copy at 4.
 
+The stream does not show when the search ahead runs, so ``rx_faults`` ends
+with two phases that time it (interface specification, section Readback
+commands). In the first, readback A to a die that never answers waits with
+``RB_TIMEOUT`` = 400, and the start flit of readback B to another die comes
+200 cycles into that wait. Only an entry taken for A restarts A's count, so
+A must end 400 to 408 cycles after the later of its header leaving the
+output and its end flit leaving the channel (the block takes 403), and B
+must come out whole. In the second, readback A to dies 0 and 1 waits about
+1,000 cycles for die 1's last frame, and readback B to die 0 has three stray
+entries ahead of its start flit. The search on die 0 starts once A has taken
+its last frame from it, so while A still waits ``CH0_CREDIT`` must count
+B's 32 frame entries alone in the ring and ``STATUS.rx_error`` must be set.
+A merge whose search ahead restarts the active command's time-out ends A at
+607 cycles, and one that starts the search only at A's trailer still holds
+36 entries with ``rx_error`` clear. These were mutants 69 and 70, which
+passed every run before, and with both phases ``make rev14-mutants`` ends
+with ``rev13_mutants: 61 caught, 0 survived, 0 not made``.
+
 A core reset that changes within the aperture of a ``clk_apb`` edge may be
 taken by some of the slave's flip-flops at that edge and missed by others.
 No simulation of one copy shows that, so ``tb/apb_split`` runs two copies of
