@@ -52,18 +52,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=broadcast +seed=1",
-      "+test=stall +seed=2",
-      "+test=header",
-      "+test=crc",
-      "+test=rx_faults",
-      "+test=rb_long",
-      "+test=core_reset +seed=3",
-      "+test=apb_reset",
-      "+test=reset_random +seed=4",
-      "+test=regs",
-      "+test=random +seed=5"
+      "+test=workload +period_ns=0.8",
+      "+test=broadcast +seed=1 +period_ns=0.8",
+      "+test=stall +seed=2 +period_ns=0.8",
+      "+test=header +period_ns=0.8",
+      "+test=crc +period_ns=0.8",
+      "+test=rx_faults +period_ns=0.8",
+      "+test=rb_long +period_ns=0.8",
+      "+test=core_reset +seed=3 +period_ns=0.8",
+      "+test=apb_reset +period_ns=0.8",
+      "+test=reset_random +seed=4 +period_ns=0.8",
+      "+test=regs +period_ns=0.8",
+      "+test=random +seed=5 +period_ns=0.8"
     ]
   },
   "spec": "doc/interface.rst",
