@@ -507,6 +507,11 @@ die 1 usable and does not abort. The bench sets the release ahead as a
 cycle number and works out edge 0 from the APB edge at which it makes the
 write, so every trial falls on its own cycle whatever the phase of the two
 clocks and whatever the order in which the simulator wakes its processes.
+The model takes the held readback in the step that checks the first
+readback's output packet, so its command is queued before the output can
+reach it however fast the output moves. A whole first readback shows that
+the second write has taken effect, so the model takes that write there,
+before the transfer ends, and an aborted one cuts die 1 short.
 
 Revision 1.4 also mends the APB slave's answer to a core reset, and the
 bench checks marked ``// revision 1.4 rule 6`` hold it to the mended rule.
@@ -994,6 +999,12 @@ same bench, models and mutants judge its function. The sign-off runs the
 twelve bench runs on the RTL and on the routed netlist of run b3, proves the
 layout equal to the RTL synthesized with the grade's constraints, and checks
 coverage and mutants as for every level.
+
+Every run in this level's design description carries ``+period_ns=0.8``, so
+its ``bench`` and ``gatesim`` checks run ``clk_core`` at the grade's 0.8 ns
+and not at the bench's default. The ``bench`` check passes its 16 items at
+0.8 ns (``--only design,bench``). The ``gatesim`` check has not yet been run
+at 0.8 ns.
 
 Here the 33 revision registers are ordinary scan flip-flops on the eight core
 chains, so their reset while ``scan_en`` is high has no effect in shift and
