@@ -753,7 +753,8 @@ endif
 # The compact derivative (REV=compact): its reports, views and own checks read
 # its own sign-off; the floorplan check runs on the routed layout with the
 # derivative's outline file, names the revisions' registers on the chains and
-# measures the starting utilization from its own synthesis
+# measures the starting utilization from its own synthesis on the die that its
+# first synthesis sized (revision 1.4's mends came after that synthesis)
 ifeq ($(REV),compact)
 VIEWS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
 PATHS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
@@ -764,7 +765,7 @@ VIEWS_OUTLINE     := flow/outline_compact.mk
 FLOORPLAN_DEF     := $(FINAL_DIR)/cdist.def
 FLOORPLAN_CONFIGS := flow/config.mk $(FLOW_CONFIG)
 FLOORPLAN_ECO     := --outline flow/outline_compact.mk --on-chain eco/rev14_registers.txt \
-                     --synth-area $(SYNTH_DIR)/area.rpt --cell-usage $(SYNTH_DIR)/cell_usage.rpt --first-synthesis
+                     --synth-area $(SYNTH_DIR)/area.rpt --cell-usage $(SYNTH_DIR)/cell_usage.rpt
 FLOORPLAN_BAD     := --outline flow/outline_compact.mk --on-chain tests/cases/on_chain_bad.txt
 FLOORPLAN_BAD_DIE := --outline flow/outline.mk
 endif
