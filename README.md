@@ -380,13 +380,13 @@ SHA-256 of every released layout's DEF and GDS with `runs/layouts.sha256`.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | our model of the macro (Liberty pins, plain writes) and of the clock-gate cell for our own runs |
-| `tb/`, `model/` | the self-checking bench and the reference model; the protocol models for `make model`; the scan benches; `tb/pending`, the open sign-off items |
+| `tb/`, `model/` | the self-checking bench and the reference model; the protocol models for `make model`; the scan benches; the APB split bench of revision 1.4 (`tb/apb_split`); `tb/pending`, the open sign-off items |
 | `constraints/` | SDC by mode: `cdist_func.sdc`, `cdist_shift.sdc`, and the 1.25 GHz grade's `cdist_1250_*.sdc`, which source them |
-| `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`, and `config_1250_rev14.mk` with `flow/rev14/` for revision 1.4 on every layer at 1.25 GHz, `config_compact.mk` with `outline_compact.mk` and `flow/compact/` for the compact derivative) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
-| `eco/` | revisions 1.3 and 1.4: the patches of the RTL, bench and model (`die_enable.patch`, `die_enable_fixes.patch`), the patched copies' design descriptions and the ECO stage's patches (`die_enable.tcl`, `die_enable_fixes.tcl`); the compact derivative's patch and design description (`compact.patch`, `design_compact.json`) |
+| `flow/` | flow settings by grade (`config.mk`, `config_1250.mk`, and `config_rev14.mk` and `config_1250_rev14.mk` with `flow/rev14/` for revision 1.4 on every layer at each grade, its clock-slew repair included, `config_compact.mk` with `outline_compact.mk` and `flow/compact/` for the compact derivative) and scripts: outline, pins, macros, placement regions, spare cells, power grid, scan stitching and its order by clock leaf, repair after the tree, threshold swap, the metal-only ECO stage |
+| `eco/` | revisions 1.3 and 1.4: the patches of the RTL, bench and model (`die_enable.patch`, `die_enable_fixes.patch`), the patched copies' design descriptions (`design_rev14.json` and `design_1250_rev14.json` for revision 1.4 on every layer) and the ECO stage's patches (`die_enable.tcl`, `die_enable_fixes.tcl`, which no released layout needs now); the compact derivative's patch and design description (`compact.patch`, `design_compact.json`) |
 | `scripts/` | library restriction, own checks, outline, timing and picture scripts |
 | `design.json`, `design_1250.json` | each grade's design description: sources, clocks, bench runs, flow settings |
-| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 ECO (`*_eco.toml`), of revision 1.4 (`cdist_eco14.toml` in metal at 1.1 GHz, `cdist_1250_rev14.toml` on every layer at 1.25 GHz) of each grade's revision 1.3 all-layer reference (`*_rev13.toml`) and of the compact derivative (`cdist_compact.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
+| `signoff/` | the sign-off configuration of each grade, of its revision 1.3 ECO (`*_eco.toml`), of revision 1.4 (`cdist_rev14.toml` and `cdist_1250_rev14.toml` on every layer, and `cdist_eco14.toml`, the metal-only change of release 1.4) of each grade's revision 1.3 all-layer reference (`*_rev13.toml`) and of the compact derivative (`cdist_compact.toml`), what they share (`cdist_common.toml`), and the specification's locked limits |
 | `doc/` | the plan (specification), interface, integration notes, design review, verification plan, releases |
 | `mk/` | make includes: the protocol models, the revisions' patched copies and the compact derivative |
 | `runs/` | the run table, the records of runs that decided something, the sign-off record (`signoff.csv`) and the released layouts' SHA-256 (`layouts.sha256`) |
