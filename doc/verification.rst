@@ -597,6 +597,23 @@ A merge whose search ahead restarts the active command's time-out ends A at
 passed every run before, and with both phases ``make rev14-mutants`` ends
 with ``rev13_mutants: 61 caught, 0 survived, 0 not made``.
 
+A third phase checks that the time-out stands still while a flush clears
+the ring that the next command waits on. With ``rbo_ready`` held low,
+readback A of four frames to die 2, whose first frame carries a kind 3 flit
+in its sixth place, and readback B of one frame behind it wait whole in die
+2's ring (65 and 17 entries), with ``RB_TIMEOUT`` = 20. Once the output
+moves, A aborts at the bad flit and the flush discards A's other 58 entries
+one a cycle while B waits on die 2 with the output empty. The ring is not
+empty, so B's count must not run, and B must come out whole with
+``STATUS.rx_error`` alone set (its first frame beat leaves 61 cycles after
+A's trailer, at ``SKID_DEPTH`` 8 and 4). A merge whose count ignores the
+ring's head aborts B after its header. That is mutant 74, caught by
+``rx_faults``, and ``make rev14-mutants`` now ends with ``rev13_mutants: 62
+caught, 0 survived, 0 not made``. At ``+period_ns=0.8`` the run stops
+before this phase, in the set-before-abort trials, as it did without it.
+With those trials left out of a scratch copy, every phase of the run passes
+there.
+
 A core reset that changes within the aperture of a ``clk_apb`` edge may be
 taken by some of the slave's flip-flops at that edge and missed by others.
 No simulation of one copy shows that, so ``tb/apb_split`` runs two copies of
