@@ -609,10 +609,8 @@ empty, so B's count must not run, and B must come out whole with
 A's trailer, at ``SKID_DEPTH`` 8 and 4). A merge whose count ignores the
 ring's head aborts B after its header. That is mutant 74, caught by
 ``rx_faults``, and ``make rev14-mutants`` now ends with ``rev13_mutants: 62
-caught, 0 survived, 0 not made``. At ``+period_ns=0.8`` the run stops
-before this phase, in the set-before-abort trials, as it did without it.
-With those trials left out of a scratch copy, every phase of the run passes
-there.
+caught, 0 survived, 0 not made``. The whole run passes at the default clock
+and at ``+period_ns=0.8``.
 
 A core reset that changes within the aperture of a ``clk_apb`` edge may be
 taken by some of the slave's flip-flops at that edge and missed by others.
@@ -1019,9 +1017,8 @@ coverage and mutants as for every level.
 
 Every run in this level's design description carries ``+period_ns=0.8``, so
 its ``bench`` and ``gatesim`` checks run ``clk_core`` at the grade's 0.8 ns
-and not at the bench's default. The ``bench`` check passes its 16 items at
-0.8 ns (``--only design,bench``). The ``gatesim`` check has not yet been run
-at 0.8 ns.
+and not at the bench's default. The ``bench`` and ``gatesim`` checks of the
+release 1.7 sign-off pass there (``runs/m2-mended-rev14.rst``).
 
 Here the 33 revision registers are ordinary scan flip-flops on the eight core
 chains, so their reset while ``scan_en`` is high has no effect in shift and
