@@ -81,20 +81,21 @@ cdist_1250_rev13,timed_endpoints,40286
 cdist_1250_rev13,wire_length_um,324462
 cdist_1250_rev14,bench_ingress_to_flit_cycles,4
 cdist_1250_rev14,bench_readback_cycles_per_frame,16
+cdist_1250_rev14,bench_readback_stream_cycles_per_beat,1
 cdist_1250_rev14,bench_write_cycles_per_frame,16
-cdist_1250_rev14,cell_area_um2,6235.55
+cdist_1250_rev14,cell_area_um2,6349.37
 cdist_1250_rev14,core_area_um2,12430.9
 cdist_1250_rev14,die_area_um2,12947.6
-cdist_1250_rev14,excepted_endpoints,328
+cdist_1250_rev14,excepted_endpoints,324
 cdist_1250_rev14,exceptions,14
-cdist_1250_rev14,hold_slack_ns,0.010848
+cdist_1250_rev14,hold_slack_ns,0.01092
 cdist_1250_rev14,max_delays_ns,0.8
 cdist_1250_rev14,period_ns,0.8
-cdist_1250_rev14,power_mw,58.7824
-cdist_1250_rev14,setup_slack_ns,0.033281
-cdist_1250_rev14,synth_cells,27403
-cdist_1250_rev14,timed_endpoints,40369
-cdist_1250_rev14,wire_length_um,320813
+cdist_1250_rev14,power_mw,55.4905
+cdist_1250_rev14,setup_slack_ns,0.031371
+cdist_1250_rev14,synth_cells,28286
+cdist_1250_rev14,timed_endpoints,40239
+cdist_1250_rev14,wire_length_um,331463
 cdist_compact,bench_ingress_to_flit_cycles,4
 cdist_compact,bench_readback_cycles_per_frame,16
 cdist_compact,bench_write_cycles_per_frame,16
