@@ -743,7 +743,7 @@ VIEWS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
 PATHS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
 VT_MIX_SIGNOFF    := $(BUILD)/signoff/$(BUILD_TAG)
 PICTURE_TAG       := $(BUILD_TAG)
-VIEWS_CHAINS      := --expect 0-7=clk_core:1163-1164 --expect 8=clk_apb:76
+VIEWS_CHAINS      := --expect 0-7=clk_core:1159-1160 --expect 8=clk_apb:76
 FLOORPLAN_DEF     := $(FINAL_DIR)/cdist.def
 FLOORPLAN_CONFIGS := flow/config.mk $(if $(filter 1250,$(GRADE)),flow/config_1250.mk) $(FLOW_CONFIG)
 FLOORPLAN_ECO     := --on-chain eco/rev14_registers.txt --synth-area $(SYNTH_DIR)/area.rpt --cell-usage $(SYNTH_DIR)/cell_usage.rpt
@@ -760,7 +760,7 @@ VIEWS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
 PATHS_SIGNOFF     := $(BUILD)/signoff/$(BUILD_TAG)
 VT_MIX_SIGNOFF    := $(BUILD)/signoff/$(BUILD_TAG)
 PICTURE_TAG       := $(BUILD_TAG)
-VIEWS_CHAINS      := --expect 0-7=clk_core:902-903 --expect 8=clk_apb:76
+VIEWS_CHAINS      := --expect 0-7=clk_core:898-899 --expect 8=clk_apb:76
 VIEWS_OUTLINE     := flow/outline_compact.mk
 FLOORPLAN_DEF     := $(FINAL_DIR)/cdist.def
 FLOORPLAN_CONFIGS := flow/config.mk $(FLOW_CONFIG)
