@@ -98,20 +98,21 @@ cdist_1250_rev14,timed_endpoints,40239
 cdist_1250_rev14,wire_length_um,331463
 cdist_compact,bench_ingress_to_flit_cycles,4
 cdist_compact,bench_readback_cycles_per_frame,16
+cdist_compact,bench_readback_stream_cycles_per_beat,1
 cdist_compact,bench_write_cycles_per_frame,16
-cdist_compact,cell_area_um2,5144.12
+cdist_compact,cell_area_um2,5224.9
 cdist_compact,core_area_um2,10945.5
 cdist_compact,die_area_um2,11430.7
-cdist_compact,excepted_endpoints,328
+cdist_compact,excepted_endpoints,324
 cdist_compact,exceptions,14
-cdist_compact,hold_slack_ns,0.014715
+cdist_compact,hold_slack_ns,0.011834
 cdist_compact,max_delays_ns,0.909
 cdist_compact,period_ns,0.909
-cdist_compact,power_mw,55.1997
-cdist_compact,setup_slack_ns,0.029663
-cdist_compact,synth_cells,23598
-cdist_compact,timed_endpoints,31969
-cdist_compact,wire_length_um,270302
+cdist_compact,power_mw,52.4683
+cdist_compact,setup_slack_ns,0.026614
+cdist_compact,synth_cells,24391
+cdist_compact,timed_endpoints,31839
+cdist_compact,wire_length_um,285430
 cdist_eco,bench_ingress_to_flit_cycles,4
 cdist_eco,bench_readback_cycles_per_frame,16
 cdist_eco,bench_write_cycles_per_frame,16
