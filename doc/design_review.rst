@@ -155,9 +155,10 @@ result.
      - One clock gate per macro clock pin, sixteen in all, each beside its
        pin and sized for 60 ps.
      - The sign-off clock check on the routed layout, which holds the
-       clock-pin slew to 60 ps at the typical corner.
+       clock-pin slew to 60 ps at the typical corner, and ``make clock-slew``
+       at every pin and corner (R54).
      - passes (sign-off clock check on the first routed layout, 27.5 ps at the
-       typical corner)
+       typical corner; every tree pin within 60 ps at SS in release 1.7)
    * - R10
      - The specification's cell limit of 100,000 lets synthesis hold up to
        150,000 logic cells, three times the first estimate of 50,000, before the

@@ -1534,3 +1534,71 @@ revisions 1.3 and 1.4, so the two patches left ``eco/`` with release 1.4,
 and commit c532e98 is the last that holds them. ``buffer_pair`` now picks the
 cluster nearest to the register pin, not to the cell's origin, which in run
 e2 sent a macro pin's pair the long way round.
+
+Release 1.7
+-----------
+
+Release 1.7 is revision 1.4 with two mends (design review, R51 and R52), built
+on every layer at 1.1 GHz (run m2, level ``cdist_rev14``), at 1.25 GHz (run
+b6, level ``cdist_1250_rev14``) and as the compact derivative (run c3, level
+``cdist_compact``). Each level keeps its release's die, pins and their order,
+ports and M8 and M9 straps, so the LEF abstract has the same outline and pins,
+and every other view is new. ``ID`` still reads 0x43440003. Software sees two
+changes.
+
+* An APB transfer ends with PSLVERR, and has no effect, exactly when
+  ``rst_core_n`` is low at one of the ``clk_apb`` edges from the last one
+  before ``apb_psel`` rises to the third before the edge at which the master
+  takes ``apb_pready`` (interface specification, section Resets). A core
+  reset that begins in a transfer's last two cycles lets it end OKAY, and a
+  write so ended is then cleared by the reset. ``apb_pslverr`` is a plain
+  register output, and no core reset can hang the slave any more.
+* The readback output moves header, frames, trailer and the next header at one
+  beat a cycle while frames wait in the rings. A front end that took the
+  output's idle cycles at command boundaries for granted must accept a beat in
+  every cycle that ``rbo_ready`` is high.
+
+For a top the clock trees are new. The ``clk_apb`` pin now drives one buffer
+beside the pin, and the tree meets 60 ps of slew at every pin at SS, TT and
+FF (``make clock-slew``). The mean insertion at the register clock pins, from
+``make report-final``, against the release each level replaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk_core`` at SS, TT and FF
+     - ``clk_apb`` at SS, TT and FF
+     - Setup at SS, hold at FF (goals)
+   * - 1.1 GHz, run m2
+     - 325.3, 229.5 and 175.2 ps; 20.5, 17.3 and 14.6 ps later than release
+       1.4 (304.8 ps at SS in run e7, 212.2 and 160.6 ps in run k1)
+     - 140.4, 95.5 and 70.1 ps; 7.5 ps later at SS than release 1.4
+     - +23.6 and +12.8 ps (20 and 10 ps)
+   * - 1.25 GHz, run b6
+     - 322.0, 226.1 and 172.0 ps; 5.6, 3.9 and 3.0 ps earlier than release
+       1.5 (run b3)
+     - 140.6, 95.8 and 70.6 ps; 7.4, 7.1 and 6.6 ps later
+     - +31.4 and +10.9 ps (22 and 10 ps)
+   * - compact, run c3
+     - 304.0, 211.1 and 159.2 ps; 4.5, 5.6 and 5.5 ps earlier than release
+       1.6 (run c2)
+     - 154.9, 105.0 and 76.8 ps; 18.3 ps later at SS
+     - +26.6 and +11.8 ps (20 and 10 ps)
+
+At 1.1 GHz ``clk_core`` arrives about 20 ps later than in release 1.4,
+whose metal-only change kept release 1.2's tree, so a top built against
+release 1.4 should balance its core clock to the new figures. At the other
+two levels it arrives 3 to 6 ps earlier. ``clk_apb`` arrives up to 18 ps later, which a
+10 ns APB interface absorbs, but a top that balanced the APB clock to the
+earlier figures should time the APB interface again. The hand-off Liberty
+views carry the new latencies (the ``max_clock_tree_path`` of ``clk_core``
+at SS, TT and FF is 296.0, 213.6 and 167.6 ps in run m2 and 294.9, 211.4 and
+164.1 ps in run b6).
+
+Each level's scan chain file is new. The core chains hold 1,159 or 1,160
+flops at both grades and 898 or 899 in the derivative, 76 on chain 8, with
+the 33 revision registers on the core chains, because the mended merge unit
+has 32 flip-flops fewer. No spare cell is in use, so each level keeps all of
+its spares for a later metal change (702 in 54 clusters, 559 in 43 in the
+derivative).

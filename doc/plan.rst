@@ -212,9 +212,16 @@ with no tree behind it, an estimated 200 ps transition at typical, far above
 the 60 ps clock-pin slew limit. Register banks that load together (FIFO
 entries, the store's staging registers) are gated through ``cdist_clock_gate``
 too. Every gate's test enable is ``scan_en``. The tree is built to meet 60 ps
-at the slow corner, and a script of ours reads the slew at every pin of the
-tree (buffers, gates and clock pins) on the final layout at each corner and
-mode.
+at every pin at the slow corner. The tree builder sizes for the typical
+corner, so after it each clock pin that drives more than one load gets a
+buffer of its own beside the pin, and every tree buffer whose loads see more
+than 50 ps at SS by the placement estimate is stepped up a size
+(``flow/rev14/clock_slew_repair.tcl``, in every level of release 1.7).
+``make clock-slew`` reads the slew at every pin of both trees (buffers,
+gates, muxes and register and macro clock pins) on the final layout at each
+corner and mode, and fails over 60 ps. The trees of releases 1.2 and 1.3,
+built before that step, miss it at SS (71.07 ps at 1.1 GHz and 86.20 ps at
+1.25 GHz).
 
 The macro clock pins are one gate deeper than the flops, and the macro inputs
 need 50 ps of hold (55 ps derated). The tree must therefore balance the gated

@@ -1,6 +1,106 @@
 Baku-CDIST releases
 ===================
 
+Release 1.7
+-----------
+
+Release 1.7 is revision 1.4 with two mends of its RTL, built on every layer
+at 1.1 GHz (run m2, level ``cdist_rev14``), at 1.25 GHz (run b6, level
+``cdist_1250_rev14``) and as the compact derivative (run c3, level
+``cdist_compact``), each on its release's die, pins, ports and power straps.
+It replaces releases 1.4, 1.5 and 1.6, which carried both faults (design
+review, R51 and R52; ``runs/m2-mended-rev14.rst``).
+
+* The APB slave takes the core reset through a plain two-flop synchronizer,
+  drives its request only in REQUEST and ``apb_pslverr`` from its flip-flop.
+  A core reset can no longer leave the request high and hang every later
+  transfer, and a transfer ends with PSLVERR exactly when ``rst_core_n`` is
+  low at one of the ``clk_apb`` edges P to E-3 (interface specification,
+  section Resets).
+* The merge unit loads the next command as the trailer issues, finds each
+  die's start flit ahead once the command before has finished with that die,
+  and folds the CRC pipeline into the trailer, so header, frames, trailer and
+  the next header move at one a cycle. Four queued one-frame readbacks to one
+  die take 72 cycles for 72 beats, where releases 1.4 to 1.6 took 92.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz, m2 (release 1.4, e7)
+     - 1.25 GHz, b6 (release 1.5, b3)
+     - compact, c3 (release 1.6, c2)
+   * - setup at SS, hold at FF
+     - +23.6 and +12.8 ps (+20.4 and +14.3 ps)
+     - +31.4 and +10.9 ps (+33.3 and +10.8 ps)
+     - +26.6 and +11.8 ps (+29.7 and +14.7 ps)
+   * - readback stream, cycles a beat
+     - 1.00 (1.28 to 2.00)
+     - 1.00 (1.28 to 2.00)
+     - 1.00 (1.28 to 2.00)
+   * - worst clock slew at SS, any tree pin
+     - 58.99 ps (not measured)
+     - 55.43 ps (not measured)
+     - 52.94 ps (not measured)
+   * - synthesized cells
+     - 28,073 (27,297)
+     - 28,286 (27,403)
+     - 24,391 (23,598)
+   * - spares free
+     - 702 of 702 (373)
+     - 702 of 702 (702)
+     - 559 of 559 (559)
+
+@RELEASE_SIGNOFF@
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added or changed in 1.7
+     - Where
+   * - the mended APB slave and merge unit, the bench's APB rule 6, the
+       readback streams, the search-ahead and flush phases, the run at
+       0.8 ns for the 1.25 GHz level, and 17 mutants (62 in all)
+     - ``eco/die_enable_fixes.patch``, ``eco/design_1250_rev14.json``,
+       ``tests/cases/die_enable_fixes_mutants.txt``,
+       ``scripts/check_patch.py``
+   * - the APB split bench and its bad case
+     - ``tb/apb_split/``, ``tests/cases/apb_split_released_slave.patch``,
+       ``make rev14-apb-split``, ``make compact-apb-split``
+   * - revision 1.4 on every layer at 1.1 GHz
+     - ``flow/config_rev14.mk``, ``eco/design_rev14.json``,
+       ``signoff/cdist_rev14.toml``, ``make final REV=14-all``
+   * - the clock slew at every tree pin, each corner and mode, and the
+       repair after the tree
+     - ``scripts/clock_slew.tcl``, ``scripts/clock_slew.py``, ``make
+       clock-slew``, ``flow/rev14/clock_slew_repair.tcl``,
+       ``flow/compact/post_cts.tcl``
+   * - the readback stream goal of each revision 1.4 configuration
+     - ``signoff/cdist_rev14.toml``, ``cdist_1250_rev14.toml``,
+       ``cdist_compact.toml``
+   * - ``make signoff`` signs off revision 1.4 on every layer, ``make
+       signoff-base`` the superseded releases 1.2 and 1.3
+     - ``Makefile``
+
+Release 1.7 has these known limits:
+
+- ``ID`` reads 0x43440003 as in releases 1.4 to 1.6, so software can't tell
+  the mended RTL from the released one by its registers.
+- At 1.1 GHz ``clk_core`` arrives about 20 ps later than in release 1.4,
+  since the tree is built again (integration notes, section Release 1.7).
+- The ``clk_core`` pin of run m2 reads 58.99 ps at SS, 1 ps inside the limit.
+  It drives one root buffer, so its slew comes from the specification's
+  port model (a BUFx2 into 5 fF) and that buffer's input.
+- The superseded layouts of releases 1.2 and 1.3 (runs k1, k3, e3 and e4)
+  miss 60 ps of clock slew at SS (71.07 and 86.20 ps), and ``make
+  signoff-base`` fails there on ``clock-slew``. The metal-only layout of
+  release 1.4 (run e7) builds only at commit a226404.
+- The workload does not exercise the FIFO depth, and the protocol models run
+  at depth 2, as in release 1.6. The bench's bad-header check is a cycle
+  looser than the specification (verification plan).
+- ``make hold-split`` compares channel-input hold only where a sign-off's
+  hold report lists such a path; it was not run on the release 1.7 layouts.
+
 Release 1.6
 -----------
 

@@ -6,7 +6,8 @@ The RTL is frozen at the commit that recorded run f2, with the die outline
 the specification's limits now fix. A later RTL change needs a reason from a
 report, a review or a failing test. The compact derivative (runs c1 and c2)
 has an outline of its own, 151.20 x 75.60 um (11,430.7 um2), fixed by its
-first synthesis at ``SKID_DEPTH`` 4.
+first synthesis at ``SKID_DEPTH`` 4. Revision 1.4's mends (runs m2, b6 and c3)
+changed the RTL again, on the same outlines.
 
 One row a run that decided something, failed ones too. Stage is the last stage
 reached. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV
@@ -513,3 +514,39 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 12,947.6 and 11,430.7 die
      - `release run 1.6 of every released layout <v1.6-release.rst>`_
+   * - m1, 1.1 GHz, revision 1.4 on every layer, RTL as released, 4 threads
+     - sign-off subset
+     - +24.9 (SS)
+     - 0
+     - +8.7 (FF)
+     -
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 mended <m2-mended-rev14.rst>`_
+   * - m2, 1.1 GHz, revision 1.4 mended on every layer
+     - sign-off
+     - +23.6 (SS)
+     - 0
+     - +12.8 (FF)
+     - 153
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 mended <m2-mended-rev14.rst>`_
+   * - b6, 1.25 GHz, revision 1.4 mended on every layer
+     - sign-off
+     - +31.4 (SS)
+     - 0
+     - +10.9 (FF)
+     - 102
+     - 0
+     - 12,947.6 die
+     - `revision 1.4 mended <m2-mended-rev14.rst>`_
+   * - c3, compact derivative, revision 1.4 mended
+     - sign-off
+     - +26.6 (SS)
+     - 0
+     - +11.8 (FF)
+     - 78
+     - 0
+     - 11,430.7 die
+     - `revision 1.4 mended <m2-mended-rev14.rst>`_

@@ -1,0 +1,163 @@
+Revision 1.4 mended: runs m1, m2, b6 and c3
+============================================
+
+Releases 1.4 to 1.6 carry two faults of revision 1.4's RTL (design review,
+R51 and R52). The APB slave took the core reset through a synchronizer that
+asserts asynchronously, so a reset falling within picoseconds of the edge at
+which the slave raised or held its request could leave the state in REJECT
+with the request high, and every later transfer then waited for good. The
+merge unit lost six cycles at each command boundary, so four queued
+one-frame readbacks to one die took 92 cycles for their 72 beats. Both
+mends are in ``eco/die_enable_fixes.patch``: a plain two-flop synchronizer
+of ``rst_core_n`` in ``clk_apb`` with the request high exactly in REQUEST
+and ``apb_pslverr`` from its flip-flop, and a merge unit that loads the
+next command as the trailer issues, searches for start flits ahead and
+folds the CRC pipeline's pending terms into the trailer.
+
+The mends reach every released configuration, and the merge change is far
+beyond the 373 spares that the metal-only revision 1.4 (run e7) left at
+1.1 GHz. Every level is therefore built again on every layer, on its
+released outline, pins and power straps:
+
+* m1 and m2: revision 1.4 at 1.1 GHz, level ``cdist_rev14``, new, with its
+  frozen check against run k1 (``make final REV=14-all``),
+* b6: revision 1.4 at 1.25 GHz, level ``cdist_1250_rev14``, after run b3,
+* c3: the compact derivative, level ``cdist_compact``, after run c2.
+
+Run m1 was the level's first layout, built with the RTL as released in 1.4
+and 4 threads to try its settings. Runs m2, b6 and c3 are the released
+layouts, built from the mended RTL at 8 threads. The metal-only run e7 left
+``make signoff``. Its ECO script ``eco/die_enable_fixes.tcl`` and
+configuration ``signoff/cdist_eco14.toml`` stay in the tree and build the
+release 1.4 layout at commit a226404, whose patch still holds the RTL as
+released.
+
+Clock slew at the slow corner
+-----------------------------
+
+``make clock-slew`` is new. It reads the slew at every pin of both trees, at
+SS, TT and FF in each mode, on the routed layout with parasitics extracted
+as the sign-off extracts, and fails over 60 ps. On the first builds every
+register and macro clock pin met 60 ps, but other pins of the tree did not
+at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst pin at SS
+     - Pins over 60 ps
+     - Cause
+   * - k1 (release 1.2, 1.1 GHz)
+     - 71.07 ps, ``u_apb.u_command_gate.u_icg/CLK``
+     - 3
+     - the ``clk_apb`` pin net drives the APB command gate and the root
+       buffer 15 um away, behind the SDC's BUFx2 and 5 fF port model
+   * - k3 (release 1.2, 1.25 GHz)
+     - 86.20 ps, the same pin
+     - 11
+     - the same, and eight ``clk_core`` buffer inputs behind the ingress
+       skid gate and the hub's broadcast gate (61.6 to 74.4 ps)
+   * - b6 before the repair
+     - 88.13 ps, ``clkbuf_0_clk_apb/A``
+     - 21
+     - the same two causes
+   * - c3 before the repair
+     - 86.12 ps, ``clkbuf_1_0__f_clk_apb/A``
+     - 13
+     - four ``clk_apb`` buffers on the pin net, and leaf buffers behind a
+       BUFx8 (72 to 76 ps)
+
+``flow/rev14/clock_slew_repair.tcl`` runs after the tree in each of the three
+levels. It gives each clock pin that drives more than one load a BUFx8 of its
+own beside the pin, and steps up every tree buffer whose loads see more than
+50 ps by the placement estimate, up to six rounds. On b6 it buffered
+``clk_apb`` and stepped up seven buffers, and one trunk net stayed at 51.9 ps
+by the estimate behind a BUFx24. After routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SS
+     - TT
+     - FF
+     - Worst register or macro clock pin at SS
+   * - m2
+     - 58.99 ps (the ``clk_core`` pin)
+     - 46.73 ps
+     - 42.90 ps
+     - 38.18 ps
+   * - b6
+     - 55.43 ps
+     - 42.91 ps
+     - 39.40 ps
+     - 38.15 ps
+   * - c3
+     - 52.94 ps
+     - 42.33 ps
+     - 38.90 ps
+     - 38.35 ps
+
+The ``clk_core`` pin of m2 is 1 ps inside the limit. It drives only the root
+buffer, so its slew is the SDC's port model (a BUFx2 into 5 fF) and that
+buffer's input. The superseded layouts of releases 1.2 and 1.3 (k1, k3, e3
+and e4) keep their trees and miss the limit as above. They sign off with
+``make signoff-base``, outside ``make signoff``, where ``clock-slew`` fails
+last.
+
+Run m1, the first layout at 1.1 GHz
+-----------------------------------
+
+The level's settings file includes the grade's and sets only its netlist.
+With the RTL as released, ``signoff run ... --only slack,electrical`` gave
+setup at SS +24.9 ps and hold at FF +8.7 ps, against goals of 20 and 10 ps::
+
+   ch3_rx_data[71] -> g_channel[3] rx_data_q   hold +8.7 ps at FF
+   reference register clocked at 152.0 ps, capture register at 179.4 ps,
+   51.3 ps of data delay through the input buffer and one hold buffer
+
+This is the late-capture pattern of the channel inputs that the 1.25 GHz
+grade answers with 3 ps more hold on its input ports in the flow. The flow's
+own estimate put hold at +12.3 ps, 3.6 ps above the sign-off's. The level
+now asks for the same 3 ps (``CDIST_PORT_HOLD_PS`` in
+``flow/config_rev14.mk``) and uses the revision's post-tree script with the
+clock-slew step.
+
+Runs m2, b6 and c3
+------------------
+
+Quick checks on the routed layouts (``--only slack,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (goal)
+     - Hold at FF (goal)
+     - Before (run, setup and hold)
+   * - m2
+     - +23.6 ps (20)
+     - +12.8 ps (10)
+     - e7: +20.4 and +14.3 ps; m1: +24.9 and +8.7 ps
+   * - b6
+     - +31.4 ps (22)
+     - +10.9 ps (10)
+     - b3: +33.3 and +10.8 ps
+   * - c3
+     - +26.6 ps (20)
+     - +11.8 ps (10)
+     - c2: +29.7 and +14.7 ps
+
+The mends cost 881 synthesized cells at 1.25 GHz (28,286 against b3's
+27,403), mostly the CRC fold and the merge's search ahead, and 3.3 % more
+wire. The first whole sign-off of b6 passed every check but ``record``, whose
+figures moved more than 2 % from run b3's (wire length 331,462 um against
+320,813 um, and the cell count). Each level was then signed off once with
+``--record``, which renewed its rows in ``runs/signoff.csv``.
+
+Sign-off
+--------
+
+The release sign-offs are in the release record (section Release sign-off
+below).
