@@ -344,6 +344,13 @@ model-rev14`` checks them from the revision's sources, which ``make
 rev14-src`` makes (``MODEL_REV14_SRC`` may point at another copy).
 The target then checks that every broken variant listed below fails.
 
+The models predate the mends of release 1.7 and were not brought up to them.
+``readback_rev14.m`` still begins a die's start-flit search only once its
+command is open, where the merge unit now searches ahead, and still flushes
+every die of an aborted command, where a die whose frames were all taken is
+now left alone. The APB slave is not modelled. ``make model-rev14`` was not
+run on the mended sources.
+
 What the models add
 ~~~~~~~~~~~~~~~~~~~
 

@@ -51,7 +51,15 @@ review, R51 and R52; ``runs/m2-mended-rev14.rst``).
      - 702 of 702 (702)
      - 559 of 559 (559)
 
-@RELEASE_SIGNOFF@
+Each level ends SIGNOFF PASS with the release bar (``signoff run ...
+--release``): 30 checks passed at both grades and 29 for the derivative,
+every goal met, the readback stream at 1.00 cycles a beat among them, every
+figure equal to the record, coverage at 99.1 % of lines and 99.0 % of
+branches, and mutants and control mutants at 100 %. ``frozen`` holds each
+grade's die, pins, pin order, ports and straps to release 1.2's layout, and
+the derivative's die is its locked goal (11,430.72 um2). Every own check and
+every hand-off view check passes on each layout, and every tree pin stays
+within 60 ps of slew at SS (``runs/m2-mended-rev14.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +106,10 @@ Release 1.7 has these known limits:
 - The workload does not exercise the FIFO depth, and the protocol models run
   at depth 2, as in release 1.6. The bench's bad-header check is a cycle
   looser than the specification (verification plan).
+- The protocol models were not brought up to the mends. The revision 1.4
+  readback model still begins a die's start-flit search only once its
+  command is open and flushes every die of an aborted command, and ``make
+  model-rev14`` was not run for this release.
 - ``make hold-split`` compares channel-input hold only where a sign-off's
   hold report lists such a path; it was not run on the release 1.7 layouts.
 

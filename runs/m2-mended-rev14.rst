@@ -156,8 +156,41 @@ figures moved more than 2 % from run b3's (wire length 331,462 um against
 320,813 um, and the cell count). Each level was then signed off once with
 ``--record``, which renewed its rows in ``runs/signoff.csv``.
 
+Global routing ended with 153, 102 and 78 tracks of overflow in the final
+congestion report (run k1 ends with 739 in the same report), and detailed
+routing then finished each layout with no violation.
+
 Sign-off
 --------
 
-The release sign-offs are in the release record (section Release sign-off
-below).
+After the record runs, each level was signed off with the release bar, one
+whole sign-off at a time, through ``make signoff-rev14-all``, ``make
+signoff-rev14-all-1250`` and ``make signoff-compact`` with
+``SIGNOFF_FLAGS=--release``, which also ran every own check on the routed
+layout and wrote and checked the hand-off views::
+
+   signoff run signoff/cdist_rev14.toml -j 8 --release
+   SIGNOFF PASS cdist_rev14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/cdist_1250_rev14.toml -j 8 --release
+   SIGNOFF PASS cdist_1250_rev14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/cdist_compact.toml -j 8 --release
+   SIGNOFF PASS cdist_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In each, the bench passes 16 of 16 and the routed netlist 24 of 24 (at
+0.8 ns for the 1.25 GHz level), coverage is 99.1 % of lines and 99.0 % of
+branches, mutants and control mutants are caught at 100 %, every goal holds
+(the readback stream at 1.00 cycles a beat among them) and every figure
+equals the record. The first record runs had left control mutants at 95 %,
+with one survivor in the merge's time-out (``current_valid`` stuck at 0 in
+``waiting``), which the flush phase of ``rx_faults`` now catches.
+
+``make layout-hashes`` compares the ten DEF and GDS files of k1, k3, m2, b6
+and c3 with ``runs/layouts.sha256``, and all ten are equal. Run b6's final
+stage was run twice, and the second gave the same DEF and GDS.
+
+``make vt-mix`` and ``make paths`` ran on m2 and b6 after their sign-offs
+(``make signoff-compact`` runs both for c3), and ``paths`` agrees with each
+sign-off's worst path of every kind within 1 ps (22 of 22). Not run on
+these layouts: ``make hold-split``, whose bases' hold reports list no
+channel-input path, and ``make signoff-base``, which signs off the
+superseded levels.

@@ -28,150 +28,133 @@ to R22): the cut moves to the hub's issue decision, a channel cut from a
 packet stays out until a core reset and is flagged in `DIE_ENABLE[29:26]`,
 a readback keeps the channels that took its end flit, the merge aborts a
 wait on a disabled die, and the spare flip-flops reset during scan
-(interface specification, section Die enable, revision 1.4). It is a second
-metal-only ECO on each grade's revision 1.3 layout: `eco/die_enable_fixes.patch`
-changes the RTL, bench and model after revision 1.3's patch, and
-`eco/die_enable_fixes.tcl` maps the change onto the spares that revision 1.3
-left. At 1.25 GHz that map missed setup, so the faster grade is built again
-on every layer from revision 1.4's RTL (level `cdist_1250_rev14`, `make final
-GRADE=1250 REV=14-all`), with a settings file of its own over the grade's,
-on the same die, pins and power straps.
+(interface specification, section Die enable, revision 1.4). Its RTL, bench
+and model changes are `eco/die_enable_fixes.patch`, applied after revision
+1.3's patch. Revision 1.4 also mends two faults that releases 1.4 to 1.6
+carried (design review, R51 and R52). The APB slave now takes the core reset
+through a plain two-flop synchronizer, so that a reset can no longer leave
+its request high and hang every later transfer, and its outcome around a
+core reset is fixed by the `clk_apb` edges at which `rst_core_n` is low
+(interface specification, section Resets). The merge unit now moves a
+command's header, frames, trailer and the next command's header at one a
+cycle while frames wait (section Readback output). Release 1.7 builds
+revision 1.4 on every layer at both grades and as the compact derivative,
+each on its released die, pins and power straps.
 
-<img src="doc/images/cdist_1250_rev14_layout.png" width="480" alt="Layout of run b3">
+<img src="doc/images/cdist_rev14_layout.png" width="480" alt="Layout of run m2">
 
-Run b3, revision 1.4 built on every layer at 1.25 GHz (release 1.5), by unit:
-ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red,
-merge magenta, APB lime, registers pink, buffers grey, spare cells white (all
-702 free); macro pairs outlined, pins by group on the edge.
-
-<img src="doc/images/cdist_eco14_layout.png" width="480" alt="Layout of run e7">
-
-Run e7, revision 1.4 on the 1.1 GHz grade (release 1.4), by unit: ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store red, merge magenta, APB lime, registers pink, buffers grey, spare cells white, the 281 spares that revision 1.4 took ringed red and the 48 of revision 1.3 that it kept cyan; macro pairs outlined, pins by group on the edge. Run e8 (1.25 GHz, the missed metal-only approach) is `doc/images/cdist_1250_eco14_layout.png`, the revision 1.3 layouts of runs e3 and e4 are `cdist_eco_layout.png` and `cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3 `cdist_layout.png` and `cdist_1250_layout.png`.
+Run m2, revision 1.4 built on every layer at 1.1 GHz (release 1.7), by unit:
+ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store
+red, merge magenta, APB lime, registers pink, buffers grey, spare cells white
+(all 702 free); macro pairs outlined, pins by group on the edge. Runs b6
+(1.25 GHz) and c3 (the compact derivative) are
+`doc/images/cdist_1250_rev14_layout.png` and `cdist_compact_layout.png`.
+The superseded layouts keep their pictures: run e7 (metal-only revision 1.4,
+release 1.4) `cdist_eco14_layout.png`, run e8 `cdist_1250_eco14_layout.png`,
+the revision 1.3 layouts of runs e3 and e4 `cdist_eco_layout.png` and
+`cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3
+`cdist_layout.png` and `cdist_1250_layout.png`.
 
 ## Status
 
-**Release 1.6, the compact derivative (level `cdist_compact`): SIGNOFF PASS,
-release bar passed (run c2, release run of commit 8f3759c).**
-Revision 1.4's function at `SKID_DEPTH` 4 (`eco/compact.patch`, `make
-compact-final`) on a 2:1 die sized at 56 % from its own first synthesis:
-151.20 x 75.60 um (11,430.72 um2), 11.7 % less than the released grades, with
-23,598 synthesized cells and 32,130 logic instances after layout. The
-specification's limits hold that outline as a goal (11,430 to 11,431 um2).
-`signoff run signoff/cdist_compact.toml --release` ends SIGNOFF PASS with 29
-checks passed, every goal met (setup at SS +29.7 ps against a goal of 20 ps
-and an aim of about 27 ps, hold at FF +14.7 ps, the die area) and 18 of 18
-figures equal to the record (static IR drop 0.92 %, 559 free spares in 43
-clusters). Every own check on the routed layout passes: cell list (SLVT
-0.2 %), floorplan and scan (32 of 32), scan shift, X check, and the hand-off
-views with their checks (`make signoff-compact`; integration notes, section
-The compact derivative). The bench passes at depth 4 on the RTL and both
-netlists, `make compact-depth-check` shows the stall run failing without the
-bench's depth line, and `make compact-mutants` catches all 54 revision and
-FIFO mutants on commit b8eb50b. The protocol models run at depth 2 only, and
-`make hold-split` fails on this layout because its sign-off's hold report
-lists no channel-input path. The release run of commit 8f3759c from a clean
-checkout (`runs/v1.6-release.rst`, 160 min) signed off all nine
-configurations with the release bar, one sign-off at a time, and rebuilt
-every released layout, the derivative's included, with the full SHA-256 of
-each DEF and GDS equal to `runs/layouts.sha256`. Later commits change
-documents only. The record of the derivative's first pass is
-`runs/c1-compact-first-pass.rst`.
+**Release 1.7, revision 1.4 mended, at 1.1 GHz (run m2), at 1.25 GHz (run b6)
+and as the compact derivative (run c3): SIGNOFF PASS, release bar passed at all three levels.**
 
-<img src="doc/images/cdist_compact_layout.png" width="480" alt="Layout of run c2">
+Each level is built on every layer from revision 1.4's mended RTL, in its
+own folder, on the outline, pins and M8 and M9 straps of its release:
+`cdist_rev14` (`make final REV=14-all`, frozen against release 1.2's
+layout k1), `cdist_1250_rev14` (`make final GRADE=1250 REV=14-all`, frozen
+against k3) and `cdist_compact` (`make compact-final`, on its own 151.20 x
+75.60 um die, which its limits hold as a goal). `make signoff`, `make
+signoff-1250` and `make signoff-compact` build and sign off the three, each
+with its own checks, views and whole sign-off. `signoff run
+signoff/cdist_rev14.toml --release`, `cdist_1250_rev14.toml --release` and
+`cdist_compact.toml --release` end SIGNOFF PASS with 30, 30 and 29 checks
+passed, every goal met and every figure equal to the record: setup at SS
++23.6, +31.4 and +26.6 ps against goals of 20, 22 and 20 ps, hold at FF
++12.8, +10.9 and +11.8 ps against 10 ps, the die goals, and the readback
+stream at 1.00 cycles a beat. `frozen` holds each grade's outline, pins,
+pin order, ports and M8, M9 and V8 to release 1.2's layout (k1, k3),
+`equiv` proves each layout equal to the mended RTL synthesized with the
+level's constraints, and the bench passes on the RTL and on the routed
+netlist (24 of 24, at 0.8 ns for the 1.25 GHz level), with mutants and
+control mutants at 100 %. Every own check passes on each routed layout: cell
+list, floorplan and scan, scan shift, X check, clock slew, and the hand-off
+views with their checks, and `make layout-hashes` finds all ten released
+DEF and GDS files equal to `runs/layouts.sha256`.
 
-Run c2, the compact derivative (release 1.6), by unit in the colours of run
-b3's picture above.
+Every tree now meets 60 ps of slew at every pin at SS, which `make
+clock-slew` reads at each corner and mode after each tree is mended by
+`flow/rev14/clock_slew_repair.tcl` (worst at SS 58.99, 55.43 and 52.94 ps).
+The bench times the readback output across command boundaries
+(`bench_readback_stream_cycles_per_beat`, held to 1.00 by a goal of each
+configuration), runs at 0.8 ns for the 1.25 GHz level, and its 62 revision
+mutants are caught (`make rev14-mutants`, and `make compact-mutants` with
+the 9 FIFO mutants). `make rev14-apb-split` and `make compact-apb-split`
+show the APB slave taking a core reset at one edge in state and request, and
+fail on the released slave first. The run record is
+`runs/m2-mended-rev14.rst`.
 
-**Release 1.5, revision 1.4 built on every layer at 1.25 GHz: SIGNOFF PASS,
-release bar passed at every level (run b3, commit 3044793), again in the
-release run of 1.6.** `signoff run signoff/cdist_1250_rev14.toml` ends
-SIGNOFF PASS with 29 checks passed and every goal met: setup at SS +33.3 ps
-(goal 22 ps, aim about 29 ps), hold at FF +10.8 ps (goal 10 ps), scan shift
-setup +50.7 ps; `frozen` holds the outline, pins, pin order, ports and the M8,
-M9 and V8 straps to release 1.2's layout of the grade (run k3); `equiv`
-proves the layout against revision 1.4's RTL synthesized with the grade's
-constraints, and the bench passes on the routed netlist (24 of 24). The mean
-`clk_core` insertion delay stays within 2 ps of run k3's at SS, TT and FF;
-`clk_apb` arrives 4.7 to 10.4 ps later, which the integration notes give. The
-33 revision registers are ordinary scan flip-flops on the eight core chains
-(1,163 or 1,164 flops each), which the floorplan check names; its starting
-utilization, from its own synthesis on the fixed die, is 56.17 %. Every own
-check and every hand-off view check passes. Runs b1, b2, b4 and b5 are the
-closure's other attempts (`runs/b1-rev14-all-layer-1250.rst`). The release
-run of commit 7b58654 from a clean checkout (`runs/v1.5-release.rst`, 169
-min) signed off every level with `make signoff` and `make signoff-1250`,
-rebuilt all eight layouts byte for byte (the six released ones and the two
-all-layer references of revision 1.3), passed every own check and every
-hand-off view check, and passed `signoff run ... --release` for all eight
-sign-off configurations. Later commits add the compact derivative, the
-channel-input hold split of run b3, and fixes to revision 1.4's bench and
-mutant runner. The release run of 1.6 rebuilt the layouts of runs k1, k3,
-e3, e4, e7 and b3 from a clean checkout with their full SHA-256 equal to
-their runs', and passed every configuration's release bar again. The metal-only
-revision 1.4 at 1.25 GHz (run e8, SIGNOFF OPEN at -84.8 ps of setup) left
-make and the sign-off configurations with this level; commit 47b19da holds
-it, and it stays a missed approach (`runs/e7-push-and-skip.rst`).
+Open and known limits: nothing is open, `tb/pending` is empty and no check is
+waived. The release notes list the known limits: `ID` still reads
+0x43440003, `clk_core` at 1.1 GHz arrives about 20 ps later than in release
+1.4 because its tree is built again, the `clk_core` pin of run m2 reads
+58.99 ps at SS (the port model's share), global routing ended with 153, 102
+and 78 tracks of overflow that detailed routing cleared with no violation,
+and the limits of release 1.6 (the workload does not exercise the FIFO
+depth, the protocol models run at depth 2, the bad-header check of the bench
+is a cycle looser than the specification). The protocol models (`make model`,
+`make model-rev14`) run outside CI and were not brought up to the mends:
+`model/readback_rev14.m` still begins a die's start-flit search only once
+its command is open and flushes every die of an aborted command, and
+`make model-rev14` was not run for release 1.7.
 
-**Release 1.4, revision 1.4 at 1.1 GHz: SIGNOFF PASS, release bar passed.
-At 1.25 GHz the metal-only revision 1.4 missed setup at SS, and that grade's
-release stayed 1.3 until release 1.5.** Runs e7 (1.1 GHz) and e8 (1.25 GHz) put it on the
-revision 1.3 layouts with the ECO inputs of commit ff2e1ff
-(`runs/e7-push-and-skip.rst`). The hub holds the push set in a register a
-cycle ahead, and its complement in a second one beside the space test, so
-neither the issue decision nor the loads of the mask gain a gate; the bench,
-models and rules are those of runs e5 and e6. `signoff run
-signoff/cdist_eco14.toml` ends SIGNOFF PASS (29 checks passed, every goal
-met): `frozen` passes (no cell added, removed, moved or resized), `equiv`
-proves the layout against the resynthesized revision 1.4 RTL, `rtl` passes
-against that RTL, the bench passes on the routed netlist (24 of 24), and
-setup at SS is +20.4 ps against the goal of 20 ps, hold at FF +14.3 ps.
-`signoff/cdist_1250_eco14.toml` (commit 47b19da) ended SIGNOFF OPEN
-(27 passed) on two pending rows: setup at SS was -84.8 ps (from -229.0 ps in
-run e6),
-limited by the push set's next value, which needs the hub's late load
-enable and valid flag and reaches the skip flip-flops across the macro row.
-Every own check passes on both layouts, `make scan-decode` included, and
-the hand-off views of both are written and pass every check, now with a
-hand-off SDC for each mode and corner. Runs e5 and e6
-(`runs/e5-die-enable-fixes.rst`) are the first map of the revision, which
-missed setup by 141.8 and 229.0 ps. The release run of commit 2f5d93c from a
-clean checkout (`runs/v1.4-release-2.rst`) rebuilt all six layouts byte for
-byte, passed every own check and every hand-off view check on them, and
-passed `signoff run ... --release` for five configurations: both bases, both
-revision 1.3 layouts and revision 1.4 at 1.1 GHz. `cdist_1250_eco14` failed
-the release bar, which admits no pending row. The earlier release run of
-commit 0438ea3 (`runs/v1.4-release.rst`) ended on runs e5 and e6.
+Release 1.7 against the targets, from the release sign-offs of the files of
+commit 0263ec6 (run m2's began at 03162ec, which differs only in the compact
+derivative's record rows). Later commits change documents only. Paths and
+power that touch the macros rest on their typical-only Liberty view and are
+estimates.
 
-**Release 1.3, both grades signed off on their patched layouts: SIGNOFF
-PASS.** The release run (`runs/v1.3-release.rst`) built the tree of commit
-dd0ee09 from a clean checkout: `make signoff` and `make signoff-1250` signed
-off each release 1.2 base and then its patched layout, every own check
-passed, and `signoff run ... --release` passed for all four configurations
-(29 checks passed for each base, 30 for each patched layout, record included;
-53 min at 8 cores). The patched layouts are byte for byte those of runs e3
-and e4. Runs e3 (1.1 GHz) and e4 (1.25 GHz) put the revision on the release
-1.2 layouts of runs k1 and k3 with spare cells and metal alone
-(`runs/e3-die-enable-eco.rst`). `signoff run signoff/cdist_eco.toml` and
-`signoff/cdist_1250_eco.toml` ended SIGNOFF PASS with 29 checks passed each,
-with `frozen` passing (no cell added, removed, moved or resized, only metal
-and vias changed), `equiv` proving each patched layout against the patched
-RTL synthesized with the grade's constraints, `rtl` against the patched RTL,
-and the goals met: setup at SS +23.8 ps (guard band 20 ps) and +23.2 ps
-(guard band 22 ps), hold at FF +13.7 and +14.4 ps (at least 10 ps). The
-revision takes 56 and 48 of the 702 spare cells, and the four `DIE_ENABLE`
-flip-flops stand off the scan chains, as the floorplan check states with the
-reason. Every own check passes on the patched layouts, and their hand-off
-views are written and checked, the hand-off SDC now against the sign-off at
-every corner it times. The patched copy's bench, coverage and mutants pass in
-CI. Each grade's patched RTL was also taken through the whole flow as a later
-all-layer revision would build it (`runs/a1-all-layer-rev13.rst`); that
-reference is not released.
+| Target | Specification | 1.1 GHz, run m2 | 1.25 GHz, run b6 | Compact, run c3 | Check |
+|---|---|---|---|---|---|
+| Setup at SS with 5 % OCV (goal) | slack >= 0 (20 ps, 22 ps at 1.25 GHz) | +23.6 ps (TT +184.5, FF +247.6) | +31.4 ps (TT +110.9, FF +150.8) | +26.6 ps (TT +179.5, FF +237.7) | sign-off `slack`, `goals` |
+| Hold, every corner and mode (goal) | slack >= 0 (10 ps at FF) | +12.8 ps at FF (SS +37.3) | +10.9 ps at FF (SS +29.2) | +11.8 ps at FF (SS +30.5) | sign-off `slack`, `goals` |
+| Scan shift at 100 MHz | slack >= 0 | setup +162.6 ps at SS, hold +12.8 ps at FF | setup +62.2 ps, hold +10.9 ps | setup +62.4 ps, hold +11.8 ps | sign-off `slack` |
+| Clock slew at every tree pin, SS, TT, FF | <= 60 ps (the plan's, at every corner) | 58.99 (the clk_core pin), 46.73, 42.90 ps | 55.43, 42.91, 39.40 ps | 52.94, 42.33, 38.90 ps | `make clock-slew` |
+| Clock tree | built, clock-pin slew <= 60 ps at TT, port skew within 5 % of the period | slew 26.7 ps, skew 26.2 ps, port skew 9.8 ps, latency 314 ps | slew 28.3 ps, skew 26.9 ps, port skew 9.6 ps, latency 312 ps | slew 27.6 ps, skew 25.1 ps, port skew 10.0 ps, latency 293 ps | sign-off `clocks` |
+| clk_core mean insertion at SS, TT, FF | reported | 325.3, 229.5, 175.2 ps | 322.0, 226.1, 172.0 ps | 304.0, 211.1, 159.2 ps | `make report-final` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | pass | sign-off `electrical` |
+| Static IR drop | <= 2 % per rail at 4 mW a macro | 0.79 % VDD, 0.90 % VSS | 0.82 % VDD, 0.90 % VSS | 0.88 % VDD, 0.89 % VSS | sign-off `ir` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
+| Die | 12,947 to 12,948 um2; compact 11,430 to 11,431 um2 | 160.92 x 80.46 um, frozen against k1 | the same, frozen against k3 | 151.20 x 75.60 um, 11,430.72 um2 | sign-off `frozen`, `goals` |
+| Write throughput | <= 16 cycles a frame | 16 | 16 | 16 | bench `workload` |
+| Readback throughput, one long readback | <= 16 cycles a frame | 16 | 16 | 16 | bench `workload` |
+| Readback stream of queued one-frame readbacks | one beat a cycle (1.00 cycles a beat) | 1.00 | 1.00 (at 0.8 ns) | 1.00 | bench `workload`, sign-off `goals` |
+| Ingress beat to flit | <= 6 cycles | 4 | 4 | 4 | bench `workload` |
+| Off-list instances, SLVT share | 0, <= 25 % | 0, 1.0 % (364 of 37,793) | 0, 2.5 % (949 of 37,751) | 0, 1.1 % (358 of 33,061) | `make check-cells` |
+| Spare cells | about 1 to 2 % of logic instances | 702 in 54 clusters, all free | 702 in 54 clusters, all free | 559 in 43 clusters, all free | `scripts/check_floorplan.py` |
+| Starting utilization | 56 % when the die was sized | 56.68 % on the fixed core (55.95 % at sizing) | 56.96 % (55.95 %) | 56.89 % (55.93 %) | `make check-floorplan` |
+| Scan | 8 core chains and 1 APB chain, none mixing clocks | 1,159 or 1,160 core flops a chain, 76 on chain 8, 33 revision registers on the core chains | the same | 898 or 899 core flops a chain, 76 on chain 8 | `make scan-sim`, `scripts/check_floorplan.py` |
+| Equivalence, RTL, bench on netlists | pass | pass | pass (bench at 0.8 ns) | pass | sign-off `equiv`, `rtl`, `gatesim` |
+| Coverage, mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.1 % and 99.0 %; 100 % and 100 % | the same | the same | sign-off `coverage`, `mutants` |
+| Power on the workload, leakage at TT | reported | 53.5 mW (macros 37.8 mW), 1.04 mW | 55.5 mW (macros 38.0 mW), 1.05 mW | 52.5 mW (macros 37.8 mW), 1.04 mW | sign-off `power` |
 
-Release 1.2 stays signed off (`runs/v1.2-release.rst`): `make signoff` still
-builds and signs off each base first, byte for byte the layouts of runs k1 and
-k3, and then revision 1.3, byte for byte the layouts of runs e3 and e4, before
-revision 1.4 (metal only at 1.1 GHz, every layer at 1.25 GHz). Every release
-keeps nothing open, `tb/pending` is empty, and no check is waived.
+### Earlier releases
+
+The metal-only revision 1.4 (release 1.4, run e7) and the layouts of
+releases 1.5 and 1.6 (runs b3 and c2) carry the unmended RTL and left `make
+signoff`. `eco/die_enable_fixes.tcl` and `signoff/cdist_eco14.toml` build
+and sign off run e7 at commit a226404, whose revision 1.4 patch holds the
+RTL as released then; the release record of 1.6 (`runs/v1.6-release.rst`)
+gives their last sign-off. Releases 1.2 and 1.3 (runs k1, k3, e3 and e4)
+are superseded too. `make signoff` still builds k1 and k3, byte for byte,
+because the all-layer levels' frozen checks compare with them, and `make
+signoff-base` (with `-1250`) signs them and revision 1.3 off again, outside
+`make signoff` and CI. Their trees miss 60 ps of clock slew at SS (71.07 ps
+at 1.1 GHz and 86.20 ps at 1.25 GHz, on the `clk_apb` pin net and, at
+1.25 GHz, eight gated `clk_core` branches), so `clock-slew` fails last
+there. The release records in `runs/` (`v1.2-release.rst` to
+`v1.6-release.rst`) give each earlier release's sign-off.
 
 The figures below are those of release 1.3's patched layouts, each naming
 its run and the commit whose ECO inputs it built: run e3 and run e4, both from commit
@@ -207,62 +190,24 @@ column names the check or script behind each row.
 | Power on the workload, leakage at TT | reported | 56.1 mW (macros 39.4 mW), 1.04 mW | 58.6 mW (macros 39.9 mW), 1.04 mW | sign-off `power` |
 <!-- figures end -->
 
-Revision 1.4 against the same targets: run e7 (release 1.4) on the layout of
-e3 with the ECO inputs of commit ff2e1ff, run b3 (release 1.5) built on every
-layer from commit 3044793, run e8, the missed metal-only approach at
-1.25 GHz (commit ff2e1ff, held by 47b19da), and the compact derivative's run
-c2 (release 1.6, layout from commit e9fadcb, figures from the release run of
-commit 8f3759c):
-
-| Target | 1.1 GHz, run e7 | 1.25 GHz, run b3 | 1.25 GHz, run e8 (missed) | Compact, run c2 (release 1.6) | Check |
-|---|---|---|---|---|---|
-| Setup at SS (goal +20 or +22 ps) | +20.4 ps (TT +182.6, FF +244.8) | +33.3 ps (TT +113.0, FF +151.5) | -84.8 ps, 10 endpoints (TT +107.5, FF +150.1) | +29.7 ps (TT +183.8, FF +236.5) | sign-off `slack`, `goals` |
-| Hold at FF (goal +10 ps) | +14.3 ps | +10.8 ps | +14.4 ps | +14.7 ps | sign-off `slack`, `goals` |
-| Scan shift setup at SS | +229.3 ps | +50.7 ps | +170.2 ps | +137.0 ps | sign-off `slack` |
-| Slew at SS (320 ps) | pass | pass | pass | pass | sign-off `electrical` |
-| Frozen against | revision 1.3 layout e3: 0 cells added, removed, moved, resized | release 1.2 layout k3: outline, pins, pin order, ports, M8, M9, V8 | e4: 0 cells changed | nothing; the die area goal instead, 11,430.72 um2 (11,430 to 11,431) | sign-off `frozen` |
-| Spares in use, left of 702 | 329, 373 | 0, 702 | 326, 376 | 0, 559 of 559 | `scripts/spare_clusters.py`, `scripts/check_floorplan.py` |
-| Equivalence, RTL check, bench on netlists | pass | pass | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
-| Coverage, mutants | 98.9 % and 99.0 %; 96.7 % and 100 % | 98.9 % and 99.0 %; 96.7 % and 100 % (release run of 7b58654) | 98.9 % and 99.0 %; 93.3 % and 100 % | 98.9 % and 99.0 %; 96.7 % and 100 % (release run of 8f3759c) | sign-off `coverage`, `mutants` |
-| Power on the workload, IR drop | 56.0 mW, 0.92 % | 58.8 mW, 0.98 % | 58.5 mW, 0.97 % | 55.2 mW, 0.92 % | sign-off `power`, `ir` |
-| clk_core mean insertion at SS, TT, FF | as e3 | 327.6, 230.0, 175.0 ps (k3 328.9, 229.2, 173.3) | as e4 | 308.5, 216.7, 164.7 ps | `scripts/report_final.tcl` |
-| Off-list instances, SLVT share | 0, as e3 | 0, 1.3 % (464 of 37,017) | 0, as e4 | 0, 0.2 % (77 of 32,130) | `scripts/check_cells.py` |
-| Scan | spare flip-flops at reset at capture: pass | 33 revision registers on the core chains, every chain shifts | spare flip-flops at reset at capture: pass | 33 revision registers on the core chains (902 or 903 flops), every chain shifts | `make scan-decode`; `scripts/check_floorplan.py`, `make scan-sim` |
-
-In both of release 1.3's patched layouts the worst setup path is the ingress header check,
-whose compare of the die mask with zero now takes the cut mask through a
-spare gate: +23.8 ps at 1.1 GHz (base +26.5 ps elsewhere) and +23.2 ps at
-1.25 GHz (base +24.6 ps). The run record lists every endpoint that the
-spares reach, before and after (`make eco-paths`). The release 1.2 records in
-`runs/` list each base's worst paths, port groups against their budgets, the
-die CRC loops and the broadcast ready, the hold buffers by class, the spare
-cells and what limits the clock. The design is flat, so flat timing across a
-hierarchy has nothing to judge. The protocol models (`make model`) run
-outside CI, and passed on the RTL's rules; `make model-rev14` runs their
-revision 1.4 copies on the patched sources. No model covers revision 1.3.
-
 ## Hand-off views
 
-`make signoff-1250` writes the views of release 1.5, revision 1.4 built on
-every layer at 1.25 GHz, into `build/cdist_1250_rev14/views` after its
-sign-off (`make views GRADE=1250 REV=14-all`).
-`make signoff` writes every view of the revision 1.3 layout of the 1.1 GHz
-grade from its routed database into `build/cdist/eco/die_enable/views`, and
-`make signoff-1250` those of the 1.25 GHz grade into
-`build/cdist_1250/eco/die_enable/views`, after the sign-off of each patched
-layout (`make views REV=13`); those of each release 1.2 base go to
-`build/cdist/views` and `build/cdist_1250/views`. Revision 1.4's metal-only views go to
-`build/cdist/eco/die_enable_fixes/views` (`make views REV=14`), at 1.1 GHz
-only.
-Each run checks every view,
-after showing that the check fails on a bad input in `tests/cases`. The
-integration notes (`doc/integration.rst`) say which view serves each step of
-integration and what the timing model leaves out.
+`make signoff` writes the views of release 1.7 at 1.1 GHz into
+`build/cdist_rev14/views` after the level's sign-off (`make views
+REV=14-all`), `make signoff-1250` those at 1.25 GHz into
+`build/cdist_1250_rev14/views`, and `make signoff-compact` the derivative's
+into `build/cdist_compact/views`. `make signoff-base` writes those of the
+superseded release 1.2 bases (`build/cdist/views`, `build/cdist_1250/views`)
+and of revision 1.3 (`build/cdist/eco/die_enable/views`, `make views
+REV=13`). Each run checks every view, after showing that the check fails on
+a bad input in `tests/cases`. The integration notes (`doc/integration.rst`)
+say which view serves each step of integration and what the timing model
+leaves out.
 
-| View | Path (1.1 GHz, revision 1.3) | Written by |
+| View | Path (1.1 GHz, release 1.7) | Written by |
 |---|---|---|
-| GDS | `build/cdist/eco/die_enable/views/cdist.gds` | the flow's GDS merge after the ECO stage |
-| scan-inserted netlist | `.../views/cdist.v` | the ECO stage |
+| GDS | `build/cdist_rev14/views/cdist.gds` | the flow's GDS merge |
+| scan-inserted netlist | `.../views/cdist.v` | the flow's final stage |
 | LEF abstract | `.../views/cdist.lef` | `scripts/views.tcl`, checked by `scripts/check_abstract.py` |
 | Liberty at SS, TT, FF | `.../views/cdist_SS.lib`, `cdist_TT.lib`, `cdist_FF.lib` | `scripts/views.tcl`, one session a corner, checked by `scripts/check_liberty.py` |
 | SPEF | `.../views/cdist.spef` | `scripts/extract_spef.tcl`, extracted as the sign-off extracts and found equal to the sign-off's own |
@@ -287,10 +232,12 @@ names the 1.1 GHz grade.
     make views        # hand-off views and their checks
     make report-final # clock insertion delay and skew a corner
     make clock-slew   # slew at every pin of both clock trees at each corner and mode; fails over 60 ps
-    make signoff      # everything from the committed files: the base with its own checks, sign-off and
-                      # views, then revision 1.3 as a metal-only ECO with its own checks, sign-off and
-                      # views, and revision 1.4 built on every layer (signoff-rev14-all); make
-                      # signoff-1250 does the same at 1.25 GHz
+    make signoff      # everything from the committed files: release 1.2's layout of the grade, which the
+                      # frozen check compares with, then revision 1.4 built on every layer with its own
+                      # checks, sign-off and views (signoff-rev14-all); make signoff-1250 does the same
+                      # at 1.25 GHz
+    make signoff-base # the superseded release 1.2 base and revision 1.3 as a metal-only ECO, each with its
+                      # own checks, sign-off and views (outside make signoff and CI; clock-slew fails there)
     make signoff-rev13 # revision 1.3 alone, on a base built before
     make signoff-rev14 # revision 1.4 as the metal-only ECO of release 1.4, on revision 1.3's layout
                       # (1.1 GHz, outside make signoff and CI)
@@ -332,24 +279,24 @@ names the 1.1 GHz grade.
                       # netlist, and the revision and FIFO mutants
 
 The test command that CI runs is **`make ci`**. It runs the sign-off command's
-function checks (lock, design, bench, mutants), the flow through placement,
-the placed-design gates (constraints that match nothing, unconstrained
-endpoints, macro legality, supply connections), the floorplan, scan and spare
-cell check, the cell-list check, equivalence of the placed netlist with the RTL, the
-sign-off command's early checks on the placed DEF, and shows that each of the
-project's own checks fails on its bad input, and reads the ECO sign-off
-configuration. For revision 1.3 it holds the patch's changes of the bench and
-model to additions (`scripts/check_patch.py`), applies the patch to a copy and
-runs the sign-off command's design, bench, coverage and mutants checks on it,
-and the same for revision 1.4, whose patch may also change the checks that
-name one of its rules (`--revision 1.4`), with `make rev14-mutants`.
-Then it runs the same for the 1.25 GHz grade, with its design and bench
-checks, its placement path summary and its ECO and all-layer sign-off
-configurations, and places revision 1.4 built on every layer at each grade
-with its placement, floorplan, cell-list, equivalence and early checks.
-Last comes the compact derivative: its bench at depth 4, the depth check and
-its mutants, the sign-off command's function checks on its copy, the bench on
-its synthesized netlist, and its placement with the same checks.
+function checks (lock, design, bench, mutants) on the base, the flow through
+placement, the placed-design gates (constraints that match nothing,
+unconstrained endpoints, macro legality, supply connections), the floorplan,
+scan and spare cell check, the cell-list check, equivalence of the placed
+netlist with the RTL, the sign-off command's early checks on the placed DEF,
+and shows that each of the project's own checks fails on its bad input. For
+revision 1.3 it holds the patch's changes of the bench and model to additions
+(`scripts/check_patch.py`) and applies the patch to a copy. For revision 1.4,
+whose patch may also change the checks that name one of its rules
+(`--revision 1.4`), it runs the sign-off command's design, bench, coverage
+and mutants checks on the copy, `make rev14-mutants` and `make
+rev14-apb-split`. It places revision 1.4 built on every layer at each grade,
+with its placement, floorplan, cell-list, equivalence and early checks, and
+runs the 1.25 GHz grade's base with its design and bench checks and its
+placement path summary. Last comes the compact derivative: its bench at
+depth 4, the depth check, its mutants and its APB split bench, the sign-off
+command's function checks on its copy, the bench on its synthesized netlist,
+and its placement with the same checks.
 
 `build/` is best a link to a folder under `/var/cache`. A stage is redone when
 the content of its inputs changes (`scripts/stage.py`), whatever their dates.
