@@ -642,8 +642,10 @@ register file acts only on a request raised after its reset has ended, and
 this one never falls. The other 12,
 with the request taken from the copy that saw the reset, pass.
 
-``make rev14-mutants`` runs 45 mutants of the revision's new logic, each of
-which a run of the bench must fail. A mutant is caught only by a run that
+``make rev14-mutants`` runs 62 mutants of the revision's new logic, each of
+which a run of the bench must fail. The first 45 are those of revision 1.4
+as released in 1.4 to 1.6, and mutants 58 to 74 those of the mended merge
+unit and APB slave. A mutant is caught only by a run that
 reaches the bench and fails it, so the log must end with the bench's FAIL
 verdict after one of its ``ERROR`` lines. A build or elaboration error, a
 crash, a run stopped at the time limit or a log with no verdict leaves the
@@ -651,13 +653,17 @@ mutant not made, and the runner then fails as it does on a survivor. Before
 the list, the runner must report a null mutant, which changes only a space,
 as a survivor, and a mutant with a syntax error in the register file as not
 made. ``make rev13-mutants`` runs revision 1.3's 17 mutants the same way.
-On commit b8eb50b both runners ended with every mutant caught::
+On commit b8eb50b, before the mends, both runners ended with every mutant
+caught (45 and 17), and on the mended revision ``make rev14-mutants`` ends
+with every mutant caught too::
 
-   make rev14-mutants   rev13_mutants: 45 caught, 0 survived, 0 not made
-   make rev13-mutants   rev13_mutants: 17 caught, 0 survived, 0 not made
+   make rev14-mutants   rev13_mutants: 62 caught, 0 survived, 0 not made
+   make rev13-mutants   rev13_mutants: 17 caught, 0 survived, 0 not made (b8eb50b)
 
 The table at the end of this section gives the run and the message that
-caught each one.
+caught each of the first 45 on commit b8eb50b. For mutants 58 to 74 the
+paragraphs above name the run and check that catch them, and the runner's
+log gives each message.
 
 Some mutants survive every run and are left out of the list on purpose.
 The reset values of the header, end, going-on, dropped and usable bits and
