@@ -659,7 +659,7 @@ result.
        ``bench_readback_stream_cycles_per_beat``, held to 1.00 by a goal in
        each sign-off configuration that runs revision 1.4's bench.
      - ``workload``, sign-off ``goals``
-     - see the release 1.7 record
+     - passes (1.00 in runs m2, b6 and c3)
    * - R54
      - No script read the clock slew at the slow corner, which the plan
        claimed, and the sign-off holds 60 ps at TT only. Release 1.2's trees
@@ -670,4 +670,5 @@ result.
        layouts are mended after the tree is built
        (``flow/rev14/clock_slew_repair.tcl``).
      - ``make clock-slew``, with the cases of ``tests/cases``
-     - see the release 1.7 record
+     - passes on runs m2, b6 and c3 (58.99, 55.43 and 52.94 ps at SS); fails
+       on the superseded k1, k3, e3 and e4
