@@ -83,9 +83,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
 # Resets
 set resets [get_ports {rst_core_n rst_apb_n}]
-# Both resets are asynchronous inputs that reach only the reset synchronizers, whose
-# release is retimed by two flops. Their wire delay is bounded to one
-# functional core period.
+# Both resets are asynchronous inputs that reach only two-flop synchronizers.
+# The reset synchronizers retime their release, and in revision 1.4 the APB
+# slave samples rst_core_n through a plain synchronizer, which retimes its
+# assertion as well. Their wire delay is bounded to one functional core
+# period.
 set_max_delay $::cdist_core_period -ignore_clock_latency -from $resets
 # Removal has no meaning for a release that the synchronizer retimes.
 set_false_path -hold -from $resets

@@ -111,7 +111,7 @@ its command is open and flushes every die of an aborted command, and
 
 Release 1.7 against the targets, from the release sign-offs of the files of
 commit 0263ec6 (run m2's began at 03162ec, which differs only in the compact
-derivative's record rows). Later commits change documents only. Paths and
+derivative's record rows). Later commits change documents and a comment of the shift-mode SDC only. Paths and
 power that touch the macros rest on their typical-only Liberty view and are
 estimates.
 
