@@ -793,9 +793,10 @@ waits for ``apb_pready`` until an APB reset.
 Compact derivative
 ------------------
 
-The compact derivative is a smaller die of the 1.1 GHz grade, released as
-1.6 on a die of 151.20 x 75.60 um with the pins on the same edges and in the
-same order as the released grades. It carries revision 1.4's function with
+The compact derivative is a smaller die of the 1.1 GHz grade, first
+released as 1.6 and, with revision 1.4's mends, in release 1.7, on a die of
+151.20 x 75.60 um with the pins on the same edges and in the same order as
+the released grades. It carries revision 1.4's function with
 ``SKID_DEPTH`` 4, set as the default of ``cdist``. ``ID`` reads 0x43440003, and the ports, registers, packets,
 flits, credits, throughput and latency are those of revision 1.4. The one
 difference that a user sees is the buffering. A channel whose die holds its
