@@ -629,7 +629,10 @@ core reset that the die needs, and that reset sets both values to
 
 The hub issues with the new value from the cycle that begins at the second
 ``clk_core`` edge after the one at which the register takes the write, and
-the merge unit acts on it a cycle later still. All of this lies between the
+the merge unit acts on it a cycle later still. A beat accepted at an edge
+issues, when the hub does not hold it, in the cycle that begins two edges
+later, so the first beat to get the new value is the one accepted at the edge
+at which the register takes the write. All of this lies between the
 rising edges of ``apb_psel`` and ``apb_pready``. A beat that
 issues before then is sent, with its CRC update, as usual. A ``cut_short``
 flag is set two cycles after the beat that its die missed is at the hub.

@@ -87,11 +87,11 @@ row is loaded at the end of that cycle.
      - header decode, CRC data term
      - ingress
    * - 3
-     - broadcast register, per-die CRC update, issue decision
+     - broadcast register
      - hub, die centre
    * - 4
-     - FIFO write, or bypass into the launch register when the FIFO is empty
-       and a credit is held
+     - issue decision, per-die CRC update, FIFO write, or bypass into the
+       launch register when the FIFO is empty and a credit is held
      - hub to the channel's edge
    * - 5
      - flit valid at ``chN_tx_*``
