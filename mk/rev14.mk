@@ -52,7 +52,9 @@ rev14-mutants: rev14-src
 # OKAY. That bench reaches inside two copies of cdist, so it stands outside
 # the design's bench and its netlist runs. The released slave of revision
 # 1.4, put back into the copy by tests/cases/apb_split_released_slave.patch,
-# must fail it first with a read of ID that never ends.
+# must fail it first with a read of ID that never ends. That slave's
+# die_enable input stays unconnected in the mended top, which no longer has
+# the port, and the split bench reads no DIE_ENABLE.
 # $(1) folder, $(2) the copy's RTL files, $(3) its model package
 APB_SPLIT_TB := tb/apb_split/cdist_apb_split_tb.sv
 define apb_split_checks

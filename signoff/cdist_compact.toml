@@ -22,13 +22,6 @@ sdc = ["constraints/cdist_func.sdc"]
 name = "shift"
 sdc = ["constraints/cdist_shift.sdc"]
 
-# DIE_ENABLE, read back on the APB side. The cut-short flags are read on the
-# core side with the response and cross no clock.
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.die_enable"]
-reason = "DIE_ENABLE, written only by APB, so it stands still while any transfer is under way; taken in clk_apb with the response on the synchronized acknowledge"
-
 # Targets of the 1.1 GHz grade's metal revisions: setup at SS at least the
 # grade's guard band (20 ps, from the extraction spread, flat timing and the
 # macros' typical-only view) and hold at FF at least 10 ps, which the block
