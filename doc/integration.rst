@@ -1108,9 +1108,9 @@ The flits, the CRC domains, the check results and the readback command take
 the push set, and the space test takes the skip set. The merge keeps its own
 copy of the usable channels and a wait flag that aborts a command waiting on
 the empty ring of a die that is not usable, and steps a command with no die
-from its data state to its trailer. The cut-short flags are read in
-``DIE_ENABLE[29:26]`` from the core's response register, and the APB slave
-answers ``ID`` 0x43440003. Every spare flip-flop of revisions 1.3 and 1.4
+from its data state to its trailer. ``DIE_ENABLE`` is read from the core's
+response register like every other register, with the cut-short flags in
+bits [29:26], and the APB slave answers ``ID`` 0x43440003. Every spare flip-flop of revisions 1.3 and 1.4
 takes its reset value while ``scan_en`` is high.
 
 ``eco/die_enable_fixes.tcl`` maps this onto the spares that revision 1.3 left,

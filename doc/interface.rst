@@ -766,7 +766,9 @@ and let P be the last one before ``apb_psel`` rises and E the one at which
 the master takes ``apb_pready`` high. A transfer to a listed register ends
 with PSLVERR and has no effect exactly when ``rst_core_n`` is low at one of
 the edges P to E-3. Otherwise it ends OKAY, and a write then takes effect
-until a core reset that begins after edge E-3 clears it. As with any
+until a core reset that begins after edge E-3 clears it. A read that ends
+OKAY returns the value that the register held when the core served it, even
+if such a reset changes the register before the read ends. As with any
 asynchronous input, a change of ``rst_core_n`` within about 20 ps of an edge
 may count at that edge or not. The 40 ns minimum lets the slave lower a
 request that it raised before it saw the reset while the core is still in
@@ -774,7 +776,8 @@ reset, so the core acts only on requests raised after its reset has ended.
 
 For example, a core reset that first falls in the last two cycles of a
 write lets the write end OKAY, and the reset then clears the register that
-the write has just set.
+the write has just set. A read of ``DIE_ENABLE`` in the same place ends OKAY
+with the value written before, not the 0xF that the reset loads.
 
 An APB reset alone does not disturb traffic or any register, because every
 register lives in the core domain. A transfer cut by an APB reset, with

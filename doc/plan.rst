@@ -687,7 +687,10 @@ inside the 40 ns minimum. The register file takes a request only on a rising
 edge seen after its reset, so a request raised before the reset is ignored.
 The outcome of every transfer is therefore fixed by the edges at which
 ``rst_core_n`` is low, and a core reset can't leave a request that nothing
-lowers. Release 1.2 and revision 1.3 asserted the slave's copy of the reset
+lowers. Every value that the slave returns comes from the register file's
+response register, which is loaded as the core serves the transfer and has
+no reset, so a core reset that begins after E-3 changes no bit that the
+slave takes, ``DIE_ENABLE`` included. Release 1.2 and revision 1.3 asserted the slave's copy of the reset
 asynchronously, which let the state and the request take one edge
 differently and hang the slave.
 
