@@ -14,8 +14,9 @@ review of revision 1.4 as made, and R28 to R32 from a review of the plan to
 build the faster grade again on every layer from revision 1.4. R33 to R39
 came from two reviews of the plan for the compact derivative, R40 to R44
 from a review of release 1.5 as made, R45 to R50 from a review of the
-derivative's first pass as made, and R51 to R54 from a review of release 1.6
-as made. Their runs are those of revision 1.4's
+derivative's first pass as made, R51 to R54 from a review of release 1.6
+as made, and R55 from release 1.7's rule for a core reset late in a
+transfer. Their runs are those of revision 1.4's
 bench, on its RTL and on the routed netlist of each grade, the derivative's
 bench at depth 4, or the layout runs named.
 High severity means wrong data
@@ -672,3 +673,18 @@ result.
      - ``make clock-slew``, with the cases of ``tests/cases``
      - passes on runs m2, b6 and c3 (58.99, 55.43 and 52.94 ps at SS); fails
        on the superseded k1, k3, e3 and e4
+   * - R55
+     - Release 1.7's APB slave lets a transfer end OKAY when a core reset
+       first falls after edge E-3, but for a read of ``DIE_ENABLE`` it took
+       bits [3:0] from the core's live register at the edge that registers
+       PREADY, while that reset sets them to 0xF. With 0x5 written, such a
+       read returned 0xF, and in silicon any mix of the two values or a
+       metastable one could come back with OKAY.
+     - medium
+     - ``DIE_ENABLE`` is read through the register file's response register
+       with every other register, and the APB slave takes no core value but
+       that register, the acknowledge and its copy of the reset. The
+       crossing waiver of ``u_regs.die_enable`` is gone.
+     - ``apb_reset`` (the ``DIE_ENABLE`` sweep from E-3 to E-1), mutant 77
+       of revision 1.4's list
+     - passes

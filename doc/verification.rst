@@ -532,6 +532,23 @@ both from flip-flops. The sweep of ``apb_reset`` gains four points at which
 the core reset begins between the edge that raises ``apb_pready`` and E,
 1.5, 4.0, 6.5 and 9.0 ns after that edge.
 
+Next, ``apb_reset`` writes ``DIE_ENABLE`` with 0x5 and reads it back with a
+core reset of minimum length falling 0.3 ns before E-3, where the read must
+end with PSLVERR, and at eleven points from 0.2 ns after E-3 to 0.2 ns
+before E-1, 1.96 ns apart. It places each reset from the read's own edge P,
+with E = P+6 taken from a read of ``DIE_ENABLE`` just before. Every read
+that ends OKAY must return exactly 0x00000005, the value that the register
+held when the core served it, and after each reset the register must read
+0xF again. Revision 1.4 as released in 1.7 took the four enable bits from
+the core's live register at the edge that registers PREADY, and its run
+fails at all eleven points with 0xF::
+
+   ERROR cycle 21868: DIE_ENABLE read 0000000f with a core reset at E-3+0.20 ns, expected 00000005
+   ERROR cycle 26323: DIE_ENABLE read 0000000f with a core reset at E-3+19.80 ns, expected 00000005
+
+The RTL now reads ``DIE_ENABLE`` through the register file's response
+register, and the run passes at 0.909 and 0.8 ns and on the derivative.
+
 The mended slave passes every run. On revision 1.4 as released in 1.4 to
 1.6, ``apb_reset`` fails these checks, and the other eleven runs pass them.
 The released slave rejects a transfer as soon
@@ -642,10 +659,13 @@ register file acts only on a request raised after its reset has ended, and
 this one never falls. The other 12,
 with the request taken from the copy that saw the reset, pass.
 
-``make rev14-mutants`` runs 62 mutants of the revision's new logic, each of
+``make rev14-mutants`` runs 65 mutants of the revision's new logic, each of
 which a run of the bench must fail. The first 45 are those of revision 1.4
-as released in 1.4 to 1.6, and mutants 58 to 74 those of the mended merge
-unit and APB slave. A mutant is caught only by a run that
+as released in 1.4 to 1.6, mutants 58 to 74 those of the mended merge unit
+and APB slave, and mutants 75 to 77 those of the read of ``DIE_ENABLE``
+through the response register. Mutant 77 puts back the read of the live
+register on the APB side, and only the ``DIE_ENABLE`` sweep of
+``apb_reset`` catches it. A mutant is caught only by a run that
 reaches the bench and fails it, so the log must end with the bench's FAIL
 verdict after one of its ``ERROR`` lines. A build or elaboration error, a
 crash, a run stopped at the time limit or a log with no verdict leaves the
@@ -657,11 +677,14 @@ On commit b8eb50b, before the mends, both runners ended with every mutant
 caught (45 and 17), and on the mended revision ``make rev14-mutants`` ends
 with every mutant caught too::
 
-   make rev14-mutants   rev13_mutants: 62 caught, 0 survived, 0 not made
+   make rev14-mutants   rev13_mutants: 65 caught, 0 survived, 0 not made
    make rev13-mutants   rev13_mutants: 17 caught, 0 survived, 0 not made (b8eb50b)
 
 The table at the end of this section gives the run and the message that
-caught each of the first 45 on commit b8eb50b. For mutants 58 to 74 the
+caught each of the first 45 on commit b8eb50b. Mutants 53 to 56 now break
+the same bits of the mended read. Mutant 53 is now first caught by a read
+of ``CH1_CRC`` that shows the cut-short flags (``broadcast +seed=1``), and
+the other three by the messages in the table. For mutants 58 to 77 the
 paragraphs above name the run and check that catch them, and the runner's
 log gives each message.
 
@@ -1229,7 +1252,8 @@ revision's 45 and the nine FIFO mutants::
    rev13_mutants: 45 caught, 0 survived, 0 not made
    rev13_mutants: 9 caught, 0 survived, 0 not made
 
-Mutants 44 to 46 fail the same set-before-abort trials on the derivative's
+On the current RTL it catches all 74, the revision's 65 and the nine FIFO
+mutants. Mutants 44 to 46 fail the same set-before-abort trials on the derivative's
 copy as on revision 1.4's. A mutant counts as caught only when a run ended ``BENCH FAIL``,
 so that one that does not build is never taken for a catch. Each FIFO mutant
 is first caught by ``stall +seed=2``. A one-off run of every FIFO mutant
