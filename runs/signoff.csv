@@ -165,16 +165,16 @@ cdist_rev14,bench_ingress_to_flit_cycles,4
 cdist_rev14,bench_readback_cycles_per_frame,16
 cdist_rev14,bench_readback_stream_cycles_per_beat,1
 cdist_rev14,bench_write_cycles_per_frame,16
-cdist_rev14,cell_area_um2,6329.67
+cdist_rev14,cell_area_um2,6328.57
 cdist_rev14,core_area_um2,12430.9
 cdist_rev14,die_area_um2,12947.6
-cdist_rev14,excepted_endpoints,324
+cdist_rev14,excepted_endpoints,344
 cdist_rev14,exceptions,14
-cdist_rev14,hold_slack_ns,0.01277
+cdist_rev14,hold_slack_ns,0.013805
 cdist_rev14,max_delays_ns,0.909
 cdist_rev14,period_ns,0.909
-cdist_rev14,power_mw,53.5049
-cdist_rev14,setup_slack_ns,0.023649
-cdist_rev14,synth_cells,28073
+cdist_rev14,power_mw,52.9763
+cdist_rev14,setup_slack_ns,0.026674
+cdist_rev14,synth_cells,28017
 cdist_rev14,timed_endpoints,40239
-cdist_rev14,wire_length_um,325899
+cdist_rev14,wire_length_um,299215
