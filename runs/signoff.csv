@@ -83,36 +83,36 @@ cdist_1250_rev14,bench_ingress_to_flit_cycles,4
 cdist_1250_rev14,bench_readback_cycles_per_frame,16
 cdist_1250_rev14,bench_readback_stream_cycles_per_beat,1
 cdist_1250_rev14,bench_write_cycles_per_frame,16
-cdist_1250_rev14,cell_area_um2,6349.37
+cdist_1250_rev14,cell_area_um2,6298.91
 cdist_1250_rev14,core_area_um2,12430.9
 cdist_1250_rev14,die_area_um2,12947.6
-cdist_1250_rev14,excepted_endpoints,324
+cdist_1250_rev14,excepted_endpoints,344
 cdist_1250_rev14,exceptions,14
-cdist_1250_rev14,hold_slack_ns,0.01092
+cdist_1250_rev14,hold_slack_ns,0.012171
 cdist_1250_rev14,max_delays_ns,0.8
 cdist_1250_rev14,period_ns,0.8
-cdist_1250_rev14,power_mw,55.4905
-cdist_1250_rev14,setup_slack_ns,0.031371
-cdist_1250_rev14,synth_cells,28286
+cdist_1250_rev14,power_mw,55.4152
+cdist_1250_rev14,setup_slack_ns,0.02507
+cdist_1250_rev14,synth_cells,28228
 cdist_1250_rev14,timed_endpoints,40239
-cdist_1250_rev14,wire_length_um,331463
+cdist_1250_rev14,wire_length_um,331210
 cdist_compact,bench_ingress_to_flit_cycles,4
 cdist_compact,bench_readback_cycles_per_frame,16
 cdist_compact,bench_readback_stream_cycles_per_beat,1
 cdist_compact,bench_write_cycles_per_frame,16
-cdist_compact,cell_area_um2,5224.9
+cdist_compact,cell_area_um2,5262.55
 cdist_compact,core_area_um2,10945.5
 cdist_compact,die_area_um2,11430.7
-cdist_compact,excepted_endpoints,324
+cdist_compact,excepted_endpoints,344
 cdist_compact,exceptions,14
-cdist_compact,hold_slack_ns,0.011834
+cdist_compact,hold_slack_ns,0.013983
 cdist_compact,max_delays_ns,0.909
 cdist_compact,period_ns,0.909
-cdist_compact,power_mw,52.4683
-cdist_compact,setup_slack_ns,0.026614
-cdist_compact,synth_cells,24391
+cdist_compact,power_mw,52.2872
+cdist_compact,setup_slack_ns,0.033385
+cdist_compact,synth_cells,24367
 cdist_compact,timed_endpoints,31839
-cdist_compact,wire_length_um,285430
+cdist_compact,wire_length_um,255556
 cdist_eco,bench_ingress_to_flit_cycles,4
 cdist_eco,bench_readback_cycles_per_frame,16
 cdist_eco,bench_write_cycles_per_frame,16
