@@ -194,3 +194,13 @@ sign-off's worst path of every kind within 1 ps (22 of 22). Not run on
 these layouts: ``make hold-split``, whose bases' hold reports list no
 channel-input path, and ``make signoff-base``, which signs off the
 superseded levels.
+
+The release 1.7 layouts build from commit 9677949, and their full SHA-256
+were these (``runs/layouts.sha256`` at that commit)::
+
+   m2 build/cdist_rev14/final/cdist.def 333242c1e534a6b1198c718cab3ab49a2dd5a4cf9705c93e89558325a0f71887
+   m2 build/cdist_rev14/final/cdist.gds a0f68880f394e50b9e60087a51c3578291a2adbce6bd77f46b9f54f4837307fc
+   b6 build/cdist_1250_rev14/final/cdist.def 336a6822df9c45c634549aa689b9782bd395b2ea51878944ab45b01ea67640f8
+   b6 build/cdist_1250_rev14/final/cdist.gds 076fb882029a73f6789dacfb17f6ebcff1cb2c9096f7e26b8aeb28b61eb4ee95
+   c3 build/cdist_compact/final/cdist.def ff9ad8db7125776158cc88ce7441c130f8df4d3d172b1327baf8cc96f03418aa
+   c3 build/cdist_compact/final/cdist.gds 587384c3195f74a4b9efdbbc988cea86d4c8ed7dc9a30dfa157380874a706d95
