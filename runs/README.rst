@@ -7,7 +7,8 @@ the specification's limits now fix. A later RTL change needs a reason from a
 report, a review or a failing test. The compact derivative (runs c1 and c2)
 has an outline of its own, 151.20 x 75.60 um (11,430.7 um2), fixed by its
 first synthesis at ``SKID_DEPTH`` 4. Revision 1.4's mends (runs m2, b6 and c3)
-changed the RTL again, on the same outlines.
+and its read of ``DIE_ENABLE`` through the response register (runs m3, b7
+and c4) changed the RTL again, on the same outlines.
 
 One row a run that decided something, failed ones too. Stage is the last stage
 reached. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV
@@ -550,3 +551,30 @@ Liberty area) from synthesis, or the placed design area where marked.
      - 0
      - 11,430.7 die
      - `revision 1.4 mended <m2-mended-rev14.rst>`_
+   * - m3, 1.1 GHz, DIE_ENABLE read through the response register
+     - sign-off
+     - +26.7 (SS)
+     - 0
+     - +13.8 (FF)
+     - 73
+     - 0
+     - 12,947.6 die
+     - `DIE_ENABLE read <m3-die-enable-read.rst>`_
+   * - b7, 1.25 GHz, DIE_ENABLE read through the response register
+     - sign-off
+     - +25.1 (SS)
+     - 0
+     - +12.2 (FF)
+     - 207
+     - 0
+     - 12,947.6 die
+     - `DIE_ENABLE read <m3-die-enable-read.rst>`_
+   * - c4, compact derivative, DIE_ENABLE read through the response register
+     - sign-off
+     - +33.4 (SS)
+     - 0
+     - +14.0 (FF)
+     - 47
+     - 0
+     - 11,430.7 die
+     - `DIE_ENABLE read <m3-die-enable-read.rst>`_
