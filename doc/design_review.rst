@@ -159,7 +159,7 @@ result.
        clock-pin slew to 60 ps at the typical corner, and ``make clock-slew``
        at every pin and corner (R54).
      - passes (sign-off clock check on the first routed layout, 27.5 ps at the
-       typical corner; every tree pin within 60 ps at SS in release 1.7)
+       typical corner; every tree pin within 60 ps at SS in releases 1.7 and 1.8)
    * - R10
      - The specification's cell limit of 100,000 lets synthesis hold up to
        150,000 logic cells, three times the first estimate of 50,000, before the
@@ -660,7 +660,7 @@ result.
        ``bench_readback_stream_cycles_per_beat``, held to 1.00 by a goal in
        each sign-off configuration that runs revision 1.4's bench.
      - ``workload``, sign-off ``goals``
-     - passes (1.00 in runs m2, b6 and c3)
+     - passes (1.00 in runs m3, b7 and c4)
    * - R54
      - No script read the clock slew at the slow corner, which the plan
        claimed, and the sign-off holds 60 ps at TT only. Release 1.2's trees
@@ -671,7 +671,7 @@ result.
        layouts are mended after the tree is built
        (``flow/rev14/clock_slew_repair.tcl``).
      - ``make clock-slew``, with the cases of ``tests/cases``
-     - passes on runs m2, b6 and c3 (58.99, 55.43 and 52.94 ps at SS); fails
+     - passes on runs m3, b7 and c4 (58.85, 58.90 and 58.97 ps at SS); fails
        on the superseded k1, k3, e3 and e4
    * - R55
      - Release 1.7's APB slave lets a transfer end OKAY when a core reset

@@ -1602,3 +1602,48 @@ the 33 revision registers on the core chains, because the mended merge unit
 has 32 flip-flops fewer. No spare cell is in use, so each level keeps all of
 its spares for a later metal change (702 in 54 clusters, 559 in 43 in the
 derivative).
+
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with ``DIE_ENABLE`` read through the register
+file's response register (design review, R55), built again on every layer at
+1.1 GHz (run m3), at 1.25 GHz (run b7) and as the compact derivative (run
+c4), on the same dies, pins and their order, ports and straps. The LEF
+abstract keeps its outline and pins, and every other view is new. ``ID``
+still reads 0x43440003. Software sees one change: a read of ``DIE_ENABLE``
+that ends OKAY while a core reset begins after edge E-3 returns the value
+written before the reset, where release 1.7 could return 0xF or a mix of the
+two (interface specification, section Resets).
+
+The clock trees are built again. The mean insertion at the register clock
+pins, from ``make report-final``, against release 1.7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk_core`` at SS, TT and FF
+     - ``clk_apb`` at SS, TT and FF
+     - Setup at SS, hold at FF (goals)
+   * - 1.1 GHz, run m3
+     - 325.9, 228.9 and 174.2 ps; 0.6 ps later at SS than run m2, and 21.1
+       ps later than release 1.4 (run e7)
+     - 140.7, 95.9 and 70.7 ps
+     - +26.7 and +13.8 ps (20 and 10 ps)
+   * - 1.25 GHz, run b7
+     - 325.7, 229.8 and 175.3 ps; 3.7, 3.7 and 3.3 ps later than run b6
+     - 139.6, 94.9 and 69.7 ps
+     - +25.1 and +12.2 ps (22 and 10 ps)
+   * - compact, run c4
+     - 308.3, 215.1 and 162.6 ps; 4.3, 4.0 and 3.4 ps later than run c3
+     - 139.2, 94.6 and 69.5 ps; 15.7 ps earlier at SS than run c3
+     - +33.4 and +14.0 ps (20 and 10 ps)
+
+``clk_core`` moves by at most 4.3 ps against release 1.7, but a top
+balanced to release 1.7's figures should still time its interface to the
+block again. The hand-off Liberty views
+carry the new latencies (the ``max_clock_tree_path`` of ``clk_core`` at SS,
+TT and FF is 296.9, 215.0 and 169.2 ps in run m3 and 294.4, 215.1 and
+169.8 ps in run b7). The scan chain files are new, with the same chain
+lengths as release 1.7, and every spare cell is free at each level.

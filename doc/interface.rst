@@ -800,7 +800,7 @@ Compact derivative
 ------------------
 
 The compact derivative is a smaller die of the 1.1 GHz grade, first
-released as 1.6 and, with revision 1.4's mends, in release 1.7, on a die of
+released as 1.6 and, with revision 1.4's mends, in releases 1.7 and 1.8, on a die of
 151.20 x 75.60 um with the pins on the same edges and in the same order as
 the released grades. It carries revision 1.4's function with
 ``SKID_DEPTH`` 4, set as the default of ``cdist``. ``ID`` reads 0x43440003, and the ports, registers, packets,

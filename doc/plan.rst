@@ -216,7 +216,7 @@ at every pin at the slow corner. The tree builder sizes for the typical
 corner, so after it each clock pin that drives more than one load gets a
 buffer of its own beside the pin, and every tree buffer whose loads see more
 than 50 ps at SS by the placement estimate is stepped up a size
-(``flow/rev14/clock_slew_repair.tcl``, in every level of release 1.7).
+(``flow/rev14/clock_slew_repair.tcl``, in every level of releases 1.7 and 1.8).
 ``make clock-slew`` reads the slew at every pin of both trees (buffers,
 gates, muxes and register and macro clock pins) on the final layout at each
 corner and mode, and fails over 60 ps. The trees of releases 1.2 and 1.3,

@@ -1,6 +1,80 @@
 Baku-CDIST releases
 ===================
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with one more mend of revision 1.4's RTL, built
+again on every layer at 1.1 GHz (run m3, level ``cdist_rev14``), at
+1.25 GHz (run b7, level ``cdist_1250_rev14``) and as the compact derivative
+(run c4, level ``cdist_compact``), each on its release's die, pins, ports
+and power straps (``runs/m3-die-enable-read.rst``).
+
+* A read of ``DIE_ENABLE`` takes its enable bits from the register file's
+  response register, as every other register does. Release 1.7 took them
+  from the core's live register on the APB side, so a read that ended OKAY
+  as a core reset began after edge E-3 returned bits that the reset was
+  setting to 0xF (design review, R55). It now returns the value that the
+  register held when the core served it (interface specification, section
+  Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz, m3 (release 1.7, m2)
+     - 1.25 GHz, b7 (release 1.7, b6)
+     - compact, c4 (release 1.7, c3)
+   * - setup at SS, hold at FF
+     - +26.7 and +13.8 ps (+23.6 and +12.8 ps)
+     - +25.1 and +12.2 ps (+31.4 and +10.9 ps)
+     - +33.4 and +14.0 ps (+26.6 and +11.8 ps)
+   * - worst clock slew at SS, any tree pin
+     - 58.85 ps (58.99 ps)
+     - 58.90 ps (55.43 ps)
+     - 58.97 ps (52.94 ps)
+   * - synthesized cells
+     - 28,017 (28,073)
+     - 28,228 (28,286)
+     - 24,367 (24,391)
+   * - spares free
+     - 702 of 702 (702)
+     - 702 of 702 (702)
+     - 559 of 559 (559)
+
+Each level ends SIGNOFF PASS with the release bar (``signoff run ...
+--release``): 30 checks passed at both grades and 29 for the derivative,
+every goal met, every figure equal to the record, coverage at 99.1 % of
+lines and 99.0 % of branches, and mutants and control mutants at 100 %.
+Every own check and every hand-off view check passes on each layout, and
+every tree pin stays within 60 ps of slew at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added or changed in 1.8
+     - Where
+   * - the read of ``DIE_ENABLE`` through the response register, the
+       ``DIE_ENABLE`` sweep of ``apb_reset``, and three mutants (65 in all)
+     - ``eco/die_enable_fixes.patch``,
+       ``tests/cases/die_enable_fixes_mutants.txt``
+   * - no crossing waiver of ``u_regs.die_enable``
+     - ``signoff/cdist_rev14.toml``, ``cdist_1250_rev14.toml``,
+       ``cdist_compact.toml``
+
+Release 1.8 keeps the known limits of release 1.7, with these figures:
+
+- At 1.1 GHz ``clk_core`` arrives about 21 ps later than in release 1.4
+  (integration notes, section Release 1.8).
+- The ``clk_core`` pin reads 58.85, 58.90 and 58.97 ps at SS at the three
+  levels, 1 ps inside the limit, because it drives one root buffer behind
+  the specification's port model.
+- At 1.1 GHz the worst setup path at SS is the new read, from the held APB
+  address to the response register under the crossing's bound of one core
+  period (+26.7 ps).
+- ``make hold-split`` was not run on the release 1.8 layouts, and ``make
+  model-rev14`` was not run.
+
 Release 1.7
 -----------
 

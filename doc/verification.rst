@@ -1047,7 +1047,7 @@ coverage and mutants as for every level.
 Every run in this level's design description carries ``+period_ns=0.8``, so
 its ``bench`` and ``gatesim`` checks run ``clk_core`` at the grade's 0.8 ns
 and not at the bench's default. The ``bench`` and ``gatesim`` checks of the
-release 1.7 sign-off pass there (``runs/m2-mended-rev14.rst``).
+release 1.8 sign-off pass there (``runs/m3-die-enable-read.rst``).
 
 Here the 33 revision registers are ordinary scan flip-flops on the eight core
 chains, so their reset while ``scan_en`` is high has no effect in shift and
@@ -1213,9 +1213,9 @@ pass.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's coverage and mutant checks pass on the derivative's copy
-(``signoff run signoff/cdist_compact.toml --only coverage`` and ``--only
-mutants``).
+The sign-off's coverage and mutant checks pass on the derivative's copy.
+The figures are those of the release 1.8 sign-off of run c4
+(``signoff run signoff/cdist_compact.toml --release``).
 
 .. list-table::
    :header-rows: 1
@@ -1224,24 +1224,22 @@ mutants``).
      - Depth 4
      - Bar
    * - lines
-     - 98.94 % (655 of 662)
+     - 99.09 % (652 of 658)
      - 90 %
    * - branches
-     - 99.03 % (306 of 309)
+     - 99.03 % (307 of 310)
      - 90 %
    * - mutants over all modules
-     - 29 of 30 (96.7 %)
+     - 30 of 30 (100 %)
      - 26 of 30
    * - mutants in control logic
      - 20 of 20 (100 %)
      - 14 of 20
 
 The lines and branches left are three arms of the APB slave's state machine:
-a core reset while a transfer is pending, the acknowledge still high there,
-and the default state. The one surviving mutant is the merge's command-open
-term, the same one that the check lists on revision 1.4 at 1.25 GHz and that
-no port can show (section Not covered). One more mutant was proved
-equivalent and replaced.
+a core reset seen while a transfer is pending, the acknowledge still high
+there, and the default state. Two more mutants were proved equivalent and
+replaced.
 
 ``make compact-mutants`` runs revision 1.4's mutants on the derivative's
 copy and nine mutants of the channel's skid FIFO at depth 4

@@ -37,19 +37,23 @@ its request high and hang every later transfer, and its outcome around a
 core reset is fixed by the `clk_apb` edges at which `rst_core_n` is low
 (interface specification, section Resets). The merge unit now moves a
 command's header, frames, trailer and the next command's header at one a
-cycle while frames wait (section Readback output). Release 1.7 builds
-revision 1.4 on every layer at both grades and as the compact derivative,
-each on its released die, pins and power straps.
+cycle while frames wait (section Readback output). Its register file also
+answers `DIE_ENABLE` through its response register, so a read that ends OKAY
+as a core reset begins returns the value that the register held (design
+review, R55). Release 1.8 builds revision 1.4 on every layer at both grades
+and as the compact derivative, each on its released die, pins and power
+straps.
 
-<img src="doc/images/cdist_rev14_layout.png" width="480" alt="Layout of run m2">
+<img src="doc/images/cdist_rev14_layout.png" width="480" alt="Layout of run m3">
 
-Run m2, revision 1.4 built on every layer at 1.1 GHz (release 1.7), by unit:
+Run m3, revision 1.4 built on every layer at 1.1 GHz (release 1.8), by unit:
 ingress orange, hub yellow, channels 0-3 blue, green, cyan, violet, store
 red, merge magenta, APB lime, registers pink, buffers grey, spare cells white
-(all 702 free); macro pairs outlined, pins by group on the edge. Runs b6
-(1.25 GHz) and c3 (the compact derivative) are
+(all 702 free); macro pairs outlined, pins by group on the edge. Runs b7
+(1.25 GHz) and c4 (the compact derivative) are
 `doc/images/cdist_1250_rev14_layout.png` and `cdist_compact_layout.png`.
-The superseded layouts keep their pictures: run e7 (metal-only revision 1.4,
+Release 1.7's pictures of runs m2, b6 and c3 have the same names at commit
+9677949. The other superseded layouts keep their pictures: run e7 (metal-only revision 1.4,
 release 1.4) `cdist_eco14_layout.png`, run e8 `cdist_1250_eco14_layout.png`,
 the revision 1.3 layouts of runs e3 and e4 `cdist_eco_layout.png` and
 `cdist_1250_eco_layout.png`, and the release 1.2 bases of runs k1 and k3
@@ -57,11 +61,12 @@ the revision 1.3 layouts of runs e3 and e4 `cdist_eco_layout.png` and
 
 ## Status
 
-**Release 1.7, revision 1.4 mended, at 1.1 GHz (run m2), at 1.25 GHz (run b6)
-and as the compact derivative (run c3): SIGNOFF PASS, release bar passed at all three levels.**
+**Release 1.8, revision 1.4 with `DIE_ENABLE` read through the response
+register, at 1.1 GHz (run m3), at 1.25 GHz (run b7) and as the compact
+derivative (run c4): SIGNOFF PASS, release bar passed at all three levels.**
 
-Each level is built on every layer from revision 1.4's mended RTL, in its
-own folder, on the outline, pins and M8 and M9 straps of its release:
+Each level is built on every layer from revision 1.4's RTL, in its own
+folder, on the outline, pins and M8 and M9 straps of its release:
 `cdist_rev14` (`make final REV=14-all`, frozen against release 1.2's
 layout k1), `cdist_1250_rev14` (`make final GRADE=1250 REV=14-all`, frozen
 against k3) and `cdist_compact` (`make compact-final`, on its own 151.20 x
@@ -71,76 +76,81 @@ with its own checks, views and whole sign-off. `signoff run
 signoff/cdist_rev14.toml --release`, `cdist_1250_rev14.toml --release` and
 `cdist_compact.toml --release` end SIGNOFF PASS with 30, 30 and 29 checks
 passed, every goal met and every figure equal to the record: setup at SS
-+23.6, +31.4 and +26.6 ps against goals of 20, 22 and 20 ps, hold at FF
-+12.8, +10.9 and +11.8 ps against 10 ps, the die goals, and the readback
++26.7, +25.1 and +33.4 ps against goals of 20, 22 and 20 ps, hold at FF
++13.8, +12.2 and +14.0 ps against 10 ps, the die goals, and the readback
 stream at 1.00 cycles a beat. `frozen` holds each grade's outline, pins,
 pin order, ports and M8, M9 and V8 to release 1.2's layout (k1, k3),
-`equiv` proves each layout equal to the mended RTL synthesized with the
-level's constraints, and the bench passes on the RTL and on the routed
-netlist (24 of 24, at 0.8 ns for the 1.25 GHz level), with mutants and
-control mutants at 100 %. Every own check passes on each routed layout: cell
-list, floorplan and scan, scan shift, X check, clock slew, and the hand-off
-views with their checks, and `make layout-hashes` finds all ten released
-DEF and GDS files equal to `runs/layouts.sha256`.
+`equiv` proves each layout equal to the RTL synthesized with the level's
+constraints, and the bench passes on the RTL and on the routed netlist (24
+of 24, at 0.8 ns for the 1.25 GHz level), with mutants and control mutants
+at 100 %. Every own check passes on each routed layout: cell list,
+floorplan and scan, scan shift, X check, clock slew, and the hand-off views
+with their checks, and `make layout-hashes` finds all ten released DEF and
+GDS files equal to `runs/layouts.sha256`.
 
-Every tree now meets 60 ps of slew at every pin at SS, which `make
-clock-slew` reads at each corner and mode after each tree is mended by
-`flow/rev14/clock_slew_repair.tcl` (worst at SS 58.99, 55.43 and 52.94 ps).
-The bench times the readback output across command boundaries
-(`bench_readback_stream_cycles_per_beat`, held to 1.00 by a goal of each
-configuration), runs at 0.8 ns for the 1.25 GHz level, and its 62 revision
-mutants are caught (`make rev14-mutants`, and `make compact-mutants` with
-the 9 FIFO mutants). `make rev14-apb-split` and `make compact-apb-split`
-show the APB slave taking a core reset at one edge in state and request, and
-fail on the released slave first. The run record is
+Every tree meets 60 ps of slew at every pin at SS, which `make clock-slew`
+reads at each corner and mode after each tree is mended by
+`flow/rev14/clock_slew_repair.tcl` (worst at SS 58.85, 58.90 and 58.97 ps,
+each the `clk_core` pin). The bench times the readback output across
+command boundaries (`bench_readback_stream_cycles_per_beat`, held to 1.00
+by a goal of each configuration), runs at 0.8 ns for the 1.25 GHz level,
+reads `DIE_ENABLE` back with a core reset falling between E-3 and E-1, and
+its 65 revision mutants are caught (`make rev14-mutants`, and `make
+compact-mutants` with the 9 FIFO mutants). `make rev14-apb-split` and `make
+compact-apb-split` show the APB slave taking a core reset at one edge in
+state and request, and fail on the released slave first. The run records
+are `runs/m3-die-enable-read.rst` and, for the mends of release 1.7,
 `runs/m2-mended-rev14.rst`.
 
 Open and known limits: nothing is open, `tb/pending` is empty and no check is
 waived. The release notes list the known limits: `ID` still reads
-0x43440003, `clk_core` at 1.1 GHz arrives about 20 ps later than in release
-1.4 because its tree is built again, the `clk_core` pin of run m2 reads
-58.99 ps at SS (the port model's share), global routing ended with 153, 102
-and 78 tracks of overflow that detailed routing cleared with no violation,
-and the limits of release 1.6 (the workload does not exercise the FIFO
-depth, the protocol models run at depth 2, the bad-header check of the bench
-is a cycle looser than the specification). The protocol models (`make model`,
-`make model-rev14`) run outside CI and were not brought up to the mends:
-`model/readback_rev14.m` still begins a die's start-flit search only once
-its command is open and flushes every die of an aborted command, and
-`make model-rev14` was not run for release 1.7.
+0x43440003, `clk_core` at 1.1 GHz arrives about 21 ps later than in release
+1.4 because its tree is built again, the `clk_core` pin reads 58.85 to
+58.97 ps at SS at every level (the port model's share, 1 ps inside the
+limit), global routing ended with 73, 207 and 47 tracks of overflow that
+detailed routing cleared with no violation, and the limits of release 1.6
+(the workload does not exercise the FIFO depth, the protocol models run at
+depth 2, the bad-header check of the bench is a cycle looser than the
+specification). The protocol models (`make model`, `make model-rev14`) run
+outside CI and were not brought up to the mends: `model/readback_rev14.m`
+still begins a die's start-flit search only once its command is open and
+flushes every die of an aborted command, and `make model-rev14` was not run
+for releases 1.7 and 1.8.
 
-Release 1.7 against the targets, from the release sign-offs of the files of
-commit 0263ec6 (run m2's began at 03162ec, which differs only in the compact
-derivative's record rows). Later commits change documents and a comment of the shift-mode SDC only. Paths and
-power that touch the macros rest on their typical-only Liberty view and are
-estimates.
+Release 1.8 against the targets, from the release sign-offs of the files of
+commit b9b758d. Later commits change documents, pictures and run records only. Paths and power that
+touch the macros rest on their typical-only Liberty view and are estimates.
 
-| Target | Specification | 1.1 GHz, run m2 | 1.25 GHz, run b6 | Compact, run c3 | Check |
+| Target | Specification | 1.1 GHz, run m3 | 1.25 GHz, run b7 | Compact, run c4 | Check |
 |---|---|---|---|---|---|
-| Setup at SS with 5 % OCV (goal) | slack >= 0 (20 ps, 22 ps at 1.25 GHz) | +23.6 ps (TT +184.5, FF +247.6) | +31.4 ps (TT +110.9, FF +150.8) | +26.6 ps (TT +179.5, FF +237.7) | sign-off `slack`, `goals` |
-| Hold, every corner and mode (goal) | slack >= 0 (10 ps at FF) | +12.8 ps at FF (SS +37.3) | +10.9 ps at FF (SS +29.2) | +11.8 ps at FF (SS +30.5) | sign-off `slack`, `goals` |
-| Scan shift at 100 MHz | slack >= 0 | setup +162.6 ps at SS, hold +12.8 ps at FF | setup +62.2 ps, hold +10.9 ps | setup +62.4 ps, hold +11.8 ps | sign-off `slack` |
-| Clock slew at every tree pin, SS, TT, FF | <= 60 ps (the plan's, at every corner) | 58.99 (the clk_core pin), 46.73, 42.90 ps | 55.43, 42.91, 39.40 ps | 52.94, 42.33, 38.90 ps | `make clock-slew` |
-| Clock tree | built, clock-pin slew <= 60 ps at TT, port skew within 5 % of the period | slew 26.7 ps, skew 26.2 ps, port skew 9.8 ps, latency 314 ps | slew 28.3 ps, skew 26.9 ps, port skew 9.6 ps, latency 312 ps | slew 27.6 ps, skew 25.1 ps, port skew 10.0 ps, latency 293 ps | sign-off `clocks` |
-| clk_core mean insertion at SS, TT, FF | reported | 325.3, 229.5, 175.2 ps | 322.0, 226.1, 172.0 ps | 304.0, 211.1, 159.2 ps | `make report-final` |
+| Setup at SS with 5 % OCV (goal) | slack >= 0 (20 ps, 22 ps at 1.25 GHz) | +26.7 ps (TT +187.3, FF +249.3) | +25.1 ps (TT +110.7, FF +152.0) | +33.4 ps (TT +189.0, FF +249.9) | sign-off `slack`, `goals` |
+| Hold, every corner and mode (goal) | slack >= 0 (10 ps at FF) | +13.8 ps at FF (SS +39.1) | +12.2 ps at FF (SS +36.4) | +14.0 ps at FF (SS +41.8) | sign-off `slack`, `goals` |
+| Scan shift at 100 MHz | slack >= 0 | setup +26.7 ps at SS (the APB crossing's bound of one core period), hold +13.8 ps at FF | setup +44.9 ps, hold +12.2 ps | setup +159.5 ps, hold +14.0 ps | sign-off `slack` |
+| Clock slew at every tree pin, SS, TT, FF | <= 60 ps (the plan's, at every corner) | 58.85 (the clk_core pin), 41.34, 37.10 ps | 58.90, 46.61, 43.94 ps | 58.97, 45.79, 43.32 ps | `make clock-slew` |
+| Clock tree | built, clock-pin slew <= 60 ps at TT, port skew within 5 % of the period | slew 33.8 ps, skew 28.9 ps, port skew 12.5 ps, latency 317 ps | slew 29.5 ps, skew 23.0 ps, port skew 8.5 ps, latency 316 ps | slew 30.2 ps, skew 23.2 ps, port skew 8.8 ps, latency 298 ps | sign-off `clocks` |
+| clk_core mean insertion at SS, TT, FF | reported | 325.9, 228.9, 174.2 ps | 325.7, 229.8, 175.3 ps | 308.3, 215.1, 162.6 ps | `make report-final` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | pass | sign-off `electrical` |
-| Static IR drop | <= 2 % per rail at 4 mW a macro | 0.79 % VDD, 0.90 % VSS | 0.82 % VDD, 0.90 % VSS | 0.88 % VDD, 0.89 % VSS | sign-off `ir` |
+| Static IR drop | <= 2 % per rail at 4 mW a macro | 0.83 % VDD, 0.90 % VSS | 0.96 % VDD, 0.90 % VSS | 0.88 % VDD, 0.89 % VSS | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
 | Die | 12,947 to 12,948 um2; compact 11,430 to 11,431 um2 | 160.92 x 80.46 um, frozen against k1 | the same, frozen against k3 | 151.20 x 75.60 um, 11,430.72 um2 | sign-off `frozen`, `goals` |
 | Write throughput | <= 16 cycles a frame | 16 | 16 | 16 | bench `workload` |
 | Readback throughput, one long readback | <= 16 cycles a frame | 16 | 16 | 16 | bench `workload` |
 | Readback stream of queued one-frame readbacks | one beat a cycle (1.00 cycles a beat) | 1.00 | 1.00 (at 0.8 ns) | 1.00 | bench `workload`, sign-off `goals` |
 | Ingress beat to flit | <= 6 cycles | 4 | 4 | 4 | bench `workload` |
-| Off-list instances, SLVT share | 0, <= 25 % | 0, 1.0 % (364 of 37,793) | 0, 2.5 % (949 of 37,751) | 0, 1.1 % (358 of 33,061) | `make check-cells` |
+| Off-list instances, SLVT share | 0, <= 25 % | 0, 1.0 % (390 of 37,949) | 0, 2.7 % (1,015 of 37,171) | 0, 0.8 % (279 of 33,171) | `make check-cells` |
 | Spare cells | about 1 to 2 % of logic instances | 702 in 54 clusters, all free | 702 in 54 clusters, all free | 559 in 43 clusters, all free | `scripts/check_floorplan.py` |
-| Starting utilization | 56 % when the die was sized | 56.68 % on the fixed core (55.95 % at sizing) | 56.96 % (55.95 %) | 56.89 % (55.93 %) | `make check-floorplan` |
+| Starting utilization | 56 % when the die was sized | 56.67 % on the fixed core (55.95 % at sizing) | 56.89 % (55.95 %) | 56.89 % (55.93 %) | `make check-floorplan` |
 | Scan | 8 core chains and 1 APB chain, none mixing clocks | 1,159 or 1,160 core flops a chain, 76 on chain 8, 33 revision registers on the core chains | the same | 898 or 899 core flops a chain, 76 on chain 8 | `make scan-sim`, `scripts/check_floorplan.py` |
 | Equivalence, RTL, bench on netlists | pass | pass | pass (bench at 0.8 ns) | pass | sign-off `equiv`, `rtl`, `gatesim` |
 | Coverage, mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.1 % and 99.0 %; 100 % and 100 % | the same | the same | sign-off `coverage`, `mutants` |
-| Power on the workload, leakage at TT | reported | 53.5 mW (macros 37.8 mW), 1.04 mW | 55.5 mW (macros 38.0 mW), 1.05 mW | 52.5 mW (macros 37.8 mW), 1.04 mW | sign-off `power` |
+| Power on the workload, leakage at TT | reported | 53.0 mW (macros 37.8 mW), 1.04 mW | 55.4 mW (macros 38.0 mW), 1.05 mW | 52.3 mW (macros 37.8 mW), 1.04 mW | sign-off `power` |
 
 ### Earlier releases
 
+Release 1.7 (runs m2, b6 and c3) reads `DIE_ENABLE` on the APB side from
+the core's live register. Its layouts build and sign off with `make
+signoff`, `signoff-1250` and `signoff-compact` at commit 9677949, and its
+run record (`runs/m2-mended-rev14.rst`) gives their sign-off and hashes.
 The metal-only revision 1.4 (release 1.4, run e7) and the layouts of
 releases 1.5 and 1.6 (runs b3 and c2) carry the unmended RTL and left `make
 signoff`. `eco/die_enable_fixes.tcl` and `signoff/cdist_eco14.toml` build
@@ -192,7 +202,7 @@ column names the check or script behind each row.
 
 ## Hand-off views
 
-`make signoff` writes the views of release 1.7 at 1.1 GHz into
+`make signoff` writes the views of release 1.8 at 1.1 GHz into
 `build/cdist_rev14/views` after the level's sign-off (`make views
 REV=14-all`), `make signoff-1250` those at 1.25 GHz into
 `build/cdist_1250_rev14/views`, and `make signoff-compact` the derivative's
@@ -204,7 +214,7 @@ a bad input in `tests/cases`. The integration notes (`doc/integration.rst`)
 say which view serves each step of integration and what the timing model
 leaves out.
 
-| View | Path (1.1 GHz, release 1.7) | Written by |
+| View | Path (1.1 GHz, release 1.8) | Written by |
 |---|---|---|
 | GDS | `build/cdist_rev14/views/cdist.gds` | the flow's GDS merge |
 | scan-inserted netlist | `.../views/cdist.v` | the flow's final stage |
